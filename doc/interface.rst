@@ -1,0 +1,183 @@
+Interface of the persistence spectrum monitor
+=============================================
+
+The block ``psm`` takes complex samples on ``clk``, keeps a persistence
+histogram of their spectrum and streams a frozen snapshot of it on a
+valid/ready port. It is configured over the chip's register ring on
+``ring_clk``. This note gives what is seen at the ports and in the registers,
+fully enough to verify the block from it.
+
+Ports
+-----
+
+======================  =====  =========  ====================================================
+Port                    Dir    Clock      Function
+======================  =====  =========  ====================================================
+``clk``                 in               core clock, 102.4 MHz
+``rst_n``               in     async      core reset, active low
+``ring_clk``            in               register ring clock, 25 MHz, asynchronous to ``clk``
+``ring_rst_n``          in     async      ring reset, active low
+``smp_valid``           in     clk        sample strobe, nominally every second cycle
+``smp_i[11:0]``         in     clk        in-phase sample, two's complement
+``smp_q[11:0]``         in     clk        quadrature sample, two's complement
+``rd_valid``            out    clk        readout word valid
+``rd_data[31:0]``       out    clk        readout word
+``rd_last``             out    clk        last word of a snapshot (word 6143)
+``rd_ready``            in     clk        consumer accepts the word
+``trig_pulse``          out    clk        one-cycle pulse when a mask fires
+``ring_in_data[7:0]``   in     ring_clk   ring byte in
+``ring_in_frame``       in     ring_clk   high on the first byte of a frame
+``ring_out_data[7:0]``  out    ring_clk   ring byte out, one cycle after it came in
+``ring_out_frame``      out    ring_clk   frame strobe out, one cycle after it came in
+``scan_en``             in               scan shift enable
+``scan_mode``           in               scan test mode, low in operation
+``scan_in[8:0]``        in               scan chain inputs (0 to 7 on ``clk``, 8 on ``ring_clk``)
+``scan_out[8:0]``       out              scan chain outputs
+======================  =====  =========  ====================================================
+
+The node address on the ring is the parameter ``NODE_ADDR`` of ``psm``
+(default ``8'h2C``).
+
+Readout stream
+~~~~~~~~~~~~~~
+
+A word is transferred in each ``clk`` cycle in which ``rd_valid`` and
+``rd_ready`` are both high. While ``rd_valid`` is high and ``rd_ready`` is
+low, ``rd_data`` and ``rd_last`` hold. A snapshot is exactly 6144 words,
+word ``L`` in order 0 to 6143, and ``rd_last`` is high on word 6143 only.
+Word ``L`` holds row ``r = L / 128`` and bins ``4 (L mod 128)`` to
+``4 (L mod 128) + 3``; bin ``k`` is byte lane ``k mod 4``, bits
+``8 (k mod 4) + 7`` down to ``8 (k mod 4)``. Each byte is an 8-bit count.
+
+Register ring
+-------------
+
+A frame is four bytes on consecutive ``ring_clk`` cycles, with
+``ring_in_frame`` high on the first byte only:
+
+====  ===========================================================
+Byte  Content
+====  ===========================================================
+0     node address
+1     bit 7: 1 for a read, 0 for a write; bits 6 to 0: register
+2     data bits 15 to 8
+3     data bits 7 to 0
+====  ===========================================================
+
+Every byte and the frame strobe leave on ``ring_out_*`` one ``ring_clk``
+cycle after they arrive. For a read addressed to this node, bytes 2 and 3
+leave replaced by the register's value, taken as one 16-bit snapshot when
+byte 1 arrives. A write addressed to this node takes effect in the ring
+image when byte 3 arrives. Frames for other nodes pass unchanged. Frames may
+follow each other with no idle byte.
+
+Registers
+---------
+
+Unlisted addresses read as zero, and writes to them or to read-only
+registers are ignored. Unused bits read as zero.
+
+=======  ============  ======  ======================================================  =======
+Address  Name          Access  Fields                                                  Reset
+=======  ============  ======  ======================================================  =======
+0x00     ``ID``        RO      identification                                          0x5053
+0x01     ``REF``       RW      [10:0] reference level in 1/64 octave of power          0
+0x02     ``DECAY``     RW      [2:0] decay shift ``s``                                 0
+0x03     ``SWEEP``     RW      [15:0] sweep interval in ``clk`` cycles, 0 stops it     0
+0x04     ``CMD``       RW      write: a 1 in bit i issues command i;                   0
+                               read: the ring image's 3-bit counters, command i in
+                               bits [3i+2:3i]
+0x05     ``CMD_DONE``  RO      the core's handled command counters, same layout        0
+0x06     ``STATUS``    RO      [0] frozen, [1] readout busy, [2] clearing,             0
+                               [3] overrun, [7:4] trigger source (mask 3 to 0)
+0x07     ``SPECTRA``   RO      [15:0] spectra counted, wrapping                        0
+0x08     ``DROPPED``   RO      [15:0] spectra dropped by clears, wrapping              0
+0x10+4n  ``BIN_LO``    RW      mask n, [8:0] first bin                                 0
+0x11+4n  ``BIN_HI``    RW      mask n, [8:0] last bin                                  0
+0x12+4n  ``ROWS``      RW      mask n, [5:0] first row, [13:8] last row                0
+0x13+4n  ``THRESH``    RW      mask n, [9:0] threshold, [15] enable                    0
+=======  ============  ======  ======================================================  =======
+
+Commands, by bit of ``CMD``: 0 freeze, 1 readout, 2 rearm, 3 clear, 4 ack.
+A write increments the ring image's counter of every command whose bit is
+1. The core acts once on each change of a counter that it sees, and shows
+the counters that it has handled in ``CMD_DONE``. A host should wait until
+``CMD_DONE`` equals ``CMD`` before it issues the next command. Commands that
+still reach the core in one image are handled in the order freeze, readout,
+rearm, clear, ack.
+
+Status and the ``CMD_DONE`` counters are copied from the core; the ring
+image's registers are copied to the core. Each copy is replaced as a whole,
+continuously, so a register read returns a value that was true in its own
+domain a few ``ring_clk`` cycles before.
+
+Histogram
+---------
+
+Each spectrum gives 512 updates, one for each bin, in bin order
+1, 2, ..., 511, 0. An update of bin ``k`` at row ``r`` increments the count of
+cell ``(k, r)`` by one, saturating at 255. The row is
+``clamp(((lg - REF) * 2055) >> 16, 0, 47)``, where ``lg`` is the base-2
+logarithm of the bin's power in 1/64 octave, as the plan defines it, and a
+negative difference gives row 0.
+
+The histogram is live, frozen or clearing.
+
+* **Live.** Every update is applied, and the masks count it.
+* **Decay.** While live and ``SWEEP`` is not zero, a sweeper decays one word
+  about every ``SWEEP`` cycles, walking ``L`` from 0 to 6143 and around.
+  Decay of a count ``c`` is ``c - ceil(c / 2^s)`` on all four bytes, so
+  ``s = 0`` clears the word. The exact cycle of each decay is not specified;
+  updates and decays of one word are never lost, whatever their spacing.
+* **Freeze.** A freeze command, or a readout command while live, freezes the
+  histogram at the next spectrum boundary: the spectrum in progress is
+  applied whole, and no update of the next is. A mask that fires freezes it
+  right after the update that crossed the threshold; the rest of that
+  spectrum is not applied.
+* **Readout.** A mask that fires starts a readout of the frozen histogram.
+  A readout command starts one too: while live after the freeze, while
+  frozen at once. A readout command during a readout is ignored. From the
+  freeze until the word with ``rd_last`` is accepted, the readout owns the
+  banks' read ports.
+* **After the readout** the histogram stays frozen until a rearm command.
+  A rearm while frozen makes the histogram live at the next spectrum
+  boundary, with updates and mask counts starting together. A rearm during
+  a readout takes effect after the ``rd_last`` word is accepted. A rearm
+  while live does nothing.
+* **Masks.** Mask ``n`` counts the applied updates of one spectrum with
+  ``BIN_LO <= k <= BIN_HI`` and ``ROWS[5:0] <= r <= ROWS[13:8]``. When its
+  enable is set and its count passes its threshold (count becomes
+  ``THRESH + 1``), it fires: ``trig_pulse`` is high for one cycle, the
+  histogram freezes and a readout starts. Masks that pass on the same update
+  fire together, and ``STATUS[7:4]`` records them. While frozen or clearing,
+  masks neither count nor store a crossing. Counts restart at every spectrum
+  boundary.
+* **Clear.** After a core reset, and on a clear command, all counts are
+  zeroed. A commanded clear waits while a freeze drains or a readout runs,
+  then starts at the next spectrum boundary. Updates are discarded, and
+  masks do not count, from the start of a clear until the first spectrum
+  boundary after it ends (about 1030 cycles). ``DROPPED`` counts the spectra
+  of which any update was discarded so. Freeze and readout commands that
+  arrive in that time wait until it ends. A clear does not change whether
+  the histogram is frozen.
+* **Ack.** The ack command clears the overrun flag and the trigger source.
+* ``SPECTRA`` counts the spectra whose 512 updates were all applied.
+* **Overrun.** A sample that arrives when its slot in the overlap buffer has
+  not yet been read is dropped, and sets the sticky overrun flag.
+
+Resets
+------
+
+Each reset is asserted asynchronously and must be held low for at least
+8 ``ring_clk`` cycles (320 ns); the other clock keeps running.
+
+* ``rst_n`` alone: the data path, histogram state, masks and readout stop at
+  once, ``rd_valid`` and ``trig_pulse`` go low, and samples are ignored.
+  After release the banks are cleared, the core takes the ring image
+  again within one round trip without acting on its command counters, and
+  the first spectrum counted is frame 0 of the samples that follow the
+  release. The ring image and ring traffic are not affected.
+* ``ring_rst_n`` alone: the ring image returns to its reset values and ring
+  bytes that arrive during the reset are lost (``ring_out_*`` low). The
+  core then takes the reset image, without acting on any command counter,
+  and the histogram, its counts and any readout carry on.

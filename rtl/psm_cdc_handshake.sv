@@ -36,16 +36,24 @@ module psm_cdc_handshake #(
     .clk(send_clk), .rst_n(send_rst_n), .d(acknowledge), .q(acknowledge_sync)
   );
 
-  assign send_load = !request && !acknowledge_sync;
+  // The holding register loads one cycle before the request rises, so a reset on
+  // either edge can never show the receiver a request over a half-loaded word.
+  logic loaded;
+
+  assign send_load = !loaded && !acknowledge_sync;
   assign send_done = request && acknowledge_sync;
 
   always_ff @(posedge send_clk or negedge send_rst_n) begin
     if (!send_rst_n) begin
+      loaded <= 1'b0;
+      request <= 1'b0;
+    end else if (send_done) begin
+      loaded <= 1'b0;
       request <= 1'b0;
     end else if (send_load) begin
+      loaded <= 1'b1;
+    end else if (loaded && !acknowledge_sync) begin
       request <= 1'b1;
-    end else if (send_done) begin
-      request <= 1'b0;
     end
   end
 

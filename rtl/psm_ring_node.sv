@@ -157,17 +157,21 @@ module psm_ring_node
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      ring_out_data <= '0;
       ring_out_frame <= 1'b0;
     end else begin
       ring_out_frame <= ring_in_frame;
-      if (replace_high) begin
-        ring_out_data <= snapshot[15:8];
-      end else if (replace_low) begin
-        ring_out_data <= snapshot[7:0];
-      end else begin
-        ring_out_data <= ring_in_data;
-      end
+    end
+  end
+
+  // The data byte has no reset, so a ring reset in mid-frame passes the rest of a
+  // frame for another node unchanged instead of turning it into a write of zero.
+  always_ff @(posedge ring_clk) begin
+    if (replace_high) begin
+      ring_out_data <= snapshot[15:8];
+    end else if (replace_low) begin
+      ring_out_data <= snapshot[7:0];
+    end else begin
+      ring_out_data <= ring_in_data;
     end
   end
 

@@ -157,8 +157,8 @@ module psm_ring_tb;
     #1;
     in_reset = in_reset || !ring_core_rst_n;
     if (in_reset) begin
-      if (out_data !== 8'd0 || out_frame !== 1'b0) begin
-        fail($sformatf("ring_out not low during ring reset: %h %b", out_data, out_frame));
+      if (out_data !== in_data || out_frame !== 1'b0) begin
+        fail($sformatf("ring_out not passing data with the frame low during ring reset: %h %b", out_data, out_frame));
       end
     end else begin
       bytes_checked++;

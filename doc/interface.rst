@@ -13,9 +13,9 @@ Ports
 ======================  =====  =========  ====================================================
 Port                    Dir    Clock      Function
 ======================  =====  =========  ====================================================
-``clk``                 in               core clock, 102.4 MHz
+``clk``                 in                core clock, 102.4 MHz
 ``rst_n``               in     async      core reset, active low
-``ring_clk``            in               register ring clock, 25 MHz, asynchronous to ``clk``
+``ring_clk``            in                register ring clock, 25 MHz, asynchronous to ``clk``
 ``ring_rst_n``          in     async      ring reset, active low
 ``smp_valid``           in     clk        sample strobe, nominally every second cycle
 ``smp_i[11:0]``         in     clk        in-phase sample, two's complement
@@ -29,10 +29,10 @@ Port                    Dir    Clock      Function
 ``ring_in_frame``       in     ring_clk   high on the first byte of a frame
 ``ring_out_data[7:0]``  out    ring_clk   ring byte out, one cycle after it came in
 ``ring_out_frame``      out    ring_clk   frame strobe out, one cycle after it came in
-``scan_en``             in               scan shift enable
-``scan_mode``           in               scan test mode, low in operation
-``scan_in[8:0]``        in               scan chain inputs (0 to 7 on ``clk``, 8 on ``ring_clk``)
-``scan_out[8:0]``       out              scan chain outputs
+``scan_en``             in                scan shift enable
+``scan_mode``           in                scan test mode, low in operation
+``scan_in[8:0]``        in                scan chain inputs (0 to 7 on ``clk``, 8 on ``ring_clk``)
+``scan_out[8:0]``       out               scan chain outputs
 ======================  =====  =========  ====================================================
 
 The node address on the ring is the parameter ``NODE_ADDR`` of ``psm``
@@ -101,15 +101,20 @@ Address  Name          Access  Fields                                           
 Commands, by bit of ``CMD``: 0 freeze, 1 readout, 2 rearm, 3 clear, 4 ack.
 A write increments the ring image's counter of every command whose bit is
 1. The core acts once on each change of a counter that it sees, and shows
-the counters that it has handled in ``CMD_DONE``. A host should wait until
+the counters that it has handled in ``CMD_DONE``. A command counts as
+handled when the core has taken it, which can be before it takes effect: a
+freeze may still wait for its spectrum boundary, or a clear for the end of
+a readout, as the histogram rules below say. A host should wait until
 ``CMD_DONE`` equals ``CMD`` before it issues the next command. Commands that
 still reach the core in one image are handled in the order freeze, readout,
-rearm, clear, ack.
+rearm, clear, ack, and several writes of one command that reach the core in
+one image count as one.
 
-Status and the ``CMD_DONE`` counters are copied from the core; the ring
+Status and the ``CMD_DONE`` counters are copied from the core, and the ring
 image's registers are copied to the core. Each copy is replaced as a whole,
-continuously, so a register read returns a value that was true in its own
-domain a few ``ring_clk`` cycles before.
+continuously. A write reaches the core at most 16 ``ring_clk`` cycles
+(640 ns) after its byte 3 arrives, and a read returns a value that the core
+held at most 16 ``ring_clk`` cycles before its byte 1 arrived.
 
 Histogram
 ---------
@@ -119,7 +124,8 @@ Each spectrum gives 512 updates, one for each bin, in bin order
 cell ``(k, r)`` by one, saturating at 255. The row is
 ``clamp(((lg - REF) * 2055) >> 16, 0, 47)``, where ``lg`` is the base-2
 logarithm of the bin's power in 1/64 octave, as the plan defines it, and a
-negative difference gives row 0.
+negative difference gives row 0. A spectrum boundary is the cycle of the
+first update of a spectrum.
 
 The histogram is live, frozen or clearing.
 
@@ -127,13 +133,15 @@ The histogram is live, frozen or clearing.
 * **Decay.** While live and ``SWEEP`` is not zero, a sweeper decays one word
   about every ``SWEEP`` cycles, walking ``L`` from 0 to 6143 and around.
   Decay of a count ``c`` is ``c - ceil(c / 2^s)`` on all four bytes, so
-  ``s = 0`` clears the word. The exact cycle of each decay is not specified;
-  updates and decays of one word are never lost, whatever their spacing.
+  ``s = 0`` clears the word. The exact cycle of each decay is not specified.
+  The sweeper pauses while the histogram is frozen or clearing and then
+  goes on from the word where it stopped.
 * **Freeze.** A freeze command, or a readout command while live, freezes the
   histogram at the next spectrum boundary: the spectrum in progress is
   applied whole, and no update of the next is. A mask that fires freezes it
   right after the update that crossed the threshold; the rest of that
-  spectrum is not applied.
+  spectrum is not applied. A freeze command while frozen changes nothing,
+  except that it cancels a rearm that is waiting.
 * **Readout.** A mask that fires starts a readout of the frozen histogram.
   A readout command starts one too: while live after the freeze, while
   frozen at once. A readout command during a readout is ignored. From the
@@ -143,7 +151,8 @@ The histogram is live, frozen or clearing.
   A rearm while frozen makes the histogram live at the next spectrum
   boundary, with updates and mask counts starting together. A rearm during
   a readout takes effect after the ``rd_last`` word is accepted. A rearm
-  while live does nothing.
+  while live does nothing, also while a freeze command waits for its
+  boundary.
 * **Masks.** Mask ``n`` counts the applied updates of one spectrum with
   ``BIN_LO <= k <= BIN_HI`` and ``ROWS[5:0] <= r <= ROWS[13:8]``. When its
   enable is set and its count passes its threshold (count becomes
@@ -158,26 +167,114 @@ The histogram is live, frozen or clearing.
   masks do not count, from the start of a clear until the first spectrum
   boundary after it ends (about 1030 cycles). ``DROPPED`` counts the spectra
   of which any update was discarded so. Freeze and readout commands that
-  arrive in that time wait until it ends. A clear does not change whether
-  the histogram is frozen.
+  arrive in that time wait until it ends. A clear command during a clear is
+  ignored. A clear does not change whether the histogram is frozen.
 * **Ack.** The ack command clears the overrun flag and the trigger source.
+  An overrun or a trigger in the same cycle is kept.
 * ``SPECTRA`` counts the spectra whose 512 updates were all applied.
 * **Overrun.** A sample that arrives when its slot in the overlap buffer has
-  not yet been read is dropped, and sets the sticky overrun flag.
+  not yet been read is dropped, and sets the sticky overrun flag. A dropped
+  sample belongs to no frame, and later frames are formed from the samples
+  taken after it.
+
+Freeze, rearm, clear and a readout command while live act at spectrum
+boundaries, so they wait for as long as no spectra arrive.
+
+Requests that meet
+------------------
+
+Where two requests meet on one word, bank, register or transfer, the
+outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Updates and decays of one word issued 1, 2, 3 or 4 cycles apart, in
+       either order
+     - Each takes effect in the order of issue, on the value that the one
+       before it left, so none is lost.
+   * - A decay and an update for one bank in the same cycle
+     - The decay waits. The order of an update and a decay of one word is
+       free.
+   * - A clear command against updates and decays
+     - Both stop at the spectrum boundary where the clear starts. Updates
+       issued before it are applied before the first word is zeroed.
+   * - A mask firing against updates and decays in flight
+     - The crossing update and all operations issued before it are applied,
+       and the readout sees their results.
+   * - A mask firing while a freeze or readout command waits for its
+       boundary
+     - The histogram freezes at once. One readout follows, which serves a
+       waiting readout command.
+   * - A mask crossing during a readout, or while frozen after it
+     - No trigger, no count and no second readout.
+   * - A rearm during a readout
+     - Taken after the ``rd_last`` word is accepted, then live at the next
+       spectrum boundary.
+   * - A clear command during a freeze drain or a readout
+     - The clear starts at the first spectrum boundary after the ``rd_last``
+       word is accepted, so the snapshot is read out whole.
+   * - A mask firing between a clear command and its boundary
+     - The mask wins. The clear waits for the end of the readout.
+   * - A ring write during a transfer between the domains
+     - Reaches the core with the next transfer.
+   * - A ring read of a register that the core is changing
+     - Returns the whole 16-bit value from one status image, old or new.
+   * - A write and a read of one register in consecutive frames
+     - The read returns the written value.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and must be held low for at least
-8 ``ring_clk`` cycles (320 ns); the other clock keeps running.
+8 ``ring_clk`` cycles (320 ns) while both clocks run. A reset ends at the
+second rising edge of its own clock after its port rises. Inputs are taken
+from the next edge on, and a frame whose first byte arrives on that edge or
+later is handled.
+
+==================  ==========================================  ==========================================
+Port                From ``rst_n`` low until the reset ends     From ``ring_rst_n`` low until the reset ends
+==================  ==========================================  ==========================================
+``smp_*``           ignored                                     taken as usual
+``rd_valid``        low from the assertion on                   unchanged
+``rd_last``         low                                         unchanged
+``rd_ready``        ignored                                     unchanged
+``trig_pulse``      low                                         unchanged
+``ring_in_*``       unchanged                                   not acted on
+``ring_out_frame``  unchanged                                   low
+``ring_out_data``   unchanged                                   ``ring_in_data`` one cycle later, never
+                                                                replaced
+==================  ==========================================  ==========================================
 
 * ``rst_n`` alone: the data path, histogram state, masks and readout stop at
-  once, ``rd_valid`` and ``trig_pulse`` go low, and samples are ignored.
-  After release the banks are cleared, the core takes the ring image
-  again within one round trip without acting on its command counters, and
-  the first spectrum counted is frame 0 of the samples that follow the
-  release. The ring image and ring traffic are not affected.
-* ``ring_rst_n`` alone: the ring image returns to its reset values and ring
-  bytes that arrive during the reset are lost (``ring_out_*`` low). The
-  core then takes the reset image, without acting on any command counter,
-  and the histogram, its counts and any readout carry on.
+  once. A readout that is cut is not resumed, so its snapshot ends without
+  ``rd_last``. After the reset the banks are cleared, and the first
+  spectrum counted is frame 0 of the samples taken after the reset. The
+  core takes the ring image again within 16 ``ring_clk`` cycles, without
+  acting on its command counters. A command that the core had not handled
+  before the reset is dropped, and ``CMD_DONE`` then equals ``CMD``. The ring
+  image and ring traffic are not affected. ``STATUS``, ``SPECTRA`` and
+  ``DROPPED`` show the core's reset values once the next status image
+  arrives.
+* ``ring_rst_n`` alone: the ring image returns to its reset values, and so
+  do the ring's copies of the status registers until the next status image
+  arrives. Frames whose first byte arrives before the reset ends are not
+  acted on. A frame that had started leaving before the reset keeps its
+  bytes on ``ring_out_data``, so the next node sees it whole, and a read of
+  this node cut that way returns bytes 2 and 3 as they came in. The core
+  then takes the reset image within 16 ``ring_clk`` cycles without acting
+  on any command counter, so ``CMD_DONE`` and ``CMD`` are both zero. The
+  histogram, its counts and any readout carry on with the reset settings
+  (masks disabled, ``REF``, ``DECAY`` and ``SWEEP`` zero).
+* Both together: as ``rst_n`` alone, with the ring image at its reset
+  values.
+
+Either reset may be asserted or released in any cycle of either transfer
+between the domains, and the outcome is the same in every phase. No
+transfer delivers a mix of two images, and the core acts on no command
+because of a reset. A command written less than 16 ``ring_clk`` cycles
+before ``ring_rst_n`` is asserted may or may not be carried out. A write
+whose byte 3 arrives after the ring reset ends is carried out.

@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone by working concrete
+cases through it: area and pins against the floorplan, budgets across the
+crossing and the corners, resets in each phase of a transfer, and the
+histogram's own hazards. Each row below is a fault shown with a failing
+case, and the plan and the interface specification have been fixed as the
+row says. Rows 1 to 8 come from the review of the plan, rows 9 to 12 from a
+second review of the command and reset rules, and rows 13 to 15 were found
+while the specification was written against the interface.
+
+The runs named in the last column are the testbench runs listed in the
+plan's verification section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 34 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The update lane issues 512 updates every 512 cycles and nothing can
+       hold them. Stalling the FFT for a 1024-cycle clear puts the frame
+       reads two blocks late, and every later sample finds its slot unread.
+       An update issued the cycle before a clear also writes port B on the
+       same edge as the clear's write of address 2.
+     - high
+     - A clear starts at a spectrum boundary, stops both lanes, drains for
+       four cycles and runs with the sweeper held. Updates are discarded
+       and not counted until the boundary after it ends, ``DROPPED``
+       counts those spectra, and triggers, freezes and readouts wait.
+     - ``clear_mid``
+   * - 2
+     - With masks set and the handshake idle, ``rst_n`` returns the core's
+       image to defaults while the ring still shows mask 0 enabled, and
+       nothing sends it again. A core that acknowledges an image and is then
+       reset loses it, and a ring reset during a capture changes the data
+       being captured.
+     - high
+     - Both transfers repeat continuously from holding registers that have
+       no reset. Commands travel as counters, and the first image after a
+       core reset only sets the core's references.
+     - ``reset_core``, ``reset_ring``, ``reset_both``, handshake model
+   * - 3
+     - Each delay-feedback stage emits its delay line for its first points,
+       511 in all, so after a reset stale data reach the histogram and can
+       fire an armed mask. Counting bins from the first valid output also
+       numbers every later bin one off.
+     - high
+     - The FFT counts frames at its input and marks its output valid only
+       from frame 0, with the bin index from its own output counter.
+     - ``first_frame``, ``reset_core``, netlist runs from random states
+   * - 4
+     - With ``rd_ready`` held low at word 3000, a rearm lets updates use
+       port A at the next boundary, against the readout's next read, and a
+       second trigger restarts the readout.
+     - medium
+     - The readout owns port A and the read registers from the freeze until
+       the ``rd_last`` word is accepted. A rearm or trigger takes effect
+       after that, and a readout command while live freezes first.
+     - ``stalls_rearm``
+   * - 5
+     - Twelve input bits with a guard bit above and below need 14 bits, so
+       at W = 13 one bit must go and at W = 15 one has no place.
+     - medium
+     - One integer guard bit, W-2 data bits and one fractional guard bit.
+       The input loses its lowest bit at 13 and gains a zero below at 15.
+     - model at 13, 14 and 15, ``workload``
+   * - 6
+     - The read start window is 962 to 1023 cycles, so the margin from its
+       centre is 30 cycles, which is 15 samples and not 30. A block 16
+       samples early overwrites unread slots.
+     - medium
+     - The margin is stated as 30 cycles (15 samples). The binding slot is
+       sample 240 of block g+1, read at point 31, and a frame's reads
+       start when that sample is written.
+     - ``strobe_window``
+   * - 7
+     - A four-phase transfer takes longer than the four ring cycles of a
+       frame, so a write lands while the request is high and can change the
+       data being captured. Two commands can also merge.
+     - medium
+     - Each transfer sends a copy held in its holding register. Writes
+       during a transfer go with the next one, and commands are counters.
+     - ``ring_b2b``
+   * - 8
+     - An update issued two cycles after another to the same word reaches
+       U2 after the first has left U3, and writes 6 where 7 is due.
+     - low
+     - Each lane keeps the writes of the two previous cycles in H1 and H2,
+       and the U2 select is 7 to 1.
+     - ``same_word``, update loop model
+   * - 9
+     - A clear commanded during a readout starts at the next boundary,
+       about 400 cycles in, overtakes the readout near bank address 80, and
+       some 5,660 of the 6,144 words read zero.
+     - high
+     - A clear is held while a freeze drains or a readout runs, and starts
+       at the first spectrum boundary after the ``rd_last`` word is
+       accepted.
+     - ``clear_mid``, with a trigger between a clear command and its
+       boundary
+   * - 10
+     - A ring reset alone returns the command counters to zero. The next
+       image shows the core a change in each counter that was not zero,
+       and the core carries out those commands.
+     - high
+     - A ring reset marks the image ``fresh`` until its first transfer is
+       acknowledged, and a fresh image carries zero counters. From a fresh
+       image the core only reloads its counter references.
+     - ``reset_ring`` with non-zero counters
+   * - 11
+     - A mask that crosses during a readout stores its trigger. It fires
+       after ``rd_last`` and the same snapshot is read out again.
+     - medium
+     - Masks neither count nor store a crossing while frozen or clearing.
+       After ``rd_last`` the histogram stays frozen until a rearm, and
+       updates and mask counts restart together at the next boundary.
+     - ``stalls_rearm``
+   * - 12
+     - A readout and a clear written in consecutive frames reach the core
+       in one image. Taken clear first, the banks are zeroed before the
+       freeze and the readout streams zeros.
+     - medium
+     - ``CMD_DONE`` returns the core's handled counters and the host waits
+       for a match. Commands in one image are handled in the order freeze,
+       readout, rearm, clear, ack.
+     - ``ring_b2b``
+   * - 13
+     - A reset asserted on the edge where a transfer loads its holding
+       register and raises its request. The image flops are being reset
+       while the holding register samples them, and the request can leave
+       a short pulse that the receiver's synchronizer catches. The core can
+       then capture a mix of old and reset values, such as ``fresh`` low
+       with half the counters zero, and carry out false commands.
+     - medium
+     - The holding register is loaded at least one sender cycle before the
+       request rises and held until the acknowledge falls, so the request
+       never rises over a half-loaded register.
+     - ``reset_ring``, ``reset_core`` in every cycle of a transfer. The
+       tear needs metastability, which simulation does not model, so the
+       load rule is checked in the RTL.
+   * - 14
+     - A ring reset asserted after byte 0 of a frame for another node has
+       passed forces ``ring_out_data`` to zero. That node receives bytes 1
+       to 3 as zero, which is a write of 0x0000 to its register 0.
+     - medium
+     - During a ring reset ``ring_out_frame`` is held low and
+       ``ring_out_data`` keeps passing ``ring_in_data`` one cycle later.
+       Frames that start during the reset are removed, and frames already
+       on their way stay whole.
+     - ``reset_ring``
+   * - 15
+     - If H1 and H2 hold the last two writes instead of the writes of the
+       last two cycles, a word written before a clear with count 5 stays in
+       H1. The first update of that word after the clear matches it and
+       writes 6 instead of 1.
+     - low
+     - H1 and H2 advance in every cycle and carry a valid bit, so an entry
+       is gone three cycles after its write.
+     - ``same_word``, ``clear_mid``
+
+Recomputed and found to hold: the overlap buffer's slot mapping and start
+window, the decimation-in-time order, the window's wrap and output order,
+the histogram's word, bank and address mapping, the stale-read analysis
+for d = 1 to 3, the ring's read-replace timing, the bank read path (about
+1.3 ns left for wire and setup), the merge cycle (about 4.9 ns of 9.77),
+the east-edge port paths, the core size (2,738 x 1,825 um), the FFT macro
+stack in the band (958 of 1,054 um), the pin counts on each edge, and the
+IR drop estimate.

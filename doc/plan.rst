@@ -1,0 +1,638 @@
+Persistence spectrum monitor
+============================
+
+``psm`` turns a stream of complex baseband samples into a persistence
+histogram of their spectrum. Samples are buffered with 50% overlap,
+transformed by a 512-point pipelined FFT, windowed in the frequency domain
+and mapped to one of 48 amplitude rows per bin. Each (bin, row) cell holds an
+8-bit count that is incremented when a spectrum lands on it and decays
+exponentially over time. Four density masks watch the update stream. When
+one passes its threshold, the histogram freezes, ``trig_pulse`` fires and the
+snapshot is streamed out. Settings arrive over the chip's register ring.
+
+The block is built flat on IHP SG13G2 at 102.4 MHz, with about 32,000 placed
+cells and ten SRAM macros. What is seen at the ports and registers is fixed
+in the interface specification. This note gives the structure behind it and
+the reasons, budgets and sizes that the RTL, constraints and layout are built
+to.
+
+Data flow
+---------
+
+One FFT point moves per cycle. Samples arrive on average every second cycle,
+and a spectrum of 512 bins gives 512 histogram updates, one per cycle, so the
+block sustains one spectrum per 512 cycles. Data flows west to east across
+the die, from the sample pins to the readout pins.
+
+=================  ===================================================  ==========================================  ========
+Unit               Work                                                 Memories                                    Cells
+=================  ===================================================  ==========================================  ========
+``psm_ingest``     sample capture, overlap buffer, frame scheduling,    ``u_ovl`` 2P 512x32                         600
+                   overrun
+``psm_fft``        radix-2^2 delay-feedback FFT, decimation in time     ``u_dly256`` 2P 256x32, ``u_dly128``        17,000
+                                                                        1P 64x64, ``u_dly64`` 2P 256x32
+``psm_window``     Hann window in the frequency domain                                                              600
+``psm_magnitude``  power, logarithm, row index                                                                      1,600
+``psm_hist``       read-modify-write loop, merge, sweeper, clear,       ``u_bank0`` to ``u_bank5`` 2P 1024x32       4,000
+                   freeze, bank port arbitration
+``psm_masks``      four density masks and the trigger                                                               1,200
+``psm_readout``    snapshot read sequencing, skid buffer                                                            500
+``psm_ring_node``  ring frame decoder, pass-through, register image                                                 1,200
+``psm_cfg_cdc``    configuration and status transfers between domains                                               1,000
+=================  ===================================================  ==========================================  ========
+
+The cell counts are synthesis estimates. They add up to about 28,000 cells,
+or about 32,000 placed with the clock tree and repair buffers. The FFT word
+length (``FFT_WIDTH``, 13 to 15, 14 planned) moves the size most, and is set
+after the first synthesis to come nearest 32,000 placed cells.
+
+SRAMs, clock gates, synchronizers and reset synchronizers are instantiated
+only through the wrappers ``psm_sram_2p``, ``psm_sram_1p``,
+``psm_clock_gate``, ``psm_sync`` and ``psm_reset_sync``. Every SRAM output
+is registered before any logic and each SRAM input comes from a flop,
+because no logic fits behind the macros' clock-to-output in the same cycle.
+
+Clocks and modes
+----------------
+
+==============  ==================  ===========================  ==============================
+Clock           Period              Uncertainty (setup, hold)    Contents
+==============  ==================  ===========================  ==============================
+``clk``         9.765625 ns         0.293 ns, 0.050 ns           everything but the ring node
+``ring_clk``    40 ns, async        1.2 ns, 0.050 ns             ring node and its image
+==============  ==================  ===========================  ==============================
+
+Two modes are timed. In ``func`` both clocks run at the periods above. In
+``shift`` both run at 40 ns with ``scan_en`` and ``scan_mode`` high. There
+is no at-speed capture mode. Setup is signed off at ``slow_1p08V_125C`` and
+hold at every corner, with 5% OCV on cells and nets.
+
+No multicycle path is planned. The only asynchronous paths are the two reset
+inputs and the two handshakes between the domains. Each gets
+``set_max_delay`` of one ``clk`` period (9.77 ns) with
+``set_false_path -hold``.
+
+Resets
+------
+
+Each domain has an active-low reset, asserted asynchronously and
+released through ``psm_reset_sync``, two flops on the domain's own clock.
+All control flops have an asynchronous reset, so control state is cleared at
+the assertion. Data registers, the transfer holding registers and the SRAM
+contents have no reset. They are qualified by a valid bit that is reset, or
+rewritten before they are used. In ``scan_mode`` the synchronizers are
+bypassed so that the reset port drives the flops directly.
+
+What each reset does alone:
+
+* ``rst_n`` stops the data path, histogram, masks and readout at once. The
+  ring domain carries on. Its configuration transfer simply waits for the
+  core to acknowledge again, and the status image it shows stays at the last
+  one received until the core sends a new one.
+* ``ring_rst_n`` returns the ring image to its reset values. The core keeps
+  running on its last image until the reset image arrives, which disables
+  the masks and zeroes ``REF``, ``DECAY`` and ``SWEEP``. Histogram contents,
+  a freeze and a readout in progress are kept.
+
+The effect at each port, and what happens in each phase of a transfer, is
+given in the interface specification. Two choices there need their reasons:
+
+* During a ring reset ``ring_out_frame`` is held low but ``ring_out_data``
+  keeps passing ``ring_in_data`` with its usual one-cycle delay. If the data
+  were forced to zero, a frame for another node that had already left with
+  its first byte would reach that node as a write of zero to its register 0.
+  Holding only the strobe low removes frames that start during the reset and
+  leaves frames already on their way intact.
+* A command that the core had not handled when ``rst_n`` was asserted is
+  dropped, and ``CMD_DONE`` is set to the image's counters. The core cannot
+  tell which changes were still pending, and a command carried out after a
+  reset that the host did not expect would be worse than one lost.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must be held for at least 8 ``ring_clk`` cycles (320 ns).
+Assertion clears a domain's control state at once, and its synchronizer
+keeps it in reset for two more edges after release. The length is set by
+what the other domain must finish while this one is held:
+
+* After ``ring_rst_n`` drops the configuration request, the core sees the
+  fall within three ``clk`` edges (two synchronizer stages and the phase of
+  the first). By the fourth edge (39 ns) it has finished any capture and
+  lowered its acknowledge.
+* After ``rst_n`` drops the status request, the ring side can still capture
+  the status image on the second ``ring_clk`` edge (80 ns), and lowers its
+  acknowledge one edge later (120 ns). The core must not load its status
+  holding register again before then. The core's synchronizer adds only two
+  ``clk`` edges after release, so ``rst_n`` itself must cover nearly all
+  of the 120 ns. We round this up to 4 ``ring_clk`` cycles (160 ns) to
+  cover the phase of the ring clock.
+
+The longer of the two is 4 ``ring_clk`` cycles. We specify twice that,
+8 cycles (320 ns), for margin, and the testbench applies exactly that
+length. Both clocks must run during a reset, because the other domain's
+answer and the ring pass-through depend on them.
+
+Overlap buffer and frame order
+------------------------------
+
+The FFT decimates in time, so it takes its input in bit-reversed order and
+delivers bins in natural order, which the window and the histogram need.
+The reversal is done by the read addressing of ``u_ovl`` and costs no extra
+memory. Samples are grouped in blocks of 256. Block g is written into half
+(g mod 2) of ``u_ovl``, at address i within the half when floor(g/2) is even
+and at bitrev8(i) when it is odd. Frame g (blocks g and g+1) is read at
+point j from sample bitrev9(j). Under this mapping sample i of block g+2
+lands in the slot that frame g read at point 2i, so 512 words are enough.
+
+With a regular strobe, sample n of frame g is written at cycle 2n from the
+first sample of block g. The window for the start s of the frame's reads
+follows from the two ways a read can go wrong:
+
+* Point j must not be read before its sample is written, so
+  s + j > 2 bitrev9(j) for every j. The largest bound comes from j = 31,
+  which reads sample 496 (sample 240 of block g+1, written at cycle 992),
+  so s >= 962.
+* Sample i of block g+2, written at cycle 1024 + 2i, must not overwrite the
+  slot before point 2i is read, so s + 2i < 1024 + 2i and s <= 1023. A read
+  and a write on the same edge count as a collision, because the kit's
+  two-port SRAM does not resolve them.
+
+The reads of frame g therefore start when sample 240 of block g+1 has been
+written, which puts s at 993 with a regular strobe. That leaves 31 cycles
+to the early limit and 30 to the late one, so the strobe may run 15 samples
+ahead of or behind its nominal timing.
+
+The rule tracks the strobe rather than the clock. A point waits until its
+sample has been written, so a late sample delays the frame instead of
+corrupting it, and the later stages advance only on a valid point. A
+sample whose slot has not been read yet is dropped and sets the sticky
+overrun flag.
+
+FFT, window and magnitude
+-------------------------
+
+The FFT has nine radix-2 stages with delay lines of 1 to 256 points,
+arranged as radix-2^2 pairs, so that four stages need a general complex
+multiplier and the others only a rotation by -j. Twiddle factors come from
+one octant of a ROM with the symmetry mapping of "High-Level Synthesis for
+Efficient Design and Verification", section 4.1.1, and the complex
+multiplier may use the three-multiplier form of the same section.
+
+==============  ======  =======================  ===========================================
+Delay line      Points  Memory                   Use
+==============  ======  =======================  ===========================================
+stage 9         256     ``u_dly256`` 2P 256x32   one point per word, read and write each cycle
+stage 8         128     ``u_dly128`` 1P 64x64    two points per word, write and read alternate
+stage 7         64      ``u_dly64`` 2P 256x32    64 of its 256 words, one point per word
+stages 1 to 6   63      flops
+==============  ======  =======================  ===========================================
+
+The data path is W bits per component with one integer guard bit, W-2 data
+bits and one fractional guard bit. Each stage halves its result and
+truncates, following the truncate-and-wrap method with two guard bits of
+"Comparison of Different Design Alternatives for Hardware-in-the-Loop of
+Power Converters", section 4.2.
+
+The FFT counts frames at its input, and its output is valid only from the
+first point of frame 0. The 511 points that the delay lines hold from
+before a reset therefore do not leave it, and the bin index comes from the
+FFT's output counter.
+
+The window computes Xw[k] = X[k]/2 - (X[k-1] + X[k+1])/4, index modulo 512.
+Bin 0 needs X[511], so X[0] and X[1] are held and bins leave in the order
+1, 2, ..., 511, 0. The magnitude stage forms the power as the power meter
+of "High-Level Synthesis for Efficient Design and Verification",
+section 4.1.2, takes its logarithm and maps it to a row. The exact
+arithmetic of all three stages, bit for bit at each word length, is given
+in the data path section at the end of this note.
+
+Histogram
+---------
+
+Cell (bin k, row r) lives in word L = 128 r + floor(k/4), byte lane
+k mod 4, of bank L mod 6 at address floor(L/6). Interleaving words across
+the banks spreads a noise floor, which stays in a few rows, over all six
+banks. Keeping a row within one bank would keep that bank busy all the
+time, and the sweeper could not decay it.
+
+Update loop
+~~~~~~~~~~~
+
+Each bank takes at most one read and one write a cycle. The update lane
+and the sweep lane share one four-stage loop:
+
+=====  ===================================================================
+Stage  Work
+=====  ===================================================================
+U0     word, bank and address registered onto port A
+U1     SRAM read, word captured in the bank's read register
+U2     six-bank read mux, newest-copy select, saturating increment of one
+       byte lane (update) or decay of all four (sweep)
+U3     merged word registered onto port B and written at the end of U3
+H1,H2  merged word and word address of the writes of the two previous
+       cycles, with a valid bit
+=====  ===================================================================
+
+An operation issued d cycles after another to the same word reads stale
+data for d = 1, 2 and 3. For d = 3 the read and the write fall on the same
+edge, which the two-port SRAM does not resolve. The update lane therefore
+compares its word address with the U3, H1 and H2 entries of both lanes and
+takes the newest match, a 7-to-1 select of the read data and six entries.
+H1 and H2 hold the writes of the previous two cycles and advance each
+cycle, including cycles without a write. An entry that only advanced on a
+write would keep a word from before a clear or a long freeze, and the next
+update of that word would merge the old count.
+
+The sweeper walks L in order, paced by ``SWEEP``. It issues only to a bank
+that the update lane leaves free in that cycle, and never to a word that
+the update lane issued in the previous three cycles, so it needs no merge
+stage. The update lane still merges from sweep operations in flight.
+
+Clear and freeze
+~~~~~~~~~~~~~~~~
+
+The update stream cannot be stalled, because the overlap buffer leaves no
+slack. A clear therefore starts at a spectrum boundary, stops both lanes,
+lets the loop drain for four cycles and writes zero to all six banks in
+parallel through port B (1024 cycles), with the sweeper held. Updates are
+discarded, and not counted by the masks, until the first spectrum boundary
+after the clear ends.
+
+A mask crossing freezes the histogram right after the crossing update. No
+update or sweep issues after it, the loop drains for four cycles, and the
+readout then streams the 6144 words in order of L through port A and the
+bank read registers. The readout owns them from the freeze until the
+``rd_last`` word is accepted. The command rules of the interface
+specification follow from that ownership:
+
+* A clear waits while a freeze drains or a readout runs. Without this, a
+  clear started 400 cycles into a readout overtakes it near bank address 80
+  and some 5,660 of the 6,144 words read back as zero.
+* While frozen or clearing the masks neither count nor store a crossing.
+  Otherwise a crossing during a readout would replay the same snapshot after
+  ``rd_last``.
+* After ``rd_last`` the histogram stays frozen until a rearm, and updates
+  and mask counts restart together at the next spectrum boundary.
+
+Readout stream
+~~~~~~~~~~~~~~
+
+Only 35% of the period is left inside the block on the stream's ports, so
+``rd_valid``, ``rd_data`` and ``rd_last`` come straight from flops at the
+east edge, and ``rd_ready`` only selects whether those flops load. Bank
+reads return after a fixed latency and cannot be stalled, so the readout
+issues a read only when a slot of its small word buffer is free for it.
+Everything else learns of a transfer one cycle later.
+
+Register ring and crossing
+--------------------------
+
+The ring node passes each byte with one ``ring_clk`` cycle of latency. A
+frame addressed to this node writes or reads a register of the ring image,
+and a read replaces bytes 2 and 3 as they pass, from a 16-bit snapshot
+taken when byte 1 arrives.
+
+``psm_cfg_cdc`` moves the whole configuration image to the core, and the
+status image back, with a four-phase request and acknowledge through
+two-flop synchronizers. Both transfers repeat continuously, so after a
+reset of either side the other side's image is sent again within one round
+trip. Commands travel as 3-bit counters in the image and are acted on when
+they change, so a repeated image does not repeat a command. The rules below
+keep a reset, in any cycle of a transfer, from delivering a mixed image or
+a false command:
+
+* The holding register of each transfer has no reset, so neither side's
+  reset can change data that the other side is capturing.
+* The holding register is loaded at least one sender cycle before the
+  request rises, and holds until the acknowledge has fallen. A reset
+  asserted on the loading edge can leave the holding register half loaded,
+  because the image flops it samples are being reset at that moment, and
+  can also leave a short pulse on a request that rises on the same edge.
+  With the load a cycle earlier, the request never rises over a half-loaded
+  register.
+* The sender's acknowledge synchronizer resets to 1, so a sender that
+  leaves reset waits until it has seen the acknowledge low before it starts
+  a transfer.
+* After a ring reset the image is marked ``fresh`` and carries zero command
+  counters until its first transfer is acknowledged. From a fresh image the
+  core only reloads its counter references. Without the mark, counters
+  returning to zero would look like commands, and without zeroing the
+  counters a command written right after the reset could go out in the
+  fresh image and be taken as a reference.
+* The first image after a core reset also only sets the references.
+
+One transfer takes 6 to 7 ``ring_clk`` cycles. The request rises, the
+acknowledge comes back through two synchronizer stages, and the same
+happens again for the fall, while the core's ``clk`` edges fit inside each
+ring cycle. A write that just missed a load waits one transfer
+for the next and is captured about 40 ns after that request rises, so it
+reaches the core within 9 ring cycles. Status goes the other way, where the
+ring side's slower synchronizer sets the pace, and a change in the core
+reaches the ring registers within 12 ring cycles. The interface
+specification states 16 ring cycles for both.
+
+Timing budgets
+--------------
+
+SRAM figures
+~~~~~~~~~~~~
+
+Figures from the kit's SRAM Liberty views, at 0.107 ns input and clock
+slew and 10 fF load, and, for clock-to-output, the range over the whole
+table:
+
+==========  ====================  =============  =========  ============
+Macro       Clock-to-output       Address setup  MEN setup  Address hold
+            (slow)                (slow)         (slow)     (fast)
+==========  ====================  =============  =========  ============
+2P 1024x32  7.48 (7.30 to 7.71)   -0.60          0.45       0.34
+2P 512x32   6.62 (6.45 to 6.86)   -0.60          0.45       0.34
+2P 256x32   5.32 (5.15 to 5.57)   -0.60          0.45       0.34
+1P 64x64    5.22 (5.04 to 5.46)   -0.60          0.45       0.34
+==========  ====================  =============  =========  ============
+
+All figures are in ns. Slow is ``slow_1p08V_125C`` and fast is
+``fast_1p32V_m55C``. Data-in setup is -0.80 ns at the slow corner, and the
+largest hold in the fast tables is 0.64 ns on the address, so the SRAM
+inputs will need hold buffering at the fast corner.
+
+Bank read
+~~~~~~~~~
+
+The read of a 1024x32 bank into its read register is the tightest memory
+path. Of the 9.77 ns period, the setup uncertainty takes 0.29 ns, the
+clock-to-output with the 5% late derate 7.85 ns and the scan flop's setup
+about 0.35 ns (``sg13g2_sdfrbp_1``, slow corner). About 1.3 ns is left for
+wire and clock skew, so each read register is placed at its bank's output
+pins. The smaller macros leave 2.2 ns (512x32) and about 3.5 ns (256x32 and
+64x64).
+
+Merge cycle
+~~~~~~~~~~~
+
+U2 is the block's first logic risk. The estimate below uses the kit's cell
+Liberty at the slow corner, 0.15 ns input slew and 10 fF, with wire taken
+from the floorplan:
+
+=====================================================  ==========
+Step                                                   Delay (ns)
+=====================================================  ==========
+read register clock-to-output                          0.49
+wire from the farthest bank, about 1.3 mm, buffered    0.50
+six-bank read mux (``mux4`` then ``mux2``)             0.75
+newest-copy select, 7 to 1                             0.75
+saturating increment of one byte lane                  1.20
+lane select into U3                                    0.32
+U3 register setup                                      0.35
+total with 5% derate                                   4.58
+=====================================================  ==========
+
+With the setup uncertainty this uses about 4.9 ns of the 9.77 ns period.
+The six 13-bit address compares run from local flops in parallel with the
+read path and finish first. In the sweep lane the decay (a shift, a
+rounding add and a subtract, about 2.5 ns) replaces the select and the
+increment, for about 5.5 ns in all.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the registers.
+
+=================  =========  ==============  ==========================================
+Ports              Outside    Left inside     Placement
+=================  =========  ==============  ==========================================
+``smp_*`` in       3.9 ns     5.57 ns         input flops at the west edge
+``trig_pulse``     4.4 ns     5.07 ns         flop at the east edge
+``rd_*`` out       6.35 ns    3.12 ns         flops at the east edge
+``rd_ready`` in    6.35 ns    3.12 ns         load select of the port flops
+``ring_*``         20 ns      18.8 ns         south edge
+scan, ``shift``    20 ns      18.8 ns         50% of the 40 ns period
+=================  =========  ==============  ==========================================
+
+"Left inside" is the period less the outside delay and the setup
+uncertainty. On the stream, a flop's clock-to-output, the output buffer and
+a short wire take about 0.9 ns with derate. The ``rd_ready`` input buffer,
+its fan-out to the 34 port flops and their load mux take about 1.4 ns.
+
+Crossings
+~~~~~~~~~
+
+The request, the acknowledge and the holding-register-to-capture paths are
+bounded at 9.77 ns. The holding register is loaded at least one sender
+cycle before the request rises and is captured two receiver cycles after
+the request arrives, so the data is stable for at least 59 ns before the
+core captures it and 89 ns before the ring does. The bound leaves a wide
+margin.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core is sized for 52% utilization of cells and macros at placement,
+with width 1.5 times height. The macro sizes come from the kit's LEFs:
+
+==================  =====  =====================  ==========
+Macro               Count  Size (um)              Area (mm2)
+==================  =====  =====================  ==========
+2P 1024x32          6      685.49 x 385.37        1.5850
+2P 512x32           1      685.49 x 219.77        0.1507
+2P 256x32           2      702.83 x 136.97        0.1925
+1P 64x64            1      784.48 x 64.36         0.0505
+total                                             1.9787
+==================  =====  =====================  ==========
+
+With about 0.62 mm2 of cells (32,000 cells at about 19 um2 each), the core
+is (1.979 + 0.62) / 0.52 = 5.00 mm2, or 2,738 x 1,825 um. The figure is
+fixed at RTL freeze from the placed cell area.
+
+Placement
+~~~~~~~~~
+
+* The six banks form two rows of three, justified to the east edge, with
+  80 um between banks (two 40 um halos). A row is 2,216.5 um long. The
+  north row (banks 3 to 5, R0) sits on the north core edge with its pins
+  facing south. The south row (banks 0 to 2, MX) sits on the south edge
+  with its pins facing north. Each macro has its pins on one long edge
+  (Metal2), so both rows face the band between them, which holds the
+  histogram, masks and readout logic.
+* The band is 1,825.3 - 2 x 385.37 = 1,054.5 um high.
+* The four FFT macros stand in the west part of the band as two facing
+  pairs, ``u_ovl`` (R0) over ``u_dly64`` (MX) and ``u_dly128`` (R0) over
+  ``u_dly256`` (MX). Their heights add up to 558.1 um. Five gaps of two
+  halos (400 um) bring the stack to 958.1 um, and the remaining 96 um widen
+  the two facing channels, which leaves a strip of about 48 um of rows in
+  each for the FFT stage logic next to the pins. More of that logic sits
+  east of the stack.
+* Macros keep R0 or MX, sit on the manufacturing grid, and get a 40 um
+  halo. Soft blockages keep cells out of the channel mouths between banks.
+
+Pins
+~~~~
+
+==========================  ===================================  =====  ============
+Edge                        Ports                                Pins   Length (um)
+==========================  ===================================  =====  ============
+west                        ``smp_*``                            25     1,825
+east, band at mid-height    ``rd_*``, ``trig_pulse``             36     1,054
+south, west of bank row     ring, clocks, resets, scan           42     481
+==========================  ===================================  =====  ============
+
+The south pins must stay west of the south bank row and its halo, which
+starts 2,216.5 + 40 um from the east edge and leaves 481 um, a pitch of
+about 11 um.
+
+Power grid and IR drop
+----------------------
+
+The grid has Metal1 rails along the rows, Metal5 horizontal straps and
+TopMetal1 vertical straps, with the block's supply pins on TopMetal1.
+TopMetal2 is left to the chip. The rails join the TopMetal1 straps through
+via stacks. Over each SRAM a macro grid of Metal5 straps crosses the
+macro's Metal4 supply stripes and carries the current up to TopMetal1. The
+SRAMs' ``VDDARRAY!`` pin is joined to ``VDD`` with ``VDD!``, since the
+block has one supply.
+
+The specification limits the static IR drop to 3% of the supply on each
+rail, 36 mV at 1.2 V. Power comes mostly from the SRAMs. From the typical
+Liberty, a 1024x32 read takes 48 pJ and a write 59 pJ, and at the access
+rates of the loop, the FFT and the overlap buffer the ten macros take about
+380 pJ a cycle, or 39 mW. With about 20 mW in cells, we plan for 60 mW,
+50 mA at 1.2 V.
+
+======================================================  ==========
+Part of the path                                        Estimate
+======================================================  ==========
+Metal1 rail between TopMetal1 straps (hot spot)         0.2 mV
+via stack from Metal1 to TopMetal1 (hot spot)           4 mV
+Metal5 macro grid and Via4 arrays (one busy bank)       2 mV
+total                                                   about 6 mV
+======================================================  ==========
+
+The hot spot is taken at five times the average cell current density, and
+the busy bank is read and written in each cycle (about 9 mA).
+
+These are hand estimates on the kit's sheet and via resistances. The
+sign-off analysis at the workload's power is the figure that counts.
+
+Routing
+-------
+
+Signals route on Metal1 to Metal5. The SRAMs block Metal1 to Metal4, so
+only Metal5 crosses them, and it carries the macro grid there. No signal
+needs to cross a macro, because the banks face the band and the FFT
+pairs face their channels. The bank pin edges carry 380 signal pins
+each, most of them tied off (built-in test, byte masks, the unused data
+inputs of port A), and the ties are placed just outside the halos so that
+they do not crowd the address and data buses in the channels.
+
+Test structure and clock gating
+-------------------------------
+
+Every flop is a scan flop. The chains are stitched after the first global
+placement, eight on ``clk`` and one on ``ring_clk``. No chain crosses
+domains, and none ends on a synchronizer's first stage. The ring chain is
+about 540 flops, set by the two images and the configuration holding
+register, and the eight core chains are balanced among themselves. Shift
+runs at 40 ns in both domains.
+
+In ``scan_mode`` the SRAMs' memory enables are held low, so shifting
+cannot write a memory. The SRAMs' built-in test inputs are tied inactive and their
+``*_DLY`` pins tied high.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``psm_clock_gate``, with the test
+enable on ``scan_en``. They gate the FFT stages and delay lines, the bank
+read registers and the transfer holding and capture registers.
+
+Verification
+------------
+
+The testbench is written from the interface specification by someone other
+than the RTL's author and checks against the reference model. It has twelve
+runs. The last column gives the rows of the design review that each run
+covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Run
+     - Stimulus and checks
+     - Covers
+   * - ``workload``
+     - Regular strobe, noise and tones, one mask armed late. Counts match
+       the model, ``SPECTRA`` advances, and the run prints the cycles per
+       spectrum (at most 512) and gives the activity for power.
+     - 5, throughput
+   * - ``clear_mid``
+     - Clears in mid-traffic with a mask armed, a mask crossing between a
+       clear command and its boundary, a clear during a stalled readout and
+       updates of a word cleared just before. Checks the counts,
+       ``DROPPED``, no trigger in the window and a whole snapshot.
+     - 1, 9, 15
+   * - ``reset_core``
+     - ``rst_n`` alone for 8 ring cycles in each ``clk`` cycle of both
+       transfers, with masks set and a readout running, and a sample in
+       the first cycle after the reset. Checks the ports, the cut readout,
+       ``CMD_DONE`` against ``CMD`` and the first spectrum.
+     - 2, 3, 13
+   * - ``reset_ring``
+     - ``ring_rst_n`` alone in each ``ring_clk`` cycle of both transfers
+       and each byte of frames for this node and another, with non-zero
+       command counters, and a ``CMD`` write in the first frame after the
+       reset. Checks that no command runs because of the reset, that the
+       other node's frame passes whole and that the first write runs.
+     - 2, 10, 13, 14
+   * - ``reset_both``
+     - Both resets at the minimum length, overlapping in both orders, from
+       a random start state.
+     - 2
+   * - ``stalls_rearm``
+     - Long ``rd_ready`` stalls, a rearm, a readout command and a second
+       mask crossing during the readout. Checks 6144 words and one
+       ``rd_last``, no second trigger and the return to live.
+     - 4, 11
+   * - ``strobe_window``
+     - An irregular strobe within 15 samples of nominal, then beyond it.
+       Checks exact spectra, then the overrun flag and its ack.
+     - 6
+   * - ``ring_b2b``
+     - Frames with no idle byte, two commands in consecutive frames,
+       several commands in one image, a write and a read of one register in
+       consecutive frames, reads of changing status and frames for other
+       nodes.
+     - 7, 12
+   * - ``same_word``
+     - Updates of one word at spacings 1 to 4 with the sweeper on the same
+       words, and after gaps in the stream.
+     - 8, 15
+   * - ``mask_edges``
+     - Masks at their bin and row limits, thresholds 0 and 1023, two masks
+       crossing on one update, ack with a trigger in the same cycle.
+     - masks
+   * - ``saturate_decay``
+     - Counts driven to 255, each decay shift from 0 to 7, several sweep
+       intervals.
+     - saturation, decay
+   * - ``first_frame``
+     - From reset, the first counted spectrum is frame 0 with bin 0 in
+       place.
+     - 3
+
+Besides the testbench:
+
+* a four-state simulation from reset in which no control output is unknown,
+* a scan shift simulation through all nine chains,
+* the testbench on the synthesized and routed netlists from random start
+  states, and the equivalence check of each netlist against the RTL,
+* the models of the transfer handshake and of the update loop, described in
+  the protocol model section below.
+
+Item 13 needs metastability to show, which simulation does not model, so
+the load rule behind it is checked by reading the RTL of the transfer.
+
+.. include:: datapath.rst
+
+.. include:: protocol_models.rst

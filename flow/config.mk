@@ -1,0 +1,47 @@
+# THREADS
+export LAYOUT_THREADS ?= 8
+
+# FLOORPLAN
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN = 10.08 11.34
+export MACRO_HALO = 40
+export SITE = CoreSite
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL = Metal2
+
+# SCAN
+export SCAN_CELL_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+export SCAN_CHAINS_CLK = 8
+export SCAN_CHAINS_RING_CLK = 1
+export SCAN_STRIP = 40
+
+# POWER GRID
+export PDN_RAIL_WIDTH = 0.44
+export PDN_TOP_WIDTH = 2.2
+export PDN_TOP_PITCH = 75.6
+export PDN_TOP_OFFSET = 18.9
+export PDN_M5_WIDTH = 2.0
+export PDN_M5_PITCH = 90.72
+export PDN_M5_OFFSET = 20.79
+export PDN_MACRO_M5_WIDTH = 2.0
+export PDN_MACRO_M5_PITCH = 15.0
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_MAX_SKEW = 0.15
+
+# GLOBAL ROUTE
+export GRT_ADJUST_METAL2 = 0.65
+export GRT_ADJUST_METAL3 = 0.5
+export GRT_ADJUST_METAL4 = 0.15
+export GRT_ADJUST_METAL5 = 0.15

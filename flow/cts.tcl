@@ -1,0 +1,37 @@
+source $::env(FLOW_DIR)/common.tcl
+open_stage
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# CLOCK TREE
+# Leaf clusters stay at eight sinks because the kit's fanout limit of 8 binds clock nets too.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -max_skew $::env(CTS_MAX_SKEW)
+detailed_placement
+
+# Port budgets count from the mean clock arrival, so the constraints are read again on the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew
+
+# SETUP AND HOLD
+repair_timing -setup -setup_margin $setup_margin_ns(cts)
+repair_timing -hold -hold_margin $hold_margin_ns
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage

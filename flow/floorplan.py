@@ -1,0 +1,229 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import re
+import sys
+
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+GRID = 0.005
+
+# MACROS
+BANK = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+OVERLAP = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+DELAY_2P = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+DELAY_1P = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# PIN SIDES
+PIN_SIDES = [
+    ("left", re.compile(r"smp_")),
+    ("right", re.compile(r"(rd_|trig_)")),
+    ("bottom", re.compile(r"(ring_|clk$|rst_n$|scan_)")),
+]
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "SIZE" and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes
+
+
+def read_netlist(path, top):
+    instances = []
+    ports = []
+    inside = False
+    statement = ""
+    with open(path) as netlist:
+        for line in netlist:
+            line = line.split("//")[0]
+            if not inside:
+                if re.match(r"\s*module\s+" + re.escape(top) + r"\b", line):
+                    inside = True
+                continue
+            if re.match(r"\s*endmodule", line):
+                break
+            statement += line
+            if ";" not in line and "(" not in line:
+                continue
+            match = re.match(r"\s*(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*([^;]+);", statement)
+            if match:
+                names = [n.strip() for n in match.group(5).split(",")]
+                for name in names:
+                    if match.group(2):
+                        high, low = int(match.group(3)), int(match.group(4))
+                        for bit in range(min(high, low), max(high, low) + 1):
+                            ports.append(f"{name}[{bit}]")
+                    else:
+                        ports.append(name)
+            else:
+                match = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", statement)
+                if match and match.group(1) not in ("wire", "assign", "input", "output", "inout", "reg"):
+                    instances.append((match.group(1), match.group(2)))
+            statement = ""
+    return instances, ports
+
+
+def snap_down(value, step):
+    return math.floor(value / step + 1e-9) * step
+
+
+def snap_up(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def fmt(value):
+    return f"{round(value / GRID) * GRID:.3f}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compute the psm floorplan and write it as OpenROAD Tcl.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="psm")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    utilization = float(os.environ.get("CORE_UTILIZATION", "52")) / 100.0
+    aspect = float(os.environ.get("CORE_ASPECT_RATIO", "1.5"))
+    margin_x, margin_y = (float(v) for v in os.environ.get("CORE_MARGIN", "10.08 11.34").split())
+    halo = float(os.environ.get("MACRO_HALO", "40"))
+    scan_map = dict(pair.split(":") for pair in os.environ.get("SCAN_CELL_MAP", "").split())
+
+    sizes = read_lef_sizes(args.lef)
+    instances, ports = read_netlist(args.netlist, args.top)
+    if not instances:
+        sys.exit(f"floorplan.py: no instances of {args.top} in {args.netlist}")
+
+    # AREA
+    cell_area = 0.0
+    macro_area = 0.0
+    macro_count = {}
+    missing = set()
+    for master, _ in instances:
+        master = scan_map.get(master, master)
+        if master not in sizes:
+            missing.add(master)
+            continue
+        width, height = sizes[master]
+        if master.startswith("RM_IHPSG13"):
+            macro_area += width * height
+            macro_count[master] = macro_count.get(master, 0) + 1
+        else:
+            cell_area += width * height
+    if missing:
+        sys.exit("floorplan.py: no LEF size for " + " ".join(sorted(missing)))
+    expected = {BANK: 6, OVERLAP: 1, DELAY_2P: 2, DELAY_1P: 1}
+    if macro_count != expected:
+        sys.exit(f"floorplan.py: macros {macro_count}, expected {expected}")
+
+    core_area = (cell_area + macro_area) / utilization
+    height = math.sqrt(core_area / aspect)
+    width = aspect * height
+
+    # OUTLINE
+    bank_width, bank_height = sizes[BANK]
+    stack = [sizes[DELAY_2P][1], sizes[DELAY_1P][1], sizes[DELAY_2P][1], sizes[OVERLAP][1]]
+    channel_min = 2 * halo + 10 * ROW_HEIGHT
+    band_min = sum(stack) + 3 * 2 * halo + 2 * channel_min
+    height = max(height, 2 * bank_height + band_min)
+    height = snap_up(height, ROW_HEIGHT)
+    width = snap_up(max(width, 3 * bank_width + 4 * 2 * halo), SITE_WIDTH)
+
+    # BANK ROWS
+    bank_gap = 2 * halo
+    placements = []
+    bank_x = []
+    for column in range(3):
+        x = width - bank_width - (2 - column) * (bank_width + bank_gap)
+        bank_x.append(snap_down(x, SITE_WIDTH))
+    north_y = height - bank_height
+    for column in range(3):
+        placements.append((BANK, f"*u_bank{column}.*", bank_x[column], 0.0, "MX"))
+        placements.append((BANK, f"*u_bank{column + 3}.*", bank_x[column], north_y, "R0"))
+
+    # FFT STACK
+    band_low = bank_height
+    band_high = north_y
+    channel = (band_high - band_low - sum(stack) - 3 * 2 * halo) / 2
+    y_dly256 = snap_up(band_low + 2 * halo, ROW_HEIGHT)
+    y_dly128 = snap_up(y_dly256 + stack[0] + channel, ROW_HEIGHT)
+    y_dly64 = snap_up(y_dly128 + stack[1] + 2 * halo, ROW_HEIGHT)
+    y_ovl = snap_down(band_high - 2 * halo - stack[3], ROW_HEIGHT)
+    placements.append((DELAY_2P, "*u_dly256.*", 0.0, y_dly256, "MX"))
+    placements.append((DELAY_1P, "*u_dly128.*", 0.0, y_dly128, "R0"))
+    placements.append((DELAY_2P, "*u_dly64.*", 0.0, y_dly64, "MX"))
+    placements.append((OVERLAP, "*u_ovl.*", 0.0, y_ovl, "R0"))
+
+    # CHANNEL MOUTHS
+    blockages = []
+    for column in range(2):
+        x_low = bank_x[column] + bank_width - halo
+        x_high = bank_x[column + 1] + halo
+        blockages.append((x_low, band_low + halo, x_high, band_low + 2 * halo))
+        blockages.append((x_low, band_high - 2 * halo, x_high, band_high - halo))
+
+    # PINS
+    sides = {"left": [], "right": [], "bottom": []}
+    for port in ports:
+        for side, pattern in PIN_SIDES:
+            if pattern.match(port):
+                sides[side].append(port)
+                break
+        else:
+            sys.exit(f"floorplan.py: port {port} has no side")
+    west_low = y_dly64 + stack[2] + halo
+    west_high = y_ovl - halo
+    east_span = 3.0 * len(sides["right"])
+    east_low = height / 2 - east_span / 2
+    east_high = height / 2 + east_span / 2
+    south_low = 2 * halo
+    south_high = bank_x[0] - halo
+    regions = {
+        "left": (west_low, west_high),
+        "right": (east_low, east_high),
+        "bottom": (south_low, south_high),
+    }
+
+    used = cell_area + macro_area
+    with open(args.output, "w") as out:
+        out.write(f"# Generated by flow/floorplan.py from {os.path.basename(args.netlist)}; do not edit.\n")
+        out.write(f"# Cells {cell_area:.0f} um2 with scan flops, macros {macro_area:.0f} um2, ")
+        out.write(f"utilization {100 * used / (width * height):.1f}%.\n\n")
+        out.write("# OUTLINE\n")
+        die = (width + 2 * margin_x, height + 2 * margin_y)
+        out.write(f"initialize_floorplan -site $::env(SITE) -die_area {{0 0 {fmt(die[0])} {fmt(die[1])}}} "
+                  f"-core_area {{{fmt(margin_x)} {fmt(margin_y)} {fmt(margin_x + width)} {fmt(margin_y + height)}}}\n\n")
+        out.write("# MACROS\n")
+        for master, pattern, x, y, orientation in placements:
+            out.write(f"place_by_query {master} {pattern} {fmt(margin_x + x)} {fmt(margin_y + y)} {orientation}\n")
+        out.write("\n# CHANNEL MOUTHS\n")
+        for x_low, y_low, x_high, y_high in blockages:
+            out.write(f"create_blockage -soft -region {{{fmt(margin_x + x_low)} {fmt(margin_y + y_low)} "
+                      f"{fmt(margin_x + x_high)} {fmt(margin_y + y_high)}}}\n")
+        out.write("\n# PINS\n")
+        for side in ("left", "right", "bottom"):
+            low, high = regions[side]
+            margin = margin_x if side == "bottom" else margin_y
+            names = " ".join(sides[side])
+            out.write(f"set_io_pin_constraint -region {side}:{fmt(margin + low)}-{fmt(margin + high)} "
+                      f"-group -order -pin_names {{{names}}}\n")
+    print(f"floorplan.py: core {width:.2f} x {height:.2f} um, channel {channel:.1f} um, "
+          f"cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2, "
+          f"utilization {100 * used / (width * height):.1f}%")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,39 @@
+source $::env(FLOW_DIR)/common.tcl
+open_stage 1
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_METAL4)
+set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_METAL5)
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $::env(STAGE_OUTPUT)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+repair_timing -setup -setup_margin $setup_margin_ns(groute)
+repair_timing -hold -hold_margin $hold_margin_ns
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $::env(STAGE_OUTPUT)/congestion_repaired.rpt -verbose
+
+# Legalizing and routing again move the hold buffers, so hold is repaired once more on the new routes.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin_ns
+detailed_placement
+global_route -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage

@@ -1,0 +1,91 @@
+include flow/config.mk
+
+LAYOUT_STAGES := floorplan scan_swap pdn place scan_stitch repair cts groute droute fill final
+
+RESULTS ?= build/psm
+TECH_FILE ?= build/psm/tech/tech.tcl
+NETLIST_FILE ?= $(or $(SYNTH_NETLIST),$(RESULTS)/synth/psm.v)
+export FLOW_DIR := $(CURDIR)/flow
+export TECH_TCL = $(abspath $(TECH_FILE))
+export NETLIST = $(abspath $(NETLIST_FILE))
+export SDC_FILE = $(abspath constraints/psm_func.sdc)
+
+# STAGE INPUTS
+# A stage runs again only when the content of its inputs changes: the scripts, the
+# previous stage's database, the technology set-up and the settings it reads.
+COMMON_FILES := flow/common.tcl $(TECH_FILE) $(wildcard constraints/*.sdc)
+COMMON_VARS := LAYOUT_THREADS
+
+floorplan_FILES := flow/floorplan.py flow/floorplan.tcl $(NETLIST_FILE)
+floorplan_VARS := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_HALO SITE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_CELL_MAP
+scan_swap_FILES := flow/scan_swap.tcl
+scan_swap_VARS := SCAN_CELL_MAP
+pdn_FILES := flow/pdn.tcl
+pdn_VARS := PDN_RAIL_WIDTH PDN_TOP_WIDTH PDN_TOP_PITCH PDN_TOP_OFFSET PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_MACRO_M5_WIDTH PDN_MACRO_M5_PITCH
+place_FILES := flow/place.tcl
+place_VARS := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+scan_stitch_FILES := flow/scan_stitch.tcl
+scan_stitch_VARS := SCAN_CELL_MAP SCAN_CHAINS_CLK SCAN_CHAINS_RING_CLK SCAN_STRIP
+repair_FILES := flow/repair.tcl
+repair_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+cts_FILES := flow/cts.tcl
+cts_VARS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_SKEW MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+groute_FILES := flow/groute.tcl
+groute_VARS := GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_METAL4 GRT_ADJUST_METAL5 MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+droute_FILES := flow/droute.tcl
+droute_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+fill_FILES := flow/fill.tcl
+fill_VARS :=
+final_FILES := flow/final.tcl flow/merge_gds.py
+final_VARS :=
+
+.PHONY: layout $(LAYOUT_STAGES) FORCE
+FORCE:
+
+layout: final
+
+define STAGE_RULE
+$(1)_INPUT := $(if $(2),$(CURDIR)/$(RESULTS)/$(2)/psm.odb)
+
+$(RESULTS)/$(1)/inputs.sha256: FORCE $(if $(2),$(RESULTS)/$(2)/psm.odb,$(TECH_FILE) $(NETLIST_FILE))
+	@mkdir -p $$(@D)
+	@{ sha256sum $$(COMMON_FILES) $$($(1)_FILES) $$($(1)_INPUT); \
+	   echo '$$(foreach name,$$(COMMON_VARS) $$($(1)_VARS),$$(name)=$$($$(name)))'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(RESULTS)/$(1)/psm.odb: $(RESULTS)/$(1)/inputs.sha256
+	$$(if $$(LAYOUT_TOOL),,$$(error LAYOUT_TOOL is not set; the tool include defines it))
+	@echo "layout stage $(1)"
+	STAGE_INPUT=$$($(1)_INPUT) STAGE_OUTPUT=$(CURDIR)/$(RESULTS)/$(1) \
+	  $$(LAYOUT_TOOL) $(CURDIR)/flow/$(1).tcl > $(RESULTS)/$(1)/$(1).log 2>&1 \
+	  || { tail -20 $(RESULTS)/$(1)/$(1).log; exit 1; }
+
+$(1): $(RESULTS)/$(1)/psm.odb
+endef
+
+$(eval $(call STAGE_RULE,floorplan,))
+$(eval $(call STAGE_RULE,scan_swap,floorplan))
+$(eval $(call STAGE_RULE,pdn,scan_swap))
+$(eval $(call STAGE_RULE,place,pdn))
+$(eval $(call STAGE_RULE,scan_stitch,place))
+$(eval $(call STAGE_RULE,repair,scan_stitch))
+$(eval $(call STAGE_RULE,cts,repair))
+$(eval $(call STAGE_RULE,groute,cts))
+$(eval $(call STAGE_RULE,droute,groute))
+$(eval $(call STAGE_RULE,fill,droute))
+$(eval $(call STAGE_RULE,final,fill))
+
+# PICTURES
+# OpenROAD cannot read the router's database, so the pictures are drawn from the DEF.
+doc/floorplan.png: $(RESULTS)/repair/psm.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$(RESULTS)/repair/psm.def PICTURE=$(CURDIR)/$@ \
+	  openroad -no_init -exit flow/picture.tcl > $(RESULTS)/repair/picture.log 2>&1
+
+doc/layout.png: $(RESULTS)/final/psm.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$(RESULTS)/final/psm.def PICTURE=$(CURDIR)/$@ \
+	  openroad -no_init -exit flow/picture.tcl > $(RESULTS)/final/picture.log 2>&1
+
+# TARGET CHECK
+.PHONY: check-targets
+check-targets: $(RESULTS)/repair/psm.odb
+	python3 flow/check_targets.py --def $(RESULTS)/repair/psm.def --tech $(TECH_FILE)

@@ -1,0 +1,260 @@
+#!/usr/bin/env python3
+"""Build the technology set-up for psm from the installed kit and flow platform."""
+
+import argparse
+import json
+import os
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+
+# CORNERS
+# The SRAMs are characterized at -55 C for the fast corner, the standard cells at -40 C.
+CORNERS = {
+    "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
+    "typ": ("typ_1p20V_25C", "typ_1p20V_25C"),
+    "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
+}
+
+# LAYERS
+SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_LAYERS = ["Metal1", "Metal5", "TopMetal1"]
+UNUSED_LAYERS = ["TopMetal2"]
+
+# CELL LISTS
+DONT_USE = [
+    "sg13g2_lgcp_1",       # clock gates only where the RTL instantiates them
+    "sg13g2_slgcp_1",
+    "sg13g2_sighold",
+    "sg13g2_dfrbp_2",
+    "sg13g2_dlhq_1",
+    "sg13g2_dlhr_1",
+    "sg13g2_dlhrq_1",
+    "sg13g2_dllr_1",
+    "sg13g2_dllrq_1",
+    "sg13g2_ebufn_2",
+    "sg13g2_ebufn_4",
+    "sg13g2_ebufn_8",
+    "sg13g2_einvn_2",
+    "sg13g2_einvn_4",
+    "sg13g2_einvn_8",
+    "sg13g2_sdfbbp_1",
+    "sg13g2_antennanp",
+    "sg13g2_decap_4",
+    "sg13g2_decap_8",
+    "sg13g2_fill_1",
+    "sg13g2_fill_2",
+    "sg13g2_fill_4",
+    "sg13g2_fill_8",
+]
+SCAN_FLOPS = ["sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2"]
+CTS_BUFFERS = ["sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"]
+CTS_ROOT_BUFFER = "sg13g2_buf_16"
+DELAY_CELLS = ["sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1"]
+HOLD_BUFFERS = DELAY_CELLS + ["sg13g2_buf_1"]
+TIE_HIGH = ("sg13g2_tiehi", "L_HI")
+TIE_LOW = ("sg13g2_tielo", "L_LO")
+FILL_CELLS = ["sg13g2_fill_8", "sg13g2_fill_4", "sg13g2_fill_2", "sg13g2_fill_1"]
+DECAP_CELLS = ["sg13g2_decap_8", "sg13g2_decap_4"]
+ANTENNA_CELL = ("sg13g2_antennanp", "A")
+
+# Synthesis maps to plain flops, which are swapped for scan flops after the floorplan.
+SYNTH_DONT_USE = DONT_USE + SCAN_FLOPS + DELAY_CELLS
+
+# SETUP MARGINS
+# Share of each clock period held back at each stage, tapering to none at sign-off.
+SETUP_MARGIN = {"place": 0.08, "cts": 0.05, "groute": 0.03, "final": 0.0}
+HOLD_MARGIN_NS = 0.1
+
+
+def liberty_cells(path):
+    text = Path(path).read_text(errors="replace")
+    return set(re.findall(r'^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)', text, re.M))
+
+
+def liberty_pins(path, cell):
+    text = Path(path).read_text(errors="replace")
+    start = re.search(r'^\s*cell\s*\(\s*"?%s"?\s*\)' % re.escape(cell), text, re.M)
+    end = re.search(r'^\s*cell\s*\(', text[start.end():], re.M)
+    body = text[start.end(): start.end() + end.start()] if end else text[start.end():]
+    return set(re.findall(r'^\s*pin\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)', body, re.M))
+
+
+def lef_macros(path):
+    return set(re.findall(r"^MACRO\s+(\S+)", Path(path).read_text(errors="replace"), re.M))
+
+
+def lef_layers(path):
+    return re.findall(r"^LAYER\s+(\S+)", Path(path).read_text(errors="replace"), re.M)
+
+
+def platform_rc(path):
+    """set_layer_rc and set_wire_rc values of the platform's correlated set-up."""
+    layers, vias, wires = {}, {}, {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0] not in ("set_layer_rc", "set_wire_rc"):
+            continue
+        options = dict(zip(words[1::2], words[2::2])) if words[0] == "set_layer_rc" else {}
+        if words[0] == "set_layer_rc" and "-layer" in options:
+            layers[options["-layer"]] = (float(options["-resistance"]), float(options["-capacitance"]))
+        elif words[0] == "set_layer_rc" and "-via" in options:
+            vias[options["-via"]] = float(options["-resistance"])
+        else:
+            kind = words[1].lstrip("-")
+            values = dict(zip(words[2::2], words[3::2]))
+            wires[kind] = (float(values["-resistance"]), float(values["-capacitance"]))
+    return layers, vias, wires
+
+
+def find_view(folders, relative):
+    for folder in folders:
+        path = folder / relative
+        if path.exists():
+            return path
+    raise SystemExit(f"make_tech: no {relative} in {', '.join(map(str, folders))}")
+
+
+def tcl_list(items):
+    return "{" + " ".join(str(item) for item in items) + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=str(ROOT / "build/psm/tech"))
+    parser.add_argument("--design", default=str(ROOT / "design.json"))
+    parser.add_argument("--period-ns", type=float, default=None)
+    arguments = parser.parse_args()
+
+    pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
+    sram = pdk / "libs.ref/sg13g2_sram"
+    design = json.loads(Path(arguments.design).read_text())
+    macros = design["macros"]
+    period = arguments.period_ns or design["clocks"][0]["period_ns"]
+
+    # STANDARD CELL VIEWS
+    # Taken from the platform, which the sign-off run reads too.
+    tech_lef = platform / "lef/sg13g2_tech.lef"
+    cell_lef = platform / "lef/sg13g2_stdcell.lef"
+    cell_gds = platform / "gds/sg13g2_stdcell.gds"
+    libs = {corner: [platform / f"lib/sg13g2_stdcell_{cells}.lib"] for corner, (cells, _) in CORNERS.items()}
+
+    # MACRO VIEWS
+    macro_folders = [platform, sram]
+    macro_lefs = [find_view(macro_folders, f"lef/{name}.lef") for name in macros]
+    macro_gds = [find_view(macro_folders, f"gds/{name}.gds") for name in macros]
+    for corner, (_, memories) in CORNERS.items():
+        libs[corner] += [find_view(macro_folders, f"lib/{name}_{memories}.lib") for name in macros]
+
+    for path in [tech_lef, cell_lef, cell_gds, *sum(libs.values(), [])]:
+        if not path.exists():
+            raise SystemExit(f"make_tech: {path} is missing")
+
+    # CHECKS AGAINST THE KIT
+    cells = liberty_cells(libs["slow"][0])
+    for corner in ("typ", "fast"):
+        if liberty_cells(libs[corner][0]) != cells:
+            raise SystemExit(f"make_tech: the {corner} library has other cells than the slow one")
+    if lef_macros(cell_lef) != cells:
+        raise SystemExit("make_tech: the cell LEF and the Liberty disagree")
+    named = DONT_USE + SCAN_FLOPS + CTS_BUFFERS + HOLD_BUFFERS + FILL_CELLS + DECAP_CELLS
+    named += [TIE_HIGH[0], TIE_LOW[0], ANTENNA_CELL[0], CTS_ROOT_BUFFER]
+    missing = sorted(set(named) - cells)
+    if missing:
+        raise SystemExit(f"make_tech: not in the kit: {' '.join(missing)}")
+    for cell, pin in (TIE_HIGH, TIE_LOW, ANTENNA_CELL):
+        if pin not in liberty_pins(libs["slow"][0], cell):
+            raise SystemExit(f"make_tech: {cell} has no pin {pin}")
+    layers = lef_layers(tech_lef)
+    for layer in SIGNAL_LAYERS + SUPPLY_LAYERS + UNUSED_LAYERS:
+        if layer not in layers:
+            raise SystemExit(f"make_tech: no layer {layer} in {tech_lef}")
+
+    # RC PER LAYER
+    layer_rc, via_r, wire_rc = platform_rc(platform / "setRC.tcl")
+    # The platform sets Metal1 to almost no capacitance. Take Metal2's instead, so that
+    # Metal1 jumpers are never estimated lighter than they route.
+    resistance, capacitance = layer_rc["Metal1"]
+    layer_rc["Metal1"] = (resistance, max(capacitance, layer_rc["Metal2"][1]))
+
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    generator = "flow/tech/make_tech.py"
+
+    # TECH.TCL
+    lines = [f"# Generated by {generator} from {pdk} and {platform}.", ""]
+    lines += ["# VIEWS",
+              f"set tech_lef {tech_lef}",
+              f"set cell_lef {cell_lef}",
+              f"set macro_masters {tcl_list(macros)}",
+              f"set macro_lefs {tcl_list(macro_lefs)}",
+              f"set gds_files {tcl_list([cell_gds] + macro_gds)}",
+              f"set corners {tcl_list(CORNERS)}"]
+    for corner, (cells_name, memories) in CORNERS.items():
+        lines.append(f"set corner_name({corner}) {cells_name}")
+        lines.append(f"set lib_files({corner}) {tcl_list(libs[corner])}")
+    lines += ["", "# LAYERS",
+              f"set site CoreSite",
+              f"set signal_layers {tcl_list(SIGNAL_LAYERS)}",
+              f"set min_routing_layer {SIGNAL_LAYERS[0]}",
+              f"set max_routing_layer {SIGNAL_LAYERS[-1]}",
+              f"set supply_layers {tcl_list(SUPPLY_LAYERS)}",
+              f"set unused_layers {tcl_list(UNUSED_LAYERS)}",
+              "", "# CELL LISTS",
+              f"set dont_use {tcl_list(DONT_USE)}",
+              f"set synth_dont_use {tcl_list(SYNTH_DONT_USE)}",
+              f"set scan_flops {tcl_list(SCAN_FLOPS)}",
+              f"set cts_buffers {tcl_list(CTS_BUFFERS)}",
+              f"set cts_root_buffer {CTS_ROOT_BUFFER}",
+              f"set hold_buffers {tcl_list(HOLD_BUFFERS)}",
+              f"set tie_high {tcl_list(TIE_HIGH)}",
+              f"set tie_low {tcl_list(TIE_LOW)}",
+              f"set fill_cells {tcl_list(FILL_CELLS)}",
+              f"set decap_cells {tcl_list(DECAP_CELLS)}",
+              f"set antenna_cell {ANTENNA_CELL[0]}",
+              f"set antenna_pin {ANTENNA_CELL[1]}",
+              "", "# MARGINS",
+              f"set clock_period {period}"]
+    for stage, share in SETUP_MARGIN.items():
+        lines.append(f"set setup_margin({stage}) {share}")
+        lines.append(f"set setup_margin_ns({stage}) {round(share * period, 4)}")
+    lines += [f"set hold_margin_ns {HOLD_MARGIN_NS}", ""]
+    lines += ["# RC BEFORE EXTRACTION", "proc set_layer_values {} {"]
+    for layer in ["Metal1"] + SIGNAL_LAYERS:
+        resistance, capacitance = layer_rc[layer]
+        lines.append(f"  set_layer_rc -layer {layer} -resistance {resistance:.6e} -capacitance {capacitance:.6e}")
+    for via, resistance in via_r.items():
+        lines.append(f"  set_layer_rc -via {via} -resistance {resistance:.6e}")
+    for kind, (resistance, capacitance) in wire_rc.items():
+        lines.append(f"  set_wire_rc -{kind} -resistance {resistance:.6e} -capacitance {capacitance:.6e}")
+    lines += ["}", ""]
+    (out / "tech.tcl").write_text("\n".join(lines))
+
+    # TECH.MK
+    mk = [f"# Generated by {generator}.",
+          f"TECH_LEF := {tech_lef}",
+          f"CELL_LEF := {cell_lef}",
+          f"MACRO_LEFS := {' '.join(map(str, macro_lefs))}",
+          f"GDS_FILES := {' '.join(map(str, [cell_gds] + macro_gds))}"]
+    for corner in CORNERS:
+        mk.append(f"LIB_{corner.upper()} := {' '.join(map(str, libs[corner]))}")
+    mk.append(f"DONT_USE := {' '.join(DONT_USE)}")
+    mk.append(f"SYNTH_DONT_USE := {' '.join(SYNTH_DONT_USE)}")
+    (out / "tech.mk").write_text("\n".join(mk) + "\n")
+
+    # PLAIN LISTS
+    lists = {"dont_use": DONT_USE, "cts_cells": CTS_BUFFERS, "hold_cells": HOLD_BUFFERS,
+             "tie_cells": [" ".join(TIE_HIGH), " ".join(TIE_LOW)], "filler_cells": FILL_CELLS,
+             "decap_cells": DECAP_CELLS, "antenna_cells": [" ".join(ANTENNA_CELL)]}
+    for name, items in lists.items():
+        (out / f"{name}.txt").write_text("\n".join(items) + "\n")
+
+    print(f"make_tech: {len(cells)} cells, {len(macros)} macros, {len(DONT_USE)} not used, out {out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -2,7 +2,7 @@
 package psm_pkg;
 
   // DATA PATH
-  localparam int FFT_WIDTH = 14;        // 13 to 15
+  localparam int FFT_WIDTH = 13;        // 13 to 15
   localparam int SMP_WIDTH = 12;
   localparam int FFT_POINTS = 512;
   localparam int ROWS = 48;

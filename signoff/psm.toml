@@ -14,6 +14,29 @@ sdc = ["constraints/psm_func.sdc"]
 name = "shift"
 sdc = ["constraints/psm_shift.sdc"]
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.u_cfg_transfer.request", "u_cfg_cdc.u_cfg_transfer.acknowledge",
+        "u_cfg_cdc.u_status_transfer.request", "u_cfg_cdc.u_status_transfer.acknowledge"]
+reason = "request and acknowledge of the four-phase configuration and status transfers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.u_cfg_transfer.hold_data", "u_cfg_cdc.u_status_transfer.hold_data"]
+reason = "held image words, captured through a clock gate that the synchronized request enables"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, so the tester drives the reset pins from the ports"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

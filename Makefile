@@ -1,0 +1,47 @@
+TOP := psm
+BUILD := build/$(TOP)
+TECH_DIR := $(BUILD)/tech
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+# SOURCES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_SUBMODULES := $(filter-out $(RTL_FILES),$(wildcard rtl/*.sv))
+SDC_FILES := $(wildcard constraints/*.sdc)
+FUNC_SDC := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+
+all: synth
+
+# TECHNOLOGY
+tech: $(TECH_DIR)/tech.tcl
+
+$(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.mk &: flow/tech/make_tech.py design.json
+	python3 flow/tech/make_tech.py --out $(TECH_DIR)
+
+-include $(TECH_DIR)/tech.mk
+
+# SYNTHESIS AND EQUIVALENCE
+include tools/tools.mk
+
+synth: $(SYNTH_NETLIST)
+
+# LAYOUT STAGES
+# flow/stages.mk takes $(SYNTH_NETLIST), $(TECH_DIR)/tech.tcl and the mode SDCs, and
+# builds the stages from floorplan to the final GDS and the hand-off views under $(BUILD).
+-include flow/stages.mk
+
+# CHECKS
+SIGNOFF_CORES ?= 4
+
+early: $(SYNTH_NETLIST)
+	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) -j $(SIGNOFF_CORES)
+
+model:
+	$(MAKE) -C model/murphi
+
+clean:
+	rm -rf $(BUILD)
+
+.PHONY: all tech synth early model clean

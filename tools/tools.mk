@@ -52,3 +52,7 @@ eqcheck: $(EQCHECK_NETLIST) $(TECH_DIR)/tech.tcl
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
 
 .PHONY: eqcheck
+
+# LAYOUT
+# The layout stages are OpenROAD Tcl scripts; this tool runs each one and exits.
+LAYOUT_TOOL ?= laypnr -exit

@@ -89,3 +89,23 @@ doc/layout.png: $(RESULTS)/final/psm.odb flow/picture.tcl
 .PHONY: check-targets
 check-targets: $(RESULTS)/repair/psm.odb
 	python3 flow/check_targets.py --def $(RESULTS)/repair/psm.def --tech $(TECH_FILE)
+
+# PLACED DESIGN CHECK
+# Run in CI on the legalized placement: constraints that match nothing, unconstrained
+# endpoints, illegal macros and unconnected supplies each fail it.
+.PHONY: check-placed
+check-placed: $(RESULTS)/repair/psm.odb
+	@mkdir -p $(RESULTS)/check_placed
+	STAGE_INPUT=$(CURDIR)/$(RESULTS)/repair/psm.odb CHECK_DIR=$(CURDIR)/$(RESULTS)/check_placed \
+	  $(LAYOUT_TOOL) $(CURDIR)/flow/check_placed.tcl > $(RESULTS)/check_placed/check.log 2>&1; \
+	  status=$$?; grep -E "^(constraints that|unconstrained|illegal|placement is|supply|placed design)" $(RESULTS)/check_placed/check.log; exit $$status
+
+# The same check on a constraint file that names a missing port must fail.
+.PHONY: check-placed-bad
+check-placed-bad: $(RESULTS)/repair/psm.odb
+	@mkdir -p $(RESULTS)/check_placed_bad
+	@if SDC_FILE=$(CURDIR)/tests/cases/placed/unmatched.sdc STAGE_INPUT=$(CURDIR)/$(RESULTS)/repair/psm.odb \
+	  CHECK_DIR=$(CURDIR)/$(RESULTS)/check_placed_bad $(LAYOUT_TOOL) $(CURDIR)/flow/check_placed.tcl \
+	  > $(RESULTS)/check_placed_bad/check.log 2>&1; then \
+	  echo "FAIL placed design check passed a constraint that matches nothing"; exit 1; \
+	else echo "PASS placed design check refuses tests/cases/placed/unmatched.sdc"; fi

@@ -24,6 +24,7 @@ $(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.mk &: flow/tech/make_tech.py design.json
 
 # SYNTHESIS AND EQUIVALENCE
 include tools/tools.mk
+include tools/checks.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -31,6 +32,7 @@ synth: $(SYNTH_NETLIST)
 # flow/stages.mk takes $(SYNTH_NETLIST), $(TECH_DIR)/tech.tcl and the mode SDCs, and
 # builds the stages from floorplan to the final GDS and the hand-off views under $(BUILD).
 -include flow/stages.mk
+-include flow/views.mk
 
 # CHECKS
 SIGNOFF_CORES ?= 4

@@ -1,0 +1,42 @@
+source $::env(TECH_TCL)
+set_thread_count $::env(CHECK_THREADS)
+set corner $::env(CORNER)
+
+# One corner a session, so every arrival below belongs to that corner alone.
+define_corners $corner
+foreach file $lib_files($corner) {
+  read_liberty -corner $corner $file
+}
+read_db $::env(STAGE_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_layer_values
+
+# Insertion delay and skew are figures of the tree itself, so the OCV derates of the constraints are taken off.
+unset_timing_derate
+
+if {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# CLOCK PINS
+# Register and macro clock pins are the sinks; clock gates are inner nodes of the tree.
+set table [open $::env(CHECK_OUTPUT) w]
+puts $table "clock\tsinks\tlatency_min_ns\tlatency_mean_ns\tlatency_max_ns\tskew_ns"
+foreach clock {clk ring_clk} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} {
+    error "clock $clock reaches no register"
+  }
+  set arrivals [lsort -real $arrivals]
+  set low [lindex $arrivals 0]
+  set high [lindex $arrivals end]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $table [format "%s\t%d\t%.4f\t%.4f\t%.4f\t%.4f" $clock [llength $arrivals] $low $mean $high [expr {$high - $low}]]
+}
+close $table

@@ -528,6 +528,35 @@ each, most of them tied off (built-in test, byte masks, the unused data
 inputs of port A), and the ties are placed just outside the halos so that
 they do not crowd the address and data buses in the channels.
 
+Clock tree
+----------
+
+Each clock has its own tree from its south-edge pin, with clusters of at
+most eight sinks because the kit's Liberty limits fanout to 8 on clock nets
+too. The SRAM clock pins hang on the register tree of ``clk``.
+
+We hold the trees to the targets below. The skew target of ``clk`` at the
+slow corner is 4% of the period, which keeps the bank read path (about
+1.3 ns left after the SRAM's clock-to-output) and the merge cycle positive
+when the read register is clocked early. The insertion delay is bounded at
+3 ns because the 5% derate on the unshared part of a clock path then costs
+at most 150 ps, half the setup uncertainty. The fast corner has the same
+skew as a share of its shorter insertion. ``ring_clk`` has four times the
+period, and only its skew is held tightly, because its port budget of 20 ns
+counts from the mean arrival.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+==========  ==========  ======  =============  ====================
+Clock       Stage       Corner  Max skew (ps)  Insertion delay (ps)
+==========  ==========  ======  =============  ====================
+clk         all         slow    400            1500 to 3000
+clk         all         fast    250            600 to 1500
+ring_clk    all         slow    300            3000
+ring_clk    all         fast    200            1500
+==========  ==========  ======  =============  ====================
+
 Test structure and clock gating
 -------------------------------
 

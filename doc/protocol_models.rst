@@ -1,0 +1,202 @@
+Protocol models
+===============
+
+Two parts of ``psm`` are protocols rather than data paths: the histogram's
+read-modify-write loop, where the update and sweep lanes share six banks, and
+the configuration transfer between ``ring_clk`` and ``clk``. We check both
+with small Murphi models in ``model/murphi`` before their RTL settles.
+``make -C model/murphi`` generates each verifier with rumur, compiles it
+with ``gcc -O2 -mcx16`` and runs it on two threads. Scratch files and logs
+go to ``build/murphi``.
+
+Results
+-------
+
+=================  ===========  =========  ===================================
+Model              States       Time       Result
+=================  ===========  =========  ===================================
+``update_loop.m``  595,680      150 s      no error, both liveness properties
+``handshake.m``    11,932       under 1 s  no error, both liveness properties
+=================  ===========  =========  ===================================
+
+Most of the update loop's time goes into the liveness proof (about 115 s
+after 35 s of search). Both runs are inside the five-minute limit.
+
+Update loop
+-----------
+
+The model is the loop cycle by cycle at the smallest size where requests
+collide: two banks, two words (word ``L`` in bank ``L mod 2``), counts that
+saturate at 3, and a decay shift of 0, 1 or 2 chosen at reset. Each lane
+has U0 to U3, H1 and H2. A cycle reads port A at the end of U0, merges and
+applies the operation in U2, and writes port B at the end of U3. A read and
+a write of one address on the same edge give undefined read data, which the
+model leaves undefined until something uses it and then lets take any
+value. This is the d = 3 case of the plan.
+
+The inputs are free in every cycle: an update to any word, a freeze with or
+without a crossing update, the sweep interval expiring, a readout stall and
+a rearm. The model contains only the stalls and bypasses of the plan:
+
+* The update lane's U2 compares its word with U3, H1 and H2 of both lanes
+  and takes the newest match, else the read data.
+* The sweeper issues only to a bank that the update lane does not use in
+  that cycle, and never to a word that the update lane issued in the three
+  cycles before.
+* After the crossing update nothing issues. The readout owns port A from the
+  end of the drain until its last word is in the read register, and a rearm
+  then makes the histogram live.
+
+It checks:
+
+* at most one port A access and one port B write per bank in a cycle,
+* every word that has no operation in U0 to U3 equals a ghost copy, to
+  which each update and decay is applied in issue order,
+* every word the readout reads equals the ghost copy,
+* from every state the readout can finish and the histogram go live, and the
+  sweeper can issue (liveness), with no deadlock.
+
+What we decided
+~~~~~~~~~~~~~~~
+
+* The sweep lane has no merge. Its U2 decays the read data as it is. The
+  issue rule keeps update writes to the word at least four cycles ahead, and
+  the sweeper walks 6144 words, so it never returns to a word within three
+  cycles. With two words the model would return, so it also stops the
+  sweeper from issuing to a word that its own U0 to U2 hold.
+* A sweep may issue in the same cycle as the crossing update. It is in the
+  snapshot.
+* The drain is counted from the crossing update's U0 cycle ``c``. The
+  readout's first port A read is in cycle ``c + 4`` or later.
+* Two entries of the same stage never hold one word, because the lanes never
+  issue to one bank in the same cycle. The merge needs no tie rule.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* Byte lanes. A word holds one count. With two lanes of two bits the state
+  space grows past the five-minute limit. The merge forwards whole words,
+  so the lane select does not change ordering.
+* The six-bank read mux, bank and address arithmetic beyond ``L mod 2``, and
+  full 8-bit counts.
+* The clear engine, the masks and the spectrum boundary. A freeze and a
+  rearm may come in any cycle, which includes the boundary.
+* Changes of the decay shift while running.
+
+Configuration handshake
+-----------------------
+
+The model has one configuration register (one bit), one command counter of
+three bits and the fresh flag. The ring side holds the image, raises the
+request and loads the holding register from the image on the same edge, and
+sees the acknowledge through two flops. The core side sees the request
+through two flops, captures the holding register and raises the acknowledge
+on the edge where the request arrives, and drops it when the request has
+gone. The two clocks step in any order, with no rate assumed. The holding
+register has no reset and powers up with any contents.
+
+Each side reads the synchronized level as a message. The ring expects an
+acknowledge only while its request is high, and a release only after it has
+lowered the request. Any other message is an error.
+
+Each reset is asserted between any two edges and clears its own side only.
+A host may write the register or issue a command in any ring cycle outside
+the ring reset. It issues the next command only when the previous one has
+been handled, which stands in for waiting until ``CMD_DONE`` equals
+``CMD``. A rule that can fire once stops all further resets, so the
+liveness properties also cover the handshake with no reset pending.
+
+It checks:
+
+* the holding register never changes while a request is in the core's
+  synchronizer or the acknowledge is high,
+* every acknowledge that the ring acts on is for the image it sent, unless
+  the core was reset in between,
+* after the first transfer that follows a reset and the last write, the core
+  holds the ring's value and has handled its command counter,
+* no command is executed twice or without having been issued, and an issued
+  command is dropped only when a reset comes between,
+* from every state the images come to agree and every issued command is
+  executed (liveness), with no deadlock.
+
+What we decided
+~~~~~~~~~~~~~~~
+
+* The holding register takes the image as it stood before the edge that
+  raises the request. A write that lands on that edge goes out with the next
+  transfer.
+* After a ring reset the request rises at the first ``ring_clk`` edge,
+  because the acknowledge synchronizer resets low. The reset image is
+  therefore always the first transfer, before any write frame can complete.
+* The fresh flag is cleared on the edge where the ring sees the acknowledge
+  of the first transfer.
+* The core takes the whole image on every transfer. Only the command
+  counters are held back: the first image after a core reset and every fresh
+  image set the reference and execute nothing.
+* Each reset is held until the other side has finished its half of the
+  handshake. For a ring reset, both request synchronizer flops and the
+  acknowledge must be low. For a core reset, both acknowledge synchronizer
+  flops must be low. The core needs about three ``clk`` cycles and the ring
+  two ``ring_clk`` cycles, so the specification's minimum of 8 ``ring_clk``
+  cycles covers both.
+
+A command written while the core is in reset, or before its first image
+after that reset arrives, is dropped, and ``CMD_DONE`` then equals ``CMD``.
+The host cannot tell. The specification allows this, since it says that the
+core takes the ring image again without acting on its counters, but a host
+that issues a command right after a core reset must check the effect.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* The status transfer back to the ring, which uses the same handshake. The
+  host's wait on ``CMD_DONE`` reads the core's handled counter directly.
+* Metastability beyond the order of edges. A flop that samples a changing
+  level takes the old or the new value depending on which edge the model
+  fires first.
+* The clock ratio. Dropping it makes the model cover every ratio, so the
+  reset length is expressed as the handshake state it must reach.
+
+Counterexamples
+---------------
+
+Neither model fails as written. Each rule above was also removed from the
+model one at a time, and each removal gives a counterexample. These are the
+cases that the testbench must cover, with the rule that prevents them.
+Cycle numbers count from the first operation in the trace.
+
+=====  ==========================================================  ===============================================
+Case   Shortest trace                                              Rule
+=====  ==========================================================  ===============================================
+1      Crossing update to word 0 issues in cycle 0. With a drain    First readout read no earlier than cycle
+       of three cycles the readout reads word 0 in cycle 3, on      ``c + 4``.
+       the edge where the update writes it, and streams 0 where
+       1 is due.
+2      Updates to word 0 in cycles 0 and 3. The second reads on     U2 compares with H2 of both lanes.
+       the edge of the first write. Without H2 in the merge it
+       uses the undefined read data and stores 1 where 2 is due.
+3      Update to word 0 in cycle 0, sweep of word 0 in cycle 3.     No sweep to a word that the update lane issued
+       With the sweeper's rule cut to two cycles the sweep decays   in the three cycles before.
+       undefined read data.
+4      Ring raises the request, the core's first synchronizer       Ring reset held until the core's request
+       flop takes it, and a ring reset comes and goes at once.      synchronizer and acknowledge are low.
+       The ring raises the request again and reloads the
+       holding register while the core is one edge from
+       capturing it.
+5      Ring sends the image and the core acknowledges. A short      Core reset held until the ring's acknowledge
+       core reset drops the acknowledge after the ring's first      synchronizer is low.
+       flop has taken it. The ring sees the old acknowledge,
+       releases, sees the reset's low level, and reloads the
+       holding register while the stale request is still in
+       the core's synchronizer.
+6      Command 1 is executed. A ring reset returns the counter to   A fresh image only sets the reference.
+       0, and the core, acting on the fresh image, executes a
+       command that nobody issued.
+7      Command 1 is executed and the core is reset. If the core's   The first image after a core reset only sets
+       reference returned to 0, the first image after the reset     the reference.
+       would execute command 1 again.
+8      After a ring reset the host writes a command on the edge     The holding register takes the image from
+       that raises the first request. If the holding register       before the edge.
+       took the written value, the command would travel in the
+       fresh image and be dropped.
+=====  ==========================================================  ===============================================

@@ -40,10 +40,14 @@ SIGNOFF_CORES ?= 4
 early: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) -j $(SIGNOFF_CORES)
 
+# CONTINUOUS INTEGRATION
+check:
+	bash checks/ci.sh
+
 model:
 	$(MAKE) -C model/murphi
 
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: all tech synth early model clean
+.PHONY: all tech synth early check model clean

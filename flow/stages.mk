@@ -109,3 +109,19 @@ check-placed-bad: $(RESULTS)/repair/psm.odb
 	  > $(RESULTS)/check_placed_bad/check.log 2>&1; then \
 	  echo "FAIL placed design check passed a constraint that matches nothing"; exit 1; \
 	else echo "PASS placed design check refuses tests/cases/placed/unmatched.sdc"; fi
+
+# The target check on a floorplan with misplaced pins and macros must fail.
+.PHONY: check-targets-bad
+check-targets-bad: $(TECH_FILE)
+	@if python3 flow/check_targets.py --def tests/cases/targets_bad_floorplan.def --tech $(TECH_FILE) \
+	  > $(RESULTS)/check_targets_bad.log 2>&1; then \
+	  echo "FAIL target check passed tests/cases/targets_bad_floorplan.def"; exit 1; \
+	else echo "PASS target check refuses tests/cases/targets_bad_floorplan.def"; fi
+
+# NETLIST OF THE PLACED DESIGN
+.PHONY: placed-netlist
+placed-netlist: $(RESULTS)/repair/psm.v
+
+$(RESULTS)/repair/psm.v: $(RESULTS)/repair/psm.odb flow/write_netlist.tcl
+	STAGE_INPUT=$(CURDIR)/$< NETLIST_OUT=$(CURDIR)/$@ $(LAYOUT_TOOL) $(CURDIR)/flow/write_netlist.tcl \
+	  > $(RESULTS)/repair/write_netlist.log 2>&1

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Continuous integration: the function checks of the sign-off command, the flow through
+# placement with its own checks, equivalence of the placed netlist and the early sign-off.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name: passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAILED"
+  fi
+}
+
+# FUNCTION
+step "sign-off function checks" signoff run signoff/psm.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out build/signoff/ci_function
+
+# FLOW THROUGH PLACEMENT
+step "synthesis" make synth
+step "layout through placement" make repair
+step "placed design checks" make check-placed
+step "placed design check on a bad input" make check-placed-bad
+step "floorplan and scan targets" make check-targets
+step "floorplan target check on a bad input" make check-targets-bad
+
+# EQUIVALENCE AND EARLY SIGN-OFF
+step "placed netlist" make placed-netlist
+step "equivalence of the placed netlist" make eqcheck EQCHECK_NETLIST=build/psm/repair/psm.v
+step "early sign-off on the placed design" signoff run signoff/psm.toml --early build/psm/repair/psm.def --out build/signoff/ci_early
+
+if [ "$failed" -gt 0 ]; then
+  printf 'failed: %s\n' "${failures[@]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -23,7 +23,7 @@ step() {
 }
 
 # FUNCTION
-step "sign-off function checks" signoff run signoff/psm.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out build/signoff/ci_function
+step "sign-off function checks" signoff run signoff/psm.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci_function
 
 # FLOW THROUGH PLACEMENT
 step "synthesis" make synth

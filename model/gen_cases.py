@@ -34,6 +34,7 @@ FACT_INDEX = {
 }
 
 STEP = 65536 / 2055           # one row in 1/64 octave
+MAX_DRAWS = 400
 SHIFTS = range(0, 256, 3)
 
 
@@ -251,15 +252,25 @@ def case_first_frame(width):
         tones = tone_block([(0, 200, 0.4), (tone_bin, 90, 1.0)])
         return add_blocks(add_blocks(case.blocks[base], tones), noise)
 
-    first = case.block(lead_block(100))
-    second = case.block(lead_block(220))
-    case.lead = [first, second]
     ref_level = ref_for(width) - 192
     writes = base_writes(ref_level) + pm.mask_registers(0, 0, 0, 14, 47, 0) + disabled_masks()[4:]
-    case.registers(writes)
     monitor = pm.Monitor(width)
     monitor.configure(writes)
-    frame_zero = monitor.updates(case.blocks[first] + case.blocks[second])
+
+    # The noise is drawn again until a lost LSB in the low product of the stage 4 rotator also moves a
+    # row, because that error reaches the output of the FFT in only about one frame in fifty.
+    for _ in range(MAX_DRAWS):
+        lead = [lead_block(100), lead_block(220)]
+        frame_zero = monitor.updates(lead[0] + lead[1])
+        with pm.rotator_lsb_fault(4):
+            if monitor.updates(lead[0] + lead[1]) != frame_zero:
+                break
+    else:
+        raise ValueError("first_frame: no frame 0 shows an LSB error in the stage 4 rotator")
+    first = case.block(lead[0])
+    second = case.block(lead[1])
+    case.lead = [first, second]
+    case.registers(writes)
     base_updates = monitor.updates(case.blocks[base] * 2)
     check_quiet(monitor, base_updates, case.name)
     result = monitor.spectrum(frame_zero)
@@ -307,8 +318,16 @@ def case_mask_edges(width):
         + pm.mask_registers(1, 0, 511, row_max, 47, 0)
         + pm.mask_registers(2, 0, 511, row_max + 1, 47, 0)
         + pm.mask_registers(3, 1, 511, row_max, 47, 1023),
-        # enables off, and an empty bin range
-        pm.mask_registers(0, 300, 200, 0, 47, 0)
+        # bin 1 in row 0 under a reference above every bin: the crossing is the first update of its spectrum
+        # and lands in word 0, which is also the first word that the readout reads
+        base_writes(pm.WRITABLE[pm.REG_REF])
+        + pm.mask_registers(0, 1, 1, 0, 0, 0)
+        + pm.mask_registers(1, 0, 0, 1, 47, 0)
+        + pm.mask_registers(2, 1, 3, 0, 0, 3)
+        + pm.mask_registers(3, 0, 511, 0, 47, 1023, enable=False),
+        # enables off, and an empty bin range, at the first reference again
+        base_writes(ref_for(width))
+        + pm.mask_registers(0, 300, 200, 0, 47, 0)
         + pm.mask_registers(1, 0, 511, 0, 47, 0, enable=False)
         + pm.mask_registers(2, 0, 0, 0, 47, 0, enable=False)
         + pm.mask_registers(3, 511, 511, 0, 47, 0, enable=False),
@@ -322,7 +341,7 @@ def case_mask_edges(width):
         monitor.configure(writes)
         monitor.ack()
         monitor.rearm()
-        result = monitor.spectrum(updates)
+        result = monitor.spectrum(monitor.updates(case.blocks[base] * 2))
         if number < len(steps) - 1:
             if not result:
                 raise ValueError(f"mask_edges: step {number} does not fire")
@@ -332,7 +351,7 @@ def case_mask_edges(width):
             case.snapshot(monitor.snapshot(), f"after step {number}")
         elif result:
             raise ValueError("mask_edges: the last step fires")
-    expected = [(510, 1), (511, 3), (None, 4), (None, 2)]
+    expected = [(510, 1), (511, 3), (None, 4), (None, 2), (0, 1)]
     for (index, source), seen_index, seen_source in zip(expected, indices, sources):
         if seen_source != source or index is not None and seen_index != index:
             raise ValueError(f"mask_edges: a step fired at {seen_index} on masks {seen_source}")

@@ -1,3 +1,4 @@
+import contextlib
 import pathlib
 import re
 import sys
@@ -212,3 +213,30 @@ def contribution(updates, last=None):
 def mask_hits(updates, mask):
     """Indices of the updates that a mask counts."""
     return [index for index, (bin_index, row) in enumerate(updates) if mask.covers(bin_index, row)]
+
+
+# FAULT INJECTION
+@contextlib.contextmanager
+def rotator_lsb_fault(stage):
+    """The rotator ahead of stage 2, 4, 6 or 8 drops bit 0 of its x_im (w_re + w_im) low product."""
+    rotate = datapath.rotate
+    calls = [0]
+
+    def faulty(point, exponent, width):
+        # the data path model rotates the points of stages 2, 4, 6 and 8 in turn, frame after frame
+        group = calls[0] // datapath.POINTS % 4
+        calls[0] += 1
+        if group != stage // 2 - 1:
+            return rotate(point, exponent, width)
+        x_re, x_im = point
+        w_re, w_im = datapath.twiddle(exponent, width)
+        shift = width - 2
+        product_re = x_re * w_re - x_im * w_im + (x_im & (w_re + w_im) & 1)
+        product_im = x_re * w_im + x_im * w_re
+        return datapath.wrap(product_re >> shift, width), datapath.wrap(product_im >> shift, width)
+
+    datapath.rotate = faulty
+    try:
+        yield
+    finally:
+        datapath.rotate = rotate

@@ -657,6 +657,28 @@ module psm_tb;
     repeat (2) @(posedge ring_clk);
   endtask
 
+  // The first status image after a ring reset is captured on the fifth edge after the release, behind
+  // the request's two synchronizer flops. A read whose byte 1 lands on that edge must still see the
+  // reset copy, so the frame's first byte is sent on the fourth.
+  task automatic ring_reset_probe(output logic [15:0] status);
+    int tag;
+    @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b0;
+    drop_queue();
+    #(RESET_NS);
+    ring_rst_n = 1'b1;
+    drop_queue();
+    repeat (2) @(posedge ring_clk);
+    #1;
+    drop_queue();
+    tag = push_frame(NODE, {1'b1, REG_STATUS}, 16'($urandom));
+    while (!ring_result.exists(tag)) @(posedge ring_clk);
+    status = ring_lost[tag] ? 16'hxxxx : ring_result[tag];
+    ring_result.delete(tag);
+    ring_lost.delete(tag);
+  endtask
+
   task automatic both_resets(input bit access);
     @(posedge ring_clk);
     #1;
@@ -884,9 +906,7 @@ module psm_tb;
       wait_commands_done($sformatf("mask step %0d", step + 1));
     end
     count = fact(F_STEP_SPECTRA + steps - 2);
-    begin logic [15:0] st; read_status(st); $display("DEBUG status %h triggers %0d cycle %0d snaps %0d", st, triggers, cycle, snapshots_done); end
     wait_spectra(count + 4, 4000, "masks off", count);
-    begin logic [15:0] st; read_status(st); $display("DEBUG status %h triggers %0d cycle %0d snaps %0d spectra %0d", st, triggers, cycle, snapshots_done, count); end
     check(triggers == steps - 1, "a disabled mask or an empty range fired");
     readout_now(steps, "masks off readout", count);
     expect_clear();
@@ -1034,8 +1054,10 @@ module psm_tb;
     int crossing;
     int full;
     logic [15:0] dropped;
+    logic [15:0] status;
     longint issue;
     longint finish_latency;
+    longint limit;
     start_case(1'b0, 100);
     wait_spectra(5, 8000, "clear_mid start", count);
     finish_latency = done_latency();
@@ -1092,6 +1114,11 @@ module psm_tb;
     wait_trigger(2, 4000, "crossing ahead of a clear");
     check(trigger_cycle - start_of(crossing) - latency - fact(F_CROSS2_INDEX) inside {[-4 : 4]},
           $sformatf("the DC crossing came %0d cycles after the start of frame %0d", trigger_cycle - start_of(crossing), crossing));
+    limit = cycle + 3 * WORDS;
+    while (snapshots_done < 2 && cycle < limit) begin
+      read_status(status);
+      if (snapshots_done < 2) check(status[ST_CLEARING] === 1'b0, "the held clear started before the rd_last word");
+    end
     wait_snapshot(2, 3 * WORDS, "readout ahead of a clear");
     read_spectra(count);
     full = fact(F_BAIT2_FULL) + at_last(fact(F_CROSS2_INDEX));
@@ -1362,6 +1389,7 @@ module psm_tb;
     int fired;
     int tag;
     longint words;
+    logic [15:0] status;
     start_case(1'b0, 100);
     wait_spectra(3, 6000, "reset_core start", count);
 
@@ -1384,6 +1412,9 @@ module psm_tb;
     wait_cycles(3000);
     check(rd_valid === 1'b0, "rd_valid high after a core reset cut the readout");
     check(words_total == words && snapshots_done == 1, "the readout went on after a core reset");
+    read_status(status);
+    check(status[ST_FROZEN] === 1'b0 && status[ST_BUSY] === 1'b0,
+          $sformatf("the readout command ran again after a core reset: STATUS %h", status));
     wait_commands_done("core reset in a readout");
     wait_spectra(3, 6000, "after a core reset in a readout", count);
     readout_now(2, "after a core reset in a readout", count);
@@ -1523,6 +1554,26 @@ module psm_tb;
     wait_commands_done("after the sweep");
     expect_register(REG_SPECTRA, 16'(frozen_at), "after the sweep");
     check(words_total == words && triggers == 1, "a readout or trigger in the sweep");
+
+    // a command in the first frame taken after a ring reset, and the status copy until the first image
+    for (int step = 0; step < 16; step++) begin
+      wait_cycles(40 + 3 * step);
+      if (step % 2 == 0) begin
+        ring_reset(2, REG_CMD, 16'(1 << CMD_FREEZE));
+        commands = '{1, 0, 0, 0, 0};
+        wait_commands_done($sformatf("command right after ring reset %0d", step));
+      end else begin
+        ring_reset_probe(status);
+        commands = '{0, 0, 0, 0, 0};
+        check(status === 16'h0000, $sformatf("ring reset %0d: STATUS reads %h before the first status image", step, status));
+      end
+    end
+    wait_commands_done("after the command sweep");
+    read_status(status);
+    check(status[ST_FROZEN] === 1'b1 && status[ST_CLEARING] === 1'b0 && status[7:4] === 4'(fact(F_CROSS_MASKS)),
+          $sformatf("after the command sweep: STATUS %h", status));
+    expect_register(REG_SPECTRA, 16'(frozen_at), "after the command sweep");
+    check(words_total == words && triggers == 1, "a readout or trigger in the command sweep");
     write_list(0);
 
     // in a readout, which carries on

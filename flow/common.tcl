@@ -10,12 +10,23 @@ proc read_libraries {} {
   }
 }
 
+# The functional mode holds scan_en at 0, so the shift mode is timed beside it in scenes of
+# its own. Hold repair then covers the scan paths and the reset ports that shift releases.
+proc read_modes {} {
+  read_sdc -mode func $::env(SDC_FILE)
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  if {[lsearch [lmap scene [sta::scenes] {$scene name}] shift_slow] < 0} {
+    define_scene shift_slow -mode shift -liberty $::lib_files(slow)
+    define_scene shift_fast -mode shift -liberty $::lib_files(fast)
+  }
+}
+
 # Stages after the clock tree read the constraints with propagated clocks.
 proc open_stage {{clock_tree_built 0}} {
   set ::clock_tree_built $clock_tree_built
   read_libraries
   read_db $::env(STAGE_INPUT)
-  read_sdc $::env(SDC_FILE)
+  read_modes
   set_layer_values
   set_dont_use $::dont_use
 }

@@ -6,15 +6,16 @@ estimate_parasitics -placement
 
 # CLOCK TREE
 # Leaf clusters stay at eight sinks because the kit's fanout limit of 8 binds clock nets too.
+# No distance between buffers is given: at 151 um it strung the trunks into chains of
+# single buffers, 15 to 16 levels deep across the die.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -max_skew $::env(CTS_MAX_SKEW)
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_skew $::env(CTS_MAX_SKEW)
 detailed_placement
 
 # Port budgets count from the mean clock arrival, so the constraints are read again on the built tree.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_modes
 estimate_parasitics -placement
 report_clock_skew
 

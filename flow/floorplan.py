@@ -175,6 +175,12 @@ def main():
         blockages.append((x_low, band_low + halo, x_high, band_low + 2 * halo))
         blockages.append((x_low, band_high - 2 * halo, x_high, band_high - halo))
 
+    # NORTH-WEST POCKET
+    # Rows west of the north bank row and above u_ovl reach the rest of the core only around
+    # the east end of u_ovl, whose pins face south. Logic placed there wired to u_ovl over
+    # 1.6 mm detours, so the pocket is closed to cells.
+    pocket = (0.0, y_ovl + stack[3] + halo, bank_x[0] - halo, height)
+
     # PINS
     sides = {"left": [], "right": [], "bottom": []}
     for port in ports:
@@ -213,6 +219,10 @@ def main():
         for x_low, y_low, x_high, y_high in blockages:
             out.write(f"create_blockage -soft -region {{{fmt(margin_x + x_low)} {fmt(margin_y + y_low)} "
                       f"{fmt(margin_x + x_high)} {fmt(margin_y + y_high)}}}\n")
+        out.write("\n# NORTH-WEST POCKET\n")
+        x_low, y_low, x_high, y_high = pocket
+        out.write(f"create_blockage -region {{{fmt(margin_x + x_low)} {fmt(margin_y + y_low)} "
+                  f"{fmt(margin_x + x_high)} {fmt(margin_y + y_high)}}}\n")
         out.write("\n# PINS\n")
         for side in ("left", "right", "bottom"):
             low, high = regions[side]

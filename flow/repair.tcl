@@ -4,9 +4,42 @@ open_stage
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# buffer_ports skips inputs under case analysis and a few others, so every port whose net
+# still reaches more than one port buffer gets its buffer here. Clock ports are left to the tree.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set buffer [expr {[llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : ""}]
+  if {$buffer eq "" || [[$buffer getMaster] getName] ne $::env(PORT_BUFFER_CELL)} {
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
+      -buffer_name port_buffer_$name -net_name port_net_$name]
+    set buffer [$block findInst [get_full_name $buffer]]
+  }
+  lappend port_buffers [$buffer getName]
+}
+detailed_placement
+# Timing repair would size or remove these buffers, so they are frozen once placed.
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers]"
+
 # DESIGN RULES
-# This also builds the buffer tree of scan_en, which now reaches every flop.
-repair_design
+# This also builds the buffer tree of scan_en, which now reaches every flop. The slew margin
+# covers the gap between estimated and extracted slew at the SRAM inputs.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 detailed_placement

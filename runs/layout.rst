@@ -57,10 +57,9 @@ placed and the final DEF::
   pass  scan_en tree of 1039 nets, fanout at most 8 (8), 0 loads other than scan pins, buffers and inverters
 
 The chains hold 666 or 667 flops each on ``clk`` and 528 on ``ring_clk``. The
-clock tree reports::
-
-  Latency 2711.9 - 2844.3 ps, skew 132.5 ps, largest slew at a register 86.0 ps
-  Tightest area (1022.4, 1353.6) (1051.2, 1382.4) um: 91% of what detailed routing can fill
+tree of ``clk`` has 2,712 to 2,844 ps of latency, 132.5 ps of skew and at most
+86 ps of slew at a register. The most crowded global-route cell, at (1022, 1354)
+um, is filled to 91% of what the detailed router can use.
 
 Hold at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -99,3 +98,180 @@ Open items
 - The failing case of the target check is ``tests/cases/targets_bad_floorplan.def``.
   It has bank 3 mirrored, a sample pin on the south edge, a flop without scan and
   no chains, and the check reported 16 failures and exited with 1.
+
+Closure of the routed block
+---------------------------
+
+The first full sign-off of this layout failed on hold and removal, on one SRAM
+address slew and on seven unbuffered ports, and the flow results check found
+three endpoints whose global-route slack was more than 3% of the period away
+from extraction. We closed them in four runs of ``make layout`` from the
+floorplan on, each judged by the sign-off command's ``slack``, ``electrical``
+and ``clocks`` checks and by ``make check-flow-results``. The synthesized
+netlist was the same in all of them (29,790 cells).
+
+Run closure-1
+~~~~~~~~~~~~~
+
+Each miss had its own cause, so all five fixes went into one run.
+
+- **Port buffers.** Nothing in the flow buffered the ports, and seven of them
+  met logic directly. The repair stage now runs ``buffer_ports`` with
+  ``sg13g2_buf_4``. The ports that it leaves out (``scan_mode``, held by case
+  analysis, and four ``ring_in_data`` bits in this run) get one by
+  ``insert_buffer``. All 101 port buffers are set dont-touch once placed, so
+  that timing repair keeps them.
+- **Shift-mode hold.** The stages timed the functional mode alone, where
+  ``scan_en`` is 0 and the reset ports have no hold check. The shift mode is now
+  read beside it into two scenes of its own (slow and fast), so every hold
+  repair also covers the scan paths and the removal of the reset ports. In
+  shift the port budget counts from the mean clock arrival, and the ring reset
+  synchronizer is clocked 50 ps after it, which caused the removal miss on
+  ``ring_rst_n``. Hold repair now delays that path.
+- **SRAM input slew.** ``u_hist.u_bank5`` ``A_ADDR[0]`` is driven by an
+  ``inv_1`` over 330 um. Its slew read 0.445 ns at global route, 0.582 ns by our
+  own extraction and 0.647 ns at sign-off, which extracts the slow corner with
+  maximum RC. Estimated slews at the far end of long nets came out up to 25%
+  under extraction, and maximum RC adds about 11%. Design-rule repair now keeps
+  40% of every slew limit and 20% of every capacitance limit in hand (0.357 ns
+  at the SRAM inputs), and it runs again after global route.
+- **Global-route estimate.** The three endpoints outside were read paths from
+  ``u_ovl`` to ``u_ingest.point_data``. Their nets ran 1.6 mm around the macro,
+  mostly on Metal3, which the estimate priced at 1.54 ohm/um (Metal2 at 2.54).
+  A least-squares fit of all 37,969 routed nets against their extracted
+  resistance gives 0.44 ohm/um on Metal2 to Metal5, the extraction rules'
+  value. The technology set-up now takes each layer's resistance from those
+  rules.
+- **Clock tree.** The trunks of ``clk`` were chains of buffers with one or two
+  loads each, 15 to 16 levels deep, because the tree builder placed a buffer
+  every 151 um along them (its least distance, in place of the 100 um asked
+  for). Without a buffer distance the tree is 9 to 10 levels deep. The cluster
+  size stays at 8.
+
+The net behind ``u_ingest.point_data[5]``, before the change of resistance:
+
+=============  ==============  ==========
+Parasitics     Resistance      Capacitance
+=============  ==============  ==========
+Estimate       2,498 ohm       0.277 pF
+Extraction     754 ohm         0.187 pF
+=============  ==============  ==========
+
+All three checks passed, with 8 ps of hold left::
+
+    pass hold/func/fast_1p32V_m40C: 0.007561 ns (at least 0), u_ingest.write_data[9]$_DFFE_PP_/Q to u_ingest.u_ovl.g_512.u_sram/B_DIN[9]
+    pass removal/shift/slow_1p08V_125C: 0.49743 ns (at least 0), ring_rst_n to u_ring_reset_sync.stage1$_DFF_PN0_/RESET_B
+    pass slew/func/slow_1p08V_125C: 0 pins over; worst u_hist.u_bank3.g_1024.u_sram/B_DIN[30] 0.5705 ns (at most 0.5952)
+    pass port_buffers: 0 ports meet logic with no buffer or pad between
+
+Run closure-2
+~~~~~~~~~~~~~
+
+The SRAM input ``B_DIN[9]`` of ``u_ovl`` was repaired to 0.1 ns of hold at
+global route, read 0.04 ns after detailed routing and 0.008 ns at sign-off's
+fast corner, which uses minimum RC. Its hold time is 0.361 ns, so the 0.09 ns
+lost after the last repair takes nearly all the slack. We raised the hold
+margin of the technology set-up from 0.1 to 0.15 ns. Hold rose to 0.065 ns,
+but a capacitance limit then failed::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer4852/X 307.7 fF (at most 300)
+
+That ``dlygate4sd2_1`` stands at (175, 1404) um and drives a net to the south
+edge of ``u_ovl`` at (40, 1091) um over 1,625 um of wire. Its load was
+estimated at 0.179 pF and extracted at 0.271 pF.
+
+Run closure-3
+~~~~~~~~~~~~~
+
+Both long nets came from the same place. West of the north bank row and above
+``u_ovl``, the rows reach the rest of the core only around the east end of
+``u_ovl``, whose pins face south. The placer had put 906 cells there (712
+buffers and tie cells, 117 of ``u_ingest`` and 71 of ``u_fft``), and every net
+from them to ``u_ovl`` took the 1.6 mm detour. The floorplan now covers that
+pocket, from (10.08, 1401.33) to (480.80, 1829.52) um, with a placement
+blockage.
+
+All three checks pass, and the flow results check passes with room::
+
+    pass slew/func/slow_1p08V_125C: 0 pins over; worst u_hist.u_bank0.g_1024.u_sram/B_BIST_DIN[5] 0.375 ns (at most 0.5952)
+    pass hold/func/fast_1p32V_m40C: 0.06578 ns (at least 0), u_hist.u_pipe.s3_data[28]$_DFF_PP0_/Q to u_hist.u_bank1.g_1024.u_sram/B_DIN[28]
+    slack         200 worst setup endpoints at global route: largest gap to extraction -0.074 ns at u_hist.g_read[3].word[6]$_DFF_P_/D, limit 0.293 ns, 0 outside
+
+Run closure-4
+~~~~~~~~~~~~~
+
+A fuller partial sign-off of closure-3 (placement, macros, grid, routing,
+antennas, crossings, corners, parasitics and the constraint checks) failed on
+parasitics alone::
+
+    fail slow_1p08V_125C: 1 of 38196 loaded nets have no or partial parasitics (unrouted or open?): u_fft.u_twiddle8.segment_q\[1\]
+
+In sign-off's extraction that net falls into two pieces, which the routing check
+joins through a cell pin. Its log also showed that sign-off extracts every via
+at the kit's 20 ohm a cut. The flow had set the platform's 2 ohm with
+``set_layer_rc -via``, which also sets the value that ``extract_parasitics``
+reads, so both the flow's estimates and its own extraction ran faster than
+sign-off on every via. A fit of the routed nets confirmed 2 ohm a cut before and
+20 after the change. The technology set-up now takes each via's resistance from
+the technology LEF. The new routing has no broken net, and all four checks
+pass::
+
+    pass removal/shift/slow_1p08V_125C: 0.47805 ns (at least 0), ring_rst_n to u_ring_reset_sync.stage1$_DFF_PN0_/RESET_B
+    pass hold/func/fast_1p32V_m40C: 0.06941 ns (at least 0), u_hist.u_pipe.u3_key[8]$_DFF_PP0_/Q to u_hist.u_bank1.g_1024.u_sram/B_ADDR[8]
+    pass slew/func/slow_1p08V_125C: 0 pins over; worst u_hist.u_bank0.g_1024.u_sram/B_BM[6] 0.4112 ns (at most 0.5952)
+
+The split net was not traced to a cause. It is a router artefact of one
+layout, and the parasitics check must be run on every new one.
+
+Results
+~~~~~~~
+
+Slack, slew and clock figures are the sign-off command's, on the final DEF. The
+last four rows are from the flow results check.
+
+=======================================  ========  =========  =========  =========  =========
+Figure                                   Before    closure-1  closure-2  closure-3  closure-4
+=======================================  ========  =========  =========  =========  =========
+Setup slack, slow (ns)                   +0.319    +1.146     +1.120     +1.004     +1.074
+Hold slack, fast (ns)                    -0.025    +0.008     +0.065     +0.066     +0.069
+Removal, shift, slow (ns)                -0.048    +0.497     +0.772     +0.565     +0.478
+Worst SRAM input slew, slow (ns)         0.647     0.571      0.571      0.375      0.411
+Least capacitance slack, slow (fF)       14.3      14.1       -7.7       30.6       21.6
+Ports without a buffer                   7         0          0          0          0
+Latency of ``clk``, slow (ns)            2.42      1.56       1.57       1.77       1.98
+Clock skew (ps)                          376       192        199        218        139
+Port skew (ps)                           143       99         102        127        85
+Signal-net capacitance, estimate (pF)    304.8     302.7      304.1      285.0      284.2
+Signal-net capacitance, extracted (pF)   304.9     302.7      302.1      284.5      283.4
+Largest global-route slack gap (ns)      -0.364    -0.222     -0.217     -0.074     -0.064
+Endpoints outside 3% of the period       3         0          0          0          0
+=======================================  ========  =========  =========  =========  =========
+
+The closure-4 layout was rebuilt from empty stage and technology folders and
+came out the same, DEF for DEF. On it ``make checks`` passes (four-state runs on
+RTL and netlist, scan shift, flow results, clock targets), as do
+``make check-placed``, ``make check-targets`` and the bad cases of each check,
+which still fail as they must. The equivalence check of the placed netlist
+against the RTL, as CI runs it on the repair stage with ``scan_en`` held at 0,
+passes with the port buffers in place.
+
+Not checked and still open
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- On the closure-4 layout we ran the sign-off checks ``slack``,
+  ``electrical``, ``clocks``, ``parasitics``, ``placement``, ``macros``,
+  ``grid``, ``routing``, ``antenna``, ``crossings``, ``corners``, ``sdc``,
+  ``constrained`` and ``exceptions``, and all passed. DRC (without the
+  density rules) and LVS (SRAMs as black boxes) passed too. IR drop, the
+  sign-off equivalence and RTL checks and the function group were not run on
+  it.
+- The clock latency rose from 1.57 to 1.98 ns over the last two runs, because
+  the tree follows the new placement and now pays 20 ohm a via.
+- Placement-stage estimates still use the platform's single wire resistance
+  of 2.07 ohm/um, almost five times the extraction's. Repair at placement is
+  therefore pessimistic on long nets.
+- The global-route estimate of capacitance is right in total (within 0.2%) but
+  was 35% low on the long Metal5 net along ``u_ovl`` in closure-2.
+- The 64x64 SRAM view still gives its outputs a capacitance limit of zero in
+  the flow, so design-rule repair reports 52 outputs of ``u_dly128`` that it
+  cannot mend. Sign-off reads the kit's value and passes them.

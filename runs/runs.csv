@@ -5,3 +5,7 @@ synth-3,2026-12-23,04a0f22+,synthesis,-0.895,-6.539,,,,515429
 synth-4,2026-12-23,04a0f22+,synthesis,-1.822,-29.766,,,,550379
 synth-5,2026-12-23,04a0f22+,synthesis,-0.928,-24.175,,,,585906
 synth-6,2026-12-23,06b166b+,synthesis,-0.750,-3.212,,,,514689
+closure-1,2026-12-23,d949def+,final,1.146,0.000,0.008,0,0,670305
+closure-2,2026-12-23,d949def+,final,1.120,0.000,0.065,0,0,674404
+closure-3,2026-12-23,673d556+,final,1.004,0.000,0.066,0,0,672662
+closure-4,2026-12-23,408fc17+,final,1.074,0.000,0.069,0,0,672778

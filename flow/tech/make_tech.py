@@ -66,7 +66,9 @@ SYNTH_DONT_USE = DONT_USE + SCAN_FLOPS + DELAY_CELLS
 # SETUP MARGINS
 # Share of each clock period held back at each stage, tapering to none at sign-off.
 SETUP_MARGIN = {"place": 0.08, "cts": 0.05, "groute": 0.03, "final": 0.0}
-HOLD_MARGIN_NS = 0.1
+# Hold into the SRAMs lost 0.09 ns between the last repair and sign-off's fast corner with
+# minimum RC, so 0.1 ns left them with 8 ps.
+HOLD_MARGIN_NS = 0.15
 
 
 def liberty_cells(path):
@@ -107,6 +109,36 @@ def platform_rc(path):
             values = dict(zip(words[2::2], words[3::2]))
             wires[kind] = (float(values["-resistance"]), float(values["-capacitance"]))
     return layers, vias, wires
+
+
+def lef_cut_resistance(path):
+    """Resistance of one cut of each via layer in the technology LEF, in ohms."""
+    values = {}
+    layer = None
+    for line in Path(path).read_text(errors="replace").splitlines():
+        words = line.split("#")[0].split()
+        if len(words) >= 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif len(words) >= 2 and words[0] == "END" and words[1] == layer:
+            layer = None
+        elif layer and len(words) >= 2 and words[0] == "RESISTANCE" and words[1] != "RPERSQ":
+            values[layer] = float(words[1].rstrip(";"))
+    return values
+
+
+def rules_resistance(path):
+    """Unit resistance of each metal layer at its minimum width, from OpenRCX extraction rules."""
+    values = {}
+    lines = Path(path).read_text().splitlines()
+    for index, line in enumerate(lines):
+        words = line.split()
+        if len(words) == 4 and words[0] == "Metal" and words[2] == "RESOVER" and words[3] == "0":
+            for row in lines[index + 2:]:
+                fields = row.split()
+                if len(fields) == 4:
+                    values[f"Metal{words[1]}"] = float(fields[3])
+                    break
+    return values
 
 
 def find_view(folders, relative):
@@ -179,6 +211,23 @@ def main():
     # Metal1 jumpers are never estimated lighter than they route.
     resistance, capacitance = layer_rc["Metal1"]
     layer_rc["Metal1"] = (resistance, max(capacitance, layer_rc["Metal2"][1]))
+    # The platform's unit resistances are fitted to small blocks and run 1.4 to 5.8 times
+    # the extraction's, which made long Metal2 and Metal3 nets far too slow at global route.
+    # Each layer takes the resistance of the extraction rules instead.
+    rcx_rules = platform / "rcx_patterns.rules"
+    rules_r = rules_resistance(rcx_rules)
+    for layer in ["Metal1"] + SIGNAL_LAYERS:
+        if layer not in rules_r:
+            raise SystemExit(f"make_tech: {rcx_rules} gives no resistance for {layer}")
+        layer_rc[layer] = (rules_r[layer], layer_rc[layer][1])
+    # Vias take the kit's 20 ohm a cut from the technology LEF, as sign-off extracts them.
+    # The platform's 2 ohm also reached the flow's own extraction, which read faster than
+    # sign-off's on every via.
+    cut_r = lef_cut_resistance(tech_lef)
+    for via in via_r:
+        if via not in cut_r:
+            raise SystemExit(f"make_tech: {tech_lef} gives no resistance for {via}")
+        via_r[via] = cut_r[via] / 1000.0
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -192,6 +241,7 @@ def main():
               f"set macro_masters {tcl_list(macros)}",
               f"set macro_lefs {tcl_list(macro_lefs)}",
               f"set gds_files {tcl_list([cell_gds] + macro_gds)}",
+              f"set rcx_rules {rcx_rules}",
               f"set corners {tcl_list(CORNERS)}"]
     for corner, (cells_name, memories) in CORNERS.items():
         lines.append(f"set corner_name({corner}) {cells_name}")

@@ -40,6 +40,17 @@ SIGNOFF_CORES ?= 4
 early: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) -j $(SIGNOFF_CORES)
 
+# SIGN-OFF
+# The sign-off command reads the routed block, the GDS and the synthesized netlist;
+# the own checks cover what it does not measure.
+SIGNOFF_THREADS ?= 8
+
+signoff: synth layout views
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(TOP) || status=$$?; \
+	$(MAKE) -k checks check-cases || status=1; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 check:
 	bash checks/ci.sh
@@ -50,4 +61,4 @@ model:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: all tech synth early check model clean
+.PHONY: all tech synth early signoff check model clean

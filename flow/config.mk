@@ -3,6 +3,8 @@ export LAYOUT_THREADS ?= 8
 
 # FLOORPLAN
 export CORE_UTILIZATION = 52
+# Placed cell area at RTL freeze (run closure-4, um2), which sizes the outline.
+export PLACED_CELL_AREA = 672780
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 10.08 11.34
 export MACRO_HALO = 40

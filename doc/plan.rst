@@ -448,6 +448,12 @@ With about 0.62 mm2 of cells (32,000 cells at about 19 um2 each), the core
 is (1.979 + 0.62) / 0.52 = 5.00 mm2, or 2,738 x 1,825 um. The figure is
 fixed at RTL freeze from the placed cell area.
 
+At RTL freeze the routed block (layout run closure-4) has 0.673 mm2 of
+placed cells. The core is therefore (1.979 + 0.673) / 0.52 = 5.10 mm2, or
+2,765.76 x 1,844.64 um, and the die adds the 10.08 um and 11.34 um core
+margins on each side, 2,785.92 x 1,867.32 um. ``flow/config.mk`` holds the
+placed area (``PLACED_CELL_AREA``) that the floorplan script sizes from.
+
 Placement
 ~~~~~~~~~
 

@@ -21,6 +21,16 @@ proc read_modes {} {
   }
 }
 
+# Both modes hold scan_mode and scan_en constant, so the timer gives their nets no slew
+# and design-rule repair leaves them alone, while sign-off judges their slew as wires that
+# switch. Repair therefore runs with the functional mode's case analysis lifted.
+proc repair_design_all_nets {args} {
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Stages after the clock tree read the constraints with propagated clocks.
 proc open_stage {{clock_tree_built 0}} {
   set ::clock_tree_built $clock_tree_built

@@ -15,7 +15,7 @@ report_worst_slack -min
 
 # REPAIR
 # The routed wires show slew and load that placement could not, above all at the SRAM inputs.
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+repair_design_all_nets -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $setup_margin_ns(groute)
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement

@@ -163,6 +163,15 @@ plan's verification section.
      - H1 and H2 advance in every cycle and carry a valid bit, so an entry
        is gone three cycles after its write.
      - ``same_word``, ``clear_mid``
+   * - 16
+     - At ``FFT_WIDTH`` 13 the FFT's scaling by 1/512 and the window leave
+       a full-scale tone at about row 42 with ``REF = 0``. ``REF`` is
+       unsigned and can only move rows down, so rows 43 to 47 are never
+       reached and the histogram spans about 64 dB of its 72 dB.
+     - low
+     - Open. A signed ``REF`` would let the host move the window up; it
+       was not made before RTL freeze and is listed for the next change.
+     - ``mask_edges`` (row 47 only as an upper bound)
 
 Recomputed and found to hold: the overlap buffer's slot mapping and start
 window, the decimation-in-time order, the window's wrap and output order,

@@ -130,8 +130,12 @@ first update of a spectrum.
 The histogram is live, frozen or clearing.
 
 * **Live.** Every update is applied, and the masks count it.
-* **Decay.** While live and ``SWEEP`` is not zero, a sweeper decays one word
-  about every ``SWEEP`` cycles, walking ``L`` from 0 to 6143 and around.
+* **Decay.** While live and ``SWEEP`` is not zero, a sweeper decays at most
+  one word every ``SWEEP`` cycles, walking ``L`` from 0 to 6143 and around.
+  A sweep waits for a cycle in which the updates leave its bank free and
+  have not touched its word for three cycles, so under a full update stream
+  it falls behind a short interval (the testbench saw about one word every
+  three cycles at ``SWEEP = 1``).
   Decay of a count ``c`` is ``c - ceil(c / 2^s)`` on all four bytes, so
   ``s = 0`` clears the word. The exact cycle of each decay is not specified.
   The sweeper pauses while the histogram is frozen or clearing and then

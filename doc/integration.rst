@@ -110,11 +110,12 @@ add, so we share the limit between the levels:
 * The chip keeps 2.0% (24 mV), from its bumps or pads to the block's
   TopMetal1 pins.
 
-The block's share is checked by the block's sign-off run, which feeds each
-rail at the block's pins and reports the drop at the workload's power
-(``ir_drop_pct``). It must read at most 1.0%. The plan's hand estimate is
-about 6 mV, and its power estimate is 60 mW (50 mA at 1.2 V), mostly in the
-SRAMs. The chip's own analysis must hold its part within 2.0% at that current.
+The block's sign-off run feeds each rail at the block's pins and reports
+the drop at the workload's power (``ir_drop_pct``). It judges that figure
+against the full 3%, as the locked limit is written, so the 1.0% share is
+read from its figure by hand. Run ``full3`` measured 0.11% (1.32 mV) at
+84.5 mW (about 70 mA at 1.2 V), of which the SRAMs take 34.6 mW. The chip's
+own analysis must hold its part within 2.0% at that current.
 
 Clocks and port budgets
 -----------------------
@@ -213,25 +214,23 @@ does at the ports is given in the interface specification.
 In scan mode the synchronizers are bypassed, and the tester drives the
 block's reset flops from the ports.
 
-Not signed off yet
-------------------
+Sign-off figures
+----------------
 
-These views come from the current routed database, which has not yet passed
-the block's sign-off run. Until it does, the following are open:
+The views of this release come from the routed database that passed the
+block's sign-off run ``full3`` (``SIGNOFF PASS``, commit ``bc6f587``):
 
-* setup and hold at every corner in both modes, with extracted parasitics
-  and 5% OCV
-* the block's static IR drop against its 1.0% share
-* DRC and LVS of ``psm.gds`` with the kit's decks
-* whether the models match flat timing of the netlist with its SPEF
+==========================================  ============================
+Check                                       Figure
+==========================================  ============================
+setup slack, functional, slow corner        +1.082 ns
+hold slack, functional, fast corner         +0.077 ns
+hold slack, shift, fast corner              +0.124 ns
+static IR drop, ``VDD`` and ``VSS``         0.11% (1.32 mV) of the 1.0% share
+power at the workload, typical corner       84.5 mW
+DRC and LVS                                 0 markers, clean
+==========================================  ============================
 
-The integrator fills in the figures of the sign-off run here:
-
-==========================================  ============  ==============
-Check                                       Figure        Result
-==========================================  ============  ==============
-setup slack, functional, slow corner
-hold slack, functional, fast corner
-static IR drop, ``VDD`` and ``VSS``
-DRC and LVS
-==========================================  ============  ==============
+Not checked: whether the Liberty models match flat timing of the netlist
+with its SPEF at the chip, and the abstract LEF in a chip-level place and
+route.

@@ -581,6 +581,24 @@ Clock gates are ``sg13g2_slgcp_1`` behind ``psm_clock_gate``, with the test
 enable on ``scan_en``. They gate the FFT stages and delay lines, the bank
 read registers and the transfer holding and capture registers.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d90a905``, with ``FFT_WIDTH`` = 13, the width
+that comes nearest 32,000 placed cells (runs/synthesis.rst has the counts at
+13, 14 and 15). From here an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
+
+=====================================  ==========================================
+Figure at freeze                       Value
+=====================================  ==========================================
+synthesized cells                      29,780 (28,750 logic cells)
+placed cells (no fill)                 37,834 (sign-off run full3)
+placed cell area                       0.673 mm2 (layout run closure-4)
+core at 52% and width 1.5 x height     2,765.76 x 1,844.64 um
+die                                    2,785.92 x 1,867.32 um
+=====================================  ==========================================
+
 Verification
 ------------
 

@@ -9,3 +9,6 @@ closure-1,2026-12-23,d949def+,final,1.146,0.000,0.008,0,0,670305
 closure-2,2026-12-23,d949def+,final,1.120,0.000,0.065,0,0,674404
 closure-3,2026-12-23,673d556+,final,1.004,0.000,0.066,0,0,672662
 closure-4,2026-12-23,408fc17+,final,1.074,0.000,0.069,0,0,672778
+layout-1,2026-12-23,d90a905,final,0.590,0.000,0.030,0,0,667159
+signoff-full1,2026-12-23,1f7bde2,sign-off,0.319,0.000,-0.048,0,0,667159
+signoff-full3,2026-12-23,bc6f587,sign-off,1.082,0.000,0.077,0,0,672792

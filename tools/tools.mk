@@ -18,7 +18,8 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(RTL_SUBMODULES) $(SDC_FILES) $(
 EQCHECK ?= eqcheck
 EQCHECK_THREADS ?= 4
 EQCHECK_WALL_S ?= 3600
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_NETLIST ?= $(EQUIV_NETLIST)
 EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
 comma := ,
 empty :=
@@ -51,7 +52,10 @@ eqcheck: $(EQCHECK_NETLIST) $(TECH_DIR)/tech.tcl
 	  echo "log_file: 'eqcheck.log'" ) > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
 
-.PHONY: eqcheck
+# Tool-neutral name of the target, for CI and the documents.
+equivalence: eqcheck
+
+.PHONY: eqcheck equivalence
 
 # LAYOUT
 # The layout stages are OpenROAD Tcl scripts; this tool runs each one and exits.

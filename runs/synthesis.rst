@@ -99,7 +99,7 @@ Unit              Slack   Path
 Equivalence and early checks
 ----------------------------
 
-* ``make eqcheck`` proved the synth-3 and synth-6 netlists equal to the RTL in
+* ``make equivalence`` proved the synth-3 and synth-6 netlists equal to the RTL in
   under ten seconds each, with the ten macros compared at their pins and
   ``scan_en`` held at 0. Glitches and crossings are not judged by that job.
 * ``signoff run --early`` on the synth-6 netlist passed lock, sdc, constrained

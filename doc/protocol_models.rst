@@ -15,12 +15,12 @@ Results
 =================  ===========  =========  ===================================
 Model              States       Time       Result
 =================  ===========  =========  ===================================
-``update_loop.m``  595,680      150 s      no error, both liveness properties
-``handshake.m``    11,932       under 1 s  no error, both liveness properties
+``update_loop.m``  595,680      148 s      no error, both liveness properties
+``handshake.m``    15,460       under 1 s  no error, both liveness properties
 =================  ===========  =========  ===================================
 
 Most of the update loop's time goes into the liveness proof (about 115 s
-after 35 s of search). Both runs are inside the five-minute limit.
+after 33 s of search). Both runs are inside the five-minute limit.
 
 Update loop
 -----------
@@ -87,29 +87,47 @@ Configuration handshake
 -----------------------
 
 The model has one configuration register (one bit), one command counter of
-three bits and the fresh flag. The ring side holds the image, raises the
-request and loads the holding register from the image on the same edge, and
-sees the acknowledge through two flops. The core side sees the request
-through two flops, captures the holding register and raises the acknowledge
-on the edge where the request arrives, and drops it when the request has
-gone. The two clocks step in any order, with no rate assumed. The holding
-register has no reset and powers up with any contents.
+three bits and the fresh flag. The ring side holds the image and has the
+sender's two flops, ``loaded`` and ``request``, as the RTL has them. On an
+edge where both are low and the synchronized acknowledge is low, it loads
+the holding register from the image and sets ``loaded``. The request rises
+on a later edge, while the acknowledge is still low. When the ring sees the
+acknowledge with the request high it clears both flops, and it loads again
+only after the acknowledge has fallen. The ring sees the acknowledge through
+two flops that reset high. The core side sees the request through two
+flops, captures the holding register and raises the acknowledge on the edge
+where the request arrives, and drops it when the request has gone. The two
+clocks step in any order, with no rate assumed. The holding register has no
+reset and powers up with any contents.
 
-Each side reads the synchronized level as a message. The ring expects an
-acknowledge only while its request is high, and a release only after it has
-lowered the request. Any other message is an error.
+Each side reads the synchronized level as a message. An acknowledge that
+the ring sees between the load and the request rise is an error. Between
+transfers the ring waits for the acknowledge to fall, and this also covers
+the high level that its synchronizer shows after a ring reset.
 
 Each reset is asserted between any two edges and clears its own side only.
+A ring reset clears ``loaded`` and ``request`` and leaves the holding
+register as it is. A ring reset may also hit a load edge. The holding
+register then samples the image while the image flops are being reset, and
+the model leaves it undefined. Such a reset takes effect before the next
+``ring_clk`` edge, and the core may take any number of edges in between.
+
 A host may write the register or issue a command in any ring cycle outside
-the ring reset. It issues the next command only when the previous one has
-been handled, which stands in for waiting until ``CMD_DONE`` equals
-``CMD``. A rule that can fire once stops all further resets, so the
-liveness properties also cover the handshake with no reset pending.
+the ring reset, except on the first three ``ring_clk`` edges after it ends.
+A frame whose first byte arrives on the first edge after the reset writes on
+the fourth at the earliest. The host issues the next command only when the
+previous one has been handled, which stands in for waiting until
+``CMD_DONE`` equals ``CMD``. A rule that can fire once stops all further
+resets, so the liveness properties also cover the handshake with no reset
+pending.
 
 It checks:
 
 * the holding register never changes while a request is in the core's
   synchronizer or the acknowledge is high,
+* the request is never high over a holding register that was loaded on the
+  same ``ring_clk`` edge,
+* the core never captures an undefined (torn) holding register,
 * every acknowledge that the ring acts on is for the image it sent, unless
   the core was reset in between,
 * after the first transfer that follows a reset and the last write, the core
@@ -122,12 +140,19 @@ It checks:
 What we decided
 ~~~~~~~~~~~~~~~
 
-* The holding register takes the image as it stood before the edge that
-  raises the request. A write that lands on that edge goes out with the next
-  transfer.
-* After a ring reset the request rises at the first ``ring_clk`` edge,
-  because the acknowledge synchronizer resets low. The reset image is
-  therefore always the first transfer, before any write frame can complete.
+* The holding register is loaded one ``ring_clk`` edge before the request
+  rises. A ring reset on the load edge can tear the word, but ``loaded`` is
+  cleared with it and the request never rises over that word. The next
+  transfer loads the register again before its own request.
+* The holding register takes the image as it stood before the load edge. A
+  write that lands on that edge goes out with the next transfer.
+* After a ring reset the acknowledge synchronizer shows a high level for
+  two edges. With the acknowledge low, the ring loads the reset image on the
+  third ``ring_clk`` edge after the reset ends and raises the request on the
+  fourth. The first write frame lands on the fourth edge at the earliest, so
+  the reset image is always the first transfer. The load could come one
+  edge later and still take the reset image. Any later, and a command in the
+  first frame would travel in the fresh image and be dropped.
 * The fresh flag is cleared on the edge where the ring sees the acknowledge
   of the first transfer.
 * The core takes the whole image on every transfer. Only the command
@@ -138,7 +163,9 @@ What we decided
   acknowledge must be low. For a core reset, both acknowledge synchronizer
   flops must be low. The core needs about three ``clk`` cycles and the ring
   two ``ring_clk`` cycles, so the specification's minimum of 8 ``ring_clk``
-  cycles covers both.
+  cycles covers both. The acknowledge synchronizer that resets high does not
+  make the ring's rule unnecessary, because the model has no clock ratio
+  (case 4).
 
 A command written while the core is in reset, or before its first image
 after that reset arrives, is dropped, and ``CMD_DONE`` then equals ``CMD``.
@@ -151,19 +178,21 @@ What it leaves out
 
 * The status transfer back to the ring, which uses the same handshake. The
   host's wait on ``CMD_DONE`` reads the core's handled counter directly.
-* Metastability beyond the order of edges. A flop that samples a changing
-  level takes the old or the new value depending on which edge the model
-  fires first.
+* Metastability beyond the order of edges, except for the torn holding
+  register. A flop that samples a changing level takes the old or the new
+  value depending on which edge the model fires first.
 * The clock ratio. Dropping it makes the model cover every ratio, so the
   reset length is expressed as the handshake state it must reach.
+* The frame decoder. Its timing enters only as the three idle edges after a
+  ring reset.
 
 Counterexamples
 ---------------
 
-Neither model fails as written. Each rule above was also removed from the
-model one at a time, and each removal gives a counterexample. These are the
-cases that the testbench must cover, with the rule that prevents them.
-Cycle numbers count from the first operation in the trace.
+Neither model fails as written. Each rule in the table was also removed from
+the model on its own, and each removal gives a counterexample. These are the
+cases that the testbench must cover, with the rule that prevents them. Cycle
+numbers count from the first operation in the trace.
 
 =====  ==========================================================  ===============================================
 Case   Shortest trace                                              Rule
@@ -180,23 +209,41 @@ Case   Shortest trace                                              Rule
        undefined read data.
 4      Ring raises the request, the core's first synchronizer       Ring reset held until the core's request
        flop takes it, and a ring reset comes and goes at once.      synchronizer and acknowledge are low.
-       The ring raises the request again and reloads the
-       holding register while the core is one edge from
-       capturing it.
+       The ring's acknowledge synchronizer comes out of reset
+       high and shows the low acknowledge two edges later. The
+       ring then reloads the holding register while the stale
+       request is still in the core's synchronizer.
 5      Ring sends the image and the core acknowledges. A short      Core reset held until the ring's acknowledge
        core reset drops the acknowledge after the ring's first      synchronizer is low.
-       flop has taken it. The ring sees the old acknowledge,
-       releases, sees the reset's low level, and reloads the
-       holding register while the stale request is still in
-       the core's synchronizer.
+       flop has taken it. The ring sees the old acknowledge and
+       clears its request, sees the reset's low level on the next
+       edge, and reloads the holding register while the request
+       sampled after the core reset is still in the core's
+       synchronizer.
 6      Command 1 is executed. A ring reset returns the counter to   A fresh image only sets the reference.
        0, and the core, acting on the fresh image, executes a
        command that nobody issued.
 7      Command 1 is executed and the core is reset. If the core's   The first image after a core reset only sets
        reference returned to 0, the first image after the reset     the reference.
        would execute command 1 again.
-8      After a ring reset the host writes a command on the edge     The holding register takes the image from
-       that raises the first request. If the holding register       before the edge.
-       took the written value, the command would travel in the
-       fresh image and be dropped.
+8      A ring reset comes while the request for a fresh image is    No write lands before the fourth ``ring_clk``
+       in the core's synchronizer, and the core captures that       edge after a ring reset ends.
+       image, so its reference is valid. The host writes a
+       command on the second edge after the reset ends. The
+       command travels in the fresh image loaded on the third
+       edge and is dropped.
+9      The ring loads the holding register and raises the request   The holding register is loaded one ``ring_clk``
+       on the same edge, and the request is at once high over a     edge before the request rises.
+       word loaded on that edge. With that check taken out, a
+       ring reset hits the load edge, the core's first
+       synchronizer flop takes the request before the reset
+       clears it, and two ``clk`` edges later the core captures
+       the undefined word.
 =====  ==========================================================  ===============================================
+
+Taking the image from after the load edge no longer gives a counterexample,
+because the reset image is loaded before the first frame can write. The RTL
+keeps that rule, and case 8 now comes from the frame timing instead. Case 9
+is the check for row 13 of the design review. The tear it shows needs a
+reset on the load edge, which simulation cannot produce, so it is covered
+in the RTL by the load rule and here by the model.

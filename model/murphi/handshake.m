@@ -2,9 +2,11 @@
 const
   COUNTER_MOD: 8;           -- 3-bit command counters
   RESET_COVERS_HANDSHAKE: true;
+  LOAD_BEFORE_REQUEST: true;  -- false raises the request on the load edge
 
 type
   counter_t: 0..COUNTER_MOD-1;
+  edge_count_t: 0..3;
   value_t: 0..1;
 
   image_t: record
@@ -13,7 +15,6 @@ type
     value: value_t;
   end;
 
-  ring_state_t: enum {RING_IDLE, RING_REQUEST, RING_RELEASE};
   core_state_t: enum {CORE_IDLE, CORE_ACKED};
   host_t: enum {HOST_NONE, HOST_WRITE_0, HOST_WRITE_1, HOST_COMMAND};
   pending_t: enum {NONE, DUE, MAY_BE_LOST};
@@ -23,9 +24,12 @@ var
   -- ring domain
   ring_reset: boolean;
   ring_image: image_t;
-  ring_state: ring_state_t;   -- request is high in RING_REQUEST
+  loaded: boolean;
+  request: boolean;
   hold: image_t;              -- holding register, no reset
   ack_sync: array [1..2] of boolean;
+  ring_reset_due: boolean;    -- reset asserted on the last ring_clk edge
+  edges_since_reset: edge_count_t;  -- saturates at 3
 
   -- core domain
   core_reset: boolean;
@@ -39,13 +43,14 @@ var
   pending: pending_t;
   core_has_hold: boolean;
   core_reset_since_load: boolean;
+  hold_written: boolean;      -- loaded on the last ring_clk edge
   synced: boolean;
   quiet: boolean;             -- no further resets
 
 -- HELPERS
-function request(): boolean;
+function request_level(): boolean;
 begin
-  return !ring_reset & ring_state = RING_REQUEST;
+  return !ring_reset & request;
 end;
 
 function acknowledge(): boolean;
@@ -55,8 +60,13 @@ end;
 
 function commands_settled(): boolean;
 begin
-  return !ring_reset & !core_reset & reference_valid &
+  return !ring_reset & !core_reset & reference_valid & !isundefined(hold.command) &
          reference = ring_image.command & hold.command = ring_image.command;
+end;
+
+function hold_torn(): boolean;
+begin
+  return isundefined(hold.fresh) | isundefined(hold.command) | isundefined(hold.value);
 end;
 
 procedure ring_to_reset();
@@ -64,9 +74,16 @@ begin
   ring_image.fresh := true;
   ring_image.command := 0;
   ring_image.value := 0;
-  ring_state := RING_IDLE;
-  ack_sync[1] := false;
-  ack_sync[2] := false;
+  loaded := false;
+  request := false;
+
+  -- The acknowledge synchronizer resets high, so nothing is loaded until the
+  -- ring has seen the acknowledge low.
+  ack_sync[1] := true;
+  ack_sync[2] := true;
+
+  hold_written := false;
+  edges_since_reset := 0;
 end;
 
 procedure core_to_reset();
@@ -91,6 +108,7 @@ ruleset command: counter_t; value: value_t; fresh: boolean do
     hold.fresh := fresh;
     hold.command := command;
     hold.value := value;
+    ring_reset_due := false;
     pending := NONE;
     core_has_hold := false;
     core_reset_since_load := true;
@@ -100,54 +118,81 @@ ruleset command: counter_t; value: value_t; fresh: boolean do
 end;
 
 -- RING CLOCK
+procedure ring_edge(host: host_t; torn: boolean);
+var
+  ack_seen: boolean;
+begin
+  ack_seen := ack_sync[2];
+  ack_sync[2] := ack_sync[1];
+  ack_sync[1] := acknowledge();
+  hold_written := false;
+  if edges_since_reset < 3 then
+    edges_since_reset := edges_since_reset + 1;
+  end;
+
+  -- handshake
+  if request & ack_seen then
+    assert core_has_hold | core_reset_since_load
+      "acknowledge for an image the core did not take";
+    ring_image.fresh := false;
+    loaded := false;
+    request := false;
+    synced := core_has_hold & hold.value = ring_image.value &
+              hold.command = ring_image.command;
+  elsif !loaded & !ack_seen then
+    assert !req_sync[1] & !req_sync[2] & !acknowledge()
+      "holding register loaded while the core may capture it";
+    if torn then
+      undefine hold;
+    else
+      hold := ring_image;
+    end;
+    loaded := true;
+    request := !LOAD_BEFORE_REQUEST;
+    hold_written := true;
+    core_has_hold := false;
+    core_reset_since_load := false;
+  elsif loaded & !ack_seen then
+    request := true;
+  elsif loaded & !request then
+    error "acknowledge before the request rose";
+  end;
+
+  -- register writes from the ring
+  switch host
+  case HOST_WRITE_0, HOST_WRITE_1:
+    ring_image.value := (host = HOST_WRITE_1 ? 1 : 0);
+    synced := false;
+  case HOST_COMMAND:
+    ring_image.command := (ring_image.command + 1) % COUNTER_MOD;
+    synced := false;
+    pending := (reference_valid & !core_reset ? DUE : MAY_BE_LOST);
+  end;
+end;
+
+-- A frame that starts after a ring reset writes on the fourth edge at the
+-- earliest, so the host stays idle for three edges.
 ruleset host: host_t do
   rule "ring_clk edge"
-    !ring_reset &
+    !ring_reset & !ring_reset_due &
+    (host != HOST_NONE -> edges_since_reset = 3) &
     (host = HOST_COMMAND -> (pending = NONE | (pending = MAY_BE_LOST & commands_settled())))
   ==>
-  var
-    ack_seen: boolean;
   begin
-    ack_seen := ack_sync[2];
-    ack_sync[2] := ack_sync[1];
-    ack_sync[1] := acknowledge();
-
-    -- handshake
-    switch ring_state
-    case RING_IDLE, RING_RELEASE:
-      if ring_state = RING_IDLE then
-        assert !ack_seen "acknowledge with no request outstanding";
-      end;
-      if !ack_seen then
-        assert !req_sync[1] & !req_sync[2] & !acknowledge()
-          "holding register loaded while the core may capture it";
-        hold := ring_image;
-        ring_state := RING_REQUEST;
-        core_has_hold := false;
-        core_reset_since_load := false;
-      end;
-    case RING_REQUEST:
-      if ack_seen then
-        assert core_has_hold | core_reset_since_load
-          "acknowledge for an image the core did not take";
-        ring_image.fresh := false;
-        ring_state := RING_RELEASE;
-        synced := core_has_hold & hold.value = ring_image.value &
-                  hold.command = ring_image.command;
-      end;
-    end;
-
-    -- register writes from the ring
-    switch host
-    case HOST_WRITE_0, HOST_WRITE_1:
-      ring_image.value := (host = HOST_WRITE_1 ? 1 : 0);
-      synced := false;
-    case HOST_COMMAND:
-      ring_image.command := (ring_image.command + 1) % COUNTER_MOD;
-      synced := false;
-      pending := (reference_valid & !core_reset ? DUE : MAY_BE_LOST);
-    end;
+    ring_edge(host, false);
   end;
+end;
+
+-- A ring reset that hits a load edge leaves the holding register undefined,
+-- because it samples the image while the image flops are being reset. The
+-- reset takes effect before the next ring_clk edge, and the core may step in
+-- between.
+rule "ring_clk edge torn by a ring reset"
+  !ring_reset & !ring_reset_due & !quiet & !loaded & !ack_sync[2]
+==>
+begin
+  ring_edge(HOST_NONE, true);
+  ring_reset_due := true;
 end;
 
 -- CORE CLOCK
@@ -159,11 +204,12 @@ var
 begin
   req_seen := req_sync[2];
   req_sync[2] := req_sync[1];
-  req_sync[1] := request();
+  req_sync[1] := request_level();
 
   switch core_state
   case CORE_IDLE:
     if req_seen then
+      assert !hold_torn() "torn holding register captured";
       core_value := hold.value;
       if !reference_valid | hold.fresh then
         -- first image after a reset only sets the reference
@@ -194,10 +240,11 @@ end;
 -- the handshake. The specification's minimum length of 8 ring_clk cycles is
 -- what guarantees this, because the core side needs about three clk cycles.
 rule "ring reset asserted"
-  !ring_reset & !quiet
+  ring_reset_due | (!ring_reset & !quiet)
 ==>
 begin
   ring_reset := true;
+  ring_reset_due := false;
   ring_to_reset();
   synced := false;
   if pending = DUE then
@@ -246,6 +293,9 @@ end;
 invariant "core image agrees after a round trip"
   synced -> (core_value = ring_image.value & reference_valid &
              reference = ring_image.command);
+
+invariant "no request over a word loaded on the same edge"
+  request_level() -> !hold_written;
 
 invariant "core holds what it acknowledged"
   acknowledge() & !core_reset_since_load -> core_value = hold.value;

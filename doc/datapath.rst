@@ -128,8 +128,9 @@ is
 
     row = clamp(((lg - REF) * 2055) >> 16, 0, 47)
 
-and a negative difference gives row 0. One row is 2055 / 65536 of 64 units, or
-1.50 dB of power.
+with ``REF`` the 12-bit register read as two's complement, and a negative
+difference gives row 0. One row is 2055 / 65536 of 64 units, or 1.50 dB of
+power.
 
 Pipeline and timing
 -------------------

@@ -167,11 +167,12 @@ plan's verification section.
      - At ``FFT_WIDTH`` 13 the FFT's scaling by 1/512 and the window leave
        a full-scale tone at about row 42 with ``REF = 0``. ``REF`` is
        unsigned and can only move rows down, so rows 43 to 47 are never
-       reached and the histogram spans about 64 dB of its 72 dB.
+       reached and the histogram spans about 64 dB of its 72 dB. This was
+       found by the testbench after the first RTL freeze.
      - low
-     - Open. A signed ``REF`` would let the host move the window up; it
-       was not made before RTL freeze and is listed for the next change.
-     - ``mask_edges`` (row 47 only as an upper bound)
+     - ``REF`` is 12 bits, two's complement, so a negative reference moves
+       the rows up and the largest inputs reach row 47.
+     - ``mask_edges`` (a negative ``REF`` and a mask on row 47)
 
 Recomputed and found to hold: the overlap buffer's slot mapping and start
 window, the decimation-in-time order, the window's wrap and output order,

@@ -81,7 +81,8 @@ registers are ignored. Unused bits read as zero.
 Address  Name          Access  Fields                                                  Reset
 =======  ============  ======  ======================================================  =======
 0x00     ``ID``        RO      identification                                          0x5053
-0x01     ``REF``       RW      [10:0] reference level in 1/64 octave of power          0
+0x01     ``REF``       RW      [11:0] reference level in 1/64 octave of power,         0
+                               two's complement
 0x02     ``DECAY``     RW      [2:0] decay shift ``s``                                 0
 0x03     ``SWEEP``     RW      [15:0] sweep interval in ``clk`` cycles, 0 stops it     0
 0x04     ``CMD``       RW      write: a 1 in bit i issues command i;                   0
@@ -123,8 +124,10 @@ Each spectrum gives 512 updates, one for each bin, in bin order
 1, 2, ..., 511, 0. An update of bin ``k`` at row ``r`` increments the count of
 cell ``(k, r)`` by one, saturating at 255. The row is
 ``clamp(((lg - REF) * 2055) >> 16, 0, 47)``, where ``lg`` is the base-2
-logarithm of the bin's power in 1/64 octave, as the plan defines it, and a
-negative difference gives row 0. A spectrum boundary is the cycle of the
+logarithm of the bin's power in 1/64 octave, as the plan defines it, ``REF``
+is read as a signed number (-2048 to 2047), and a negative difference gives
+row 0. A negative ``REF`` moves the rows up, so the top rows can be reached
+by the largest inputs. A spectrum boundary is the cycle of the
 first update of a spectrum.
 
 The histogram is live, frozen or clearing.

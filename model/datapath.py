@@ -149,7 +149,8 @@ def log_power(re, im):
 
 def row(re, im, ref_level, width):
     _check_width(width)
-    difference = log_power(re, im) - ref_level
+    reference = ref_level - 4096 if ref_level & 0x800 else ref_level
+    difference = log_power(re, im) - reference
     if difference < 0:
         return 0
     return min((difference * ROW_SCALE) >> 16, ROW_LAST)

@@ -33,7 +33,7 @@ REG_MASK = 0x10
 
 COMMANDS = ("freeze", "readout", "rearm", "clear", "ack")
 
-WRITABLE = {REG_REF: 0x07FF, REG_DECAY: 0x0007, REG_SWEEP: 0xFFFF}
+WRITABLE = {REG_REF: 0x0FFF, REG_DECAY: 0x0007, REG_SWEEP: 0xFFFF}
 for _mask in range(4):
     WRITABLE[REG_MASK + 4 * _mask + 0] = 0x01FF
     WRITABLE[REG_MASK + 4 * _mask + 1] = 0x01FF

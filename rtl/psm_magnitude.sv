@@ -4,7 +4,7 @@ module psm_magnitude
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic [10:0]          ref_level,
+  input  logic [11:0]          ref_level,       // two's complement
   input  logic                 win_valid,
   input  logic [8:0]           win_index,
   input  logic [FFT_WIDTH-1:0] win_re,
@@ -182,23 +182,23 @@ module psm_magnitude
 
   // LOGARITHM AGAINST THE REFERENCE
   logic [10:0]        log_level;
-  logic signed [11:0] difference;
+  logic signed [12:0] difference;
 
   assign log_level = {exponent, log_mantissa(mantissa)};
 
   always_ff @(posedge clk) begin
-    difference <= $signed({1'b0, log_level}) - $signed({1'b0, ref_level});
+    difference <= $signed({2'b00, log_level}) - $signed({ref_level[11], ref_level});
   end
 
   // ROW
-  logic [21:0] scaled;
+  logic [23:0] scaled;
 
-  assign scaled = 22'(difference[10:0]) * 22'(ROW_SCALE);
+  assign scaled = 24'(difference[11:0]) * 24'(ROW_SCALE);
 
   always_ff @(posedge clk) begin
-    if (difference[11]) begin
+    if (difference[12]) begin
       upd_row <= '0;
-    end else if (scaled[21:16] > ROW_LAST) begin
+    end else if (scaled[23:16] > ROW_LAST) begin
       upd_row <= ROW_LAST;
     end else begin
       upd_row <= scaled[21:16];

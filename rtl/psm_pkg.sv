@@ -46,7 +46,7 @@ package psm_pkg;
     mask_cfg_t [3:0]                masks;
     logic [15:0]                    sweep_interval;
     logic [2:0]                     decay_shift;
-    logic [10:0]                    ref_level;
+    logic [11:0]                    ref_level;      // two's complement
   } cfg_image_t;
 
   typedef struct packed {

@@ -71,7 +71,7 @@ module psm_ring_node
       image <= '0;
     end else if (write_enable) begin
       case (register_address)
-        REG_REF: image.ref_level <= write_value[10:0];
+        REG_REF: image.ref_level <= write_value[11:0];
         REG_DECAY: image.decay_shift <= write_value[2:0];
         REG_SWEEP: image.sweep_interval <= write_value;
         REG_CMD: begin
@@ -115,7 +115,7 @@ module psm_ring_node
     read_value = '0;
     case (ring_in_data[6:0])
       REG_ID: read_value = ID_VALUE;
-      REG_REF: read_value[10:0] = image.ref_level;
+      REG_REF: read_value[11:0] = image.ref_level;
       REG_DECAY: read_value[2:0] = image.decay_shift;
       REG_SWEEP: read_value = image.sweep_interval;
       REG_CMD: read_value[14:0] = image.commands;

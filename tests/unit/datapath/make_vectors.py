@@ -48,7 +48,8 @@ def frames(rng):
 def magnitude_cases(rng, width):
     top = 1 << (width - 1)
     corners = [(-top, -top), (top - 1, top - 1), (-top, top - 1), (0, 0), (1, 0), (0, -1), (-1, -1)]
-    refs = [0, 1, 2047, 1024] + [rng.randint(0, 2047) for _ in range(MAGNITUDE_BLOCKS - 4)]
+    # REF is two's complement, so 0xFFF is -1 and 0x800 is -2048.
+    refs = [0, 1, 2047, 1024, 0xFFF, 0x800] + [rng.randint(0, 4095) for _ in range(MAGNITUDE_BLOCKS - 6)]
     cases = []
     for ref_level in refs:
         block = list(corners)

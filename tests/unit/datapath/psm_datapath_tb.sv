@@ -62,14 +62,14 @@ module psm_datapath_tb;
   logic [8:0]           win_index;
   logic [FFT_WIDTH-1:0] win_re;
   logic [FFT_WIDTH-1:0] win_im;
-  logic [10:0]          ref_level;
+  logic [11:0]          ref_level;
   logic                 upd_valid;
   logic                 upd_first;
   logic                 upd_last;
   logic [8:0]           upd_bin;
   logic [5:0]           upd_row;
 
-  assign ref_level = frame_ref[0][10:0];
+  assign ref_level = frame_ref[0];
 
   always_ff @(posedge clk) begin
     pt_valid <= drive_valid;
@@ -101,7 +101,7 @@ module psm_datapath_tb;
   logic                 case_valid = 1'b0;
   logic [FFT_WIDTH-1:0] case_re = '0;
   logic [FFT_WIDTH-1:0] case_im = '0;
-  logic [10:0]          case_ref = '0;
+  logic [11:0]          case_ref = '0;
   logic [8:0]           case_index = '0;
   logic                 case_out_valid;
   logic                 case_out_first;
@@ -283,7 +283,7 @@ module psm_datapath_tb;
     fork
       begin
         for (int block = 0; block < CASES / 256; block++) begin
-          case_ref <= magnitude_cases[block * 256][18:8];
+          case_ref <= magnitude_cases[block * 256][19:8];
           repeat (8) @(posedge clk);
           for (int i = block * 256; i < (block + 1) * 256; i++) begin
             case_valid <= 1'b1;

@@ -30,7 +30,7 @@ FACT_INDEX = {
     "bait": 4, "cross_offset": 5, "cross_index": 6, "cross_masks": 7, "bait_full": 8,
     "bait2": 9, "cross2_offset": 10, "cross2_index": 11, "cross2_masks": 12, "bait2_full": 13,
     "fixed_frames": 14, "row_zero_bins": 15, "spectra_needed": 16, "ref_alt": 17, "base": 18, "alt_block": 19,
-    "steps": 20, "step_index": 21, "step_masks": 26, "step_spectra": 31,
+    "steps": 20, "step_index": 21, "step_masks": 28, "step_spectra": 35, "top_step": 42, "top_ref": 43,
 }
 
 STEP = 65536 / 2055           # one row in 1/64 octave
@@ -282,6 +282,24 @@ def case_first_frame(width):
     return case
 
 
+def top_reference(monitor, block):
+    """A negative reference half a row below the highest one that lifts bin 0 into row 47."""
+    trial = pm.Monitor(monitor.width)
+    for ref_level in range(-1, -2049, -1):
+        trial.configure(base_writes(ref_level & 0xFFF))
+        rows = dict(trial.updates(block * 2))
+        if rows[0] == 47:
+            break
+    else:
+        raise ValueError("mask_edges: no reference lifts bin 0 into row 47")
+    ref_level -= round(STEP / 2)
+    trial.configure(base_writes(ref_level & 0xFFF))
+    rows = dict(trial.updates(block * 2))
+    if rows[0] != 47 or sorted(rows.values())[-2] != 46:
+        raise ValueError("mask_edges: bin 0 does not have row 47 to itself")
+    return ref_level
+
+
 def case_mask_edges(width):
     rng = random.Random(13)
     case = Case("mask_edges", width)
@@ -297,6 +315,7 @@ def case_mask_edges(width):
     zero_bins = sum(1 for row in rows.values() if row == 0)
     if row_max == 47 or [row for row in rows.values()].count(row_0) != 1:
         raise ValueError("mask_edges: the base spectrum does not isolate the edges")
+    top_ref = top_reference(monitor, case.blocks[base])
     steps = [
         # bin 511 with both row ends inclusive, neighbours excluded, and the largest threshold
         pm.mask_registers(0, 511, 511, row_511, row_511, 0)
@@ -320,10 +339,16 @@ def case_mask_edges(width):
         + pm.mask_registers(3, 1, 511, row_max, 47, 1023),
         # bin 1 in row 0 under a reference above every bin: the crossing is the first update of its spectrum
         # and lands in word 0, which is also the first word that the readout reads
-        base_writes(pm.WRITABLE[pm.REG_REF])
+        base_writes(2047)
         + pm.mask_registers(0, 1, 1, 0, 0, 0)
         + pm.mask_registers(1, 0, 0, 1, 47, 0)
         + pm.mask_registers(2, 1, 3, 0, 0, 3)
+        + pm.mask_registers(3, 0, 511, 0, 47, 1023, enable=False),
+        # row 47 alone under a negative reference, which lifts bin 0 into the top row without the clamp
+        base_writes(top_ref & 0xFFF)
+        + pm.mask_registers(0, 0, 511, 47, 47, 0)
+        + pm.mask_registers(1, 0, 0, 0, 46, 0)
+        + pm.mask_registers(2, 1, 511, 47, 47, 0)
         + pm.mask_registers(3, 0, 511, 0, 47, 1023, enable=False),
         # enables off, and an empty bin range, at the first reference again
         base_writes(ref_for(width))
@@ -332,6 +357,7 @@ def case_mask_edges(width):
         + pm.mask_registers(2, 0, 0, 0, 47, 0, enable=False)
         + pm.mask_registers(3, 511, 511, 0, 47, 0, enable=False),
     ]
+    top_step = len(steps) - 2
     indices, sources, spectra = [], [], []
     case.registers(base_writes(ref_for(width)) + steps[0])
     case.snapshot(pm.contribution(updates), "one base spectrum")
@@ -349,13 +375,16 @@ def case_mask_edges(width):
             sources.append(result[1])
             spectra.append(monitor.spectra)
             case.snapshot(monitor.snapshot(), f"after step {number}")
+            if number == top_step and not any(monitor.snapshot()[47 * pm.WORDS // 48:]):
+                raise ValueError("mask_edges: row 47 is empty after the negative reference")
         elif result:
             raise ValueError("mask_edges: the last step fires")
-    expected = [(510, 1), (511, 3), (None, 4), (None, 2), (0, 1)]
+    expected = [(510, 1), (511, 3), (None, 4), (None, 2), (0, 1), (511, 1)]
     for (index, source), seen_index, seen_source in zip(expected, indices, sources):
         if seen_source != source or index is not None and seen_index != index:
             raise ValueError(f"mask_edges: a step fired at {seen_index} on masks {seen_source}")
-    case.facts.update(ref_level=ref_for(width), steps=len(steps), row_zero_bins=zero_bins)
+    case.facts.update(ref_level=ref_for(width), steps=len(steps), row_zero_bins=zero_bins,
+                      top_step=top_step, top_ref=top_ref & 0xFFF)
     set_fact_list(case, "step_index", indices)
     set_fact_list(case, "step_masks", sources)
     set_fact_list(case, "step_spectra", spectra)

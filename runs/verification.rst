@@ -131,6 +131,55 @@ row (``ring_b2b``), which pass with the mutant as they should.
 Each of the three was run through all twelve runs with a bench built from
 the mutated netlist, and every run passed.
 
+Signed reference level
+----------------------
+
+``REF`` is now a 12-bit two's complement field, so a negative reference moves
+every row up. ``mask_edges`` has a sixth firing step for it, placed before the
+last step. The generator searches for the highest reference that puts bin 0 of
+the run's base spectrum (its loudest bin) in row 47, and goes half a row lower,
+so that bin 0 sits inside row 47 rather than on the clamp and bins 510 and 511
+stay in row 46. At FFT width 13 that is ``REF`` = -479 (0xE21). Mask 0 covers
+rows 47 to 47 over every bin with threshold 0, and it must fire alone on the
+last update of the spectrum. Mask 1 (bin 0, rows 0 to 46) and mask 2 (bins 1
+to 511, row 47) must stay quiet.
+
+The step waits for ``trig_pulse``, compares the snapshot with the model's word
+for word, expects trigger source 0001 in ``STATUS``, and then checks that row
+47 holds a non-zero count and that ``REF`` reads back 0xE21. We built the
+bench once against a scratch copy of the RTL in which the magnitude stage
+extends ``REF`` with a zero instead of its sign bit. Every bin then falls to
+row 0, mask 1 fires in place of mask 0, and the step fails:
+
+.. code-block:: text
+
+   ERROR at 434386.8 ns, cycle 44479: mask step 5: 1024 of 24576 counts differ
+   ERROR at 434627.3 ns, cycle 44504: mask step 5: trigger source 0010, not 0001
+   ERROR at 434867.3 ns, cycle 44529: mask step 5: row 47 is empty
+
+Two existing expectations follow the wider field. Step 4 of ``mask_edges``
+writes 2047 for the reference above every bin, since 0xFFF now means -1, and
+``ring_b2b`` expects 0x0FFF when 0xFFFF is written to ``REF``. The new step
+moves the step facts of the case file up (masks to word 28, spectra to word 35)
+and adds the step number and reference at words 42 and 43. Of the regenerated
+case files only ``mask_edges.hex`` changed.
+
+With ``--only lock,design,bench,mutants,coverage -j 4`` every check passed:
+
+=====================  ==========
+Figure                 Result
+=====================  ==========
+Bench runs             12 of 12
+Mutants, all           28 of 30
+Mutants, control       19 of 20
+Lines                  100 %
+Branches               99.6 %
+Twelve runs together   2.3 s
+=====================  ==========
+
+The survivors are mutants 2, 15 and 90, as below. Gate-level simulation and
+the other sign-off checks were not run for this change.
+
 Protocol model cases
 --------------------
 

@@ -62,8 +62,10 @@ module psm_tb;
   localparam int F_BASE = 18;
   localparam int F_ALT_BLOCK = 19;
   localparam int F_STEPS = 20;
-  localparam int F_STEP_MASKS = 26;
-  localparam int F_STEP_SPECTRA = 31;
+  localparam int F_STEP_MASKS = 28;
+  localparam int F_STEP_SPECTRA = 35;
+  localparam int F_TOP_STEP = 42;
+  localparam int F_TOP_REF = 43;
 
   // CLOCKS AND RESETS
   real clk_period = 9.765625;
@@ -887,6 +889,17 @@ module psm_tb;
   endtask
 
   // MASK EDGES
+  task automatic check_top_row(input int step);
+    int filled;
+    filled = 0;
+    for (int place = 47 * 512; place < CELLS; place++) begin
+      if (seen_byte(place) != 0) filled++;
+    end
+    check(filled > 0, $sformatf("mask step %0d: row 47 is empty", step));
+    expect_register(REG_REF, 16'(fact(F_TOP_REF)), $sformatf("mask step %0d", step));
+    $display("mask step %0d: REF %0d fills %0d cells of row 47", step, $signed(12'(fact(F_TOP_REF))), filled);
+  endtask
+
   task automatic run_mask_edges();
     int count;
     int steps;
@@ -900,6 +913,7 @@ module psm_tb;
       compare_snapshot($sformatf("mask step %0d", step));
       expect_frozen_status(4'(fact(F_STEP_MASKS + step)), $sformatf("mask step %0d", step));
       expect_register(REG_SPECTRA, 16'(fact(F_STEP_SPECTRA + step)), $sformatf("mask step %0d", step));
+      if (step == fact(F_TOP_STEP)) check_top_row(step);
       command(CMD_ACK);
       write_list(step + 1);
       command(CMD_REARM);
@@ -1286,7 +1300,7 @@ module psm_tb;
     addresses = '{REG_REF, REG_DECAY, REG_SWEEP, 7'h10, 7'h11, 7'h12, 7'h13, 7'h14, 7'h15, 7'h16, 7'h17,
                   7'h18, 7'h19, 7'h1A, 7'h1B, 7'h1C, 7'h1D, 7'h1E, 7'h1F,
                   REG_ID, REG_CMD_DONE, REG_STATUS, REG_SPECTRA, REG_DROPPED, 7'h09, 7'h0F, 7'h20, 7'h7F};
-    wanted = '{16'h07FF, 16'h0007, 16'hA5C3, 16'h01FF, 16'h0155, 16'h3F3F, 16'h83FF, 16'h0003, 16'h0100, 16'h2A15, 16'h02AA,
+    wanted = '{16'h0FFF, 16'h0007, 16'hA5C3, 16'h01FF, 16'h0155, 16'h3F3F, 16'h83FF, 16'h0003, 16'h0100, 16'h2A15, 16'h02AA,
                16'h00AA, 16'h01AA, 16'h1505, 16'h8155, 16'h0000, 16'h0001, 16'h0001, 16'h0000,
                ID_VALUE, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
     values = '{16'hFFFF, 16'hFFFF, 16'hA5C3, 16'hFFFF, 16'h0155, 16'hFFFF, 16'hFFFF, 16'h0003, 16'hFF00, 16'h2A15, 16'h7EAA,

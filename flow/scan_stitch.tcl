@@ -95,6 +95,15 @@ proc first_stage {flop domain} {
     return 0
   }
   set driver [driver_of $d_net]
+  # Synthesis may keep a register that resets to 1 as an inverted flop, so the foreign
+  # flop can sit behind inverters or buffers.
+  while {$driver ne "" && [regexp {^sg13g2_(inv|buf)_} [[[$driver getInst] getMaster] getName]]} {
+    set input_net [[[$driver getInst] findITerm A] getNet]
+    if {$input_net eq "NULL"} {
+      break
+    }
+    set driver [driver_of $input_net]
+  }
   if {$driver ne ""} {
     set source [$driver getInst]
     if {[$source findITerm CLK] ne "NULL" && [$source findITerm D] ne "NULL"} {

@@ -113,8 +113,8 @@ add, so we share the limit between the levels:
 The block's sign-off run feeds each rail at the block's pins and reports
 the drop at the workload's power (``ir_drop_pct``). It judges that figure
 against the full 3%, as the locked limit is written, so the 1.0% share is
-read from its figure by hand. Run ``full3`` measured 0.11% (1.32 mV) at
-84.5 mW (about 70 mA at 1.2 V), of which the SRAMs take 34.6 mW. The chip's
+read from its figure by hand. Run ``full5`` measured 0.11% (1.35 mV) at
+84.4 mW (about 70 mA at 1.2 V), of which the SRAMs take 34.6 mW. The chip's
 own analysis must hold its part within 2.0% at that current.
 
 Clocks and port budgets
@@ -218,16 +218,16 @@ Sign-off figures
 ----------------
 
 The views of this release come from the routed database that passed the
-block's sign-off run ``full3`` (``SIGNOFF PASS``, commit ``bc6f587``):
+block's sign-off run ``full5`` (``SIGNOFF PASS``, commit ``65bbf26``):
 
 ==========================================  ============================
 Check                                       Figure
 ==========================================  ============================
-setup slack, functional, slow corner        +1.082 ns
-hold slack, functional, fast corner         +0.077 ns
-hold slack, shift, fast corner              +0.124 ns
-static IR drop, ``VDD`` and ``VSS``         0.11% (1.32 mV) of the 1.0% share
-power at the workload, typical corner       84.5 mW
+setup slack, functional, slow corner        +1.188 ns
+hold slack, functional, fast corner         +0.076 ns
+hold slack, shift, fast corner              +0.134 ns
+static IR drop, ``VDD`` and ``VSS``         0.11% (1.35 mV) of the 1.0% share
+power at the workload, typical corner       84.4 mW
 DRC and LVS                                 0 markers, clean
 ==========================================  ============================
 

@@ -584,17 +584,20 @@ read registers and the transfer holding and capture registers.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d90a905``, with ``FFT_WIDTH`` = 13, the width
-that comes nearest 32,000 placed cells (runs/synthesis.rst has the counts at
-13, 14 and 15). From here an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+The RTL was frozen at commit ``d90a905``, with ``FFT_WIDTH`` = 13, the
+width that comes nearest 32,000 placed cells (runs/synthesis.rst has the
+counts at 13, 14 and 15). From there an RTL change needs a reason from a
+report, a review or a failing test, named in its commit. One change has
+been made since: ``7a58630`` makes ``REF`` signed (review row 16), and the
+frozen RTL is now that commit. The outline stays as it was fixed at the
+first freeze.
 
 =====================================  ==========================================
 Figure at freeze                       Value
 =====================================  ==========================================
-synthesized cells                      29,780 (28,750 logic cells)
-placed cells (no fill)                 37,834 (sign-off run full3)
-placed cell area                       0.673 mm2 (layout run closure-4)
+synthesized cells                      30,248 (29,231 logic cells)
+placed cells (no fill)                 38,254 (sign-off run full5)
+placed cell area                       0.676 mm2 (outline sized from 0.673)
 core at 52% and width 1.5 x height     2,765.76 x 1,844.64 um
 die                                    2,785.92 x 1,867.32 um
 =====================================  ==========================================

@@ -12,3 +12,5 @@ closure-4,2026-12-23,408fc17+,final,1.074,0.000,0.069,0,0,672778
 layout-1,2026-12-23,d90a905,final,0.590,0.000,0.030,0,0,667159
 signoff-full1,2026-12-23,1f7bde2,sign-off,0.319,0.000,-0.048,0,0,667159
 signoff-full3,2026-12-23,bc6f587,sign-off,1.082,0.000,0.077,0,0,672792
+signoff-ref1 (slack only),2026-12-23,7a58630,sign-off,1.048,0.000,0.001,0,,
+signoff-full5,2026-12-23,65bbf26,sign-off,1.188,0.000,0.076,0,0,676002

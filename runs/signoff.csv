@@ -1,15 +1,15 @@
 name,figure,value
 psm,bench_spectrum_cycles,512
-psm,cell_area_um2,672792
+psm,cell_area_um2,676002
 psm,core_area_um2,5.10183e+06
 psm,die_area_um2,5.2022e+06
-psm,excepted_endpoints,1088
+psm,excepted_endpoints,1092
 psm,exceptions,12
-psm,hold_slack_ns,0.076676
+psm,hold_slack_ns,0.07621
 psm,max_delays_ns,9.76562
 psm,period_ns,9.76562
-psm,power_mw,84.5372
-psm,setup_slack_ns,1.08211
-psm,synth_cells,29780
-psm,timed_endpoints,26636
-psm,wire_length_um,2.12385e+06
+psm,power_mw,84.4375
+psm,setup_slack_ns,1.18838
+psm,synth_cells,30248
+psm,timed_endpoints,26656
+psm,wire_length_um,2.17996e+06

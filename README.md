@@ -8,7 +8,7 @@ frequency domain. Each bin is mapped to one of 48 amplitude rows, and an
 once per spectrum and decayed over time. Four density masks freeze the
 histogram and pulse a trigger, and the frozen snapshot streams out on a
 32-bit valid/ready port. Settings arrive over the chip's register ring. The
-block is flat, with 37,834 placed cells and ten SRAM macros.
+block is flat, with 38,254 placed cells and ten SRAM macros.
 
 ![Routed block](doc/layout.png)
 
@@ -21,47 +21,48 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **signed off**: sign-off run `full3` of the `signoff` command
-gave `SIGNOFF PASS` on the routed block of commit `bc6f587` (29 checks
+The block is **signed off**: sign-off run `full5` of the `signoff` command
+gave `SIGNOFF PASS` on the routed block of commit `65bbf26` (29 checks
 passed, both modes, slow, typical and fast corners), and the own checks
-(`make checks`) pass on the same layout. The RTL is frozen at commit
-`d90a905` with `FFT_WIDTH` = 13; the figures at freeze are in
-[doc/plan.rst](doc/plan.rst). `signoff/pending` is empty, so it is not
-committed. The record of the run is [runs/signoff-3.rst](runs/signoff-3.rst),
-and [runs/runs.csv](runs/runs.csv) has every run.
+(`make checks`) pass on the same layout. The RTL was frozen at `d90a905`
+with `FFT_WIDTH` = 13 and changed once since, at `7a58630`, to make `REF`
+signed (review row 16); the figures at freeze are in
+[doc/plan.rst](doc/plan.rst). Nothing is pending, so `signoff/pending` is
+not committed. The records are [runs/signoff-4.rst](runs/signoff-4.rst)
+(this pass) and the earlier `runs/signoff-*.rst`, and
+[runs/runs.csv](runs/runs.csv) has every run.
 
-The block is flat, so flat timing across a hierarchy does not apply. Known
-open points are listed in [doc/design_review.rst](doc/design_review.rst)
-(row 16: rows 43 to 47 are not reached at `FFT_WIDTH` 13 because `REF` is
-unsigned) and [runs/verification.rst](runs/verification.rst) (three
-surviving mutants that change no port).
+The block is flat, so flat timing across a hierarchy does not apply. Open
+points: three surviving mutants that change no port
+([runs/verification.rst](runs/verification.rst)), and the limits of what
+each check measured, listed in the run records.
 
 ## Targets and results
 
-All figures come from sign-off run `full3` on commit `bc6f587`, except
+All figures come from sign-off run `full5` on commit `65bbf26`, except
 where the row names an own check, which ran on the same layout.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| `clk` 102.4 MHz at slow (1.08 V, 125 C) with 5% OCV, 3% setup uncertainty | setup slack +1.082 ns (func), +8.53 ns (shift) | full3 slack |
-| hold at every corner, 50 ps uncertainty | +0.077 ns (func, fast), +0.124 ns (shift, fast) | full3 slack |
-| `ring_clk` 25 MHz asynchronous; modes `func` and `shift` | both timed; 273 crossing bits with listed schemes | full3 slack, crossings |
-| port budgets: samples 3.9 ns, trigger 4.4 ns, ring 20 ns, readout 6.35 ns | SDC checked against the limits; port skew 58 ps | full3 sdc, clocks |
+| `clk` 102.4 MHz at slow (1.08 V, 125 C) with 5% OCV, 3% setup uncertainty | setup slack +1.188 ns (func), +8.67 ns (shift) | full5 slack |
+| hold at every corner, 50 ps uncertainty | +0.076 ns (func, fast), +0.134 ns (shift, fast) | full5 slack |
+| `ring_clk` 25 MHz asynchronous; modes `func` and `shift` | both timed; 274 crossing bits with listed schemes | full5 slack, crossings |
+| port budgets: samples 3.9 ns, trigger 4.4 ns, ring 20 ns, readout 6.35 ns | SDC checked against the limits; port skew 81 ps | full5 sdc, clocks |
 | full scan and clock gating | 9 chains (8 on `clk`, 1 on `ring_clk`) shift their full length; 20 clock gates | own check-scan |
-| about 32,000 placed cells, limit 64,000 | 37,834 placed (29,780 synthesized) | full3 placement, size |
-| rectangle, width 1.5 x height, 52% starting utilization | core 2,765.76 x 1,844.64 um, 52.0% | full3 placement; own check-targets |
+| about 32,000 placed cells, limit 64,000 | 38,254 placed (30,248 synthesized) | full5 placement, size |
+| rectangle, width 1.5 x height, 52% starting utilization | core 2,765.76 x 1,844.64 um, 52.0% | full5 placement; own check-targets |
 | pin sides: samples west, readout and trigger east, ring, clocks, reset, scan south | held | own check-targets |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held | full3 routing; own check-targets |
-| static IR drop 3% per rail | 0.11% (1.32 mV), fed over the TopMetal1 pins | full3 ir |
-| one spectrum per 512 cycles | 512.0 cycles (least-squares slope over 80 spectra, 512.039 unrounded) | full3 goals (bench) |
-| estimated signal-net capacitance within 5% of extraction | +0.20% (283.3 against 282.8 pF) | own check-flow-results |
-| global-route slack of the 200 worst endpoints within 3% of the period | largest gap 0.054 ns of 0.293 ns | own check-flow-results |
-| each stage meets its own setup margin | placement 1.03 of 0.78 ns, tree 0.96 of 0.49, global route 1.10 of 0.29, sign-off 1.08 of 0 | own check-flow-results |
-| clock skew and insertion delay (plan) | `clk` 143 ps, 1.66 to 1.80 ns at slow | own check-clock-targets |
-| DRC and LVS, no waiver | 0 markers (main and extra rules), LVS clean | full3 drc, lvs |
-| coverage 90% of lines and branches | 100%, 99.6% | full3 coverage |
-| mutants 85% of 30 and 70% of 20 | 28 of 30, 19 of 20 | full3 mutants |
-| power (workload, typical) | 84.5 mW | full3 power |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held | full5 routing; own check-targets |
+| static IR drop 3% per rail | 0.11% (1.35 mV), fed over the TopMetal1 pins | full5 ir |
+| one spectrum per 512 cycles | 512.0 cycles (least-squares slope over 80 spectra, 512.039 unrounded) | full5 goals (bench) |
+| estimated signal-net capacitance within 5% of extraction | +0.01% (290.45 against 290.42 pF) | own check-flow-results |
+| global-route slack of the 200 worst endpoints within 3% of the period | largest gap 0.058 ns of 0.293 ns | own check-flow-results |
+| each stage meets its own setup margin | placement 1.03 of 0.78 ns, tree 1.05 of 0.49, global route 1.18 of 0.29, sign-off 1.20 of 0 | own check-flow-results |
+| clock skew and insertion delay (plan) | `clk` 172 ps, 1.55 to 1.72 ns at slow, routed | own check-clock-targets |
+| DRC and LVS, no waiver | 0 markers (main and extra rules), LVS clean | full5 drc, lvs |
+| coverage 90% of lines and branches | 100%, 99.6% | full5 coverage |
+| mutants 85% of 30 and 70% of 20 | 28 of 30, 19 of 20 | full5 mutants |
+| power (workload, typical) | 84.4 mW | full5 power |
 
 ## Building and testing
 

@@ -79,3 +79,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_spectrum_cycles"   # FIGURE spectrum_cycles from the sustained workload run
 max = 512.0
+
+# OUTLINE
+# Fixed at RTL freeze: core 2,765.76 x 1,844.64 um from the placed cell area at 52%
+# utilization and width 1.5 x height, die 2,785.92 x 1,867.32 um.
+[[goal]]
+figure = "die_area_um2"
+min = 5176000.0
+max = 5228000.0

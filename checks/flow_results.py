@@ -10,11 +10,12 @@ import sys
 from pathlib import Path
 
 STAGE_ORDER = ["floorplan", "scan_swap", "pdn", "place", "scan_stitch", "repair", "cts", "groute",
-               "droute", "fill", "final"]
+               "droute", "eco", "fill", "final"]
 
 # Each margin of the technology set-up is met by the last stage that repairs against it.
 MARGIN_STAGES = [("placement", "place", "repair"), ("clock tree", "cts", "cts"),
-                 ("global route", "groute", "groute")]
+                 ("global route", "groute", "groute"),
+                 ("post-route ECO", "eco", "eco")]
 
 CAPACITANCE_TOLERANCE = 0.05
 SLACK_TOLERANCE = 0.03

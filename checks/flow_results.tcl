@@ -44,7 +44,7 @@ foreach path $paths {
 set estimated [lrange [lsort -real -index 1 $estimated] 0 [expr {$endpoint_count - 1}]]
 
 # EXTRACTION
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set_extraction_cuts
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/extracted.spef
 read_spef $out/extracted.spef

@@ -45,3 +45,19 @@ proc save_stage {} {
   write_db $::env(STAGE_OUTPUT)/psm.odb
   write_def $::env(STAGE_OUTPUT)/psm.def
 }
+
+# The worst endpoints of one scene and check, one a line: endpoint, slack in ns, startpoint.
+proc write_endpoints {file scene delay count} {
+  set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count $count \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+  set rows {}
+  foreach path $paths {
+    lappend rows [list [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+  }
+  set channel [open $file w]
+  foreach row [lrange [lsort -real -index 1 $rows] 0 [expr {$count - 1}]] {
+    puts $channel [join $row \t]
+  }
+  close $channel
+}

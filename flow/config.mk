@@ -51,3 +51,10 @@ export GRT_ADJUST_METAL2 = 0.65
 export GRT_ADJUST_METAL3 = 0.5
 export GRT_ADJUST_METAL4 = 0.15
 export GRT_ADJUST_METAL5 = 0.15
+
+# POST-ROUTE ECO
+# Sign-off's fast corner read hold at the SRAM data inputs up to 0.046 ns below this stage's
+# own extraction, which has nominal rather than minimum capacitance. 0.12 ns covers that gap,
+# its spread between layouts and a margin of 0.05 ns at sign-off.
+export ECO_HOLD_MARGIN = 0.12
+export ECO_ENDPOINTS = 200

@@ -9,6 +9,7 @@ write_verilog $out/psm.v
 if {![info exists rcx_rules]} {
   set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 }
+set_extraction_cuts
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 write_spef $out/psm.spef
 

@@ -1,6 +1,6 @@
 include flow/config.mk
 
-LAYOUT_STAGES := floorplan scan_swap pdn place scan_stitch repair cts groute droute fill final
+LAYOUT_STAGES := floorplan scan_swap pdn place scan_stitch repair cts groute droute eco fill final
 
 RESULTS ?= build/psm
 TECH_FILE ?= build/psm/tech/tech.tcl
@@ -35,6 +35,8 @@ groute_FILES := flow/groute.tcl
 groute_VARS := REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_METAL4 GRT_ADJUST_METAL5 MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 droute_FILES := flow/droute.tcl
 droute_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+eco_FILES := flow/eco.tcl
+eco_VARS := ECO_HOLD_MARGIN ECO_ENDPOINTS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_METAL4 GRT_ADJUST_METAL5 MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 fill_FILES := flow/fill.tcl
 fill_VARS :=
 final_FILES := flow/final.tcl flow/merge_gds.py
@@ -73,7 +75,8 @@ $(eval $(call STAGE_RULE,repair,scan_stitch))
 $(eval $(call STAGE_RULE,cts,repair))
 $(eval $(call STAGE_RULE,groute,cts))
 $(eval $(call STAGE_RULE,droute,groute))
-$(eval $(call STAGE_RULE,fill,droute))
+$(eval $(call STAGE_RULE,eco,droute))
+$(eval $(call STAGE_RULE,fill,eco))
 $(eval $(call STAGE_RULE,final,fill))
 
 # PICTURES

@@ -65,7 +65,7 @@ SYNTH_DONT_USE = DONT_USE + SCAN_FLOPS + DELAY_CELLS
 
 # SETUP MARGINS
 # Share of each clock period held back at each stage, tapering to none at sign-off.
-SETUP_MARGIN = {"place": 0.08, "cts": 0.05, "groute": 0.03, "final": 0.0}
+SETUP_MARGIN = {"place": 0.08, "cts": 0.05, "groute": 0.03, "eco": 0.0, "final": 0.0}
 # Hold into the SRAMs lost 0.09 ns between the last repair and sign-off's fast corner with
 # minimum RC, so 0.1 ns left them with 8 ps.
 HOLD_MARGIN_NS = 0.15
@@ -272,6 +272,13 @@ def main():
         lines.append(f"set setup_margin({stage}) {share}")
         lines.append(f"set setup_margin_ns({stage}) {round(share * period, 4)}")
     lines += [f"set hold_margin_ns {HOLD_MARGIN_NS}", ""]
+    # Extraction takes each cut's resistance from the database, so the extracting stages set
+    # it to the technology LEF's value first, as sign-off does.
+    lines += ["# CUTS FOR EXTRACTION", "proc set_extraction_cuts {} {",
+              "  set tech [ord::get_db_tech]"]
+    for via in via_r:
+        lines.append(f"  [$tech findLayer {via}] setResistance {cut_r[via]:g}")
+    lines += ["}", ""]
     lines += ["# RC BEFORE EXTRACTION", "proc set_layer_values {} {"]
     for layer in ["Metal1"] + SIGNAL_LAYERS:
         resistance, capacitance = layer_rc[layer]

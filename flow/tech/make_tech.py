@@ -63,6 +63,15 @@ ANTENNA_CELL = ("sg13g2_antennanp", "A")
 # Synthesis maps to plain flops, which are swapped for scan flops after the floorplan.
 SYNTH_DONT_USE = DONT_USE + SCAN_FLOPS + DELAY_CELLS
 
+# WIRE MIX
+# Routed wire length per layer (um) of signal and clock nets in the block of run full5
+# (commit 65bbf26), from flow/tech/wire_mix.py on its final DEF. Wires on a placement have
+# no layer yet, so their unit resistance and capacitance are these shares of the layers'.
+WIRE_MIX = {
+    "signal": {"Metal2": 506808, "Metal3": 650135, "Metal4": 416085, "Metal5": 469457},
+    "clock": {"Metal2": 37078, "Metal3": 38680, "Metal4": 26912, "Metal5": 34807},
+}
+
 # SETUP MARGINS
 # Share of each clock period held back at each stage, tapering to none at sign-off.
 SETUP_MARGIN = {"place": 0.08, "cts": 0.05, "groute": 0.03, "eco": 0.0, "final": 0.0}
@@ -149,6 +158,22 @@ def find_view(folders, relative):
     raise SystemExit(f"make_tech: no {relative} in {', '.join(map(str, folders))}")
 
 
+def liberty_in_units(path, out):
+    """A copy of a Liberty view whose limits quoted in farads are given in its own load unit."""
+    text = path.read_text(errors="replace")
+    unit = re.search(r"capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w+)\s*\)", text)
+    quoted = re.compile(r'(max_capacitance\s*:\s*)"([\d.eE+-]+)"')
+    if not quoted.search(text):
+        return path
+    if not unit:
+        raise SystemExit(f"make_tech: {path} has no capacitive_load_unit")
+    scale = float(unit.group(1)) * {"ff": 1e-15, "pf": 1e-12}[unit.group(2).lower()]
+    copy = out.absolute() / "lib" / path.name
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text(quoted.sub(lambda found: f"{found.group(1)}{float(found.group(2)) / scale:g}", text))
+    return copy
+
+
 def tcl_list(items):
     return "{" + " ".join(str(item) for item in items) + "}"
 
@@ -229,8 +254,20 @@ def main():
             raise SystemExit(f"make_tech: {tech_lef} gives no resistance for {via}")
         via_r[via] = cut_r[via] / 1000.0
 
+    for kind, mix in WIRE_MIX.items():
+        if kind not in wire_rc:
+            raise SystemExit(f"make_tech: the platform sets no {kind} wire values")
+        total = sum(mix.values())
+        wire_rc[kind] = (sum(length * layer_rc[layer][0] for layer, length in mix.items()) / total,
+                         sum(length * layer_rc[layer][1] for layer, length in mix.items()) / total)
+
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
+
+    # The platform's 64x64 SRAM views quote the output load limit in farads ("6.4e-14") in a
+    # library counted in pF, which the timer reads as no load at all. The copies state it in pF,
+    # as the kit's own views and sign-off do.
+    libs = {corner: [liberty_in_units(path, out) for path in files] for corner, files in libs.items()}
     generator = "flow/tech/make_tech.py"
 
     # TECH.TCL

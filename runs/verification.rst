@@ -180,6 +180,79 @@ Twelve runs together   2.3 s
 The survivors are mutants 2, 15 and 90, as below. Gate-level simulation and
 the other sign-off checks were not run for this change.
 
+Throughput figure
+-----------------
+
+The ``workload`` run prints ``FIGURE spectrum_cycles``, which the sign-off
+holds to the goal of at most 512 cycles. It was the least-squares slope of
+the cycles at which each value of ``SPECTRA`` was first read, over 80
+spectra. A read lags the count by a varying part of a status transfer, so
+the slope came out at 512.039, and the one decimal of the print made that
+512.0.
+
+The run now measures the figure exactly, with the same stimulus. The bench
+notes the cycle of the last sample of every block it sends. Frame g is
+blocks g and g+1, so the number of frames whose samples have all entered is
+known at every cycle. At the first reads of the two ``SPECTRA`` values that
+bound the 80 spectra, the bench counts the frames fed, and the run fails
+unless the two differ by the 80 spectra counted. A read lags the count by
+far less than a frame (the first reads came 58 to 82 cycles after the end of
+a frame), so a spectrum lost or counted twice shows as a difference of one.
+The figure is the span over which those frames entered, divided by the
+spectra counted, printed with four decimals. The overrun flag must be low,
+as before, and ``DROPPED`` must read 0 at the end of the run.
+
+.. code-block:: text
+
+   spectrum rate: frames 6 to 85 entered in 40960 cycles, 80 spectra counted
+   FIGURE spectrum_cycles 512.0000
+
+With the regular strobe a frame enters every 512 cycles, so the figure is
+512 exactly while the block counts every frame and rises above 512 when it
+loses one. It shows that the block keeps up with the nominal sample rate,
+but not how much margin it has.
+
+We compared the ports of the old and the new bench over the ``workload``
+run, cycle by cycle. They are identical over the 52,236 cycles of the old
+run. The ``DROPPED`` read adds 25 cycles at the end, with the stream still
+running.
+
+We built the bench against three scratch copies of the RTL and ran
+``workload`` on each. Every run failed:
+
+=======================================  ================================================================
+Fault                                    Result
+=======================================  ================================================================
+``SPECTRA`` misses one increment at 40   ``80 spectra counted while 81 frames entered``, figure 518.4000
+``SPECTRA`` steps from 83 to 85          ``SPECTRA was never read as 84``
+``DROPPED`` resets to 1                  ``register 08 reads 0001, not 0000``
+=======================================  ================================================================
+
+The old bench, changed only to print its slope with four decimals, printed
+512.0388, and the goal check then failed with
+``fail bench_spectrum_cycles: 512.04 (at most 512)``, so the sign-off reads
+every digit.
+
+=========================  ====================  ====================
+Figure                     Before                After
+=========================  ====================  ====================
+Printed figure             512.0                 512.0000
+Value behind it            512.039, slope        40,960 / 80 cycles
+Goal ``spectrum_cycles``   pass                  pass
+``workload`` length        52,236 cycles         52,261 cycles
+Power, typical             84.44 mW              84.43 mW
+Mutants, all               28 of 30              28 of 30
+Mutants, control           19 of 20              19 of 20
+Lines, branches            100 %, 99.6 %         100 %, 99.6 %
+Twelve runs together       2.15 s                2.20 s
+=========================  ====================  ====================
+
+The "before" column is from ``full5``, and the run times are the sign-off's
+``rtl_simulation_s``. The "after" column is from ``--only bench``,
+``--only bench,goals,placement``, ``--only mutants,coverage -j 4`` and
+``--only power -j 4``, on the layout in ``build/psm/final``. The survivors are still mutants 2, 15 and 90. The netlist runs
+(``gatesim``) and the rest of the sign-off were not run for this change.
+
 Protocol model cases
 --------------------
 

@@ -174,6 +174,7 @@ module psm_tb;
   int sample_now = 0;
   int kind_now = 0;
   longint block_start [int];            // cycle of the first sample of each block
+  longint block_end [int];              // cycle of the last sample of each block
   bit strobe_phase = 1'b0;
   real credit = 8.0;
   int pause_left = 0;
@@ -186,6 +187,7 @@ module psm_tb;
     sample_now = 0;
     block_kind.delete();
     block_start.delete();
+    block_end.delete();
   endfunction
 
   function automatic logic [23:0] next_sample();
@@ -196,6 +198,7 @@ module psm_tb;
     end
     value = case_mem[BLOCKS + kind_now * BLOCK + sample_now][23:0];
     if (sample_now == BLOCK - 1) begin
+      block_end[block_now] = cycle;
       sample_now = 0;
       block_now++;
     end else begin
@@ -813,35 +816,35 @@ module psm_tb;
   endtask
 
   // WORKLOAD
-  // Each value of SPECTRA is seen some time after it is reached, by up to one status transfer and one
-  // read, so the rate is the least-squares slope over every value rather than the span of two.
+  // Frames whose last sample had been sent by a cycle. Frame g is blocks g and g+1.
+  function automatic int frames_fed(input longint at);
+    int blocks;
+    blocks = 0;
+    while (block_end.exists(blocks) && block_end[blocks] <= at) blocks++;
+    return blocks > 0 ? blocks - 1 : 0;
+  endfunction
+
+  // A read of SPECTRA lags the count by at most one status transfer and one read, far less than a
+  // frame, so the frames fed between the first reads of two values must equal the spectra counted
+  // between them. The rate is the span over which those frames entered, divided by that count.
   task automatic report_rate(input int first, input int last);
-    real mean_x, mean_y, moment, spread, slope;
-    int points;
-    mean_x = 0.0;
-    mean_y = 0.0;
-    points = 0;
-    for (int value = first; value <= last; value++) begin
-      if (spectra_seen.exists(value)) begin
-        mean_x += real'(value);
-        mean_y += real'(spectra_seen[value]);
-        points++;
-      end
+    int fed_first;
+    int fed_last;
+    int counted;
+    longint span;
+    if (!spectra_seen.exists(first) || !spectra_seen.exists(last)) begin
+      fail($sformatf("workload: SPECTRA was never read as %0d", spectra_seen.exists(first) ? last : first));
+      return;
     end
-    check(points == last - first + 1, $sformatf("workload: %0d of %0d values of SPECTRA seen", points, last - first + 1));
-    mean_x /= real'(points);
-    mean_y /= real'(points);
-    moment = 0.0;
-    spread = 0.0;
-    for (int value = first; value <= last; value++) begin
-      if (spectra_seen.exists(value)) begin
-        moment += (real'(value) - mean_x) * (real'(spectra_seen[value]) - mean_y);
-        spread += (real'(value) - mean_x) * (real'(value) - mean_x);
-      end
-    end
-    slope = moment / spread;
-    $display("spectrum rate over %0d spectra: %0.3f cycles", last - first, slope);
-    $display("FIGURE spectrum_cycles %0.1f", slope);
+    fed_first = frames_fed(spectra_seen[first]);
+    fed_last = frames_fed(spectra_seen[last]);
+    counted = last - first;
+    check(fed_last - fed_first == counted, $sformatf("workload: %0d spectra counted while %0d frames entered", counted,
+                                                     fed_last - fed_first));
+    span = block_end[fed_last] - block_end[fed_first];
+    $display("spectrum rate: frames %0d to %0d entered in %0d cycles, %0d spectra counted", fed_first, fed_last - 1, span,
+             counted);
+    $display("FIGURE spectrum_cycles %0.4f", real'(span) / real'(counted));
   endtask
 
   task automatic run_workload();
@@ -861,6 +864,7 @@ module psm_tb;
     readout_now(1, "workload readout", count);
     check_bounds(0, count, "workload");
     wait_commands_done("workload");
+    expect_register(REG_DROPPED, 16'd0, "workload");
   endtask
 
   // FIRST FRAME

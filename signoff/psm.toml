@@ -1,10 +1,14 @@
-include = "signoff/psm.limits.toml"
+include = ["signoff/psm.limits.toml", "signoff/feed/$feed.toml"]
 design = "design.json"
+
+[vars]
+results = "build/psm"              # a layout's results folder, for runs on a trial layout
+feed = "pins"                      # or "chip" for the crossings of the chip's TopMetal2 straps
 
 [files]
 synth = "build/psm/synth/psm.v"
-def = "build/psm/final/psm.def"
-gds = "build/psm/final/psm.gds"
+def = "$results/final/psm.def"
+gds = "$results/final/psm.gds"
 
 [[mode]]
 name = "func"

@@ -33,6 +33,7 @@ synth: $(SYNTH_NETLIST)
 # builds the stages from floorplan to the final GDS and the hand-off views under $(BUILD).
 -include flow/stages.mk
 -include flow/views.mk
+include checks/views.mk
 include flow/chip_feed.mk
 
 # CHECKS

@@ -34,6 +34,7 @@ synth: $(SYNTH_NETLIST)
 -include flow/stages.mk
 -include flow/views.mk
 include checks/views.mk
+-include flow/census.mk
 include flow/chip_feed.mk
 
 # CHECKS

@@ -10,7 +10,7 @@ exponentially over time. Four density masks watch the update stream. When
 one passes its threshold, the histogram freezes, ``trig_pulse`` fires and the
 snapshot is streamed out. Settings arrive over the chip's register ring.
 
-The block is built flat on IHP SG13G2 at 102.4 MHz, with about 32,000 placed
+The block is built flat on IHP SG13G2 at 102.4 MHz, with about 38,300 placed
 cells and ten SRAM macros. What is seen at the ports and registers is fixed
 in the interface specification. This note gives the structure behind it and
 the reasons, budgets and sizes that the RTL, constraints and layout are built
@@ -24,27 +24,73 @@ and a spectrum of 512 bins gives 512 histogram updates, one per cycle, so the
 block sustains one spectrum per 512 cycles. Data flows west to east across
 the die, from the sample pins to the readout pins.
 
-=================  ===================================================  ==========================================  ========
-Unit               Work                                                 Memories                                    Cells
-=================  ===================================================  ==========================================  ========
-``psm_ingest``     sample capture, overlap buffer, frame scheduling,    ``u_ovl`` 2P 512x32                         600
+=================  ===================================================  ==========================================  =======  ========
+Unit               Work                                                 Memories                                    Planned  Measured
+=================  ===================================================  ==========================================  =======  ========
+``psm_ingest``     sample capture, overlap buffer, frame scheduling,    ``u_ovl`` 2P 512x32                         600      398
                    overrun
-``psm_fft``        radix-2^2 delay-feedback FFT, decimation in time     ``u_dly256`` 2P 256x32, ``u_dly128``        17,000
+``psm_fft``        radix-2^2 delay-feedback FFT, decimation in time     ``u_dly256`` 2P 256x32, ``u_dly128``        17,000   20,074
                                                                         1P 64x64, ``u_dly64`` 2P 256x32
-``psm_window``     Hann window in the frequency domain                                                              600
-``psm_magnitude``  power, logarithm, row index                                                                      1,600
-``psm_hist``       read-modify-write loop, merge, sweeper, clear,       ``u_bank0`` to ``u_bank5`` 2P 1024x32       4,000
+``psm_window``     Hann window in the frequency domain                                                              600      840
+``psm_magnitude``  power, logarithm, row index                                                                      1,600    1,803
+``psm_hist``       read-modify-write loop, merge, sweeper, clear,       ``u_bank0`` to ``u_bank5`` 2P 1024x32       4,000    3,293
                    freeze, bank port arbitration
-``psm_masks``      four density masks and the trigger                                                               1,200
-``psm_readout``    snapshot read sequencing, skid buffer                                                            500
-``psm_ring_node``  ring frame decoder, pass-through, register image                                                 1,200
-``psm_cfg_cdc``    configuration and status transfers between domains                                               1,000
-=================  ===================================================  ==========================================  ========
+``psm_masks``      four density masks and the trigger                                                               1,200    590
+``psm_readout``    snapshot read sequencing, skid buffer                                                            500      1,351
+``psm_ring_node``  ring frame decoder, pass-through, register image                                                 1,200    1,211
+``psm_cfg_cdc``    configuration and status transfers between domains                                               1,000    652
+top level          reset synchronizers, scan outputs, shared logic                                                           36
+total                                                                                                               27,700   30,248
+=================  ===================================================  ==========================================  =======  ========
 
-The cell counts are synthesis estimates. They add up to about 28,000 cells,
-or about 32,000 placed with the clock tree and repair buffers. The FFT word
-length (``FFT_WIDTH``, 13 to 15, 14 planned) moves the size most, and is set
-after the first synthesis to come nearest 32,000 placed cells.
+The planned counts were estimates at ``FFT_WIDTH`` = 14, which added up to
+about 28,000 synthesized cells, or about 32,000 placed with the clock tree
+and repair buffers. The FFT word length moves the size most, and after the
+first synthesis it was set to 13, the width that came nearest 32,000 placed
+cells with a 12% allowance for layout.
+
+The measured counts are standard cells, without the macros, of the netlist
+that the signed-off layout was built from (sign-off run ``full5``, commit
+``65bbf26``). ``make census`` counts them in the floorplan database and
+writes ``build/census/census.txt``. A register, clock gate or macro belongs
+to the unit that its instance name begins with, and every other cell to the
+unit whose registers, clock gates or macros it feeds. The top level holds the
+four reset synchronizer flops, five cells of the reset distribution, the nine
+constant drivers of ``scan_out``, two tie cells and 16 cells that feed both
+``psm_hist`` and ``psm_masks``.
+
+Layout grew the block by 26%, not 12%, to 38,254 placed cells. The same
+target counts them by kind in the final database, taking each cell's kind
+from its Liberty view, its nets and the stage database in which it first
+appears:
+
+================================  ======  ============================
+Kind                              Placed  Added by
+================================  ======  ============================
+logic from synthesis              23,020  synthesis
+flops                             5,865   synthesis
+clock gates                       20      synthesis
+repair buffers                    3,643   place, repair, cts, groute
+tie cells                         2,428   repair
+clock tree buffers                1,297   cts
+``scan_en`` tree                  1,075   place, repair, cts, groute
+hold buffers                      703     repair, cts, groute
+logic added by layout             102     repair, cts
+port buffers                      101     repair
+antenna diodes                    0       droute
+total                             38,254
+================================  ======  ============================
+
+Layout removed or replaced 1,343 of the synthesized cells, most of them
+buffers and inverters. The largest additions are the buffers and inverters of
+timing-driven placement (2,798 of the repair buffers), one tie cell for each
+tied SRAM pin (2,425), the clock tree and the ``scan_en`` tree. A placed
+cell is one of LEF class CORE with a signal pin, as the sign-off command
+counts it, so fill, decap and tap cells (here 127,171 fill cells) and the ten
+macros are left out. The sign-off command counts the same 38,254. The size
+that the design needs at ``FFT_WIDTH`` = 13 is therefore 30,248 synthesized
+and about 38,300 placed cells, well below the ceiling of 64,000 cells in the
+sign-off limits.
 
 SRAMs, clock gates, synchronizers and reset synchronizers are instantiated
 only through the wrappers ``psm_sram_2p``, ``psm_sram_1p``,

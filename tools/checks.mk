@@ -87,8 +87,9 @@ check-clock-targets-bad:
 
 # ALL
 # Use make -k to run every check past the first failure.
-CHECKS := check-xprop check-xprop-gates check-scan check-flow-results check-clock-targets
-CHECK_CASES := check-xprop-bad check-scan-bad check-scan-bad-trace check-flow-results-bad check-clock-targets-bad
+CHECKS := check-xprop check-xprop-gates check-scan check-flow-results check-clock-targets check-views
+CHECK_CASES := check-xprop-bad check-scan-bad check-scan-bad-trace check-flow-results-bad check-clock-targets-bad \
+  check-views-bad
 
 checks: $(CHECKS)
 

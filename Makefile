@@ -44,15 +44,40 @@ early: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) -j $(SIGNOFF_CORES)
 
 # SIGN-OFF
-# The sign-off command reads the routed block, the GDS and the synthesized netlist;
-# the own checks cover what it does not measure.
+# The sign-off command reads the routed block, the GDS and the synthesized netlist, once as
+# a working run and once against the release bars; the own checks cover what it does not
+# measure. SIGNOFF_RECORD=--record renews runs/signoff.csv from the first run.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_OUT := build/signoff/$(TOP)
+RELEASE_OUT := build/signoff/$(TOP)-release
+SIGNOFF_RECORD ?=
+SIGNOFF_HOLD_MARGIN := 0.05
 
 signoff: synth layout views
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(TOP) || status=$$?; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_OUT) || status=1; \
 	$(MAKE) -k checks check-cases || status=1; \
+	$(MAKE) eco-hold-gap worst-paths integration-figures || status=1; \
+	$(MAKE) census census-bad CENSUS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
+	$(MAKE) ir-feed || status=1; \
 	exit $$status
+
+# The ECO stage's fast hold against sign-off's on the same endpoints, and the hold that
+# sign-off keeps in both modes against the margin that the stage is set for.
+eco-hold-gap:
+	python3 flow/eco_gap.py --stage $(BUILD)/eco --signoff $(SIGNOFF_OUT) --margin $(SIGNOFF_HOLD_MARGIN)
+
+# Outline, pins, supply straps and clock insertion delays of the views, for the integration notes.
+integration-figures:
+	python3 flow/integration_figures.py --def $(BUILD)/final/psm.def --libs $(MODEL_VIEWS)
+
+# The five worst setup paths of the functional mode at the slow corner, and the five worst
+# hold paths of each mode at the fast corner, from sign-off's reports.
+worst-paths:
+	python3 flow/path_summary.py $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/setup.rpt
+	python3 flow/path_summary.py $(SIGNOFF_OUT)/timing/func/fast_1p32V_m40C/hold.rpt --groups clk,ring_clk,asynchronous
+	python3 flow/path_summary.py $(SIGNOFF_OUT)/timing/shift/fast_1p32V_m40C/hold.rpt --groups clk,ring_clk,asynchronous
 
 # CONTINUOUS INTEGRATION
 check:
@@ -64,4 +89,4 @@ model:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: all tech synth early signoff check model clean
+.PHONY: all tech synth early signoff eco-hold-gap worst-paths integration-figures check model clean

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Continuous integration: the function checks of the sign-off command, the flow through
-# placement with its own checks, equivalence of the placed netlist and the early sign-off.
+# placement with its own checks, equivalence of the placed netlist, the early sign-off, and
+# the flow to GDS with its views and their checks.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -37,6 +38,14 @@ step "floorplan target check on a bad input" make check-targets-bad
 step "placed netlist" make placed-netlist
 step "equivalence of the placed netlist" make equivalence EQUIV_NETLIST=build/psm/repair/psm.v
 step "early sign-off on the placed design" signoff run signoff/psm.toml --early build/psm/repair/psm.def --out build/signoff/ci_early
+
+# ROUTED BLOCK AND VIEWS
+step "layout to GDS with the post-route ECO stage" make layout
+step "flow results" make check-flow-results
+step "hand-off views" make views
+step "views against the layout" make check-views
+step "views checks on bad inputs" make check-views-bad
+step "cell census" make census-bad CENSUS_SIGNOFF_REPORT=
 
 if [ "$failed" -gt 0 ]; then
   printf 'failed: %s\n' "${failures[@]}"

@@ -4,6 +4,8 @@ TECH_DIR := $(BUILD)/tech
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
+# The GDS merge needs a Python with the KLayout module.
+export PYTHON_EXE ?= python3
 
 # SOURCES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -76,21 +76,9 @@ write_verilog -remove_cells $fill_cells $out/psm.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/psm_pg.v
 
 # PARASITICS
-# The stages' wire estimates store their own via resistance in the database, a tenth of
-# the technology LEF's. Restore the LEF's values before extraction, since the rules file
-# has no via section and extraction takes vias from the database.
-set file [open $tech_lef]
-set layer ""
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
-    set layer [$tech findLayer $name]
-  } elseif {[regexp {^END\s} $line]} {
-    set layer ""
-  } elseif {$layer ne "" && [$layer getType] eq "CUT" && [regexp {^\s*RESISTANCE\s+([\d.eE+-]+)\s*;} $line -> ohms]} {
-    $layer setResistance $ohms
-  }
-}
-close $file
+# Extraction takes each cut's resistance from the database, so the cuts are set to the
+# technology LEF's values first, as sign-off does.
+set_extraction_cuts
 
 if {![info exists rcx_rules]} {
   set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

@@ -2,7 +2,7 @@ Integrating the persistence spectrum monitor
 ============================================
 
 ``psm`` is delivered as a hard block on IHP SG13G2. It is laid out flat, with
-about 32,000 placed cells and ten SRAM macros, on one supply (``VDD`` and
+40,426 placed cells and ten SRAM macros, on one supply (``VDD`` and
 ``VSS``). The core runs on ``clk`` at 102.4 MHz and the register ring on
 ``ring_clk`` at 25 MHz. What the block does at its ports and registers is
 given in the interface specification. These notes give what the chip needs
@@ -13,29 +13,33 @@ Views
 
 ``make views`` builds every view from the final routed database into
 ``build/psm/views/``, and runs the layout first if it is out of date. It
-takes about 15 seconds after the layout. The target fails when any view is
-missing or empty.
+takes about 10 seconds after the layout and fails when any view is missing
+or empty. Each writer's stamp on the first line is replaced by a comment
+naming the target, so two builds from one database are identical.
+``make views-commit`` copies the text views that the chip reads into
+``views/``, where they are committed. Every sign-off run compares them with
+the views it finds built (``[[rebuilt]]`` in ``signoff/psm.toml``).
 
-=============================  ==============================================================
-File                           Content
-=============================  ==============================================================
-``psm.gds``                    merged layout with the standard cells and SRAMs, top cell ``psm``
-``psm.lef``                    abstract: outline, pins with antenna data, obstructions
-``psm.v``                      routed netlist without supply pins or fill cells
-``psm_pg.v``                   the same netlist with ``VDD`` and ``VSS`` connections
-``psm_rcnom.spef``             parasitics, nominal RC, coupling capacitance kept
-``psm_rcmin.spef``             parasitics, minimum RC
-``psm_rcmax.spef``             parasitics, maximum RC
-``psm_slow_1p08V_125C.lib``    timing model, slow corner, with maximum RC
-``psm_typ_1p20V_25C.lib``      timing model, typical corner, with nominal RC
-``psm_fast_1p32V_m40C.lib``    timing model, fast corner, with minimum RC
-``psm_func.sdc``               functional mode constraints after the clock tree
-``psm_shift.sdc``              scan shift constraints after the clock tree
-=============================  ==============================================================
+=============================  ==========  ==============================================================
+File                           Committed   Content
+=============================  ==========  ==============================================================
+``psm.gds``                    no          merged layout with the standard cells and SRAMs, top cell ``psm``
+``psm.lef``                    yes         abstract: outline, pins with antenna data, obstructions
+``psm.v``                      no          routed netlist without supply pins or fill cells
+``psm_pg.v``                   no          the same netlist with ``VDD`` and ``VSS`` connections
+``psm_rcnom.spef``             no          parasitics, nominal RC, coupling capacitance kept
+``psm_rcmin.spef``             no          parasitics, minimum RC
+``psm_rcmax.spef``             no          parasitics, maximum RC
+``psm_slow_1p08V_125C.lib``    yes         timing model, slow corner, with maximum RC
+``psm_typ_1p20V_25C.lib``      yes         timing model, typical corner, with nominal RC
+``psm_fast_1p32V_m40C.lib``    yes         timing model, fast corner, with minimum RC
+``psm_func.sdc``               yes         functional mode constraints after the clock tree
+``psm_shift.sdc``              yes         scan shift constraints after the clock tree
+=============================  ==========  ==============================================================
 
 The scripts are ``flow/views.tcl`` (abstract, netlists, parasitics),
 ``flow/views_model.tcl`` (one timing model) and ``flow/views_sdc.tcl`` (one
-mode's constraints), driven by ``flow/views.mk``. Logs go to ``build/views/``.
+mode's constraints), driven by ``flow/views.mk``.
 
 Parasitics
 ~~~~~~~~~~
@@ -45,10 +49,10 @@ once and write the minimum and maximum corners as the same SPEF with the
 capacitance unit scaled by 0.88 and 1.12, the spread that sign-off uses for
 these rules. Resistance is the same in all three files.
 
-The layout stages store the estimate's via resistance in the database (2 ohm
-for Via1 to Via4, a tenth of the technology LEF's 20 ohm). Before extraction
-we restore the LEF's values for every cut layer, so the SPEF agrees with the
-sign-off extraction and not with the stage estimates.
+Extraction takes each cut's resistance from the database. The views set it
+to the technology LEF's value first (20 ohm on Via1 to Via4), as sign-off
+and the flow's own extractions do, so the SPEF agrees with the sign-off
+extraction.
 
 Constraints
 ~~~~~~~~~~~
@@ -64,20 +68,21 @@ with ``-path`` at the block's instance, not timing with the models.
 Outline and pins
 ----------------
 
-The block is a rectangle of 2,747.52 x 1,840.86 um with its origin at the
-lower left corner. Every signal pin is a 0.2 x 0.72 um stub at the edge. The sides were
-read from the final DEF.
+The block is a rectangle of 2,785.92 x 1,867.32 um with its origin at the
+lower left corner. Every signal pin is a 0.2 x 0.72 um stub at the edge. The
+figures in this section come from ``make integration-figures`` on the final
+DEF and models of the release run (``runs/release-1.0.rst``).
 
-=====  ======  =======================================================  ==========================
-Side   Layer   Ports                                                    Span
-=====  ======  =======================================================  ==========================
-west   Metal3  ``smp_valid``, ``smp_i[11:0]``, ``smp_q[11:0]``          y 1,081.08 to 1,101.24 um
-east   Metal3  ``rd_valid``, ``rd_data[31:0]``, ``rd_last``,            y 866.88 to 896.28 um
+=====  ======  =======================================================  ====  ==============================
+Side   Layer   Ports                                                    Pins  Span
+=====  ======  =======================================================  ====  ==============================
+west   Metal3  ``smp_valid``, ``smp_i[11:0]``, ``smp_q[11:0]``          25    y 1,101.24 to 1,121.40 um
+east   Metal3  ``rd_valid``, ``rd_data[31:0]``, ``rd_last``,            36    y 880.32 to 909.72 um
                ``rd_ready``, ``trig_pulse``
-south  Metal2  ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,        x 440.64 to 480.00 um
+south  Metal2  ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,        42    x 479.04 to 518.40 um
                ``ring_in_*``, ``ring_out_*``, ``scan_*``
 north          none
-=====  ======  =======================================================  ==========================
+=====  ======  =======================================================  ====  ==============================
 
 Pins are 0.84 um apart on Metal3 and 0.96 um apart on Metal2. The chip
 should bring the sample bus in from the west and take the readout stream and
@@ -87,10 +92,12 @@ wire outside the block.
 Power and the top layers
 ------------------------
 
-The supply pins are the block's TopMetal1 straps, 72 in all, vertical and
-2.2 um wide, running from y = 10.71 um to 1,830.15 um. ``VSS`` straps start
-at x = 27.88 um and ``VDD`` straps at x = 65.68 um, each net at a pitch of
-75.6 um, so the two nets alternate every 37.8 um.
+The supply pins are the block's TopMetal1 straps, 73 in all, vertical and
+2.2 um wide. The 36 ``VDD`` straps lie at x = 66.78 to 2,712.78 um and the 37
+``VSS`` straps at x = 28.98 to 2,750.58 um (strap centres), each net at a
+pitch of 75.6 um, so the two nets alternate every 37.8 um. They run from
+y = 11.12 um to 1,856.20 um, and seven ``VSS`` straps in the east from 10.71
+to 1,856.61 um.
 
 The abstract blocks Metal1 to Metal5 over the whole block. On TopMetal1 it
 blocks everything but the straps, kept one spacing (1.64 um) away from
@@ -110,12 +117,35 @@ add, so we share the limit between the levels:
 * The chip keeps 2.0% (24 mV), from its bumps or pads to the block's
   TopMetal1 pins.
 
-The block's sign-off run feeds each rail at the block's pins and reports
-the drop at the workload's power (``ir_drop_pct``). It judges that figure
-against the full 3%, as the locked limit is written, so the 1.0% share is
-read from its figure by hand. Run ``full5`` measured 0.11% (1.35 mV) at
-84.4 mW (about 70 mA at 1.2 V), of which the SRAMs take 34.6 mW. The chip's
-own analysis must hold its part within 2.0% at that current.
+The block's sign-off run feeds each rail over the whole length of its
+TopMetal1 pins and reports the drop at the workload's power
+(``ir_drop_pct``). It judges that figure against the full 3%, as the locked
+limit is written, so the 1.0% share is read from its figure by hand. In the
+chip, current enters the block only where the chip's TopMetal2 straps cross
+its straps. ``make ir-feed`` runs the power and IR checks again with the
+supply held only at those crossings (``-D feed=chip``, points generated by
+``make chip-feed`` from the final DEF).
+
+The assumed chip grid has horizontal TopMetal2 straps 15 um wide at a pitch
+of 100 um for each net, with ``VSS`` half a pitch above ``VDD``. That gives a
+TopMetal2 density of 30% over the block in every 200 um window (the kit
+allows 25% to 70%), 35 um between straps, no slits, and about 4 mA in each
+strap against 240 mA that the LEF allows. Each crossing takes a column of
+seven TopVia2 cuts. ``runs/ir_feed.rst`` has the derivation and a sparse
+grid for comparison.
+
+==================================  ============  ===================  ===================
+Feed                                Points        ``VDD`` drop         ``VSS`` drop
+==================================  ============  ===================  ===================
+block pins (sign-off run)           36 / 37       0.098%, 1.17 mV      0.087%, 1.05 mV
+chip TopMetal2 crossings            684 / 666     0.100%, 1.20 mV      0.088%, 1.06 mV
+==================================  ============  ===================  ===================
+
+Both figures are from the release run at 84.8 mW (about 71 mA at 1.2 V), of
+which the SRAMs take 34.6 mW. At the chip's feed points the block uses 10% of
+its 1.0% share. A chip strap across the block drops about 1.3 mV when fed
+from both ends, inside the chip's 2.0%. The chip's own analysis must hold its
+part within 2.0% at that current.
 
 Clocks and port budgets
 -----------------------
@@ -157,7 +187,8 @@ an ``sg13g2_buf_4`` and that each output drives 10 fF. The resets
 times them to no clock. Inside the block each is bounded by one ``clk``
 period (9.765625 ns) from its port to its synchronizer.
 
-In operation ``scan_mode`` and ``scan_en`` must be tied low.
+In operation ``scan_mode`` and ``scan_en`` must be tied low, and ``scan_in``
+should be tied to a constant. ``scan_out`` may be left open.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -173,23 +204,47 @@ Note the following when the chip is timed with the models:
 * The models are written without the ``set_driving_cell`` lines, so an arc
   holds no delay of an outside driver. The chip's own driver is timed at
   the chip.
-* The block's 5% on-chip variation derates are already in the arcs. A
-  derate that the chip puts on the model cell counts that variation twice.
+* The block's 5% on-chip variation is already in the models' setup and hold
+  arcs, so the chip must not put a check derate (``-cell_check``) on the
+  model cell. The delay arcs (clock to output) carry none, and the chip's
+  own cell and net delay derates apply to them as they would flat. The views
+  check times the models that way.
 * Scan shift is not modelled. Shift timing across the boundary must be
   checked flat, with ``psm_shift.sdc``.
 * The kit ships the fast SRAM views at -55 C, and the block's fast model
   uses them beside the cells at -40 C.
 
 The chip's clock tree must balance against the block's insertion delay. The
-models give it as below (clock tree path at the smallest input slew).
+released models give it as below, as the clock tree paths at the smallest
+input slew, rise and fall (``make integration-figures``).
 
 ==================  ========================  ========================
 Corner              ``clk`` (ns)              ``ring_clk`` (ns)
 ==================  ========================  ========================
-slow_1p08V_125C     2.15 to 2.53              1.72 to 1.84
-typ_1p20V_25C       1.35 to 1.59              1.07 to 1.16
-fast_1p32V_m40C     0.91 to 1.06              0.71 to 0.78
+slow_1p08V_125C     1.45 to 1.65              1.42 to 1.52
+typ_1p20V_25C       0.95 to 1.08              0.94 to 0.99
+fast_1p32V_m40C     0.67 to 0.76              0.66 to 0.69
 ==================  ========================  ========================
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` holds the views to the layout, and ``make
+check-views-bad`` shows each part failing on a bad copy (a moved pin, an arc
+scaled by 2%, a constraint that names a missing port). On the release views
+all three parts pass:
+
+* The abstract has the final DEF's size, all 105 pins with the DEF's name,
+  direction, layer and place, Metal1 to Metal5 blocked over the whole block,
+  the 73 TopMetal1 straps as pins and nothing on TopMetal2.
+* A test top (``tests/cases/views/``) puts a register on every port and is
+  timed at each corner once with the model and once flat with ``psm.v`` and
+  the paired SPEF read at the instance. Every port's setup and hold slack
+  and clock-to-output agree within 10 ps. The largest differences are
+  -3.1 ps at slow, -2.2 ps at typical and -1.9 ps at fast. ``scan_en`` and
+  ``scan_mode`` are held at 0 in both, as the functional models assume.
+* Both SDC views read against ``psm.v`` with every object found and every
+  endpoint constrained.
 
 Register ring address
 ---------------------
@@ -217,20 +272,21 @@ block's reset flops from the ports.
 Sign-off figures
 ----------------
 
-The views of this release come from the routed database that passed the
-block's sign-off run ``full5`` (``SIGNOFF PASS``, commit ``65bbf26``):
+The views of release 1.0 come from the routed database of the release run
+(``runs/release-1.0.rst``), which gave ``SIGNOFF PASS`` both as a working run
+and with ``--release``:
 
 ==========================================  ============================
 Check                                       Figure
 ==========================================  ============================
-setup slack, functional, slow corner        +1.188 ns
-hold slack, functional, fast corner         +0.076 ns
-hold slack, shift, fast corner              +0.134 ns
-static IR drop, ``VDD`` and ``VSS``         0.11% (1.35 mV) of the 1.0% share
-power at the workload, typical corner       84.4 mW
+setup slack, functional, slow corner        +1.093 ns
+hold slack, functional, fast corner         +0.149 ns
+hold slack, shift, fast corner              +0.149 ns
+static IR drop, pins and chip feed          0.098% and 0.100% of 3%
+power at the workload, typical corner       84.8 mW
 DRC and LVS                                 0 markers, clean
+views against the layout                    all ports within 3.1 ps
 ==========================================  ============================
 
-Not checked: whether the Liberty models match flat timing of the netlist
-with its SPEF at the chip, and the abstract LEF in a chip-level place and
-route.
+Not checked: the abstract in a chip-level place and route, the models in
+shift mode, and the chip's own grid, which is assumed above.

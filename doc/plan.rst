@@ -10,7 +10,7 @@ exponentially over time. Four density masks watch the update stream. When
 one passes its threshold, the histogram freezes, ``trig_pulse`` fires and the
 snapshot is streamed out. Settings arrive over the chip's register ring.
 
-The block is built flat on IHP SG13G2 at 102.4 MHz, with about 38,300 placed
+The block is built flat on IHP SG13G2 at 102.4 MHz, with about 40,400 placed
 cells and ten SRAM macros. What is seen at the ports and registers is fixed
 in the interface specification. This note gives the structure behind it and
 the reasons, budgets and sizes that the RTL, constraints and layout are built
@@ -27,20 +27,20 @@ the die, from the sample pins to the readout pins.
 =================  ===================================================  ==========================================  =======  ========
 Unit               Work                                                 Memories                                    Planned  Measured
 =================  ===================================================  ==========================================  =======  ========
-``psm_ingest``     sample capture, overlap buffer, frame scheduling,    ``u_ovl`` 2P 512x32                         600      398
+``psm_ingest``     sample capture, overlap buffer, frame scheduling,    ``u_ovl`` 2P 512x32                         600      399
                    overrun
-``psm_fft``        radix-2^2 delay-feedback FFT, decimation in time     ``u_dly256`` 2P 256x32, ``u_dly128``        17,000   20,074
+``psm_fft``        radix-2^2 delay-feedback FFT, decimation in time     ``u_dly256`` 2P 256x32, ``u_dly128``        17,000   21,281
                                                                         1P 64x64, ``u_dly64`` 2P 256x32
-``psm_window``     Hann window in the frequency domain                                                              600      840
-``psm_magnitude``  power, logarithm, row index                                                                      1,600    1,803
-``psm_hist``       read-modify-write loop, merge, sweeper, clear,       ``u_bank0`` to ``u_bank5`` 2P 1024x32       4,000    3,293
+``psm_window``     Hann window in the frequency domain                                                              600      878
+``psm_magnitude``  power, logarithm, row index                                                                      1,600    1,992
+``psm_hist``       read-modify-write loop, merge, sweeper, clear,       ``u_bank0`` to ``u_bank5`` 2P 1024x32       4,000    3,310
                    freeze, bank port arbitration
-``psm_masks``      four density masks and the trigger                                                               1,200    590
-``psm_readout``    snapshot read sequencing, skid buffer                                                            500      1,351
-``psm_ring_node``  ring frame decoder, pass-through, register image                                                 1,200    1,211
-``psm_cfg_cdc``    configuration and status transfers between domains                                               1,000    652
-top level          reset synchronizers, scan outputs, shared logic                                                           36
-total                                                                                                               27,700   30,248
+``psm_masks``      four density masks and the trigger                                                               1,200    610
+``psm_readout``    snapshot read sequencing, skid buffer                                                            500      1,376
+``psm_ring_node``  ring frame decoder, pass-through, register image                                                 1,200    1,232
+``psm_cfg_cdc``    configuration and status transfers between domains                                               1,000    653
+top level          reset synchronizers, scan outputs, shared logic                                                           35
+total                                                                                                               27,700   31,766
 =================  ===================================================  ==========================================  =======  ========
 
 The planned counts were estimates at ``FFT_WIDTH`` = 14, which added up to
@@ -50,16 +50,18 @@ first synthesis it was set to 13, the width that came nearest 32,000 placed
 cells with a 12% allowance for layout.
 
 The measured counts are standard cells, without the macros, of the netlist
-that the signed-off layout was built from (sign-off run ``full5``, commit
-``65bbf26``). ``make census`` counts them in the floorplan database and
-writes ``build/census/census.txt``. A register, clock gate or macro belongs
-to the unit that its instance name begins with, and every other cell to the
-unit whose registers, clock gates or macros it feeds. The top level holds the
-four reset synchronizer flops, five cells of the reset distribution, the nine
-constant drivers of ``scan_out``, two tie cells and 16 cells that feed both
-``psm_hist`` and ``psm_masks``.
+that the release layout was built from (``runs/release-1.0.rst``).
+``make census`` counts them in the floorplan database and writes
+``build/census/census.txt``. A register, clock gate or macro belongs to the
+unit that its instance name begins with, and every other cell to the unit
+whose registers, clock gates or macros it feeds. The top level holds the
+four reset synchronizer flops and 31 cells that feed only ports or more than
+one unit. The FFT is 25% above its estimate. Its butterflies and rotators
+at 13 bits came out larger than planned, and synthesis maps them to about
+1,500 more cells since the 64x64 SRAM's load limit is read in pF
+(``flow/tech/README.rst``).
 
-Layout grew the block by 26%, not 12%, to 38,254 placed cells. The same
+Layout grew the block by 27%, not 12%, to 40,426 placed cells. The same
 target counts them by kind in the final database, taking each cell's kind
 from its Liberty view, its nets and the stage database in which it first
 appears:
@@ -67,30 +69,33 @@ appears:
 ================================  ======  ============================
 Kind                              Placed  Added by
 ================================  ======  ============================
-logic from synthesis              23,020  synthesis
+logic from synthesis              24,110  synthesis
 flops                             5,865   synthesis
 clock gates                       20      synthesis
-repair buffers                    3,643   place, repair, cts, groute
-tie cells                         2,428   repair
-clock tree buffers                1,297   cts
-``scan_en`` tree                  1,075   place, repair, cts, groute
-hold buffers                      703     repair, cts, groute
-logic added by layout             102     repair, cts
-port buffers                      101     repair
+repair buffers                    3,740   place, repair, cts, groute
+tie cells                         2,427   repair
+clock tree buffers                1,456   cts
+``scan_en`` tree                  1,094   place, repair, cts, groute
+hold buffers                      982     repair, cts, groute
+hold buffers of the ECO stage     563     eco
+logic added by layout             68      cts
+port buffers                      101     place, repair
 antenna diodes                    0       droute
-total                             38,254
+total                             40,426
 ================================  ======  ============================
 
-Layout removed or replaced 1,343 of the synthesized cells, most of them
+Layout removed or replaced 1,771 of the synthesized cells, most of them
 buffers and inverters. The largest additions are the buffers and inverters of
-timing-driven placement (2,798 of the repair buffers), one tie cell for each
-tied SRAM pin (2,425), the clock tree and the ``scan_en`` tree. A placed
-cell is one of LEF class CORE with a signal pin, as the sign-off command
-counts it, so fill, decap and tap cells (here 127,171 fill cells) and the ten
-macros are left out. The sign-off command counts the same 38,254. The size
-that the design needs at ``FFT_WIDTH`` = 13 is therefore 30,248 synthesized
-and about 38,300 placed cells, well below the ceiling of 64,000 cells in the
-sign-off limits.
+timing-driven placement (2,985 of the repair buffers), the tie cells (most of
+them one for each tied SRAM pin), the clock tree, the hold buffers and the
+``scan_en`` tree. A placed cell is one of LEF class CORE with a signal pin,
+as the sign-off command counts it, so fill, decap and tap cells (here 127,095
+fill cells) and the ten macros are left out. The size that the design needs
+at ``FFT_WIDTH`` = 13 is therefore about 31,800 synthesized and 40,400
+placed cells, against the planned 28,000 and 32,000, and within the ceiling
+of 64,000 cells in the sign-off limits. The outline is not changed by it,
+because the placed cell area of 0.690 mm2 fills the core fixed at freeze to
+52.3%.
 
 SRAMs, clock gates, synchronizers and reset synchronizers are instantiated
 only through the wrappers ``psm_sram_2p``, ``psm_sram_1p``,
@@ -499,6 +504,8 @@ placed cells. The core is therefore (1.979 + 0.673) / 0.52 = 5.10 mm2, or
 2,765.76 x 1,844.64 um, and the die adds the 10.08 um and 11.34 um core
 margins on each side, 2,785.92 x 1,867.32 um. ``flow/config.mk`` holds the
 placed area (``PLACED_CELL_AREA``) that the floorplan script sizes from.
+The release layout has 0.690 mm2 of placed cells in the same outline, a
+utilization of 52.3%.
 
 Placement
 ~~~~~~~~~
@@ -608,6 +615,9 @@ clk         all         fast    250            600 to 1500
 ring_clk    all         slow    300            3000
 ring_clk    all         fast    200            1500
 ==========  ==========  ======  =============  ====================
+
+The release tree of ``clk`` misses the lower bound at the slow corner: its
+earliest registers see the clock at 1,476 ps (``runs/release-1.0.rst``).
 
 Test structure and clock gating
 -------------------------------

@@ -275,3 +275,141 @@ Not checked and still open
 - The 64x64 SRAM view still gives its outputs a capacitance limit of zero in
   the flow, so design-rule repair reports 52 outputs of ``u_dly128`` that it
   cannot mend. Sign-off reads the kit's value and passes them.
+
+Post-route ECO stage and per-layer estimates
+--------------------------------------------
+
+The last hold repair ran on global-route estimates, so sign-off's fast corner
+read whatever the detailed router left: +0.076 ns in ``full5``, +0.001 ns in
+the slack-only run before it. The ``eco`` stage now repairs on the routed
+database between detailed routing and fill (``flow/eco.tcl``). It extracts the
+block with the sign-off rules and cut resistance, times both modes at the slow
+and fast corners, repairs setup, hold, slew and capacitance on the extracted
+wires, and routes the changed nets again. Each layout below was run from
+floorplan to GDS with ``make layout`` on 8 threads (about 70 s) into its own
+results folder, and judged with ``signoff run ... -D results=<folder> --only
+slack,electrical``. ``flow/eco_gap.py`` then compared the stage's 200 worst
+fast hold endpoints of each mode with sign-off's slack on the same endpoints.
+
+Layouts
+~~~~~~~
+
+==========  ================================================  ============
+Folder      Netlist and set-up                                ECO margin
+==========  ================================================  ============
+``eco1``    RTL and flow of ``65bbf26`` (30,248 cells)        0.08 ns
+``ecoA``    the same                                          0.09, 0.12
+``ecoB``    placement wires at the per-layer values           0.09 ns
+            (30,271 cells)
+``ecoC``    and the 64x64 SRAM load limit read in pF          0.10, 0.12
+            (31,766 cells)
+==========  ================================================  ============
+
+The stages before ``eco`` of ``eco1`` and ``ecoA`` are the layout of
+``full5``: their routed DEF is the same, byte for byte, as the one that
+``full5`` signed off. ``ecoA`` at 0.12 ns is the layout before the change of
+the placement estimates, and ``ecoC`` at 0.12 ns the one after it.
+
+Hold margin of the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  =======  =======  =======  =======
+Run                                    eco1     ecoA     ecoB     ecoC
+=====================================  =======  =======  =======  =======
+ECO margin (ns)                        0.08     0.09     0.09     0.10
+stage hold before, fast, func (ns)     +0.105   +0.105   +0.096   +0.104
+cells added by the stage               25       64       0        0
+sign-off hold, func (ns)               +0.118   +0.125   +0.075   +0.058
+sign-off hold, shift (ns)              +0.137   +0.137   +0.130   +0.126
+largest gap, stage - sign-off (ns)     +0.032   +0.034   +0.044   +0.046
+=====================================  =======  =======  =======  =======
+
+Every largest gap sat at a data input of an SRAM bank (``B_DIN``). The stage
+extracts with nominal capacitance while sign-off's fast corner reads 0.88 of
+it, and the SRAM's hold time of 0.32 to 0.37 ns leaves these pins with the
+least slack. ``ecoB`` and ``ecoC`` already met their margin before the stage,
+so it added nothing, and sign-off kept only +0.058 ns. We set the margin to
+0.12 ns: the 0.05 ns that sign-off must keep in both modes, plus the largest
+gap (0.046 ns), plus half of it again for its spread between layouts.
+
+=====================================  ================  ================
+At an ECO margin of 0.12 ns            ``ecoA``          ``ecoC``
+=====================================  ================  ================
+cells added                            439 hold buffers  562 ``buf_1``,
+                                       (``buf_1``), 2    1 ``buf_2``
+                                       repair buffers
+cells resized                          55                80
+stage hold before and after (ns)       +0.105, +0.151    +0.104, +0.149
+sign-off hold, func and shift (ns)     +0.150, +0.150    +0.149, +0.149
+sign-off setup, func slow (ns)         +1.188            +1.093
+largest gap, stage - sign-off (ns)     +0.004            +0.004
+=====================================  ================  ================
+
+The stage pads every endpoint under its margin and, on its own account, the
+ones that meet it narrowly, up to about 0.15 ns. After it the worst hold
+endpoints are flop data and scan inputs, where the stage and sign-off agree
+within 5 ps. Sign-off's hold stays above the stated 0.05 ns in both modes on both
+layouts.
+
+Distribution of the 200 worst hold endpoints (slack in ns, fast corner) on
+``ecoC``, from ``make eco-hold-gap``:
+
+============================  ======  ========  ========  ========
+func                          worst   0.05 to   0.10 to   0.15 and
+                                      0.10      0.15      more
+============================  ======  ========  ========  ========
+stage, before                 +0.104  0         49        151
+stage, after                  +0.149  0         1         199
+sign-off                      +0.149  0         3         197
+============================  ======  ========  ========  ========
+
+============================  ======  ========  ========  ========
+shift                         worst   0.05 to   0.10 to   0.15 and
+                                      0.10      0.15      more
+============================  ======  ========  ========  ========
+stage, before                 +0.137  0         25        175
+stage, after                  +0.149  0         1         199
+sign-off                      +0.149  0         3         197
+============================  ======  ========  ========  ========
+
+Per-layer estimates at placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement and the clock tree now price wires at the layers' values weighted
+by the routed block's wire length on each layer (0.44 ohm/um and 0.154 fF/um
+for signal, 0.44 ohm/um and 0.151 fF/um for clock), in place of the
+platform's 2.07 and 2.49 ohm/um. Synthesis reads the same values. The change
+made little difference; the 64x64 view that ``ecoC`` adds made more, through
+synthesis (1,495 more cells, mostly in the FFT).
+
+=======================================  ==========  ==========  ==========
+Figure                                   ``ecoA``    ``ecoB``    ``ecoC``
+=======================================  ==========  ==========  ==========
+synthesized cells                        30,248      30,271      31,766
+repair buffers added at placement        2,798       2,918       2,985
+worst setup, placement (ns)              +1.19       +1.22       +1.05
+worst setup, after repair (ns)           +1.03       +1.12       +1.04
+worst setup, clock tree (ns)             +1.05       +1.06       +0.98
+worst setup, global route (ns)           +1.18       +1.13       +1.06
+worst setup, ECO stage (ns)              +1.20       +1.15       +1.11
+clock tree buffers                       1,297       n/a         1,456
+hold buffers before the ECO stage        703         n/a         982
+placed cells, final                      38,695      38,873      40,426
+standard-cell area, final (um2)          679,293     681,496     689,830
+signal-net capacitance, estimate         +0.06%      +0.26%      +0.43%
+against extraction
+largest global-route slack gap (ns)      -0.058      -0.086      -0.084
+=======================================  ==========  ==========  ==========
+
+Every stage met its setup margin on all three. The placed cells and areas are
+from ``make census`` and the stage logs, the capacitance and slack gap from
+``make check-flow-results``; ``ecoB``'s tree and hold buffers were not
+counted. ``ecoA``'s capacitance and gap were measured at its ECO margin of
+0.09 ns.
+
+The via resistance that the stages store was checked on the way: with the
+Liberty loaded, ``set_layer_rc -via`` leaves 20 ohm in the database, and two
+extractions of the ``full5`` block, one as the stages leave the database and
+one with the cuts set to the LEF's values, gave the same SPEF. The notes that
+said the stages store 2 ohm dated from before ``452983b`` (see
+``flow/tech/README.rst``).

@@ -14,3 +14,11 @@ signoff-full1,2026-12-23,1f7bde2,sign-off,0.319,0.000,-0.048,0,0,667159
 signoff-full3,2026-12-23,bc6f587,sign-off,1.082,0.000,0.077,0,0,672792
 signoff-ref1 (slack only),2026-12-23,7a58630,sign-off,1.048,0.000,0.001,0,,
 signoff-full5,2026-12-23,65bbf26,sign-off,1.188,0.000,0.076,0,0,676002
+eco1 (slack only),2026-12-23,72f1461+,sign-off,1.188,0.000,0.118,0,,
+ecoA margin 0.09 (slack only),2026-12-23,72f1461+,sign-off,1.188,0.000,0.125,0,,
+ecoB (slack only),2026-12-23,72f1461+,sign-off,1.140,0.000,0.075,0,,681496
+ecoC margin 0.10 (slack only),2026-12-23,72f1461+,sign-off,1.094,0.000,0.058,0,,
+ecoA margin 0.12 (slack only),2026-12-23,72f1461+,sign-off,1.188,0.000,0.150,0,,679293
+ecoC margin 0.12 (slack only),2026-12-23,72f1461+,sign-off,1.093,0.000,0.149,0,,689830
+signoff-ecoC,2026-12-23,72f1461+,sign-off,1.093,0.000,0.149,0,0,689830
+release-1.0,2026-12-23,114b589,sign-off,1.093,0.000,0.149,0,0,689829

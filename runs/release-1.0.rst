@@ -62,7 +62,10 @@ clock wire now priced at 0.44 ohm/um rather than 2.49, the tree builder
 built a faster tree. The plan states a reason only for the upper bound (the
 cost of the 5% derate), and a shorter insertion costs the chip nothing. We
 left the target and the check as they stand for this release, and list the
-miss here and in the README. Sign-off's own clock checks pass.
+miss here, in the README and in ``signoff/pending`` as a row of the
+project's own (``own:check-clock-targets``). The row was added after the
+release run, and no release run has been made with it in place. Sign-off's
+own clock checks pass.
 
 Figures
 -------

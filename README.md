@@ -28,8 +28,10 @@ working run and with `--release`, in 42 minutes
 ([runs/release-1.0.rst](runs/release-1.0.rst)). The own checks ran in the
 same call and all passed but one: the earliest registers of `clk` see the
 clock at 1.476 ns at the slow corner, 24 ps under the plan's range of 1.5 to
-3 ns, so `make signoff` ended with status 2. The miss is listed below. Nothing is pending, so
-`signoff/pending` is not committed.
+3 ns, so `make signoff` ended with status 2. The miss is listed below and
+stands in `signoff/pending` as a row of the project's own
+(`own:check-clock-targets`); no check of the sign-off command is pending.
+The row was added after the release run.
 
 The RTL was frozen at `d90a905` with `FFT_WIDTH` = 13 and changed once
 since, at `7a58630`, to make `REF` signed (review row 16). Since the freeze

@@ -26,7 +26,7 @@ W    Word                              Note
 ===  ================================  ==========================
 
 Every FFT stage halves its result and keeps W bits, so the bins come out on
-the same scale as the input, as the DFT divided by 512. We use the
+the same scale as the input, as the DFT divided by 512. The stages use the
 truncate-and-wrap method with two guard bits (TW + 2) of "Comparison of
 Different Design Alternatives for Hardware-in-the-Loop of Power Converters",
 section 4.2. Truncation is always a floor (an arithmetic right shift), and a
@@ -37,8 +37,8 @@ FFT
 
 The FFT is a radix-2\ :sup:`2` single-path delay-feedback pipeline with
 decimation in time. Point ``j`` of a frame carries sample ``x[bitrev9(j)]``,
-which the overlap buffer's read addressing provides. We number the stages
-s = 1 to 9, with span h = 2\ :sup:`s-1`, and write ``a[p]`` for the point at
+which the overlap buffer's read addressing provides. The stages are numbered
+s = 1 to 9, with span h = 2\ :sup:`s-1`, and ``a[p]`` stands for the point at
 position ``p`` (0 to 511) of the stream that enters a stage.
 
 Rotation. Before stages 2, 4, 6 and 8 (the first stage of each radix-2\

@@ -44,8 +44,8 @@ mode's constraints), driven by ``flow/views.mk``.
 Parasitics
 ~~~~~~~~~~
 
-The platform's extraction rules hold one nominal model. We extract with them
-once and write the minimum and maximum corners as the same SPEF with the
+The platform's extraction rules hold one nominal model. The views extract with
+them once and write the minimum and maximum corners as the same SPEF with the
 capacitance unit scaled by 0.88 and 1.12, the spread that sign-off uses for
 these rules. Resistance is the same in all three files.
 
@@ -110,7 +110,7 @@ IR drop
 
 The specification's limit is a static drop of 3% of the supply on each rail,
 36 mV at 1.2 V. The drop inside the block and the drop in the chip's grid
-add, so we share the limit between the levels:
+add, so the limit is shared between the levels:
 
 * The block takes 1.0% (12 mV), from its TopMetal1 pins to every cell and
   SRAM supply pin.

@@ -3,7 +3,7 @@ Protocol models
 
 Two parts of ``psm`` are protocols rather than data paths: the histogram's
 read-modify-write loop, where the update and sweep lanes share six banks, and
-the configuration transfer between ``ring_clk`` and ``clk``. We check both
+the configuration transfer between ``ring_clk`` and ``clk``. Both are checked
 with small Murphi models in ``model/murphi`` before their RTL settles.
 ``make -C model/murphi`` generates each verifier with rumur, compiles it
 with ``gcc -O2 -mcx16`` and runs it on two threads. Scratch files and logs
@@ -56,8 +56,8 @@ It checks:
 * from every state the readout can finish and the histogram go live, and the
   sweeper can issue (liveness), with no deadlock.
 
-What we decided
-~~~~~~~~~~~~~~~
+Decisions
+~~~~~~~~~
 
 * The sweep lane has no merge. Its U2 decays the read data as it is. The
   issue rule keeps update writes to the word at least four cycles ahead, and
@@ -137,8 +137,8 @@ It checks:
 * from every state the images come to agree and every issued command is
   executed (liveness), with no deadlock.
 
-What we decided
-~~~~~~~~~~~~~~~
+Decisions
+~~~~~~~~~
 
 * The holding register is loaded one ``ring_clk`` edge before the request
   rises. A ring reset on the load edge can tear the word, but ``loaded`` is

@@ -67,7 +67,7 @@ Hold at the SRAM inputs
 In a trial run on the same RTL the extracted hold slack was -0.03 ns at
 ``u_ingest.u_ovl.g_512.u_sram/B_DIN[13]``, although global route had reported
 +0.07 ns. The repair at global route was followed by legalization and a new
-global route, which moved its buffers. We now repair hold once more on the new
+global route, which moved its buffers. Hold was then repaired once more on the new
 routes. The extracted hold slack of that trial went from -0.03 ns to +0.02 ns. In
 the run above it is +0.03 ns, and the worst SRAM input reads +0.05 ns.
 
@@ -105,7 +105,7 @@ Closure of the routed block
 The first full sign-off of this layout failed on hold and removal, on one SRAM
 address slew and on seven unbuffered ports, and the flow results check found
 three endpoints whose global-route slack was more than 3% of the period away
-from extraction. We closed them in four runs of ``make layout`` from the
+from extraction. They were closed in four runs of ``make layout`` from the
 floorplan on, each judged by the sign-off command's ``slack``, ``electrical``
 and ``clocks`` checks and by ``make check-flow-results``. The synthesized
 netlist was the same in all of them (29,790 cells).
@@ -129,8 +129,8 @@ Each miss had its own cause, so all five fixes went into one run.
   synchronizer is clocked 50 ps after it, which caused the removal miss on
   ``ring_rst_n``. Hold repair now delays that path.
 - **SRAM input slew.** ``u_hist.u_bank5`` ``A_ADDR[0]`` is driven by an
-  ``inv_1`` over 330 um. Its slew read 0.445 ns at global route, 0.582 ns by our
-  own extraction and 0.647 ns at sign-off, which extracts the slow corner with
+  ``inv_1`` over 330 um. Its slew read 0.445 ns at global route, 0.582 ns by the
+  flow's own extraction and 0.647 ns at sign-off, which extracts the slow corner with
   maximum RC. Estimated slews at the far end of long nets came out up to 25%
   under extraction, and maximum RC adds about 11%. Design-rule repair now keeps
   40% of every slew limit and 20% of every capacitance limit in hand (0.357 ns
@@ -170,8 +170,8 @@ Run closure-2
 The SRAM input ``B_DIN[9]`` of ``u_ovl`` was repaired to 0.1 ns of hold at
 global route, read 0.04 ns after detailed routing and 0.008 ns at sign-off's
 fast corner, which uses minimum RC. Its hold time is 0.361 ns, so the 0.09 ns
-lost after the last repair takes nearly all the slack. We raised the hold
-margin of the technology set-up from 0.1 to 0.15 ns. Hold rose to 0.065 ns,
+lost after the last repair takes nearly all the slack. The hold
+margin of the technology set-up was raised from 0.1 to 0.15 ns. Hold rose to 0.065 ns,
 but a capacitance limit then failed::
 
     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer4852/X 307.7 fF (at most 300)
@@ -258,10 +258,10 @@ passes with the port buffers in place.
 Not checked and still open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- On the closure-4 layout we ran the sign-off checks ``slack``,
+- On the closure-4 layout the sign-off checks ``slack``,
   ``electrical``, ``clocks``, ``parasitics``, ``placement``, ``macros``,
   ``grid``, ``routing``, ``antenna``, ``crossings``, ``corners``, ``sdc``,
-  ``constrained`` and ``exceptions``, and all passed. DRC (without the
+  ``constrained`` and ``exceptions`` were run, and all passed. DRC (without the
   density rules) and LVS (SRAMs as black boxes) passed too. IR drop, the
   sign-off equivalence and RTL checks and the function group were not run on
   it.
@@ -328,7 +328,7 @@ Every largest gap sat at a data input of an SRAM bank (``B_DIN``). The stage
 extracts with nominal capacitance while sign-off's fast corner reads 0.88 of
 it, and the SRAM's hold time of 0.32 to 0.37 ns leaves these pins with the
 least slack. ``ecoB`` and ``ecoC`` already met their margin before the stage,
-so it added nothing, and sign-off kept only +0.058 ns. We set the margin to
+so it added nothing, and sign-off kept only +0.058 ns. The margin was set to
 0.12 ns: the 0.05 ns that sign-off must keep in both modes, plus the largest
 gap (0.046 ns), plus half of it again for its spread between layouts.
 

@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``114b589``. We cloned it into an empty folder, linked
-an empty build folder, and ran one call::
+Release 1.0 is commit ``114b589``. It was cloned into an empty folder with
+an empty build folder linked, and built and judged by one call::
 
     make signoff SIGNOFF_RECORD=--record
 
@@ -60,9 +60,8 @@ bound. Skew (221 ps of 400) and every other row pass. Before the change of
 the placement estimates the tree of ``full5`` gave 1.55 to 1.72 ns. With the
 clock wire now priced at 0.44 ohm/um rather than 2.49, the tree builder
 built a faster tree. The plan states a reason only for the upper bound (the
-cost of the 5% derate), and a shorter insertion costs the chip nothing. We
-left the target and the check as they stand for this release, and list the
-miss here, in the README and in ``signoff/pending`` as a row of the
+cost of the 5% derate), and a shorter insertion costs the chip nothing. The target and the check were left as they stand for this release, and the
+miss is listed here, in the README and in ``signoff/pending`` as a row of the
 project's own (``own:check-clock-targets``). The row was added after the
 release run, and no release run has been made with it in place. Sign-off's
 own clock checks pass.

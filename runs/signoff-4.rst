@@ -3,7 +3,7 @@ Sign-off pass after the signed reference level
 
 The RTL changed once after the first freeze (``7a58630``, review row 16:
 ``REF`` became a signed 12-bit register so that rows 43 to 47 can be
-reached). We resynthesized and rebuilt the layout, then ran the sign-off
+reached). Synthesis and the layout were run again, then the sign-off
 command twice.
 
 Run ``full4`` failed one check and was stopped before DRC::

@@ -26,7 +26,7 @@ Because the two clocks are timed together, the path was held to the closest
 edge pair of 9.77 and 40 ns, and the whole run missed the clock by 0.71 ns in
 the estimate.
 
-We added ``constraints/psm_crossings.sdc``: request to first stage,
+``constraints/psm_crossings.sdc`` was added: request to first stage,
 acknowledge to first stage and held word to capture register, each bounded by
 one core period with ``set_max_delay -ignore_clock_latency`` and without hold.
 In synth-2 the estimate met the clock with 0.26 ns to spare, and the worst
@@ -44,8 +44,8 @@ synth-2   32,512  +0.26       -1.352      -12.47    ``u_fft.u_twiddle4`` to
 FFT word length
 ---------------
 
-``FFT_WIDTH`` was set to come nearest 32,000 placed cells. We took placed
-cells as synthesized cells plus 12% for the clock tree and repair buffers.
+``FFT_WIDTH`` was set to come nearest 32,000 placed cells, with placed
+cells taken as synthesized cells plus 12% for the clock tree and repair buffers.
 The three widths were synthesized on one snapshot of the RTL.
 
 ========  =====  ===========  ==========  =========  ==========  =========  ========

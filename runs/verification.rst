@@ -81,7 +81,7 @@ passes it on the third and fourth edges after the release and the capture
 falls on the fifth. ``reset_ring`` now sends a STATUS read with byte 1 on
 that edge after every second ring reset of a new 16-step sweep, and expects
 the reset value 0. This pins the crossing's latency to the synchronizer
-depth, which the interface does not require. We accept that, because a
+depth, which the interface does not require. This is accepted, because a
 capture ahead of the synchronizer is a crossing fault even where the values
 agree. With the mutant:
 
@@ -96,8 +96,8 @@ The window uses ``earlier_im`` as bin ``k - 1``. If it loads in a cycle
 without ``bin_valid``, a gap in the FFT output replaces it with bin ``k``.
 Gaps follow from stalls of the overlap buffer's reads, which the irregular
 strobe of ``same_word`` causes. That run compares every count against the
-model, and fails with the mutant on four counts of bin 485. We made no
-change for it.
+model, and fails with the mutant on four counts of bin 485. Nothing was
+changed for it.
 
 Mutants that cannot reach a port
 --------------------------------
@@ -146,8 +146,8 @@ to 511, row 47) must stay quiet.
 
 The step waits for ``trig_pulse``, compares the snapshot with the model's word
 for word, expects trigger source 0001 in ``STATUS``, and then checks that row
-47 holds a non-zero count and that ``REF`` reads back 0xE21. We built the
-bench once against a scratch copy of the RTL in which the magnitude stage
+47 holds a non-zero count and that ``REF`` reads back 0xE21. The
+bench was built once against a scratch copy of the RTL in which the magnitude stage
 extends ``REF`` with a zero instead of its sign bit. Every bin then falls to
 row 0, mask 1 fires in place of mask 0, and the step fails:
 
@@ -212,13 +212,13 @@ With the regular strobe a frame enters every 512 cycles, so the figure is
 loses one. It shows that the block keeps up with the nominal sample rate,
 but not how much margin it has.
 
-We compared the ports of the old and the new bench over the ``workload``
+The ports of the old and the new bench were compared over the ``workload``
 run, cycle by cycle. They are identical over the 52,236 cycles of the old
 run. The ``DROPPED`` read adds 25 cycles at the end, with the stream still
 running.
 
-We built the bench against three scratch copies of the RTL and ran
-``workload`` on each. Every run failed:
+The bench was built against three scratch copies of the RTL, and
+``workload`` run on each. Every run failed:
 
 =======================================  ================================================================
 Fault                                    Result
@@ -289,10 +289,10 @@ The trigger between a clear command and its spectrum boundary is in
 held clear afterwards. It now also polls ``STATUS`` during the readout and
 fails if the clearing bit is seen before the ``rd_last`` word.
 
-What we did not check
----------------------
+Not checked
+-----------
 
-* For case 1 we also built the bench against a copy of the RTL with a freeze
+* For case 1 the bench was also built against a copy of the RTL with a freeze
   drain of 3, 1 and 0 cycles, and every run passed. The mask trigger and
   ``rdo_start`` are registered, so the readout's first read comes at least
   five cycles after the crossing update issues, later than its write even
@@ -300,5 +300,5 @@ What we did not check
 * Cases 4 and 5 change the image only through the freeze commands and
   register writes of the sweeps. A capture of a half-loaded image that
   carries no visible command would pass.
-* Mutants 2, 15 and 90 stay on the survivor list. We did not prove them
+* Mutants 2, 15 and 90 stay on the survivor list. They were not proved
   equivalent with a formal tool.

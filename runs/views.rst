@@ -16,7 +16,7 @@ their own name and version on the first line of each file. ``make views``
 now replaces that line with a comment naming the target, so the committed
 files name no tool.
 
-We built the views twice from the same database into separate folders with
+The views were built twice from the same database into separate folders with
 ``make check-views-rebuild``. All twelve files, GDS and SPEF included, came
 out byte-identical. The text views and netlists of an earlier build at eight
 threads differed from them only in that first line. The rebuilt check of the

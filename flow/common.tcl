@@ -61,3 +61,97 @@ proc write_endpoints {file scene delay count} {
   }
   close $channel
 }
+
+# Tie cells as repair leaves them drive one pin each. Loads of the same constant are taken
+# by the cell or macro they belong to, in rows of the given span, and grouped in row order
+# while a group holds at most max_fanout loads and fits a square of that span. Each group
+# keeps the tie cell nearest its middle, and its net is frozen, since later design repairs
+# would give each load its own tie cell again.
+proc share_tie_cells {masters max_fanout span_um} {
+  set block [ord::get_db_block]
+  set span [expr {round($span_um * [$block getDbUnitsPerMicron])}]
+  set loads_by_kind [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $masters} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq ""} continue
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set row [expr {$y / $span}]
+      set order [expr {$row % 2 ? -$x : $x}]
+      set load [$iterm getInst]
+      set owner [expr {[[$load getMaster] isBlock] ? [$load getName] : "cells"}]
+      dict lappend loads_by_kind [list $master $owner] [list $iterm $x $y $inst $output $row $order]
+    }
+  }
+
+  set groups {}
+  dict for {kind loads} $loads_by_kind {
+    set group {}
+    foreach load [lsort -integer -index 5 [lsort -integer -index 6 $loads]] {
+      lassign $load iterm x y
+      if {[llength $group] > 0} {
+        set fits [expr {[llength $group] < $max_fanout
+          && max($x, $right) - min($x, $left) <= $span && max($y, $top) - min($y, $bottom) <= $span}]
+        if {!$fits} {
+          lappend groups $group
+          set group {}
+        }
+      }
+      if {[llength $group] == 0} {
+        lassign [list $x $x $y $y] left right bottom top
+      }
+      lappend group $load
+      lassign [list [expr {min($x, $left)}] [expr {max($x, $right)}] [expr {min($y, $bottom)}] [expr {max($y, $top)}]] \
+        left right bottom top
+    }
+    lappend groups $group
+  }
+
+  set removed 0
+  set shared_nets {}
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set middle_x [expr {$sum_x / [llength $group]}]
+    set middle_y [expr {$sum_y / [llength $group]}]
+    set best ""
+    foreach load $group {
+      lassign [[lindex $load 3] getLocation] tie_x tie_y
+      set distance [expr {abs($tie_x - $middle_x) + abs($tie_y - $middle_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $load
+        set best_distance $distance
+      }
+    }
+    lassign $best - - - tie net
+    foreach load $group {
+      lassign $load iterm - - other_tie other_net
+      if {$other_tie eq $tie} continue
+      $iterm disconnect
+      $iterm connect $net
+      if {[llength [$other_net getITerms]] <= 1} {
+        odb::dbInst_destroy $other_tie
+        odb::dbNet_destroy $other_net
+        incr removed
+      }
+    }
+    lappend shared_nets [$net getName]
+  }
+  set_dont_touch [get_nets $shared_nets]
+  puts "tie cells: [llength $groups] kept, $removed removed"
+}

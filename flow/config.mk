@@ -38,13 +38,19 @@ export PLACE_DENSITY = 0.62
 
 # REPAIR
 export PORT_BUFFER_CELL = sg13g2_buf_4
-export REPAIR_SLEW_MARGIN = 40
+export REPAIR_SLEW_MARGIN = 20
 export REPAIR_CAP_MARGIN = 20
+# A tie cell drives at most Liberty's default fanout limit, within a square of this side (um).
+export TIE_MAX_FANOUT = 8
+export TIE_GROUP_SPAN = 40
 
 # CLOCK TREE
+# Leaf clusters of 100 um fill to the fanout limit of 8. The leaf slew aim of 0.12 ns at the
+# slow corner stays under the 0.15 ns that sign-off allows at the typical one.
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_DIAMETER = 100
 export CTS_MAX_SKEW = 0.15
+export CTS_MAX_SLEW = 0.12
 
 # GLOBAL ROUTE
 export GRT_ADJUST_METAL2 = 0.65
@@ -52,9 +58,11 @@ export GRT_ADJUST_METAL3 = 0.5
 export GRT_ADJUST_METAL4 = 0.15
 export GRT_ADJUST_METAL5 = 0.15
 
-# POST-ROUTE ECO
-# Sign-off's fast corner read hold at the SRAM data inputs up to 0.046 ns below this stage's
-# own extraction, which has nominal rather than minimum capacitance. 0.12 ns covers that gap,
-# its spread between layouts and a margin of 0.05 ns at sign-off.
-export ECO_HOLD_MARGIN = 0.12
+# HOLD
+# Hold is repaired twice. Behind the clock tree only the ends that miss are mended, above all
+# the SRAM data inputs, which miss by about 0.6 ns, so that their delay cells are placed before
+# routing. After routing the stage times sign-off's RC corners, so its margin is sign-off's
+# 0.05 ns and 0.01 ns for the gap between the two extractions (3 ps at most, make eco-hold-gap).
+export CTS_HOLD_MARGIN = 0.0
+export ECO_HOLD_MARGIN = 0.06
 export ECO_ENDPOINTS = 200

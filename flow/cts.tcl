@@ -10,7 +10,8 @@ estimate_parasitics -placement
 # single buffers, 15 to 16 levels deep across the die.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_skew $::env(CTS_MAX_SKEW)
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_skew $::env(CTS_MAX_SKEW) \
+  -max_slew $::env(CTS_MAX_SLEW)
 detailed_placement
 
 # Port budgets count from the mean clock arrival, so the constraints are read again on the built tree.
@@ -21,7 +22,7 @@ report_clock_skew
 
 # SETUP AND HOLD
 repair_timing -setup -setup_margin $setup_margin_ns(cts)
-repair_timing -hold -hold_margin $hold_margin_ns
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -hold_missed_only
 detailed_placement
 check_placement -verbose
 

@@ -8,21 +8,24 @@ set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_METAL4)
 set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_METAL5)
-
-# EXTRACTION
 set_extraction_cuts
-set extract_args [list -ext_model_file $rcx_rules -exact]
-extract_parasitics -for_timing {*}$extract_args
 
-proc write_stage_endpoints {label} {
-  foreach scene {slow fast shift_slow shift_fast} {
-    write_endpoints $::out/${label}_setup_$scene.tsv $scene max $::env(ECO_ENDPOINTS)
-    write_endpoints $::out/${label}_hold_$scene.tsv $scene min $::env(ECO_ENDPOINTS)
-  }
+# Setup and the limits are judged on maximum RC, hold on minimum RC, as at sign-off.
+proc extract_args {rc} {
+  return [list -ext_model_file $::rcx_rules_corner($rc) -exact]
 }
-write_stage_endpoints before
-report_worst_slack -max
-report_worst_slack -min
+
+proc write_stage_endpoints {label delay rc} {
+  extract_parasitics -for_timing {*}[extract_args $rc]
+  set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  foreach scene {slow fast shift_slow shift_fast} {
+    write_endpoints $::out/${label}_${check}_$scene.tsv $scene $delay $::env(ECO_ENDPOINTS)
+  }
+  report_worst_slack -$delay
+}
+
+write_stage_endpoints before min rcmin
+write_stage_endpoints before max rcmax
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set masters_before [dict create]
@@ -30,26 +33,29 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# REPAIR
-# Setup, hold, slew and capacitance are repaired on extracted wires at every corner of both
-# modes. Only the nets that a round changes are routed again.
-repair_routed_timing -setup_margin $setup_margin_ns(eco) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -extract_args $extract_args \
-  -design_args [list -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)] \
-  -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+# SETUP AND LIMITS ON MAXIMUM RC
+set design_args [list -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)]
+set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+extract_parasitics -for_timing {*}[extract_args rcmax]
+repair_routed_timing -skip_hold -setup_margin $setup_margin_ns(eco) -extract_args [extract_args rcmax] \
+  -design_args $design_args -route_args $route_args
+
+# HOLD ON MINIMUM RC
+# Setup here reads minimum RC as well, which is the lighter load, so this round must not
+# give setup slack away: the setup margin is kept as above and checked again on maximum RC.
+extract_parasitics -for_timing {*}[extract_args rcmin]
+repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -hold_args -hold_missed_only \
+  -setup_margin $setup_margin_ns(eco) -extract_args [extract_args rcmin] -design_args $design_args -route_args $route_args
 check_placement -verbose
 check_antennas -report_file $out/antenna.rpt
 
 # REPORTS
-set_extraction_cuts
-extract_parasitics -for_timing {*}$extract_args
-write_stage_endpoints after
 report_design_area
-report_worst_slack -max
-report_worst_slack -min
+write_stage_endpoints after min rcmin
+report_checks -path_delay min -group_path_count 5 -format end
+write_stage_endpoints after max rcmax
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # CHANGED CELLS

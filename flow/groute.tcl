@@ -17,16 +17,9 @@ report_worst_slack -min
 # The routed wires show slew and load that placement could not, above all at the SRAM inputs.
 repair_design_all_nets -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $setup_margin_ns(groute)
-repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(STAGE_OUTPUT)/congestion_repaired.rpt -verbose
-
-# Legalizing and routing again move the hold buffers, so hold is repaired once more on the new routes.
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin_ns
-detailed_placement
-global_route -verbose
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -38,10 +38,12 @@ puts "port buffers: [llength $port_buffers]"
 
 # DESIGN RULES
 # This also builds the buffer tree of scan_en, which now reaches every flop. The slew margin
-# covers the gap between estimated and extracted slew at the SRAM inputs.
+# keeps most of the gap between estimated and extracted slew at the SRAM inputs away from the
+# post-route stage, which repairs the rest on extracted wires.
 repair_design_all_nets -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
+share_tie_cells [list [lindex $tie_low 0] [lindex $tie_high 0]] $::env(TIE_MAX_FANOUT) $::env(TIE_GROUP_SPAN)
 detailed_placement
 
 # SETUP

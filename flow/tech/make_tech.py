@@ -75,9 +75,11 @@ WIRE_MIX = {
 # SETUP MARGINS
 # Share of each clock period held back at each stage, tapering to none at sign-off.
 SETUP_MARGIN = {"place": 0.08, "cts": 0.05, "groute": 0.03, "eco": 0.0, "final": 0.0}
-# Hold into the SRAMs lost 0.09 ns between the last repair and sign-off's fast corner with
-# minimum RC, so 0.1 ns left them with 8 ps.
-HOLD_MARGIN_NS = 0.15
+# RC CORNERS
+# The extraction rules hold one nominal model. Sign-off scales every capacitance of it by
+# these factors, with the fast corner at minimum and the slow corner at maximum RC, so the
+# post-route stage extracts with copies of the rules scaled the same way.
+RC_CORNERS = {"rcmin": 0.88, "rcmax": 1.12}
 
 
 def liberty_cells(path):
@@ -148,6 +150,23 @@ def rules_resistance(path):
                     values[f"Metal{words[1]}"] = float(fields[3])
                     break
     return values
+
+
+def scaled_rules(path, factor, out):
+    """A copy of extraction rules with the coupling and fringe capacitance of every row scaled."""
+    lines = []
+    rows = 0
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 4 and all(re.fullmatch(r"[-+0-9.eE]+", field) for field in fields):
+            distance, coupling, fringe, resistance = fields
+            line = f"{distance} {float(coupling) * factor:.6g} {float(fringe) * factor:.6g} {resistance}"
+            rows += 1
+        lines.append(line)
+    if rows == 0:
+        raise SystemExit(f"make_tech: {path} holds no rows to scale")
+    out.write_text("\n".join(lines) + "\n")
+    return out
 
 
 def find_view(folders, relative):
@@ -279,6 +298,9 @@ def main():
               f"set macro_lefs {tcl_list(macro_lefs)}",
               f"set gds_files {tcl_list([cell_gds] + macro_gds)}",
               f"set rcx_rules {rcx_rules}",
+              *[f"set rcx_rules_corner({name}) {scaled_rules(rcx_rules, factor, out.resolve() / f'{name}.rules')}"
+                for name, factor in RC_CORNERS.items()],
+              *[f"set rc_corner_scale({name}) {factor}" for name, factor in RC_CORNERS.items()],
               f"set corners {tcl_list(CORNERS)}"]
     for corner, (cells_name, memories) in CORNERS.items():
         lines.append(f"set corner_name({corner}) {cells_name}")
@@ -308,7 +330,7 @@ def main():
     for stage, share in SETUP_MARGIN.items():
         lines.append(f"set setup_margin({stage}) {share}")
         lines.append(f"set setup_margin_ns({stage}) {round(share * period, 4)}")
-    lines += [f"set hold_margin_ns {HOLD_MARGIN_NS}", ""]
+    lines += [""]
     # Extraction takes each cut's resistance from the database, so the extracting stages set
     # it to the technology LEF's value first, as sign-off does.
     lines += ["# CUTS FOR EXTRACTION", "proc set_extraction_cuts {} {",

@@ -8,6 +8,17 @@ import sys
 
 FIELDS = {"master": 6, "instance": 4, "pin": 5, "port": 4, "clock": 3, "placed": 2}
 HOLD_NAME = re.compile(r"hold\d+$")
+REPAIR_NAME = re.compile(r"([A-Za-z_]+?)_?\d+$")
+# The design and timing repairs name each buffer by the reason it was added.
+REPAIR_REASONS = {
+    "load_slew": "slew",
+    "max_cap": "capacitance",
+    "fanout": "fanout limit",
+    "max_length": "wire length",
+    "wire": "wire length",
+    "rebuffer": "setup",
+    "split": "setup",
+}
 
 # KINDS, IN THE ORDER THEIR RULES ARE TRIED
 KINDS = [
@@ -281,6 +292,12 @@ def port_buffers(dump, added, clock_ports):
     return buffers, bare
 
 
+def repair_reason(name):
+    found = REPAIR_NAME.match(name)
+    prefix = found.group(1) if found else name
+    return REPAIR_REASONS.get(prefix, f"named {prefix}")
+
+
 def layout_census(stages, dumps, scan_enable):
     layout = dumps[stages[-1]]
     origin = {name: first_stage(stages, dumps, name) for name in layout.instances}
@@ -327,6 +344,9 @@ def layout_census(stages, dumps, scan_enable):
         "bare ports": bare_ports,
         "scan pins": scan_pins,
         "hold masters": collections.Counter(layout.instances[name] for name in kind if kind[name] == "hold buffers"),
+        "repair reasons": collections.Counter(repair_reason(name) for name in kind if kind[name] == "repair buffers"),
+        "tie fanout": collections.Counter(
+            sum(len(layout.loads[net]) for net in layout.outputs(name)) for name in kind if kind[name] == "tie cells"),
     }
     return kind, facts
 
@@ -492,6 +512,10 @@ def main():
     lines.append(f"Ports without a port buffer: {', '.join(facts['bare ports']) or 'none'}.")
     hold = ", ".join(f"{number(count)} {name}" for name, count in sorted(facts["hold masters"].items()))
     lines.append(f"Hold buffers by master: {hold or 'none'}.")
+    reasons = ", ".join(f"{number(count)} {reason}" for reason, count in facts["repair reasons"].most_common())
+    lines.append(f"Repair buffers by the reason in their names: {reasons or 'none'}.")
+    ties = ", ".join(f"{number(count)} with {loads}" for loads, count in sorted(facts["tie fanout"].items()))
+    lines.append(f"Tie cells by the pins they drive: {ties or 'none'}.")
     if facts["eco kinds"]:
         lines.append("Cells added by ECO, by the kind they would have had: " + ", ".join(
             f"{number(count)} {name}" for name, count in sorted(facts["eco kinds"].items())) + ".")

@@ -8,10 +8,12 @@ histogram's own hazards. Each row below is a fault shown with a failing
 case, and the plan and the interface specification have been fixed as the
 row says. Rows 1 to 8 come from the review of the plan, rows 9 to 12 from a
 second review of the command and reset rules, and rows 13 to 15 were found
-while the specification was written against the interface.
+while the specification was written against the interface. Row 16 was found
+by the testbench, and row 17 by the clock target check on the release 1.0
+layout.
 
-The runs named in the last column are the testbench runs listed in the
-plan's verification section.
+The last column names the testbench runs listed in the plan's verification
+section, or the check that covers the row.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +175,18 @@ plan's verification section.
      - ``REF`` is 12 bits, two's complement, so a negative reference moves
        the rows up and the largest inputs reach row 47.
      - ``mask_edges`` (a negative ``REF`` and a mask on row 47)
+   * - 17
+     - The plan bounded the insertion delay of ``clk`` to 1,500 to 3,000 ps
+       at the slow corner, and 600 to 1,500 ps at the fast one, with a
+       reason only for the upper bounds. The release 1.0 tree reached its
+       earliest registers at 1,476 ps, so the clock target check failed
+       on a layout whose timing passed at every corner.
+     - low
+     - The lower bounds are removed. The chip balances to the insertion
+       delay that the timing models publish, and the port budgets count
+       from the mean arrival. The models are held to the routed block
+       instead, and the upper bounds stay for the cost of the derate.
+     - ``make check-clock-targets``, ``make check-views``
 
 Recomputed and found to hold: the overlap buffer's slot mapping and start
 window, the decimation-in-time order, the window's wrap and output order,

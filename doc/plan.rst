@@ -176,10 +176,10 @@ what the other domain must finish while this one is held:
   acknowledge one edge later (120 ns). The core must not load its status
   holding register again before then. The core's synchronizer adds only two
   ``clk`` edges after release, so ``rst_n`` itself must cover nearly all
-  of the 120 ns. We round this up to 4 ``ring_clk`` cycles (160 ns) to
+  of the 120 ns. This is rounded up to 4 ``ring_clk`` cycles (160 ns) to
   cover the phase of the ring clock.
 
-The longer of the two is 4 ``ring_clk`` cycles. We specify twice that,
+The longer of the two is 4 ``ring_clk`` cycles. The specification asks for twice that,
 8 cycles (320 ns), for margin, and the testbench applies exactly that
 length. Both clocks must run during a reset, because the other domain's
 answer and the ring pass-through depend on them.
@@ -558,7 +558,7 @@ The specification limits the static IR drop to 3% of the supply on each
 rail, 36 mV at 1.2 V. Power comes mostly from the SRAMs. From the typical
 Liberty, a 1024x32 read takes 48 pJ and a write 59 pJ, and at the access
 rates of the loop, the FFT and the overlap buffer the ten macros take about
-380 pJ a cycle, or 39 mW. With about 20 mW in cells, we plan for 60 mW,
+380 pJ a cycle, or 39 mW. With about 20 mW in cells, the plan allows 60 mW,
 50 mA at 1.2 V.
 
 ======================================================  ==========
@@ -592,9 +592,12 @@ Clock tree
 
 Each clock has its own tree from its south-edge pin, with clusters of at
 most eight sinks because the kit's Liberty limits fanout to 8 on clock nets
-too. The SRAM clock pins hang on the register tree of ``clk``.
+too. A leaf cluster may span 100 um and its slew aim is 0.12 ns at the slow
+corner, so that most leaves drive the full eight sinks and the slew at the
+registers stays under the 0.15 ns that sign-off allows. The SRAM clock pins
+hang on the register tree of ``clk``.
 
-We hold the trees to the targets below. The skew target of ``clk`` at the
+The trees are held to the targets below. The skew target of ``clk`` at the
 slow corner is 4% of the period, which keeps the bank read path (about
 1.3 ns left after the SRAM's clock-to-output) and the merge cycle positive
 when the read register is clocked early. The insertion delay is bounded at
@@ -604,20 +607,26 @@ skew as a share of its shorter insertion. ``ring_clk`` has four times the
 period, and only its skew is held tightly, because its port budget of 20 ns
 counts from the mean arrival.
 
+The insertion delay has no lower bound. The chip balances its tree to the
+insertion delay that the block's timing models publish, and the port
+budgets count from the mean arrival, so a shorter tree costs the chip
+nothing but a later tap. What the chip needs is a figure that holds: the
+models must agree with the routed block (``make check-views``), and the
+integration notes give the insertion delay at each corner for the release.
+Release 1.0 carried a lower bound of 1,500 ps without a reason, and missed
+it (design review row 17).
+
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
 
 ==========  ==========  ======  =============  ====================
 Clock       Stage       Corner  Max skew (ps)  Insertion delay (ps)
 ==========  ==========  ======  =============  ====================
-clk         all         slow    400            1500 to 3000
-clk         all         fast    250            600 to 1500
+clk         all         slow    400            3000
+clk         all         fast    250            1500
 ring_clk    all         slow    300            3000
 ring_clk    all         fast    200            1500
 ==========  ==========  ======  =============  ====================
-
-The release tree of ``clk`` misses the lower bound at the slow corner: its
-earliest registers see the clock at 1,476 ps (``runs/release-1.0.rst``).
 
 Test structure and clock gating
 -------------------------------

@@ -61,41 +61,64 @@ at 13 bits came out larger than planned, and synthesis maps them to about
 1,500 more cells since the 64x64 SRAM's load limit is read in pF
 (``flow/tech/README.rst``).
 
-Layout grew the block by 27%, not 12%, to 40,426 placed cells. The same
-target counts them by kind in the final database, taking each cell's kind
-from its Liberty view, its nets and the stage database in which it first
-appears:
+Layout adds the clock tree, scan enable tree, tie, hold, port and repair
+cells. The same target counts them by kind in the final database, taking
+each cell's kind from its Liberty view, its nets and the stage database in
+which it first appears. Release 1.0 grew the block by 27% to 40,426 placed
+cells. Release 1.1 removes what no limit or path needs and grows it by 14%,
+to 36,270 (``runs/release-1.1.rst``):
 
-================================  ======  ============================
-Kind                              Placed  Added by
-================================  ======  ============================
-logic from synthesis              24,110  synthesis
-flops                             5,865   synthesis
-clock gates                       20      synthesis
-repair buffers                    3,740   place, repair, cts, groute
-tie cells                         2,427   repair
-clock tree buffers                1,456   cts
-``scan_en`` tree                  1,094   place, repair, cts, groute
-hold buffers                      982     repair, cts, groute
-hold buffers of the ECO stage     563     eco
-logic added by layout             68      cts
-port buffers                      101     place, repair
-antenna diodes                    0       droute
-total                             40,426
-================================  ======  ============================
+================================  ===========  ===========  ============================
+Kind                              Release 1.0  Release 1.1  Added by (1.1)
+================================  ===========  ===========  ============================
+logic from synthesis              24,110       24,589       synthesis
+flops                             5,865        5,865        synthesis
+clock gates                       20           20           synthesis
+repair buffers                    3,740        1,971        repair, cts, groute, eco
+tie cells                         2,427        1,153        repair
+clock tree buffers                1,456        1,073        cts
+``scan_en`` tree                  1,094        1,053        repair, cts, groute
+hold buffers                      1,545        315          cts, groute, eco
+logic added by layout             68           128          repair, cts
+port buffers                      101          101          repair
+antenna diodes                    0            2            droute
+total                             40,426       36,270
+================================  ===========  ===========  ============================
 
-Layout removed or replaced 1,771 of the synthesized cells, most of them
-buffers and inverters. The largest additions are the buffers and inverters of
-timing-driven placement (2,985 of the repair buffers), the tie cells (most of
-them one for each tied SRAM pin), the clock tree, the hold buffers and the
-``scan_en`` tree. A placed cell is one of LEF class CORE with a signal pin,
-as the sign-off command counts it, so fill, decap and tap cells (here 127,095
-fill cells) and the ten macros are left out. The size that the design needs
-at ``FFT_WIDTH`` = 13 is therefore about 31,800 synthesized and 40,400
-placed cells, against the planned 28,000 and 32,000, and within the ceiling
-of 64,000 cells in the sign-off limits. The outline is not changed by it,
-because the placed cell area of 0.690 mm2 fills the core fixed at freeze to
-52.3%.
+The hold and repair rows include the cells of the post-route ECO stage (563
+hold buffers in 1.0, and 66 hold and 7 repair buffers in 1.1). Each kind is
+held to its cause:
+
+* Tie cells. Every register without a reset has its ``RESET_B`` pin tied
+  high, and the SRAMs' built-in test inputs, byte masks and unused data
+  inputs are tied off, 7,165 pins in all. Loads of one constant share a tie
+  cell, at most eight of them (Liberty's fanout limit) within a square of
+  40 um. At 0.154 fF/um such a net holds under 15 fF of wire, far inside the
+  0.3 pF load limit, and it stays off the long routes. Release 1.0 gave every
+  SRAM pin its own tie cell, and its placement drove the reset pins through
+  2,985 buffers of a constant.
+* Hold buffers. Behind the clock tree only ends that miss hold are mended,
+  above all the SRAM data inputs, which miss by up to 0.6 ns and need
+  delay cells placed before routing. The post-route stage times the slow
+  corner on maximum RC and the fast corner on minimum RC, as sign-off does,
+  and pads only the ends under its margin of 0.06 ns (0.05 ns kept at
+  sign-off and 0.01 ns for the gap between the two extractions). In 1.0 every
+  stage padded to 0.15 ns, so sign-off hold sat at +0.149 ns.
+* Repair buffers. By the names that the repairs give them, 1.1 has 810 for
+  setup, 627 for slew, 392 for the fanout limit, 106 for capacitance and 29
+  remapped. Placement keeps none of its own repairs.
+* Clock tree buffers. Leaf clusters may span 100 um, so most leaves drive
+  the full eight sinks.
+
+Layout removed or replaced 1,292 of the synthesized cells, most of them
+buffers and inverters. A placed cell is one of LEF class CORE with a signal
+pin, as the sign-off command counts it, so fill, decap and tap cells (here
+127,906 fill cells) and the ten macros are left out. The size that the
+design needs at ``FFT_WIDTH`` = 13 is therefore about 31,800 synthesized
+and 36,300 placed cells, against the planned 28,000 and 32,000, and within
+the ceiling of 64,000 cells in the sign-off limits. The outline is not
+changed by it. The placed cell area of 0.656 mm2 fills the core fixed at
+freeze to 51.6% with the macros, against 52.3% in release 1.0.
 
 SRAMs, clock gates, synchronizers and reset synchronizers are instantiated
 only through the wrappers ``psm_sram_2p``, ``psm_sram_1p``,
@@ -504,8 +527,8 @@ placed cells. The core is therefore (1.979 + 0.673) / 0.52 = 5.10 mm2, or
 2,765.76 x 1,844.64 um, and the die adds the 10.08 um and 11.34 um core
 margins on each side, 2,785.92 x 1,867.32 um. ``flow/config.mk`` holds the
 placed area (``PLACED_CELL_AREA``) that the floorplan script sizes from.
-The release layout has 0.690 mm2 of placed cells in the same outline, a
-utilization of 52.3%.
+The release 1.1 layout has 0.656 mm2 of placed cells in the same outline, a
+utilization of 51.6% (52.3% with 0.690 mm2 in release 1.0).
 
 Placement
 ~~~~~~~~~
@@ -584,8 +607,9 @@ only Metal5 crosses them, and it carries the macro grid there. No signal
 needs to cross a macro, because the banks face the band and the FFT
 pairs face their channels. The bank pin edges carry 380 signal pins
 each, most of them tied off (built-in test, byte masks, the unused data
-inputs of port A), and the ties are placed just outside the halos so that
-they do not crowd the address and data buses in the channels.
+inputs of port A). Up to eight neighbouring tied pins share a tie cell,
+placed just outside the halo, so that the ties do not crowd the address and
+data buses in the channels.
 
 Clock tree
 ----------

@@ -62,7 +62,7 @@ export GRT_ADJUST_METAL5 = 0.15
 # Hold is repaired twice. Behind the clock tree only the ends that miss are mended, above all
 # the SRAM data inputs, which miss by about 0.6 ns, so that their delay cells are placed before
 # routing. After routing the stage times sign-off's RC corners, so its margin is sign-off's
-# 0.05 ns and 0.01 ns for the gap between the two extractions (3 ps at most, make eco-hold-gap).
+# 0.05 ns and 0.01 ns for the gap between the two extractions (8.5 ps at most, make eco-hold-gap).
 export CTS_HOLD_MARGIN = 0.0
 export ECO_HOLD_MARGIN = 0.06
 export ECO_ENDPOINTS = 200

@@ -413,3 +413,62 @@ extractions of the ``full5`` block, one as the stages leave the database and
 one with the cuts set to the LEF's values, gave the same SPEF. The notes that
 said the stages store 2 ohm dated from before ``452983b`` (see
 ``flow/tech/README.rst``).
+
+Area recovery (release 1.1)
+---------------------------
+
+Release 1.0 placed 40,426 cells. Each kind that ``make census`` counts was
+traced to what added it, in trial layouts of ``make layout
+RESULTS=build/<trial>`` (8 threads, about 75 s each) from the release
+netlist, counted by ``make census`` on each. Each trial changed one cause
+on top of the one before, or tried one alternative.
+
+========  ===============================================================  ======  ========
+Trial     Change                                                           Placed  Adopted
+========  ===============================================================  ======  ========
+ecoC      release 1.0                                                      40,426
+t1        tie cells shared, up to 8 loads in 40 um tiles                   38,096  yes
+t2        placement keeps none of its own design repairs                   38,167  yes
+t3        ties grouped in row order within a 40 um square                  37,602  yes
+t4        ECO stage on sign-off's RC corners, margin 0.07 ns; hold         37,039  yes
+          before routing only where it misses
+t5        hold repair pads only the ends that miss                         36,670  yes
+t6        design-repair slew margin 20% instead of 40%                     36,587  yes
+t7        the router's noise cures off                                     36,432  no
+t8        area recovery in the ECO stage's first round                     36,670  no
+t9        power recovery after setup repair at placement                   36,730  no
+t10       synthesis buffers removed at the floorplan                       37,006  no
+t11       t6 with ECO hold margin 0.06 ns                                  36,572  yes
+t12       clock leaf slew aim 0.12 ns                                      36,593  yes
+t13       clock leaf clusters of 100 um                                    36,266  yes
+t14       t13 with the default leaf slew aim                               36,361  no
+========  ===============================================================  ======  ========
+
+The causes, as the trials showed them:
+
+- In release 1.0 placement's own design repair buffered the constant net
+  into the ``RESET_B`` pins of the 4,572 registers without reset: 2,985
+  buffers, named for setup, driving a constant. Without those repairs (t2)
+  each of those pins got its own tie cell (7,165 tied pins), and sharing
+  brought that to 1,153 tie cells.
+- Hold. In 1.0 the clock tree and global route stages padded every end to
+  0.15 ns, above the ECO stage's own 0.12 ns, so sign-off held +0.149 ns
+  everywhere. With the ECO stage on minimum RC and padding only the ends
+  under its margin (t5), hold buffers fell from 1,545 to 319, and sign-off
+  read +0.068 ns (``signoff run --only slack,electrical,clocks``).
+- The clock tree's leaves were bound by the 60 um cluster span, not the
+  fanout limit: 155 of 941 leaves of ``clk`` drove eight sinks. At 100 um
+  (t13), 410 of 779 did, and the tree fell from 1,372 to 1,073 buffers.
+- Noise cures (t7) buffer reset nets and SRAM inputs that switching
+  neighbours could disturb. No sign-off check measures that, but a glitch
+  on an asynchronous reset would not be caught by any check either, so the
+  cures were kept. Area and power recovery (t8, t9) gave nothing, and
+  removing the synthesis buffers (t10) made repair add more.
+
+On t13, ``signoff run --only slack,electrical,clocks,power`` passed with
+setup +1.141 ns, hold +0.0585 ns and 83.23 mW. The adopted set was then
+built in ``build/psm`` with global route's hold repair removed (15 fewer
+hold buffers there, which the ECO stage covers), 36,270 placed cells, and a
+full sign-off run passed every check but ``drc`` (the density rules, not
+yet filled), ``rebuilt`` (views not yet committed) and ``record``: setup
++1.162 ns, hold +0.058 ns, 83.22 mW, DRC with the density rules 1,957 s.

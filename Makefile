@@ -62,7 +62,7 @@ signoff: synth layout views
 	$(MAKE) -k checks check-cases || status=1; \
 	$(MAKE) eco-hold-gap worst-paths integration-figures || status=1; \
 	$(MAKE) census census-bad CENSUS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
-	$(MAKE) ir-feed || status=1; \
+	$(MAKE) ir-feed check-top-metal2 check-top-metal2-bad || status=1; \
 	exit $$status
 
 # The ECO stage's fast hold against sign-off's on the same endpoints, and the hold that

@@ -42,6 +42,8 @@ step "early sign-off on the placed design" signoff run signoff/psm.toml --early 
 # ROUTED BLOCK AND VIEWS
 step "layout to GDS with the post-route ECO stage" make layout
 step "flow results" make check-flow-results
+step "TopMetal2 left to the chip" make check-top-metal2
+step "TopMetal2 check on a bad input" make check-top-metal2-bad
 step "hand-off views" make views
 step "views against the layout" make check-views
 step "views checks on bad inputs" make check-views-bad

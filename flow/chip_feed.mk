@@ -21,3 +21,20 @@ chip-feed-check:
 # IR DROP AT THE CHIP FEED
 ir-feed: signoff/feed/chip.toml
 	signoff run signoff/psm.toml -D feed=chip --only power,ir -j $(SIGNOFF_CORES) --out build/irfeed/chip
+
+# TOPMETAL2
+# The kit's TopMetal2 density rule cannot be met inside the block, whose TopMetal2 is the
+# chip's. This check holds the block to no TopMetal2 shape and the assumed chip straps to
+# the rule's 25 to 70% over the block.
+TOP_METAL2_GDS := build/psm/final/psm.gds
+top_metal2_check = python3 checks/run_check.py $(1) --log build/checks/top_metal2/$(1).log --timeout 300 \
+  --require $(TOP_METAL2_GDS) $(3) -- python3 checks/top_metal2.py --gds $(TOP_METAL2_GDS) \
+  --pitch $(CHIP_STRAP_PITCH) --offset $(CHIP_STRAP_OFFSET) --width $(2)
+
+.PHONY: check-top-metal2 check-top-metal2-bad
+check-top-metal2:
+	@$(call top_metal2_check,$@,$(CHIP_STRAP_WIDTH))
+
+# Straps of 5 um give 10% and must fail.
+check-top-metal2-bad:
+	@$(call top_metal2_check,$@,5,--expect-fail "outside 25 to 70%")

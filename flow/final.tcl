@@ -31,5 +31,12 @@ set ::env(MERGE_CELL_LEFS) [concat $cell_lef $macro_lefs]
 set ::env(MERGE_GDS_FILES) $gds_files
 set ::env(MERGE_LAYER_MAP) $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 set ::env(MERGE_DEF) $out/psm.def
-set ::env(MERGE_GDS) $out/psm.gds
+set ::env(MERGE_GDS) $out/psm_merged.gds
 puts [exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/merge_gds.py]
+
+# FILL
+# The abstract blocks Metal1 to Metal5 and TopMetal1 to the chip, so the block meets the
+# kit's density rules with fill of its own, drawn into the GDS only.
+puts [exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/density_fill.py --gds $out/psm_merged.gds \
+  --out $out/psm.gds --report $out/fill_report.txt --threads $::env(LAYOUT_THREADS)]
+file delete $out/psm_merged.gds

@@ -39,7 +39,7 @@ eco_FILES := flow/eco.tcl
 eco_VARS := ECO_HOLD_MARGIN ECO_ENDPOINTS REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_METAL4 GRT_ADJUST_METAL5 MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 fill_FILES := flow/fill.tcl
 fill_VARS :=
-final_FILES := flow/final.tcl flow/merge_gds.py
+final_FILES := flow/final.tcl flow/merge_gds.py flow/density_fill.py
 final_VARS :=
 
 .PHONY: layout $(LAYOUT_STAGES) FORCE

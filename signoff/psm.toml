@@ -72,3 +72,6 @@ built = "$results/views/psm_*.lib"
 [[rebuilt]]
 committed = "views/psm_*.sdc"
 built = "$results/views/psm_*.sdc"
+
+[decks]
+density = true

@@ -2,7 +2,7 @@ Integrating the persistence spectrum monitor
 ============================================
 
 ``psm`` is delivered as a hard block on IHP SG13G2. It is laid out flat, with
-40,426 placed cells and ten SRAM macros, on one supply (``VDD`` and
+36,270 placed cells and ten SRAM macros, on one supply (``VDD`` and
 ``VSS``). The core runs on ``clk`` at 102.4 MHz and the register ring on
 ``ring_clk`` at 25 MHz. What the block does at its ports and registers is
 given in the interface specification. These notes give what the chip needs
@@ -71,7 +71,7 @@ Outline and pins
 The block is a rectangle of 2,785.92 x 1,867.32 um with its origin at the
 lower left corner. Every signal pin is a 0.2 x 0.72 um stub at the edge. The
 figures in this section come from ``make integration-figures`` on the final
-DEF and models of the release run (``runs/release-1.0.rst``).
+DEF and models of the release run (``runs/release-1.1.rst``).
 
 =====  ======  =======================================================  ====  ==============================
 Side   Layer   Ports                                                    Pins  Span
@@ -103,7 +103,41 @@ The abstract blocks Metal1 to Metal5 over the whole block. On TopMetal1 it
 blocks everything but the straps, kept one spacing (1.64 um) away from
 them. TopMetal2 carries nothing of the block and has no obstruction. The
 chip must join the block from a TopMetal2 grid with TopVia2 onto the straps.
+Only TopVia2 cuts may land on the straps, since the block's fill lies
+between them.
 No chip wire may cross the block on TopMetal1 or below.
+
+Fill and density
+~~~~~~~~~~~~~~~~
+
+The abstract leaves the chip no room on Metal1 to Metal5 or between the
+TopMetal1 straps, so the block meets the kit's density rules itself. The
+final stage draws fill into the block's top cell in the GDS
+(``flow/density_fill.py``), on the kit's filler datatype, clear of cells,
+the macros and a 5 um band round them, pins and wires. Metal1 fill lies
+only over filler cells, between their rails. The block's GDS then holds, by
+the fill report of the release run:
+
+==========  ============  ===========  ==================
+Layer       Without fill  With fill    Kit's global range
+==========  ============  ===========  ==================
+Activ       29.4%         39.8%        35 to 55%
+Metal1      23.5%         39.7%        35 to 60%
+Metal2      17.6%         44.5%        35 to 60%
+Metal3      20.2%         46.6%        35 to 60%
+Metal4      19.7%         47.6%        35 to 60%
+Metal5      14.3%         45.4%        35 to 60%
+TopMetal1   5.7%          27.8%        25 to 70%
+TopMetal2   0%            0%           25 to 70%
+==========  ============  ===========  ==================
+
+Every 800 um window of the block passes the window rules too. The chip
+must add nothing on Metal1 to TopMetal1 over the block, its fill included.
+TopMetal2 is the chip's: its straps and its own fill over the block must
+bring TopMetal2 to the kit's 25%. The assumed grid below gives 30% by
+itself. The sign-off command judges TopMetal2 density on the block alone
+and fails it, which stands as an open item (``signoff/pending``), with
+``make check-top-metal2`` in its place.
 
 IR drop
 ~~~~~~~
@@ -137,12 +171,12 @@ grid for comparison.
 ==================================  ============  ===================  ===================
 Feed                                Points        ``VDD`` drop         ``VSS`` drop
 ==================================  ============  ===================  ===================
-block pins (sign-off run)           36 / 37       0.098%, 1.17 mV      0.087%, 1.05 mV
-chip TopMetal2 crossings            684 / 666     0.100%, 1.20 mV      0.088%, 1.06 mV
+block pins (sign-off run)           36 / 37       0.126%, 1.51 mV      0.086%, 1.03 mV
+chip TopMetal2 crossings            684 / 666     0.127%, 1.52 mV      0.087%, 1.04 mV
 ==================================  ============  ===================  ===================
 
-Both figures are from the release run at 84.8 mW (about 71 mA at 1.2 V), of
-which the SRAMs take 34.6 mW. At the chip's feed points the block uses 10% of
+Both figures are from the release run at 83.2 mW (about 69 mA at 1.2 V), of
+which the SRAMs take 34.6 mW. At the chip's feed points the block uses 13% of
 its 1.0% share. A chip strap across the block drops about 1.3 mV when fed
 from both ends, inside the chip's 2.0%. The chip's own analysis must hold its
 part within 2.0% at that current.
@@ -221,9 +255,9 @@ input slew, rise and fall (``make integration-figures``).
 ==================  ========================  ========================
 Corner              ``clk`` (ns)              ``ring_clk`` (ns)
 ==================  ========================  ========================
-slow_1p08V_125C     1.45 to 1.65              1.42 to 1.52
-typ_1p20V_25C       0.95 to 1.08              0.94 to 0.99
-fast_1p32V_m40C     0.67 to 0.76              0.66 to 0.69
+slow_1p08V_125C     1.42 to 1.65              1.03 to 1.12
+typ_1p20V_25C       0.91 to 1.06              0.68 to 0.74
+fast_1p32V_m40C     0.62 to 0.73              0.47 to 0.52
 ==================  ========================  ========================
 
 Checks of the views
@@ -241,7 +275,7 @@ all three parts pass:
   timed at each corner once with the model and once flat with ``psm.v`` and
   the paired SPEF read at the instance. Every port's setup and hold slack
   and clock-to-output agree within 10 ps. The largest differences are
-  -3.1 ps at slow, -2.2 ps at typical and -1.9 ps at fast. ``scan_en`` and
+  -3.9 ps at slow, -3.2 ps at typical and -2.8 ps at fast. ``scan_en`` and
   ``scan_mode`` are held at 0 in both, as the functional models assume.
 * Both SDC views read against ``psm.v`` with every object found and every
   endpoint constrained.
@@ -272,21 +306,29 @@ block's reset flops from the ports.
 Sign-off figures
 ----------------
 
-The views of release 1.0 come from the routed database of the release run
-(``runs/release-1.0.rst``), which gave ``SIGNOFF PASS`` both as a working run
-and with ``--release``:
+The views of release 1.1 come from the routed database of the release run
+(``runs/release-1.1.rst``). Every check of the sign-off command passed both
+as a working run and with ``--release`` but the TopMetal2 density rule,
+which is the chip's to meet (see Fill and density), so the block is not
+signed off at release bars:
 
 ==========================================  ============================
 Check                                       Figure
 ==========================================  ============================
-setup slack, functional, slow corner        +1.093 ns
-hold slack, functional, fast corner         +0.149 ns
-hold slack, shift, fast corner              +0.149 ns
-static IR drop, pins and chip feed          0.098% and 0.100% of 3%
-power at the workload, typical corner       84.8 mW
-DRC and LVS                                 0 markers, clean
-views against the layout                    all ports within 3.1 ps
+setup slack, functional, slow corner        +1.162 ns
+hold slack, functional, fast corner         +0.058 ns
+hold slack, shift, fast corner              +0.060 ns
+static IR drop, pins and chip feed          0.126% and 0.127% of 3%
+power at the workload, typical corner       83.2 mW
+DRC with the density rules                  TM2.c only (TopMetal2, 0%)
+LVS                                         clean
+views against the layout                    all ports within 3.9 ps
 ==========================================  ============================
+
+The chip's tree must balance to the insertion delays above. Against release
+1.0 those of ``clk`` start up to 50 ps earlier, and those of ``ring_clk`` are
+about 0.4 ns shorter at slow, so a chip balanced to the 1.0 models must be
+balanced again.
 
 Not checked: the abstract in a chip-level place and route, the models in
 shift mode, and the chip's own grid, which is assumed above.

@@ -22,3 +22,10 @@ ecoA margin 0.12 (slack only),2026-12-23,72f1461+,sign-off,1.188,0.000,0.150,0,,
 ecoC margin 0.12 (slack only),2026-12-23,72f1461+,sign-off,1.093,0.000,0.149,0,,689830
 signoff-ecoC,2026-12-23,72f1461+,sign-off,1.093,0.000,0.149,0,0,689830
 release-1.0,2026-12-23,114b589,sign-off,1.093,0.000,0.149,0,0,689829
+dens0 release 1.0 layout (drc with density only),2026-12-23,9e87cf8+,sign-off,,,,,15,689829
+t5 area trial (slack electrical clocks),2026-12-23,9e87cf8+,sign-off,1.195,0.000,0.068,0,,
+t13 area trial (slack electrical clocks power),2026-12-23,9e87cf8+,sign-off,1.141,0.000,0.059,0,,
+l1 working layout,2026-12-23,9e87cf8+,sign-off,1.162,0.000,0.058,0,15,656140
+fillwork r1 release 1.0 layout filled (drc lvs),2026-12-23,9e87cf8+,sign-off,,,,,1,
+l2 working layout filled,2026-12-23,2fb6d9a,sign-off,1.162,0.000,0.058,0,1,656140
+release-1.1,2026-12-23,2fb6d9a,sign-off,1.162,0.000,0.058,0,1,656140

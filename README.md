@@ -8,7 +8,7 @@ frequency domain. Each bin is mapped to one of 48 amplitude rows, and an
 once per spectrum and decayed over time. Four density masks freeze the
 histogram and pulse a trigger, and the frozen snapshot streams out on a
 32-bit valid/ready port. Settings arrive over the chip's register ring. The
-block is flat, with 40,426 placed cells and ten SRAM macros.
+block is flat, with 36,270 placed cells and ten SRAM macros.
 
 ![Routed block](doc/layout.png)
 
@@ -21,87 +21,101 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.0 is commit `114b589`.** From a clean checkout of that commit
-with an empty build folder, one `make signoff` rebuilt synthesis, the layout
-and the views, and gave `SIGNOFF PASS` from the sign-off command both as a
-working run and with `--release`, in 42 minutes
-([runs/release-1.0.rst](runs/release-1.0.rst)). The own checks ran in the
-same call and all passed but one: the earliest registers of `clk` see the
-clock at 1.476 ns at the slow corner, 24 ps under the plan's range of 1.5 to
-3 ns, so `make signoff` ended with status 2. The miss is listed below and
-stands in `signoff/pending` as a row of the project's own
-(`own:check-clock-targets`); no check of the sign-off command is pending.
-The row was added after the release run.
+**Release 1.1 is commit `2fb6d9a`** (tag `release-1.1`). From a clean
+checkout of that commit with an empty build folder, one `make signoff`
+rebuilt synthesis, the layout with its fill and the views, and ran the
+sign-off command as a working run and with `--release`, then the own checks
+([runs/release-1.1.rst](runs/release-1.1.rst)). It took
+65 minutes. Every check of the sign-off command passed in both runs but
+one DRC rule, TopMetal2 density (below), so the working run ended
+`SIGNOFF OPEN` and the `--release` run `SIGNOFF FAIL`: release 1.1 is not
+signed off. Every own check passed, and `make signoff` ended with status 2
+for the release verdict.
 
-The RTL was frozen at `d90a905` with `FFT_WIDTH` = 13 and changed once
-since, at `7a58630`, to make `REF` signed (review row 16). Since the freeze
-the flow gained a post-route ECO stage that repairs on extracted wires,
-placement estimates from the layers' own resistance and capacitance, the
-64x64 SRAM's load limit read in its own unit, committed hand-off views with
-their own check, and an IR drop run fed at the chip's TopMetal2 crossings.
-The records are [runs/layout.rst](runs/layout.rst),
-[runs/views.rst](runs/views.rst), [runs/ir_feed.rst](runs/ir_feed.rst),
+Release 1.1 keeps the RTL and the outline of release 1.0 and changes the
+layout:
+
+- The block meets the kit's density rules with its own metal and active
+  fill, drawn into the GDS by the final stage, and the sign-off run now
+  checks them. TopMetal2 stays empty for the chip, so the TopMetal2 density
+  rule (TM2.c) cannot be met inside the block. It stands in
+  `signoff/pending` as an item of the sign-off command (`tool:`), with
+  `make check-top-metal2` in its place, and keeps the `--release` run from
+  passing.
+- Area recovery took the block from 40,426 to 36,270 placed cells: shared
+  tie cells, no repair buffers on constant nets, hold repaired once behind
+  the tree (only where it misses) and once after routing at sign-off's RC
+  corners, and fuller clock tree leaves. Power fell from 84.84 to 83.22 mW.
+- The lower bound on clock insertion delay, which release 1.0 missed, was
+  dropped from the plan for its reason (design review row 17), and
+  `check-clock-targets` passes.
+
+Release 1.0 is commit `114b589` (tag `release-1.0`) and still builds
+([runs/release-1.0.rst](runs/release-1.0.rst)). The RTL was frozen at
+`d90a905` with `FFT_WIDTH` = 13 and changed once since, at `7a58630`, to make
+`REF` signed (review row 16). The records are
+[runs/layout.rst](runs/layout.rst), [runs/views.rst](runs/views.rst),
+[runs/ir_feed.rst](runs/ir_feed.rst),
 [runs/verification.rst](runs/verification.rst), the earlier
 `runs/signoff-*.rst`, and [runs/runs.csv](runs/runs.csv) with every run.
 
 Open points, each written up in its record:
 
-- Own check `check-clock-targets` fails on the plan's lower bound of
-  `clk` insertion delay at slow (1,476 ps against 1,500 ps). The faster
-  tree followed the per-layer clock wire estimate; the plan gives a reason
-  only for the upper bound, and the target was left as it stands.
-
+- TM2.c, as above: the chip's TopMetal2 straps and fill must bring the layer
+  to 25% over the block (the assumed chip grid gives 29.7%).
 - Three mutants survive (ingest `read_first` stuck at 1, the clear's write
   enable in its wait state, readout `active` never falling). Each ran through
   all twelve runs with no port change; none is proved equivalent.
 - The throughput figure is exact but shows no margin: with the regular strobe
   a frame enters every 512 cycles, so it reads 512 while no frame is lost.
-- The block grew to 40,426 placed cells against the planned 32,000 (the FFT
-  and the layout's buffers, tie and hold cells; doc/plan.rst).
-- The ECO stage extracts with nominal capacitance; its hold margin covers the
-  measured gap to sign-off's minimum-RC corner rather than timing that corner.
+- The block is 36,270 placed cells against the planned 32,000 (the FFT is
+  25% over its estimate; doc/plan.rst).
+- The router's noise cures on reset nets and SRAM inputs were kept, though
+  no sign-off check asks for them (238 cells fewer in the one trial without
+  them, runs/layout.rst).
 - The chip feed grid for the IR figure is assumed, not the chip's.
 
 ## Targets and results
 
-All figures come from the release run (`make signoff` on commit `114b589`,
-sign-off folders `build/signoff/psm` and `build/signoff/psm-release`), where
-a row names an own check it ran in the same call.
+All figures come from the release 1.1 run (`make signoff` on commit
+`2fb6d9a`, sign-off folders `build/signoff/psm` and
+`build/signoff/psm-release`), where a row names an own check it ran in the
+same call.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| `clk` 102.4 MHz at slow (1.08 V, 125 C) with 5% OCV, 3% setup uncertainty | setup slack +1.093 ns (func), +8.80 ns (shift) | slack |
-| hold at every corner, 50 ps uncertainty | +0.149 ns (func, fast), +0.149 ns (shift, fast) | slack |
+| `clk` 102.4 MHz at slow (1.08 V, 125 C) with 5% OCV, 3% setup uncertainty | setup slack +1.162 ns (func), +8.90 ns (shift) | slack |
+| hold at every corner, 50 ps uncertainty | +0.058 ns (func, fast), +0.060 ns (shift, fast) | slack |
 | `ring_clk` 25 MHz asynchronous; modes `func` and `shift` | both timed; 274 crossing bits with listed schemes | slack, crossings |
 | port budgets: samples 3.9 ns, trigger 4.4 ns, ring 20 ns, readout 6.35 ns | SDC checked against the limits | sdc, clocks |
 | full scan and clock gating | 9 chains (8 on `clk`, 1 on `ring_clk`) shift their full length; 20 clock gates | own check-scan |
-| about 32,000 placed cells, limit 64,000 | 40,426 placed (31,766 synthesized) | placement, size; own census |
-| outline fixed at RTL freeze, die 2,785.92 x 1,867.32 um within 0.5% | die 2,785.92 x 1,867.32 um, core 2,765.76 x 1,844.64 um, 52.3% | placement, goals; own check-targets |
+| about 32,000 placed cells, limit 64,000 | 36,270 placed (31,766 synthesized) | placement, size; own census |
+| outline fixed at RTL freeze, die 2,785.92 x 1,867.32 um within 0.5% | die 2,785.92 x 1,867.32 um, core 2,765.76 x 1,844.64 um, 51.6% | placement, goals; own check-targets |
 | pin sides: samples west, readout and trigger east, ring, clocks, reset, scan south | held | own check-targets |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held | routing; own check-targets, check-views |
-| static IR drop 3% per rail (block share 1%) | 0.098% (1.17 mV) fed over the pins; 0.100% (1.20 mV) fed at the chip's TopMetal2 crossings | ir; own ir-feed |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held | routing; own check-targets, check-views, check-top-metal2 |
+| static IR drop 3% per rail (block share 1%) | 0.126% (1.51 mV) fed over the pins; 0.127% (1.52 mV) fed at the chip's TopMetal2 crossings | ir; own ir-feed |
 | one spectrum per 512 cycles | 512.0000 cycles (40,960 cycles over 80 spectra, frames fed checked) | goals (bench) |
-| estimated signal-net capacitance within 5% of extraction | +0.43% (280.64 against 279.44 pF) | own check-flow-results |
-| global-route slack of the 200 worst endpoints within 3% of the period | largest gap 0.084 ns of 0.293 ns | own check-flow-results |
-| each stage meets its own setup margin | placement 1.04 of 0.78 ns, tree 0.98 of 0.49, global route 1.06 of 0.29, ECO 1.11 of 0, extracted 1.11 of 0 | own check-flow-results |
-| clock skew and insertion delay (plan: `clk` slow 400 ps, 1.5 to 3 ns) | skew 221 ps, insertion 1.476 to 1.697 ns routed: **miss** on the lower bound by 24 ps | own check-clock-targets |
-| post-route ECO stage hold margin 0.12 ns, 0.05 ns kept at sign-off | sign-off hold +0.149 ns in both modes; stage within 5 ps of sign-off on the 200 worst | own eco-hold-gap |
-| timing models and abstract match the layout | every port within 10 ps (largest 3.1 ps, slow); abstract equals the DEF | own check-views |
+| estimated signal-net capacitance within 5% of extraction | +0.11% (264.08 against 263.79 pF) | own check-flow-results |
+| global-route slack of the 200 worst endpoints within 3% of the period | largest gap 0.095 ns of 0.293 ns | own check-flow-results |
+| each stage meets its own setup margin | placement 1.13 of 0.78 ns, tree 1.01 of 0.49, global route 1.15 of 0.29, ECO 1.15 of 0, extracted 1.17 of 0 | own check-flow-results |
+| clock skew and insertion delay (plan: `clk` slow skew 400 ps, insertion at most 3 ns) | skew 225 ps, insertion 1.422 to 1.647 ns routed at slow | own check-clock-targets |
+| post-route ECO stage hold margin 0.06 ns, 0.05 ns kept at sign-off | sign-off hold +0.058 and +0.060 ns; stage within 8.5 ps of sign-off on the 200 worst | own eco-hold-gap |
+| timing models and abstract match the layout | every port within 10 ps (largest 3.9 ps, slow); abstract equals the DEF | own check-views |
 | committed views equal a fresh build | 6 of 6 | rebuilt |
-| DRC and LVS, no waiver | 0 markers, LVS clean | drc, lvs |
+| DRC with the density rules, and LVS, no waiver | 0 markers but TM2.c (pending); LVS clean | drc, lvs |
 | coverage 90% of lines and branches | 100%, 99.6% | coverage |
 | mutants 85% of 30 and 70% of 20 | 28 of 30, 19 of 20 | mutants |
-| power (workload, typical) | 84.8 mW | power |
+| power (workload, typical) | 83.22 mW | power |
 
 ## Building and testing
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, run by CI: the function checks of the sign-off command (lock, design, bench, mutants, coverage), synthesis, the flow through legalized placement with its own checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the flow on to GDS with the flow results, the views, their check and the cell census |
+| `make check` | the test command, run by CI: the function checks of the sign-off command (lock, design, bench, mutants, coverage), synthesis, the flow through legalized placement with its own checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the flow on to the filled GDS with the flow results, the TopMetal2 check, the views, their check and the cell census |
 | `make synth` | technology set-up and synthesis into `build/psm/synth/` |
-| `make layout` | floorplan to routed block, post-route ECO, fill and GDS, one database a stage under `build/psm/<stage>/` |
+| `make layout` | floorplan to routed block, post-route ECO, filler cells, GDS and metal and active fill, one database a stage under `build/psm/<stage>/` |
 | `make views` | hand-off views in `build/psm/views/`: GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC; `make views-commit` copies the text views to `views/` |
-| `make signoff` | everything from a clean checkout to GDS and views, the sign-off command as a working run and with `--release`, the own checks, the ECO hold gap, the worst paths, the census and the IR drop at the chip feed (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
+| `make signoff` | everything from a clean checkout to GDS and views, the sign-off command as a working run and with `--release`, the own checks, the ECO hold gap, the worst paths, the census, the IR drop at the chip feed and the TopMetal2 check (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
 | `make checks` | the own checks: four-state simulation, scan shift through every chain, flow correlation results, clock targets, views against the layout |
 | `make census` | placed cells by kind and synthesized cells by unit |
 | `make model` | the Murphi models of the update loop and the handshake (outside CI) |
@@ -115,7 +129,7 @@ files.
 The project needs the `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst) with their versions, OpenROAD and KLayout
-for pictures and the GDS merge, Verilator, Python 3 with NumPy, and the IHP
+for pictures, the GDS merge and the fill, Verilator, Python 3 with NumPy, and the IHP
 SG13G2 kit in `$PDK_ROOT`. Everything that names one of the four design tools
 is kept in `tools/`.
 

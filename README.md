@@ -50,8 +50,11 @@ layout:
   dropped from the plan for its reason (design review row 17), and
   `check-clock-targets` passes.
 
-Release 1.0 is commit `114b589` (tag `release-1.0`) and still builds
-([runs/release-1.0.rst](runs/release-1.0.rst)). The RTL was frozen at
+Release 1.0 is commit `114b589` (tag `release-1.0`,
+[runs/release-1.0.rst](runs/release-1.0.rst)). A clean checkout of it,
+rebuilt through the layout by `make synth layout` with an empty build
+folder after release 1.1, gave a routed DEF byte for byte equal to the
+release 1.0 DEF (1 min 13 s); its sign-off was not run again. The RTL was frozen at
 `d90a905` with `FFT_WIDTH` = 13 and changed once since, at `7a58630`, to make
 `REF` signed (review row 16). The records are
 [runs/layout.rst](runs/layout.rst), [runs/views.rst](runs/views.rst),

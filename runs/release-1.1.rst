@@ -127,6 +127,15 @@ not traced. The figure is 13% of the block's 1% share.
 Fill
 ----
 
+The density rules were first run on the release 1.0 GDS, without fill
+(``signoff run signoff/psm.toml --only drc -D results=<release 1.0 layout>``,
+run ``dens0`` in ``runs/runs.csv``, 1,729 s). These failed: AFil.g (Activ
+29.5% against 35%), AFil.g2 (3 windows of 800 um under 25% Activ, all on
+the west side), M1.j to M5.j (Metal1 to Metal5 at 23.7, 17.9, 20.2, 19.8 and
+14.2% against 35%), M1Fil.h to M5Fil.h (17, 24, 22, 24 and 24 windows under
+25%), TM1.c (TopMetal1 5.7% against 25%) and TM2.c (TopMetal2 0%). GatPoly
+passed at 20.3%.
+
 ``flow/density_fill.py`` draws the fill into the top cell of the GDS on the
 kit's filler datatype, after the merge. Its report on the release GDS:
 

@@ -46,23 +46,26 @@ early: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) -j $(SIGNOFF_CORES)
 
 # SIGN-OFF
-# The sign-off command reads the routed block, the GDS and the synthesized netlist, once as
-# a working run and once against the release bars; the own checks cover what it does not
-# measure. SIGNOFF_RECORD=--record renews runs/signoff.csv from the first run.
+# The sign-off command reads the routed block, the GDS and the synthesized netlist twice. The
+# working run takes every check and the kit's density rules on the filled GDS (psm-fill), and
+# may leave only the chip's TopMetal2 rule open. The release run holds the block to the
+# release bars, where nothing may be open. The own checks cover what the command does not
+# measure. SIGNOFF_RECORD=--record renews runs/signoff.csv from the working run.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_CONFIG := signoff/$(TOP)-fill.toml
+SIGNOFF_OUT := build/signoff/$(TOP)-fill
 RELEASE_OUT := build/signoff/$(TOP)-release
 SIGNOFF_RECORD ?=
 SIGNOFF_HOLD_MARGIN := 0.05
 
 signoff: synth layout views
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_OUT) || status=1; \
 	$(MAKE) -k checks check-cases || status=1; \
 	$(MAKE) eco-hold-gap worst-paths integration-figures || status=1; \
 	$(MAKE) census census-bad CENSUS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
-	$(MAKE) ir-feed check-top-metal2 check-top-metal2-bad || status=1; \
+	$(MAKE) ir-feed check-top-metal2 check-top-metal2-bad top-metal1-budget || status=1; \
 	exit $$status
 
 # The ECO stage's fast hold against sign-off's on the same endpoints, and the hold that

@@ -9,8 +9,8 @@ case, and the plan and the interface specification have been fixed as the
 row says. Rows 1 to 8 come from the review of the plan, rows 9 to 12 from a
 second review of the command and reset rules, and rows 13 to 15 were found
 while the specification was written against the interface. Row 16 was found
-by the testbench, and row 17 by the clock target check on the release 1.0
-layout.
+by the testbench, row 17 by the clock target check on the release 1.0
+layout, and row 18 by the release run of release 1.1.
 
 The last column names the testbench runs listed in the plan's verification
 section, or the check that covers the row.
@@ -187,6 +187,22 @@ section, or the check that covers the row.
        from the mean arrival. The models are held to the routed block
        instead, and the upper bounds stay for the cost of the derate.
      - ``make check-clock-targets``, ``make check-views``
+   * - 18
+     - Release 1.1 judged the block against the kit's density rules in its
+       own sign-off configuration. One of them, TM2.c, is a minimum global
+       TopMetal2 density of 25%, a rule over the whole chip, while the
+       specification gives TopMetal2 to the chip. The block holds no
+       TopMetal2, so its ``--release`` run failed on a rule that only the
+       chip can meet.
+     - medium
+     - The block is signed off at block bars (``signoff/psm.toml``), and a
+       second configuration (``signoff/psm-fill.toml``) judges the density
+       rules on the same filled GDS. TM2.c stays open there, with the
+       chip's straps and fill named to meet it, and every other density
+       rule must pass. ``make check-top-metal2`` holds the block to no
+       TopMetal2.
+     - the ``psm`` release run and the ``psm-fill`` run of ``make
+       signoff``
 
 Recomputed and found to hold: the overlap buffer's slot mapping and start
 window, the decimation-in-time order, the window's wrap and output order,

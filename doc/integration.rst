@@ -134,10 +134,33 @@ TopMetal2   0%            0%           25 to 70%
 Every 800 um window of the block passes the window rules too. The chip
 must add nothing on Metal1 to TopMetal1 over the block, its fill included.
 TopMetal2 is the chip's: its straps and its own fill over the block must
-bring TopMetal2 to the kit's 25%. The assumed grid below gives 30% by
-itself. The sign-off command judges TopMetal2 density on the block alone
-and fails it, which stands as an open item (``signoff/pending``), with
-``make check-top-metal2`` in its place.
+bring TopMetal2 to the kit's 25% (rule TM2.c). The assumed grid below gives
+30% by itself.
+
+The block is signed off at block bars by ``signoff/psm.toml``. The kit's
+density rules run in a second configuration, ``signoff/psm-fill.toml``, on
+the same filled GDS. There every rule passes but TM2.c, which stays open
+in ``signoff/pending`` as the chip's to meet, and ``make check-top-metal2``
+holds the block to no TopMetal2 shape.
+
+TopMetal1 has only global rules (25 to 70%), and the block reaches 27.8%,
+2.8 points or 145,700 um2 above the minimum. ``make top-metal1-budget``
+shows what holds it there:
+
+===================================  ========  ==============
+Area of the die                      Share     TopMetal1
+===================================  ========  ==============
+supply straps                        5.7%      5.7%
+macros and a 5 um band, no fill      40.0%     2.3% (straps)
+strap clearance (3.1 um), no fill    9.6%      none
+open to fill                         47.0%     22.1% (fill)
+===================================  ========  ==============
+
+The fill takes 47% of the open area, near the 56% that its pattern of
+9.4 um squares at a 12.6 um pitch allows. The SRAMs hold no TopMetal1, and
+the fill keeps clear of them. The block therefore adds a little over the
+minimum to the chip's global TopMetal1 density. The rest of the chip must
+meet 25% on its own area, and it cannot add TopMetal1 over the block.
 
 IR drop
 ~~~~~~~

@@ -3,7 +3,7 @@
 # ECO stage is counted after droute whenever its database exists.
 CENSUS_DIR ?= build/census
 CENSUS_RESULTS ?= $(RESULTS)
-CENSUS_SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+CENSUS_SIGNOFF_REPORT ?= build/signoff/$(TOP)-fill/report.json
 CENSUS_ECO := $(if $(wildcard $(CENSUS_RESULTS)/eco/psm.odb),eco)
 CENSUS_STAGES := $(patsubst droute,droute $(CENSUS_ECO),$(filter-out eco,$(LAYOUT_STAGES)))
 CENSUS_FIRST := $(firstword $(CENSUS_STAGES))

@@ -38,3 +38,9 @@ check-top-metal2:
 # Straps of 5 um give 10% and must fail.
 check-top-metal2-bad:
 	@$(call top_metal2_check,$@,5,--expect-fail "outside 25 to 70%")
+
+# TOPMETAL1
+# The block's TopMetal1 density against the kit's global minimum, and what holds it there.
+.PHONY: top-metal1-budget
+top-metal1-budget:
+	$(PYTHON_EXE) flow/top_metal1_budget.py --gds $(TOP_METAL2_GDS)

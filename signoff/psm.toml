@@ -73,5 +73,3 @@ built = "$results/views/psm_*.lib"
 committed = "views/psm_*.sdc"
 built = "$results/views/psm_*.sdc"
 
-[decks]
-density = true

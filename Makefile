@@ -26,6 +26,7 @@ $(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.mk &: flow/tech/make_tech.py design.json
 
 # SYNTHESIS AND EQUIVALENCE
 include tools/tools.mk
+include tools/mutants.mk
 include tools/checks.mk
 
 synth: $(SYNTH_NETLIST)
@@ -62,7 +63,7 @@ signoff: synth layout views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_OUT) || status=1; \
-	$(MAKE) -k checks check-cases || status=1; \
+	$(MAKE) -k checks check-cases mutant-proofs mutant-proofs-bad || status=1; \
 	$(MAKE) eco-hold-gap worst-paths integration-figures || status=1; \
 	$(MAKE) census census-bad CENSUS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
 	$(MAKE) ir-feed check-top-metal2 check-top-metal2-bad top-metal1-budget || status=1; \

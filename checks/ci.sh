@@ -24,7 +24,12 @@ step() {
 }
 
 # FUNCTION
+step "sign-off configurations" sh -c 'signoff validate signoff/psm.toml && signoff validate signoff/psm-fill.toml'
 step "sign-off function checks" signoff run signoff/psm.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci_function
+
+# MUTANT PROOFS
+step "proofs of the surviving mutants" make mutant-proofs
+step "mutant proof on a bad input" make mutant-proofs-bad
 
 # FLOW THROUGH PLACEMENT
 step "synthesis" make synth
@@ -44,6 +49,7 @@ step "layout to GDS with the post-route ECO stage" make layout
 step "flow results" make check-flow-results
 step "TopMetal2 left to the chip" make check-top-metal2
 step "TopMetal2 check on a bad input" make check-top-metal2-bad
+step "TopMetal1 density budget" make top-metal1-budget
 step "hand-off views" make views
 step "views against the layout" make check-views
 step "views checks on bad inputs" make check-views-bad

@@ -33,14 +33,14 @@ Survivors
 =======  =====================================  ==========================================
 Mutant   Change                                 Outcome
 =======  =====================================  ==========================================
-2        ``read_first`` high on every read      Cannot reach a port (see below)
+2        ``read_first`` high on every read      Proved equivalent at the ports (below)
 3        LSB of the stage 4 rotator's low       Caught by ``first_frame``, frame 0
          product lost in the real part
-15       clear write enable also high in        Cannot reach a port (see below)
+15       clear write enable also high in        Proved equivalent at the ports (below)
          ``WAIT``
 21       status capture gate clocked on the     Caught by ``reset_ring``, status probe
          falling edge of ``ring_clk``
-90       readout ``active`` never falls         Cannot reach a port (see below)
+90       readout ``active`` never falls         Proved equivalent at the ports (below)
 107      ``earlier_im`` loads in every cycle,   Caught by ``same_word``
          not only on ``bin_valid``
 =======  =====================================  ==========================================
@@ -99,37 +99,87 @@ strobe of ``same_word`` causes. That run compares every count against the
 model, and fails with the mutant on four counts of bin 485. Nothing was
 changed for it.
 
-Mutants that cannot reach a port
---------------------------------
+Proofs of the surviving mutants
+-------------------------------
 
-Mutant 2 sets ``pt_first`` on every point. The FFT reads ``pt_first`` only
-to set ``running`` on the first valid point after a reset, and after that
-ignores it. The ingest and the FFT share ``core_rst_n``, and the first read
-after a reset is always point 0 of frame 0, because ``point`` resets to 0
-and only moves on a read. The first valid point therefore carries
-``pt_first`` with or without the mutant, and ``running`` rises on the same
-edge.
+Mutants 2, 15 and 90 change nothing at the block's ports. Each was proved
+equivalent to the unchanged RTL from reset by the equivalence checker, in
+a sequential mode in which registers are not paired one to one. The mutated
+RTL is the unchanged ``rtl/`` with the patch ``tests/cases/mutants/N.patch``,
+synthesized as the release is. Both resets are asserted at the start,
+``scan_en`` and ``scan_mode`` are held at 0, the SRAMs are compared at
+their pins, and glitches and clock crossings are not judged. Each proof
+needs hints in ``tools/mutants/``: a pairing of every other register with
+its source, and invariants of the unchanged design, which the checker
+proves along with the rest. Without the hints, mutants 2 and 90 ended with
+no answer after 824 s and 540 s.
 
-Mutant 15 keeps the clear engine's write enable high in ``WAIT`` as well as
-in ``WRITE``. ``count`` has wrapped to 0 by then, so every bank is written
-with zero at address 0, which the engine has just zeroed. Nothing else
-writes or reads the banks in ``WAIT``: updates are discarded and the
-sweeper is held for the whole clear window, a readout cannot start while the
-engine is busy, and the drain in front of ``WRITE`` has emptied the update
-pipeline. On the boundary that ends the window, the first update only
-issues. Its read is one cycle later, when the engine is already in
-``IDLE``. The mutant writes the value that the word already holds.
+``make mutant-proofs mutant-proofs-bad`` runs the four proofs below one
+after the other on four threads, in 4 min 18 s (times below from that call). The bad input is
+mutant 0 of the sign-off draw (``rearm_pending <= 1'b0`` in
+``psm_hist_ctrl`` made ``1'b1``), which the testbench kills. The target
+passes only if the checker reports a difference and writes its trace.
 
-Mutant 90 keeps the readout's ``active`` high after ``rd_last`` is
-accepted. ``active`` is only used in ``rdo_issue``, together with
-``issued != WORDS``, and ``issued`` is 6144 from the end of a readout until
-the next ``rdo_start``, which sets ``active`` anyway. A second readout
-command cannot start a readout while one runs, so ``rdo_start`` and
-``rdo_done`` never meet. The runs already stream up to four snapshots in a
-row (``ring_b2b``), which pass with the mutant as they should.
+=======  ========================================  ==========  ======  =====
+Mutant   Scope                                     Result      Exit    Time
+=======  ========================================  ==========  ======  =====
+2        block ports                               equivalent  0       59 s
+15       block ports, 1024-word banks modelled     equivalent  0       74 s
+90       block ports                               equivalent  0       79 s
+0 (bad)  masks, histogram and readout              difference  1       28 s
+=======  ========================================  ==========  ======  =====
 
-Each of the three was run through all twelve runs with a bench built from
-the mutated netlist, and every run passed.
+Every pass ends with the same verdict line:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with
+   registers free (not paired one to one), assuming inputs held at constants: scan_en=0,
+   scan_mode=0; the run starts from a reset, no tick of any clock counted: rst_n=0, ring_rst_n=0,
+   all at once; control_rule: off (glitches on clocks and resets are not looked for); boxes,
+   compared at their pins alone: 10
+
+The bad input ends ``Found difference for PO: frozen (index 0)`` and
+``Verdict: NOT-EQUIVALENT (exit 1)``. At the block ports it gave no answer
+within 982 s, because the clear and rearm commands that it needs arrive
+only through the ring, so its run takes the scope of
+``tests/cases/mutants/readout_scope.sv``, where the commands are ports.
+
+Each proof shows a piece of redundant logic in the RTL. The RTL is left as
+it is, and the three mutants stay on the sign-off command's survivor list,
+which cannot see these proofs.
+
+* Mutant 2: the term ``point == 9'd0`` in ``read_first`` of
+  ``psm_ingest``. Only ``psm_fft`` reads ``pt_first``, to set ``running``
+  on the first valid point after a reset, and ignores it from then until
+  the next reset. The ingest and the FFT share their reset, and ``point``
+  leaves 0 only on a read, so the first valid point is always point 0.
+  The hints map the mutant's ``read_first``, ``fetch_first`` and
+  ``pt_first`` onto the read, fetch and point valid bits while ``running``
+  is low.
+* Mutant 15: the exclusion of ``WAIT`` from the clear engine's write
+  enable in ``psm_hist_clear``. In ``WAIT`` the count is 0, both lanes are
+  empty and stopped, no readout runs, and word 0 of every bank was written
+  0 at count 0 of ``WRITE``, so the extra writes of 0 to address 0 change
+  no stored word. They do change the banks' pins (``B_MEN`` high in
+  ``WAIT``), and with the banks as black boxes the checker reported that
+  difference after 146 s. The proof therefore replaces the 1024-word banks
+  on both sides by ``tests/cases/mutants/sram_2p_word0.sv``, which keeps
+  word 0 in flops and passes every other address to the macro. That model
+  equals the macro if the macro ignores address and data while its enable
+  is low, holds its output between reads, and returns the old word when
+  one address is read and written in the same cycle. These three
+  properties were read from the kit's behavioural model of the macro and
+  were not proved. The mutant costs write power in ``WAIT``, about 1,000
+  cycles after each clear.
+* Mutant 90: the clear of ``active`` on ``rdo_done`` in ``psm_readout``.
+  ``rdo_done`` follows only the transfer of word 6144, so ``issued`` equals
+  6144 and holds ``rdo_issue`` low by itself. ``issued`` stays there until
+  the next ``rdo_start``, which sets ``active`` again. ``rdo_start`` cannot
+  meet the last transfer, because the histogram controller holds
+  ``readout_active`` from its start to ``rdo_done``, and that blocks a new
+  readout command and, through the freeze, any mask trigger. The hints map
+  the mutant's ``active`` to ``active | issued == 6144``.
 
 Signed reference level
 ----------------------
@@ -300,5 +350,8 @@ Not checked
 * Cases 4 and 5 change the image only through the freeze commands and
   register writes of the sweeps. A capture of a half-loaded image that
   carries no visible command would pass.
-* Mutants 2, 15 and 90 stay on the survivor list. They were not proved
-  equivalent with a formal tool.
+* Mutants 2, 15 and 90 stay on the sign-off command's survivor list. Their
+  proofs rest on the assumptions listed with them: both resets asserted
+  together at the start, scan held off, the SRAMs compared at their pins
+  (for mutant 15, the bank model above), and no judgement of glitches or
+  crossings. The bad input was proved different only at the smaller scope.

@@ -121,6 +121,8 @@ same call.
 | `make signoff` | everything from a clean checkout to GDS and views, the sign-off command as a working run and with `--release`, the own checks, the ECO hold gap, the worst paths, the census, the IR drop at the chip feed and the TopMetal2 check (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
 | `make checks` | the own checks: four-state simulation, scan shift through every chain, flow correlation results, clock targets, views against the layout |
 | `make census` | placed cells by kind and synthesized cells by unit |
+| `make mutant-proofs` | proofs from reset that the surviving mutants 2, 15 and 90 change nothing at the ports (`make mutant-proofs-bad` must find a difference) |
+| `make top-metal1-budget` | the block's TopMetal1 density and what limits it |
 | `make model` | the Murphi models of the update loop and the handshake (outside CI) |
 
 A stage runs again only when the content of its inputs changes. `build/`

@@ -329,11 +329,12 @@ block's reset flops from the ports.
 Sign-off figures
 ----------------
 
-The views of release 1.1 come from the routed database of the release run
-(``runs/release-1.1.rst``). Every check of the sign-off command passed both
-as a working run and with ``--release`` but the TopMetal2 density rule,
-which is the chip's to meet (see Fill and density), so the block is not
-signed off at release bars:
+The views of release 1.1.1 come from the routed database of its release
+run (``runs/release-1.1.1.rst``), which is that of release 1.1 byte for
+byte. The block is signed off at release bars: ``signoff/psm.toml
+--release`` ended ``SIGNOFF PASS``. The density rules, run on the same GDS
+by ``signoff/psm-fill.toml``, all pass but TM2.c, which is the chip's to
+meet (see Fill and density):
 
 ==========================================  ============================
 Check                                       Figure
@@ -343,8 +344,8 @@ hold slack, functional, fast corner         +0.058 ns
 hold slack, shift, fast corner              +0.060 ns
 static IR drop, pins and chip feed          0.126% and 0.127% of 3%
 power at the workload, typical corner       83.2 mW
+DRC and LVS, release run                    clean
 DRC with the density rules                  TM2.c only (TopMetal2, 0%)
-LVS                                         clean
 views against the layout                    all ports within 3.9 ps
 ==========================================  ============================
 

@@ -9,9 +9,11 @@ splits the power by unit, kind, register group and clock domain, prices the
 fixes that the report points to, and traces the rise of the worst IR drop
 since release 1.0. No design change was made.
 
-Every figure below comes from the sign-off run ``psm-fill`` on the release
-1.1 layout (``build/signoff/psm-fill``), the rehearsal of release 1.1.1, whose
-layout is the same, unless a table names the run ``r10-ir``. That run is
+Every figure below comes from the working sign-off run ``psm-fill`` of
+release 1.1.1 (``build/signoff/psm-fill`` of the release run in
+``runs/release-1.1.1.rst``), whose layout is that of release 1.1, unless a
+table names the run ``r10-ir``. A rehearsal run on the same layout gave the
+same tables to the last digit. Run ``r10-ir`` is
 release 1.0 rebuilt from a worktree of tag ``release-1.0`` (``114b589``) with
 its own build folder and judged by the power and IR checks alone::
 
@@ -412,8 +414,8 @@ remove the one-sided feed.
 Not run or not checked
 ----------------------
 
-- The full sign-off run was not started. Run ``r10-ir`` ran only the power
-  and IR checks on the rebuilt release 1.0 layout. Its DEF could not be
+- Run ``r10-ir`` ran only the power and IR checks on the rebuilt release
+  1.0 layout. Its DEF could not be
   compared byte for byte with the release's, which was not kept, but its
   40,426 placed cells, 84.84 mW and 1.17 mV equal the release record.
 - The savings are estimates on one workload at the typical corner and were

@@ -29,3 +29,9 @@ l1 working layout,2026-12-23,9e87cf8+,sign-off,1.162,0.000,0.058,0,15,656140
 fillwork r1 release 1.0 layout filled (drc lvs),2026-12-23,9e87cf8+,sign-off,,,,,1,
 l2 working layout filled,2026-12-23,2fb6d9a,sign-off,1.162,0.000,0.058,0,1,656140
 release-1.1,2026-12-23,2fb6d9a,sign-off,1.162,0.000,0.058,0,1,656140
+mut-before mutants only (release 1.1 sources),2026-12-23,7eccff3,sign-off,,,,,,
+rehearsal psm-fill (all checks and density),2026-12-23,6524961,sign-off,1.162,0.000,0.058,0,1,656140
+rehearsal psm --release,2026-12-23,6524961,sign-off,1.162,0.000,0.058,0,0,656140
+r10-ir release 1.0 rebuilt (power ir),2026-12-23,114b589,sign-off,,,,,,
+release-1.1.1 psm-fill,2026-12-24,4f21793,sign-off,1.162,0.000,0.058,0,1,656140
+release-1.1.1 psm --release,2026-12-24,4f21793,sign-off,1.162,0.000,0.058,0,0,656140

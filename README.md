@@ -21,40 +21,45 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.1 is commit `2fb6d9a`** (tag `release-1.1`). From a clean
+**Release 1.1.1 is commit `4f21793`** (tag `release-1.1.1`). From a clean
 checkout of that commit with an empty build folder, one `make signoff`
-rebuilt synthesis, the layout with its fill and the views, and ran the
-sign-off command as a working run and with `--release`, then the own checks
-([runs/release-1.1.rst](runs/release-1.1.rst)). It took
-65 minutes. Every check of the sign-off command passed in both runs but
-one DRC rule, TopMetal2 density (below), so the working run ended
-`SIGNOFF OPEN` and the `--release` run `SIGNOFF FAIL`: release 1.1 is not
-signed off. Every own check passed, and `make signoff` ended with status 2
-for the release verdict.
+rebuilt synthesis, the layout with its fill and the views, ran the sign-off
+command twice, then the own checks and the mutant proofs
+([runs/release-1.1.1.rst](runs/release-1.1.1.rst)). It took 58 minutes. The
+release run (`signoff/psm.toml --release`) ended `SIGNOFF PASS`, so the
+block is signed off at release bars. The working run (`signoff/psm-fill.toml`,
+every check and the kit's density rules) ended `SIGNOFF OPEN` with one open
+item, TM2.c, the chip's TopMetal2 density rule (below). Every own check
+passed, and `make signoff` ended with status 0.
 
-Release 1.1 keeps the RTL and the outline of release 1.0 and changes the
-layout:
+Release 1.1.1 keeps the RTL, the outline, the layout and the fill of release
+1.1, whose routed DEF it rebuilds byte for byte:
 
-- The block meets the kit's density rules with its own metal and active
-  fill, drawn into the GDS by the final stage, and the sign-off run now
-  checks them. TopMetal2 stays empty for the chip, so the TopMetal2 density
-  rule (TM2.c) cannot be met inside the block. It stands in
-  `signoff/pending` as an item of the sign-off command (`tool:`), with
-  `make check-top-metal2` in its place, and keeps the `--release` run from
-  passing.
-- Area recovery took the block from 40,426 to 36,270 placed cells: shared
-  tie cells, no repair buffers on constant nets, hold repaired once behind
-  the tree (only where it misses) and once after routing at sign-off's RC
-  corners, and fuller clock tree leaves. Power fell from 84.84 to 83.22 mW.
-- The lower bound on clock insertion delay, which release 1.0 missed, was
-  dropped from the plan for its reason (design review row 17), and
-  `check-clock-targets` passes.
+- The block is judged at block bars by `signoff/psm.toml`. The kit's density
+  rules run on the same filled GDS in `signoff/psm-fill.toml`, where every
+  rule passes but TM2.c, a minimum global TopMetal2 density that only the
+  chip can meet, since the specification gives TopMetal2 to the chip's
+  straps (design review row 18). TM2.c stands open in `signoff/pending`
+  under `psm-fill`, and `make check-top-metal2` holds the block to no
+  TopMetal2. The block's TopMetal1 reaches 27.8% against 25%
+  (`make top-metal1-budget`, doc/integration.rst).
+- The three surviving mutants (2, 15 and 90) are proved equivalent to the
+  RTL at the block ports from reset by the equivalence checker, so each
+  marks redundant logic; the RTL is unchanged
+  ([runs/verification.rst](runs/verification.rst)).
+- [runs/power.rst](runs/power.rst) breaks the 83.22 mW down by unit, kind,
+  register group and clock domain, prices the fixes for the next release's
+  power recovery (about 13.9 mW), and traces the IR drop rise of release 1.1
+  to a rail stub that its placement filled with stage 9's clock buffers.
 
-Release 1.0 is commit `114b589` (tag `release-1.0`,
-[runs/release-1.0.rst](runs/release-1.0.rst)). A clean checkout of it,
-rebuilt through the layout by `make synth layout` with an empty build
-folder after release 1.1, gave a routed DEF byte for byte equal to the
-release 1.0 DEF (1 min 13 s); its sign-off was not run again. The RTL was frozen at
+Release 1.1 is commit `2fb6d9a` (tag `release-1.1`,
+[runs/release-1.1.rst](runs/release-1.1.rst)); its `--release` run failed on
+TM2.c alone. Release 1.0 is commit `114b589` (tag `release-1.0`,
+[runs/release-1.0.rst](runs/release-1.0.rst)). A clean checkout of release
+1.1, rebuilt through the layout on this machine, gave the routed DEF and
+the GDS of release 1.1.1 byte for byte. Release 1.0, rebuilt the same way,
+gave its recorded cell count, power and IR drop (run `r10-ir`,
+runs/power.rst), and an earlier rebuild gave its DEF byte for byte. The RTL was frozen at
 `d90a905` with `FFT_WIDTH` = 13 and changed once since, at `7a58630`, to make
 `REF` signed (review row 16). The records are
 [runs/layout.rst](runs/layout.rst), [runs/views.rst](runs/views.rst),
@@ -66,9 +71,13 @@ Open points, each written up in its record:
 
 - TM2.c, as above: the chip's TopMetal2 straps and fill must bring the layer
   to 25% over the block (the assumed chip grid gives 29.7%).
-- Three mutants survive (ingest `read_first` stuck at 1, the clear's write
-  enable in its wait state, readout `active` never falling). Each ran through
-  all twelve runs with no port change; none is proved equivalent.
+- The sign-off command still lists three mutants as survivors (ingest
+  `read_first` stuck at 1, the clear's write enable in its wait state,
+  readout `active` never falling). Each is proved equivalent at the ports
+  (`make mutant-proofs`), the proof of the second with a model of the
+  banks' word 0 whose match to the macro was read, not proved.
+- Power is 83.22 mW against the plan's 60 mW; runs/power.rst sets about
+  69 mW as the next release's target.
 - The throughput figure is exact but shows no margin: with the regular strobe
   a frame enters every 512 cycles, so it reads 512 while no frame is lost.
 - The block is 36,270 placed cells against the planned 32,000 (the FFT is
@@ -77,11 +86,15 @@ Open points, each written up in its record:
   no sign-off check asks for them (238 cells fewer in the one trial without
   them, runs/layout.rst).
 - The chip feed grid for the IR figure is assumed, not the chip's.
+- TopMetal1 is 2.8 points above its 25% minimum; no fill goes over the
+  macros (doc/integration.rst).
+- Sign-off hold is 8 to 10 ps above the 0.05 ns kept by the ECO stage, so a
+  later layout change may need that stage again.
 
 ## Targets and results
 
-All figures come from the release 1.1 run (`make signoff` on commit
-`2fb6d9a`, sign-off folders `build/signoff/psm` and
+All figures come from the release 1.1.1 run (`make signoff` on commit
+`4f21793`, sign-off folders `build/signoff/psm-fill` and
 `build/signoff/psm-release`), where a row names an own check it ran in the
 same call.
 
@@ -105,20 +118,20 @@ same call.
 | post-route ECO stage hold margin 0.06 ns, 0.05 ns kept at sign-off | sign-off hold +0.058 and +0.060 ns; stage within 8.5 ps of sign-off on the 200 worst | own eco-hold-gap |
 | timing models and abstract match the layout | every port within 10 ps (largest 3.9 ps, slow); abstract equals the DEF | own check-views |
 | committed views equal a fresh build | 6 of 6 | rebuilt |
-| DRC with the density rules, and LVS, no waiver | 0 markers but TM2.c (pending); LVS clean | drc, lvs |
+| DRC and LVS, no waiver | release run: no marker, LVS clean; with the density rules (psm-fill): TM2.c only (pending) | drc, lvs |
 | coverage 90% of lines and branches | 100%, 99.6% | coverage |
-| mutants 85% of 30 and 70% of 20 | 28 of 30, 19 of 20 | mutants |
+| mutants 85% of 30 and 70% of 20 | 28 of 30, 19 of 20; survivors 2, 15, 90 proved equivalent at the ports | mutants; own mutant-proofs |
 | power (workload, typical) | 83.22 mW | power |
 
 ## Building and testing
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, run by CI: the function checks of the sign-off command (lock, design, bench, mutants, coverage), synthesis, the flow through legalized placement with its own checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the flow on to the filled GDS with the flow results, the TopMetal2 check, the views, their check and the cell census |
+| `make check` | the test command, run by CI: both sign-off configurations validated, the function checks of the sign-off command (lock, design, bench, mutants, coverage), the mutant proofs with their bad input, synthesis, the flow through legalized placement with its own checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the flow on to the filled GDS with the flow results, the TopMetal2 check, the views, their check and the cell census |
 | `make synth` | technology set-up and synthesis into `build/psm/synth/` |
 | `make layout` | floorplan to routed block, post-route ECO, filler cells, GDS and metal and active fill, one database a stage under `build/psm/<stage>/` |
 | `make views` | hand-off views in `build/psm/views/`: GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC; `make views-commit` copies the text views to `views/` |
-| `make signoff` | everything from a clean checkout to GDS and views, the sign-off command as a working run and with `--release`, the own checks, the ECO hold gap, the worst paths, the census, the IR drop at the chip feed and the TopMetal2 check (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
+| `make signoff` | everything from a clean checkout to GDS and views, the sign-off command as a working run with the density rules (`signoff/psm-fill.toml`) and as a release run (`signoff/psm.toml --release`), the own checks, the mutant proofs, the ECO hold gap, the worst paths, the census, the IR drop at the chip feed, the TopMetal2 check and the TopMetal1 budget; it fails unless the release run passes and the working run leaves only TM2.c open (`SIGNOFF_RECORD=--record` renews the `psm-fill` rows of `runs/signoff.csv`) |
 | `make checks` | the own checks: four-state simulation, scan shift through every chain, flow correlation results, clock targets, views against the layout |
 | `make census` | placed cells by kind and synthesized cells by unit |
 | `make mutant-proofs` | proofs from reset that the surviving mutants 2, 15 and 90 change nothing at the ports (`make mutant-proofs-bad` must find a difference) |

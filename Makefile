@@ -28,6 +28,7 @@ $(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.mk &: flow/tech/make_tech.py design.json
 include tools/tools.mk
 include tools/mutants.mk
 include tools/checks.mk
+include tests/unit/fft/fft.mk
 
 synth: $(SYNTH_NETLIST)
 

@@ -27,6 +27,10 @@ step() {
 step "sign-off configurations" sh -c 'signoff validate signoff/psm.toml && signoff validate signoff/psm-fill.toml'
 step "sign-off function checks" signoff run signoff/psm.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci_function
 
+# UNIT BENCHES
+step "FFT stage register-file delay lines" make fft-unit
+step "FFT stage bench on a bad reference" make fft-unit-bad
+
 # MUTANT PROOFS
 step "proofs of the surviving mutants" make mutant-proofs
 step "mutant proof on a bad input" make mutant-proofs-bad

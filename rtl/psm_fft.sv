@@ -41,6 +41,10 @@ module psm_fft
 
   localparam logic [9:0] OUTPUT_START = 10'(-1 - ALIGN_OUTPUT);
 
+  // DELAY LINES
+  // Stages 4 to 6 hold their lines in register files. Stage 3 gains too little and shifts.
+  localparam bit STAGE3_REGISTER_FILE = 1'b0;
+
   // FRAME START
   // Points before the first pt_first after reset are not taken, so the counters of every stage
   // start on position 0 of frame 0.
@@ -110,7 +114,7 @@ module psm_fft
   logic [FFT_WIDTH-1:0] stage1_im;
 
   psm_fft_stage #(.SPAN(1), .ROTATE(1'b0), .ALIGN(ALIGN_STAGE1)) u_stage1 (
-    .clk(stage1_clk), .rst_n(rst_n),
+    .clk(stage1_clk), .rst_n(rst_n), .scan_en(scan_en),
     .in_re(input_re), .in_im(input_im), .out_re(stage1_re), .out_im(stage1_im)
   );
 
@@ -135,7 +139,7 @@ module psm_fft
   );
 
   psm_fft_stage #(.SPAN(2), .ROTATE(1'b0), .ALIGN(ALIGN_STAGE2)) u_stage2 (
-    .clk(stage2_clk), .rst_n(rst_n),
+    .clk(stage2_clk), .rst_n(rst_n), .scan_en(scan_en),
     .in_re(rotator2_re), .in_im(rotator2_im), .out_re(stage2_re), .out_im(stage2_im)
   );
 
@@ -143,8 +147,10 @@ module psm_fft
   logic [FFT_WIDTH-1:0] stage3_re;
   logic [FFT_WIDTH-1:0] stage3_im;
 
-  psm_fft_stage #(.SPAN(4), .ROTATE(1'b1), .ALIGN(ALIGN_STAGE3)) u_stage3 (
-    .clk(stage3_clk), .rst_n(rst_n),
+  psm_fft_stage #(
+    .SPAN(4), .ROTATE(1'b1), .ALIGN(ALIGN_STAGE3), .REGISTER_FILE(STAGE3_REGISTER_FILE)
+  ) u_stage3 (
+    .clk(stage3_clk), .rst_n(rst_n), .scan_en(scan_en),
     .in_re(stage2_re), .in_im(stage2_im), .out_re(stage3_re), .out_im(stage3_im)
   );
 
@@ -168,8 +174,10 @@ module psm_fft
     .out_re(rotator4_re), .out_im(rotator4_im)
   );
 
-  psm_fft_stage #(.SPAN(8), .ROTATE(1'b0), .ALIGN(ALIGN_STAGE4)) u_stage4 (
-    .clk(stage4_clk), .rst_n(rst_n),
+  psm_fft_stage #(
+    .SPAN(8), .ROTATE(1'b0), .ALIGN(ALIGN_STAGE4), .REGISTER_FILE(1'b1)
+  ) u_stage4 (
+    .clk(stage4_clk), .rst_n(rst_n), .scan_en(scan_en),
     .in_re(rotator4_re), .in_im(rotator4_im), .out_re(stage4_re), .out_im(stage4_im)
   );
 
@@ -177,8 +185,10 @@ module psm_fft
   logic [FFT_WIDTH-1:0] stage5_re;
   logic [FFT_WIDTH-1:0] stage5_im;
 
-  psm_fft_stage #(.SPAN(16), .ROTATE(1'b1), .ALIGN(ALIGN_STAGE5)) u_stage5 (
-    .clk(stage5_clk), .rst_n(rst_n),
+  psm_fft_stage #(
+    .SPAN(16), .ROTATE(1'b1), .ALIGN(ALIGN_STAGE5), .REGISTER_FILE(1'b1)
+  ) u_stage5 (
+    .clk(stage5_clk), .rst_n(rst_n), .scan_en(scan_en),
     .in_re(stage4_re), .in_im(stage4_im), .out_re(stage5_re), .out_im(stage5_im)
   );
 
@@ -202,8 +212,10 @@ module psm_fft
     .out_re(rotator6_re), .out_im(rotator6_im)
   );
 
-  psm_fft_stage #(.SPAN(32), .ROTATE(1'b0), .ALIGN(ALIGN_STAGE6)) u_stage6 (
-    .clk(stage6_clk), .rst_n(rst_n),
+  psm_fft_stage #(
+    .SPAN(32), .ROTATE(1'b0), .ALIGN(ALIGN_STAGE6), .REGISTER_FILE(1'b1)
+  ) u_stage6 (
+    .clk(stage6_clk), .rst_n(rst_n), .scan_en(scan_en),
     .in_re(rotator6_re), .in_im(rotator6_im), .out_re(stage6_re), .out_im(stage6_im)
   );
 

@@ -1,13 +1,15 @@
-// Radix-2 delay-feedback butterfly with its delay line in flops.
+// Radix-2 delay-feedback butterfly with its delay line in flops, shifted or addressed.
 module psm_fft_stage
   import psm_pkg::*;
 #(
   parameter int SPAN = 1,         // butterfly span and delay line length in points
   parameter bit ROTATE = 1'b0,    // -j on the last quarter of each block
-  parameter int ALIGN = 0         // step at which in_re holds position 0 of frame 0
+  parameter int ALIGN = 0,        // step at which in_re holds position 0 of frame 0
+  parameter bit REGISTER_FILE = 1'b0   // addressed words behind word clock gates (SPAN >= 4)
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [FFT_WIDTH-1:0] in_re,
   input  logic [FFT_WIDTH-1:0] in_im,
   output logic [FFT_WIDTH-1:0] out_re,
@@ -86,6 +88,58 @@ module psm_fft_stage
   if (SPAN == 1) begin : g_single
     always_ff @(posedge clk) begin
       tail <= head;
+    end
+  end else if (REGISTER_FILE) begin : g_file
+    // Each step writes head into the word at the pointer. The word after it holds the point
+    // from SPAN - 1 steps before, which the read register takes as the tail of the next step.
+    // The read tree then times into its own register instead of ahead of the butterfly.
+    localparam int POINTER_WIDTH = COUNT_WIDTH - 1;
+
+    logic [POINTER_WIDTH-1:0] pointer;
+    logic [POINTER_WIDTH-1:0] read_pointer;
+    logic [2*FFT_WIDTH-1:0]   words [SPAN];
+
+    assign pointer = position[POINTER_WIDTH-1:0];
+    assign read_pointer = pointer + 1'b1;
+
+    // Write bus
+    // A flop's master latch follows D while its gated clock is held low, so every word would
+    // pay for each toggle of head. Lines of 16 words and more split the bus into groups of four
+    // words, and a group's copy stays at zero while another group is written.
+    localparam int GROUP_SIZE = (SPAN >= 16) ? 4 : SPAN;
+    localparam int GROUPS = SPAN / GROUP_SIZE;
+    localparam int GROUP_WIDTH = $clog2(GROUP_SIZE);
+
+    logic [2*FFT_WIDTH-1:0] group_head [GROUPS];
+
+    if (GROUPS == 1) begin : g_one_group
+      assign group_head[0] = head;
+    end else begin : g_groups
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        assign group_head[group] =
+          (pointer[POINTER_WIDTH-1:GROUP_WIDTH] == (POINTER_WIDTH-GROUP_WIDTH)'(group)) ? head : '0;
+      end
+    end
+
+    // Word registers
+    for (genvar index = 0; index < SPAN; index++) begin : g_word
+      logic                   word_clk;
+      logic [2*FFT_WIDTH-1:0] word;
+
+      psm_clock_gate u_gate (
+        .clk(clk), .enable(pointer == POINTER_WIDTH'(index)), .scan_en(scan_en), .gclk(word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word <= group_head[index / GROUP_SIZE];
+      end
+
+      assign words[index] = word;
+    end
+
+    // Read register
+    always_ff @(posedge clk) begin
+      tail <= words[read_pointer];
     end
   end else begin : g_shift
     logic [SPAN-1:0][2*FFT_WIDTH-1:0] line;

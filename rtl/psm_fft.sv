@@ -22,7 +22,7 @@ module psm_fft
   localparam int FLOP_LATENCY = 1;
   localparam int SRAM_LATENCY = 3;
   localparam int ROTATOR_LATENCY = 3;
-  localparam int TWIDDLE_LEAD = 3;
+  localparam int TWIDDLE_LEAD = 0;
 
   localparam int ALIGN_STAGE1 = 0;
   localparam int ALIGN_ROTATOR2 = ALIGN_STAGE1 + 1 + FLOP_LATENCY;

@@ -22,7 +22,7 @@ module psm_fft_stage_2p
 
   localparam int SPAN_LOG = $clog2(SPAN);
   localparam int PAD = 32 - 2 * FFT_WIDTH;
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 2;
   localparam logic [SPAN_LOG:0]   READ_START = (SPAN_LOG+1)'(-1 - ALIGN);
   localparam logic [SPAN_LOG-1:0] WRITE_START = SPAN_LOG'(-1 - ALIGN - LATENCY);
 
@@ -108,9 +108,7 @@ module psm_fft_stage_2p
   // WRITE DATA
   logic [2*FFT_WIDTH-1:0] write_point;
 
-  always_ff @(posedge clk) begin
-    write_point <= store;
-  end
+  assign write_point = store;
 
   if (PAD > 0) begin : g_pad
     assign line_wr_data = {{PAD{1'b0}}, write_point};

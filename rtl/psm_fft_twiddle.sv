@@ -1,4 +1,4 @@
-// Twiddle factors for one FFT rotator, read from a one-octant ROM.
+// Twiddle factors for one FFT rotator, looked up from the position counter in a table built from one octant.
 module psm_fft_twiddle
   import psm_pkg::*;
 #(
@@ -15,152 +15,77 @@ module psm_fft_twiddle
   localparam int COUNT_WIDTH = SPAN_LOG + 2;
   localparam int SCALE_LOG = 7 - SPAN_LOG;
   localparam int SHIFT = 15 - FFT_WIDTH;
+  localparam int ENTRIES = 1 << COUNT_WIDTH;
   localparam logic [COUNT_WIDTH-1:0] COUNT_START = COUNT_WIDTH'(-1 - ALIGN);
 
-  // Octant values are typed at 13 fractional bits and rounded here, halves up, to FFT_WIDTH - 2.
-  function automatic logic [FFT_WIDTH-2:0] narrow(input int master);
-    return (FFT_WIDTH-1)'((master + ((1 << SHIFT) >> 1)) >> SHIFT);
+  typedef logic [3*FFT_WIDTH+1:0] entry_t;
+  typedef entry_t table_t [ENTRIES];
+  typedef int octant_t [65];
+
+  localparam octant_t OCTANT_COS = '{
+    8192, 8191, 8190, 8186, 8182, 8177, 8170, 8162, 8153, 8142, 8130, 8117, 8103,
+    8088, 8071, 8054, 8035, 8014, 7993, 7970, 7946, 7921, 7895, 7868, 7839, 7809,
+    7779, 7746, 7713, 7679, 7643, 7606, 7568, 7529, 7489, 7448, 7405, 7362, 7317,
+    7272, 7225, 7177, 7128, 7078, 7027, 6974, 6921, 6867, 6811, 6755, 6698, 6639,
+    6580, 6519, 6458, 6396, 6333, 6268, 6203, 6137, 6070, 6002, 5933, 5863, 5793
+  };
+  localparam octant_t OCTANT_SIN = '{
+    0, 101, 201, 302, 402, 502, 603, 703, 803, 903, 1003, 1102, 1202,
+    1301, 1401, 1499, 1598, 1697, 1795, 1893, 1990, 2088, 2185, 2282, 2378, 2474,
+    2570, 2665, 2760, 2854, 2948, 3042, 3135, 3228, 3320, 3411, 3503, 3593, 3683,
+    3773, 3862, 3950, 4038, 4125, 4212, 4297, 4383, 4467, 4551, 4634, 4717, 4799,
+    4880, 4960, 5040, 5119, 5197, 5274, 5351, 5427, 5501, 5575, 5649, 5721, 5793
+  };
+
+  function automatic int narrow(input int master);
+    return (master + ((1 << SHIFT) >> 1)) >> SHIFT;
   endfunction
 
-  function automatic logic [FFT_WIDTH-2:0] octant_cos(input logic [6:0] address);
-    case (address)
-      7'd0:    return narrow(8192);
-      7'd1:    return narrow(8191);
-      7'd2:    return narrow(8190);
-      7'd3:    return narrow(8186);
-      7'd4:    return narrow(8182);
-      7'd5:    return narrow(8177);
-      7'd6:    return narrow(8170);
-      7'd7:    return narrow(8162);
-      7'd8:    return narrow(8153);
-      7'd9:    return narrow(8142);
-      7'd10:   return narrow(8130);
-      7'd11:   return narrow(8117);
-      7'd12:   return narrow(8103);
-      7'd13:   return narrow(8088);
-      7'd14:   return narrow(8071);
-      7'd15:   return narrow(8054);
-      7'd16:   return narrow(8035);
-      7'd17:   return narrow(8014);
-      7'd18:   return narrow(7993);
-      7'd19:   return narrow(7970);
-      7'd20:   return narrow(7946);
-      7'd21:   return narrow(7921);
-      7'd22:   return narrow(7895);
-      7'd23:   return narrow(7868);
-      7'd24:   return narrow(7839);
-      7'd25:   return narrow(7809);
-      7'd26:   return narrow(7779);
-      7'd27:   return narrow(7746);
-      7'd28:   return narrow(7713);
-      7'd29:   return narrow(7679);
-      7'd30:   return narrow(7643);
-      7'd31:   return narrow(7606);
-      7'd32:   return narrow(7568);
-      7'd33:   return narrow(7529);
-      7'd34:   return narrow(7489);
-      7'd35:   return narrow(7448);
-      7'd36:   return narrow(7405);
-      7'd37:   return narrow(7362);
-      7'd38:   return narrow(7317);
-      7'd39:   return narrow(7272);
-      7'd40:   return narrow(7225);
-      7'd41:   return narrow(7177);
-      7'd42:   return narrow(7128);
-      7'd43:   return narrow(7078);
-      7'd44:   return narrow(7027);
-      7'd45:   return narrow(6974);
-      7'd46:   return narrow(6921);
-      7'd47:   return narrow(6867);
-      7'd48:   return narrow(6811);
-      7'd49:   return narrow(6755);
-      7'd50:   return narrow(6698);
-      7'd51:   return narrow(6639);
-      7'd52:   return narrow(6580);
-      7'd53:   return narrow(6519);
-      7'd54:   return narrow(6458);
-      7'd55:   return narrow(6396);
-      7'd56:   return narrow(6333);
-      7'd57:   return narrow(6268);
-      7'd58:   return narrow(6203);
-      7'd59:   return narrow(6137);
-      7'd60:   return narrow(6070);
-      7'd61:   return narrow(6002);
-      7'd62:   return narrow(5933);
-      7'd63:   return narrow(5863);
-      default: return narrow(5793);
-    endcase
+  // The same exponent, octant fold and signs as the pipelined version, worked out per position.
+  function automatic table_t make_table();
+    table_t result;
+    for (int position = 0; position < ENTRIES; position++) begin
+      int offset;
+      int quarter;
+      int product;
+      int exponent;
+      int segment;
+      int address;
+      int c;
+      int s;
+      int re;
+      int im;
+      offset = position % (1 << SPAN_LOG);
+      quarter = position >> SPAN_LOG;
+      case (quarter)
+        0: product = 0;
+        1: product = 2 * offset;
+        2: product = offset;
+        default: product = 3 * offset;
+      endcase
+      exponent = (product << SCALE_LOG) % 512;
+      segment = exponent / 64;
+      address = (segment % 2 == 1) ? 64 - exponent % 64 : exponent % 64;
+      c = narrow(OCTANT_COS[address]);
+      s = narrow(OCTANT_SIN[address]);
+      case (segment)
+        0, 7: re = c;
+        1, 6: re = s;
+        2, 5: re = -s;
+        default: re = -c;
+      endcase
+      case (segment)
+        0, 3: im = -s;
+        1, 2: im = -c;
+        4, 7: im = s;
+        default: im = c;
+      endcase
+      result[position] = {FFT_WIDTH'(re), (FFT_WIDTH+1)'(re + im), (FFT_WIDTH+1)'(im - re)};
+    end
+    return result;
   endfunction
 
-  function automatic logic [FFT_WIDTH-2:0] octant_sin(input logic [6:0] address);
-    case (address)
-      7'd0:    return narrow(0);
-      7'd1:    return narrow(101);
-      7'd2:    return narrow(201);
-      7'd3:    return narrow(302);
-      7'd4:    return narrow(402);
-      7'd5:    return narrow(502);
-      7'd6:    return narrow(603);
-      7'd7:    return narrow(703);
-      7'd8:    return narrow(803);
-      7'd9:    return narrow(903);
-      7'd10:   return narrow(1003);
-      7'd11:   return narrow(1102);
-      7'd12:   return narrow(1202);
-      7'd13:   return narrow(1301);
-      7'd14:   return narrow(1401);
-      7'd15:   return narrow(1499);
-      7'd16:   return narrow(1598);
-      7'd17:   return narrow(1697);
-      7'd18:   return narrow(1795);
-      7'd19:   return narrow(1893);
-      7'd20:   return narrow(1990);
-      7'd21:   return narrow(2088);
-      7'd22:   return narrow(2185);
-      7'd23:   return narrow(2282);
-      7'd24:   return narrow(2378);
-      7'd25:   return narrow(2474);
-      7'd26:   return narrow(2570);
-      7'd27:   return narrow(2665);
-      7'd28:   return narrow(2760);
-      7'd29:   return narrow(2854);
-      7'd30:   return narrow(2948);
-      7'd31:   return narrow(3042);
-      7'd32:   return narrow(3135);
-      7'd33:   return narrow(3228);
-      7'd34:   return narrow(3320);
-      7'd35:   return narrow(3411);
-      7'd36:   return narrow(3503);
-      7'd37:   return narrow(3593);
-      7'd38:   return narrow(3683);
-      7'd39:   return narrow(3773);
-      7'd40:   return narrow(3862);
-      7'd41:   return narrow(3950);
-      7'd42:   return narrow(4038);
-      7'd43:   return narrow(4125);
-      7'd44:   return narrow(4212);
-      7'd45:   return narrow(4297);
-      7'd46:   return narrow(4383);
-      7'd47:   return narrow(4467);
-      7'd48:   return narrow(4551);
-      7'd49:   return narrow(4634);
-      7'd50:   return narrow(4717);
-      7'd51:   return narrow(4799);
-      7'd52:   return narrow(4880);
-      7'd53:   return narrow(4960);
-      7'd54:   return narrow(5040);
-      7'd55:   return narrow(5119);
-      7'd56:   return narrow(5197);
-      7'd57:   return narrow(5274);
-      7'd58:   return narrow(5351);
-      7'd59:   return narrow(5427);
-      7'd60:   return narrow(5501);
-      7'd61:   return narrow(5575);
-      7'd62:   return narrow(5649);
-      7'd63:   return narrow(5721);
-      default: return narrow(5793);
-    endcase
-  endfunction
+  localparam table_t TABLE = make_table();
 
   // POSITION
   logic [COUNT_WIDTH-1:0] position;
@@ -173,85 +98,9 @@ module psm_fft_twiddle
     end
   end
 
-  // EXPONENT
-  // The offset within a quarter is multiplied by the bit-reversed quarter (0, 2, 1, 3).
-  logic [SPAN_LOG-1:0] offset;
-  logic [1:0]          quarter;
-  logic [SPAN_LOG+1:0] product;
-  logic [8:0]          exponent;
-
-  assign offset = position[SPAN_LOG-1:0];
-  assign quarter = position[COUNT_WIDTH-1 -: 2];
-
-  always_comb begin
-    case (quarter)
-      2'd0:    product = '0;
-      2'd1:    product = (SPAN_LOG+2)'({offset, 1'b0});
-      2'd2:    product = (SPAN_LOG+2)'(offset);
-      default: product = (SPAN_LOG+2)'(offset) + (SPAN_LOG+2)'({offset, 1'b0});
-    endcase
-  end
-
+  // LOOKUP
   always_ff @(posedge clk) begin
-    exponent <= 9'(product) << SCALE_LOG;
-  end
-
-  // OCTANT LOOKUP
-  logic [2:0]           segment;
-  logic [6:0]           address;
-  logic [FFT_WIDTH-2:0] cos_value;
-  logic [FFT_WIDTH-2:0] sin_value;
-  logic [2:0]           segment_q;
-
-  assign segment = exponent[8:6];
-  assign address = segment[0] ? 7'd64 - {1'b0, exponent[5:0]} : {1'b0, exponent[5:0]};
-
-  always_ff @(posedge clk) begin
-    cos_value <= octant_cos(address);
-    sin_value <= octant_sin(address);
-    segment_q <= segment;
-  end
-
-  // SYMMETRY MAPPING
-  // Twiddle W = cos - j sin of the full angle, with cos and sin taken from the octant by segment.
-  logic signed [FFT_WIDTH-1:0] c;
-  logic signed [FFT_WIDTH-1:0] s;
-  logic signed [FFT_WIDTH-1:0] re;
-  logic signed [FFT_WIDTH-1:0] im;
-  logic signed [FFT_WIDTH-1:0] re_q;
-  logic signed [FFT_WIDTH-1:0] im_q;
-
-  assign c = {1'b0, cos_value};
-  assign s = {1'b0, sin_value};
-
-  always_comb begin
-    case (segment_q)
-      3'd0, 3'd7: re = c;
-      3'd1, 3'd6: re = s;
-      3'd2, 3'd5: re = -s;
-      default:    re = -c;
-    endcase
-  end
-
-  always_comb begin
-    case (segment_q)
-      3'd0, 3'd3: im = -s;
-      3'd1, 3'd2: im = -c;
-      3'd4, 3'd7: im = s;
-      default:    im = c;
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    re_q <= re;
-    im_q <= im;
-  end
-
-  // SUMS FOR THE THREE-MULTIPLIER PRODUCT
-  always_ff @(posedge clk) begin
-    tw_re <= re_q;
-    tw_sum <= re_q + im_q;
-    tw_difference <= im_q - re_q;
+    {tw_re, tw_sum, tw_difference} <= TABLE[position];
   end
 
 endmodule

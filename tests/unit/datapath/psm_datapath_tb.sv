@@ -129,11 +129,12 @@ module psm_datapath_tb;
     logic signed [FFT_WIDTH:0]   tw_difference;
     int                          steps = 0;
 
-    psm_fft_twiddle #(.SPAN_LOG(SPAN_LOG), .ALIGN(0)) u_twiddle (
+    psm_fft_twiddle #(.SPAN_LOG(SPAN_LOG), .ALIGN(3)) u_twiddle (
       .clk(clk), .rst_n(rst_n), .tw_re(tw_re), .tw_sum(tw_sum), .tw_difference(tw_difference)
     );
 
-    // Position p is on the counter in the p-th cycle after reset and at the outputs four later.
+    // The generator registers its lookup once, so ALIGN 3 brings position p to the outputs four
+    // cycles after the p-th cycle of reset release, where the checks expect it.
     always @(posedge clk) begin
       if (!rst_n) begin
         steps <= 0;

@@ -21,7 +21,7 @@ module psm_fft
   // step, counted from the first point of frame 0, at which a stage input holds position 0.
   localparam int FLOP_LATENCY = 1;
   localparam int SRAM_LATENCY = 3;
-  localparam int ROTATOR_LATENCY = 3;
+  localparam int ROTATOR_LATENCY = 2;
   localparam int TWIDDLE_LEAD = 0;
 
   localparam int ALIGN_STAGE1 = 0;

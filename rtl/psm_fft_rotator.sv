@@ -30,7 +30,8 @@ module psm_fft_rotator
   // HALF PRODUCTS
   // re = tw_re (x_re + x_im) - x_im (tw_re + tw_im)
   // im = tw_re (x_re + x_im) + x_re (tw_im - tw_re)
-  // Each product is split on its wider operand so that a stage holds one short multiply.
+  // Each product is split on its wider operand into two short multiplies, and the halves are
+  // summed in the same step.
   logic signed [FFT_WIDTH+LOW:0]    common_low;
   logic signed [FFT_WIDTH+HIGH-1:0] common_high;
   logic signed [FFT_WIDTH+LOW:0]    re_low;
@@ -38,13 +39,13 @@ module psm_fft_rotator
   logic signed [FFT_WIDTH+LOW:0]    im_low;
   logic signed [FFT_WIDTH+HIGH-1:0] im_high;
 
-  always_ff @(posedge clk) begin
-    common_low <= tw_re * $signed({1'b0, data_sum[LOW-1:0]});
-    common_high <= tw_re * $signed(data_sum[FFT_WIDTH:LOW]);
-    re_low <= data_im * $signed({1'b0, tw_sum[LOW-1:0]});
-    re_high <= data_im * $signed(tw_sum[FFT_WIDTH:LOW]);
-    im_low <= data_re * $signed({1'b0, tw_difference[LOW-1:0]});
-    im_high <= data_re * $signed(tw_difference[FFT_WIDTH:LOW]);
+  always_comb begin
+    common_low = tw_re * $signed({1'b0, data_sum[LOW-1:0]});
+    common_high = tw_re * $signed(data_sum[FFT_WIDTH:LOW]);
+    re_low = data_im * $signed({1'b0, tw_sum[LOW-1:0]});
+    re_high = data_im * $signed(tw_sum[FFT_WIDTH:LOW]);
+    im_low = data_re * $signed({1'b0, tw_difference[LOW-1:0]});
+    im_high = data_re * $signed(tw_difference[FFT_WIDTH:LOW]);
   end
 
   // COMBINE AND TRUNCATE

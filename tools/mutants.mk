@@ -4,8 +4,9 @@ MUTANT_CASES := tests/cases/mutants
 MUTANT_LEMMAS := tools/mutants
 MUTANT_WALL_S ?= 1200
 MUTANT_THREADS ?= 4
-# The checker may run more workers than its thread count, so MUTANT_CPUS=8-11 pins it.
-MUTANT_CPUS ?=
+# The checker may run more workers than its thread count, so it is pinned to the first
+# MUTANT_THREADS cores by default, in CI as in make signoff.
+MUTANT_CPUS ?= 0-$(shell n=$$(nproc); t=$(MUTANT_THREADS); echo $$(( (n < t ? n : t) - 1 )))
 MUTANT_PIN = $(if $(MUTANT_CPUS),taskset -c $(MUTANT_CPUS))
 # The search for a relation of its own would take most of the budget before the
 # pairs and lemmas are tried, so it is cut short.
@@ -40,6 +41,10 @@ mutant_reset = $(or $(SCOPE_RESET_$(call mutant_scope,$(1))),$(SCOPE_RESET_block
 mutant_clocks = $(or $(SCOPE_CLOCKS_$(call mutant_scope,$(1))),$(SCOPE_CLOCKS_block))
 mutant_expect = $(or $(MUTANT_EXPECT_$(1)),0)
 MUTANT_EXPECT_bad := 1
+
+# The block-scope harness is shown to compare the ports on a mutant that inverts the ring's
+# frame output, which differs one ring_clk cycle after reset.
+MUTANT_EXPECT_bad_ports := 1
 
 # The checker refuses paths through the build link, so the job folder is the real one.
 mutant_dir = $(realpath build)/mutants/$(1)
@@ -111,6 +116,6 @@ mutant-proof-%: $(TECH_DIR)/tech.tcl
 
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANTS))
 
-mutant-proofs-bad: mutant-proof-bad
+mutant-proofs-bad: mutant-proof-bad mutant-proof-bad_ports
 
 .PHONY: mutant-proofs mutant-proofs-bad

@@ -40,6 +40,7 @@ synth: $(SYNTH_NETLIST)
 include checks/views.mk
 -include flow/census.mk
 include flow/chip_feed.mk
+include flow/rail_stubs.mk
 
 # CHECKS
 SIGNOFF_CORES ?= 4

@@ -40,6 +40,8 @@ step "synthesis" make synth
 step "layout through placement" make repair
 step "placed design checks" make check-placed
 step "placed design check on a bad input" make check-placed-bad
+step "rail stubs of the grid" make check-rail-stubs
+step "rail stub check on a bad input" make check-rail-stubs-bad
 step "floorplan and scan targets" make check-targets
 step "floorplan target check on a bad input" make check-targets-bad
 

@@ -28,6 +28,9 @@ export PDN_M5_PITCH = 90.72
 export PDN_M5_OFFSET = 20.79
 export PDN_MACRO_M5_WIDTH = 2.0
 export PDN_MACRO_M5_PITCH = 15.0
+# Rail ends fed from one end over more than half a strap pitch get a feed of their own
+# (0 leaves them, for the check's bad case).
+export PDN_FEED_RAIL_ENDS = 1
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = Metal2

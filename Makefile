@@ -41,6 +41,7 @@ include checks/views.mk
 -include flow/census.mk
 include flow/chip_feed.mk
 include flow/rail_stubs.mk
+include flow/power.mk
 
 # CHECKS
 SIGNOFF_CORES ?= 4
@@ -69,6 +70,7 @@ signoff: synth layout views
 	$(MAKE) eco-hold-gap worst-paths integration-figures || status=1; \
 	$(MAKE) census census-bad CENSUS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
 	$(MAKE) ir-feed check-top-metal2 check-top-metal2-bad top-metal1-budget || status=1; \
+	$(MAKE) check-power check-power-bad check-rail-stubs check-rail-stubs-bad || status=1; \
 	exit $$status
 
 # The ECO stage's fast hold against sign-off's on the same endpoints, and the hold that

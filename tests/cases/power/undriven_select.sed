@@ -1,0 +1,1 @@
+0,/\.A_REN([^)]*)/s//.A_REN(unsimulated_select)/

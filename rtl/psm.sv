@@ -60,7 +60,7 @@ module psm
   logic                 overrun_event;
 
   psm_ingest u_ingest (
-    .clk(clk), .rst_n(core_rst_n), .scan_mode(scan_mode),
+    .clk(clk), .rst_n(core_rst_n), .scan_en(scan_en), .scan_mode(scan_mode),
     .smp_valid(smp_valid), .smp_i(smp_i), .smp_q(smp_q),
     .pt_valid(pt_valid), .pt_first(pt_first), .pt_re(pt_re), .pt_im(pt_im),
     .overrun_event(overrun_event)
@@ -111,7 +111,7 @@ module psm
   logic [3:0] mask_source;
 
   psm_masks u_masks (
-    .clk(clk), .rst_n(core_rst_n), .masks(cfg.masks),
+    .clk(clk), .rst_n(core_rst_n), .scan_en(scan_en), .masks(cfg.masks),
     .upd_valid(upd_valid), .upd_first(upd_first), .upd_bin(upd_bin), .upd_row(upd_row),
     .count_enable(count_enable),
     .mask_trigger(mask_trigger), .mask_source(mask_source), .trig_pulse(trig_pulse)
@@ -143,7 +143,7 @@ module psm
 
   // READOUT
   psm_readout u_readout (
-    .clk(clk), .rst_n(core_rst_n),
+    .clk(clk), .rst_n(core_rst_n), .scan_en(scan_en),
     .rdo_start(rdo_start), .rdo_done(rdo_done), .rdo_issue(rdo_issue), .rdo_word(rdo_word),
     .rdo_rvalid(rdo_rvalid), .rdo_rdata(rdo_rdata),
     .rd_valid(rd_valid), .rd_data(rd_data), .rd_last(rd_last), .rd_ready(rd_ready)
@@ -154,7 +154,7 @@ module psm
   status_image_t ring_status;
 
   psm_ring_node #(.NODE_ADDR(NODE_ADDR)) u_ring_node (
-    .ring_clk(ring_clk), .ring_rst_n(ring_core_rst_n),
+    .ring_clk(ring_clk), .ring_rst_n(ring_core_rst_n), .scan_en(scan_en),
     .ring_in_data(ring_in_data), .ring_in_frame(ring_in_frame),
     .ring_out_data(ring_out_data), .ring_out_frame(ring_out_frame),
     .cfg(ring_cfg), .status(ring_status)

@@ -78,7 +78,7 @@ module psm_hist
   logic [9:0] sweep_addr;
 
   psm_hist_sweep u_sweep (
-    .clk(clk), .rst_n(rst_n), .enable(sweep_enable), .interval(sweep_interval),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .enable(sweep_enable), .interval(sweep_interval),
     .taken(sweep_taken), .request(sweep_request), .bank(sweep_bank), .addr(sweep_addr)
   );
 
@@ -109,7 +109,7 @@ module psm_hist
   assign issue_word = readout_active ? rdo_word : {upd_row, upd_bin[8:2]};
 
   psm_hist_pipe u_pipe (
-    .clk(clk), .rst_n(rst_n), .decay_shift(decay_shift),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .decay_shift(decay_shift),
     .update_issue(apply), .read_issue(read_issue), .issue_word(issue_word), .issue_lane(upd_bin[1:0]),
     .sweep_request(sweep_request), .sweep_bank(sweep_bank), .sweep_addr(sweep_addr),
     .sweep_taken(sweep_taken),

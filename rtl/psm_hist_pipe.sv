@@ -2,6 +2,7 @@
 module psm_hist_pipe (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [2:0]       decay_shift,
 
   // UPDATE LANE ISSUE
@@ -111,6 +112,18 @@ module psm_hist_pipe (
                          | (u2_valid & (u2_key == sweep_key));
   assign sweep_taken = sweep_request & ~sweep_bank_busy & ~sweep_word_busy;
 
+  // SWEEP LANE CLOCK GATE
+  // The keys and data of the sweep lane move only while a request or a valid operation
+  // is in the lane, and hold otherwise. Every use of them is qualified by its stage's
+  // valid bit. The gate also opens while reset is asserted, so that the lane takes its
+  // reset values in simulation from any start state.
+  logic lane_enable;
+  logic lane_clk;
+
+  assign lane_enable = sweep_request | s0_valid | s1_valid | s2_valid | s3_valid | sh1_valid | ~rst_n;
+
+  psm_clock_gate u_gate_lane (.clk(clk), .enable(lane_enable), .scan_en(scan_en), .gclk(lane_clk));
+
   // U0: PORT A ADDRESS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,13 +132,19 @@ module psm_hist_pipe (
       u0_key <= '0;
       u0_lane <= '0;
       s0_valid <= 1'b0;
-      s0_key <= '0;
     end else begin
       u0_valid <= update_issue | read_issue;
       u0_read <= read_issue;
       u0_key <= {issue_bank, issue_addr};
       u0_lane <= issue_lane;
       s0_valid <= sweep_taken;
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s0_key <= '0;
+    end else begin
       s0_key <= sweep_key;
     end
   end
@@ -177,10 +196,7 @@ module psm_hist_pipe (
       u2_bank_select <= '0;
       u2_entry_select <= '0;
       s1_valid <= 1'b0;
-      s1_key <= '0;
       s2_valid <= 1'b0;
-      s2_key <= '0;
-      s2_bank_select <= '0;
     end else begin
       u1_valid <= u0_valid;
       u1_read <= u0_read;
@@ -193,12 +209,23 @@ module psm_hist_pipe (
       u2_entry_select <= entry_select;
       for (int b = 0; b < 6; b++) begin
         u2_bank_select[b] <= u1_valid & (entry_select == '0) & (u1_key[12:10] == 3'(b));
-        s2_bank_select[b] <= s1_valid & (s1_key[12:10] == 3'(b));
       end
       s1_valid <= s0_valid;
-      s1_key <= s0_key;
       s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_key <= '0;
+      s2_key <= '0;
+      s2_bank_select <= '0;
+    end else begin
+      s1_key <= s0_key;
       s2_key <= s1_key;
+      for (int b = 0; b < 6; b++) begin
+        s2_bank_select[b] <= s1_valid & (s1_key[12:10] == 3'(b));
+      end
     end
   end
 
@@ -271,14 +298,8 @@ module psm_hist_pipe (
       uh1_data <= '0;
       uh2_data <= '0;
       s3_valid <= 1'b0;
-      s3_key <= '0;
-      s3_data <= '0;
       sh1_valid <= 1'b0;
-      sh1_key <= '0;
-      sh1_data <= '0;
-      sh2_data <= '0;
       rdo_rvalid <= 1'b0;
-      rdo_rdata <= '0;
     end else begin
       u3_valid <= u2_write;
       u3_key <= u2_key;
@@ -288,16 +309,40 @@ module psm_hist_pipe (
       uh1_data <= u3_data;
       uh2_data <= uh1_data;
       s3_valid <= s2_valid;
+      sh1_valid <= s3_valid;
+      rdo_rvalid <= u2_valid & u2_read;
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_key <= '0;
+      s3_data <= '0;
+      sh1_key <= '0;
+      sh1_data <= '0;
+      sh2_data <= '0;
+    end else begin
       s3_key <= s2_key;
       s3_data <= sweep_decayed;
-      sh1_valid <= s3_valid;
       sh1_key <= s3_key;
       sh1_data <= s3_data;
       sh2_data <= sh1_data;
-      rdo_rvalid <= u2_valid & u2_read;
-      if (u2_valid && u2_read) begin
-        rdo_rdata <= update_word;
-      end
+    end
+  end
+
+  // READOUT DATA
+  logic readout_enable;
+  logic readout_clk;
+
+  assign readout_enable = (u2_valid & u2_read) | ~rst_n;
+
+  psm_clock_gate u_gate_readout (.clk(clk), .enable(readout_enable), .scan_en(scan_en), .gclk(readout_clk));
+
+  always_ff @(posedge readout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdo_rdata <= '0;
+    end else begin
+      rdo_rdata <= update_word;
     end
   end
 

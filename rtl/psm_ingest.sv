@@ -4,6 +4,7 @@ module psm_ingest
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 scan_mode,
   input  logic                 smp_valid,
   input  logic [SMP_WIDTH-1:0] smp_i,
@@ -42,7 +43,12 @@ module psm_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The sample is taken only with its strobe, and is read only while sample_valid is high.
+  logic sample_clk;
+
+  psm_clock_gate u_gate_sample (.clk(clk), .enable(smp_valid), .scan_en(scan_en), .gclk(sample_clk));
+
+  always_ff @(posedge sample_clk) begin
     sample_data <= {smp_i, smp_q};
   end
 
@@ -107,11 +113,16 @@ module psm_ingest
     end
   end
 
+  logic write_clk;
+
+  psm_clock_gate u_gate_write (.clk(clk), .enable(write), .scan_en(scan_en), .gclk(write_clk));
+
+  always_ff @(posedge write_clk) begin
+    write_address <= {write_block[0], write_block[1] ? reverse8(written[7:0]) : written[7:0]};
+    write_data <= sample_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (write) begin
-      write_address <= {write_block[0], write_block[1] ? reverse8(written[7:0]) : written[7:0]};
-      write_data <= sample_data;
-    end
     if (read) begin
       read_address <= {read_block[0], read_block[1] ? point[8:1] : reverse8(point[8:1])};
     end

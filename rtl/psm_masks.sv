@@ -4,6 +4,7 @@ module psm_masks
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  mask_cfg_t [3:0] masks,
 
   // UPDATE STREAM
@@ -37,18 +38,29 @@ module psm_masks
   end
 
   // COUNTS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count <= '0;
-    end else if (upd_valid) begin
-      for (int n = 0; n < 4; n++) begin
-        if (upd_first) begin
-          count[n] <= 10'(hit[n]);
-        end else if (hit[n]) begin
-          count[n] <= count[n] + 10'd1;
-        end
+  // Each mask's count sits behind a gate of its own that opens on an update that it
+  // counts or that starts a spectrum. The gates also open while reset is asserted, so
+  // that the counts take their reset values in simulation from any start state.
+  for (genvar n = 0; n < 4; n++) begin : g_count
+    logic       gate_enable;
+    logic       count_clk;
+    logic [9:0] value;
+
+    assign gate_enable = (upd_valid & (upd_first | hit[n])) | ~rst_n;
+
+    psm_clock_gate u_gate (.clk(clk), .enable(gate_enable), .scan_en(scan_en), .gclk(count_clk));
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if (upd_first) begin
+        value <= 10'(hit[n]);
+      end else begin
+        value <= value + 10'd1;
       end
     end
+
+    assign count[n] = value;
   end
 
   // TRIGGER

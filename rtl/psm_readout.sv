@@ -2,6 +2,7 @@
 module psm_readout (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // HISTOGRAM SIDE
   input  logic        rdo_start,
@@ -50,7 +51,21 @@ module psm_readout (
   assign rdo_issue = active & (issued != WORDS) & (outstanding < 4'(DEPTH));
   assign rdo_word = issued;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // CLOCK GATES
+  // The control and port flops move only during a readout. Their gate also opens while
+  // reset is asserted, so that they take their reset values in simulation from any start
+  // state. Between readouts rd_data holds the last word instead of reloading it.
+  logic control_enable;
+  logic control_clk;
+  logic buffer_clk;
+
+  assign control_enable = active | rdo_start | ~rst_n;
+
+  psm_clock_gate u_gate_control (.clk(clk), .enable(control_enable), .scan_en(scan_en), .gclk(control_clk));
+  psm_clock_gate u_gate_buffer (.clk(clk), .enable(rdo_rvalid), .scan_en(scan_en), .gclk(buffer_clk));
+
+  // CONTROL
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       issued <= '0;
@@ -82,14 +97,12 @@ module psm_readout (
   end
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (rdo_rvalid) begin
-      buffer[write_ptr[2:0]] <= {last_in, rdo_rdata};
-    end
+  always_ff @(posedge buffer_clk) begin
+    buffer[write_ptr[2:0]] <= {last_in, rdo_rdata};
   end
 
   // PORT FLOPS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
       rd_data <= '0;

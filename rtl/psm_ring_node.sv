@@ -6,6 +6,7 @@ module psm_ring_node
 ) (
   input  logic          ring_clk,
   input  logic          ring_rst_n,
+  input  logic          scan_en,
   input  logic [7:0]    ring_in_data,
   input  logic          ring_in_frame,
   output logic [7:0]    ring_out_data,
@@ -66,10 +67,20 @@ module psm_ring_node
   assign write_enable = byte_valid && byte_index == 2'd3 && addressed && !read_frame;
   assign write_value = {write_high, ring_in_data};
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  // The image is clocked only by a write frame's last byte. The gate also opens while
+  // the ring reset is asserted, so that the image takes its reset value in simulation
+  // from any start state.
+  logic image_enable;
+  logic image_clk;
+
+  assign image_enable = write_enable | ~ring_rst_n;
+
+  psm_clock_gate u_gate_image (.clk(ring_clk), .enable(image_enable), .scan_en(scan_en), .gclk(image_clk));
+
+  always_ff @(posedge image_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       image <= '0;
-    end else if (write_enable) begin
+    end else begin
       case (register_address)
         REG_REF: image.ref_level <= write_value[11:0];
         REG_DECAY: image.decay_shift <= write_value[2:0];

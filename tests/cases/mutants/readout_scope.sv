@@ -44,7 +44,7 @@ module psm_readout_scope
   logic [3:0] mask_source;
 
   psm_masks u_masks (
-    .clk(clk), .rst_n(rst_n), .masks(masks),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .masks(masks),
     .upd_valid(upd_valid), .upd_first(upd_first), .upd_bin(upd_bin), .upd_row(upd_row),
     .count_enable(count_enable),
     .mask_trigger(mask_trigger), .mask_source(mask_source), .trig_pulse(trig_pulse)
@@ -74,7 +74,7 @@ module psm_readout_scope
 
   // READOUT
   psm_readout u_readout (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .rdo_start(rdo_start), .rdo_done(rdo_done), .rdo_issue(rdo_issue), .rdo_word(rdo_word),
     .rdo_rvalid(rdo_rvalid), .rdo_rdata(rdo_rdata),
     .rd_valid(rd_valid), .rd_data(rd_data), .rd_last(rd_last), .rd_ready(rd_ready)

@@ -41,7 +41,7 @@ module psm_hist_tb;
   status_image_t status;
 
   psm_masks u_masks (
-    .clk(clk), .rst_n(rst_n), .masks(masks),
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .masks(masks),
     .upd_valid(upd_valid), .upd_first(upd_first), .upd_bin(upd_bin), .upd_row(upd_row),
     .count_enable(count_enable),
     .mask_trigger(mask_trigger), .mask_source(mask_source), .trig_pulse(trig_pulse)
@@ -62,7 +62,7 @@ module psm_hist_tb;
   );
 
   psm_readout u_readout (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
     .rdo_start(rdo_start), .rdo_done(rdo_done), .rdo_issue(rdo_issue), .rdo_word(rdo_word),
     .rdo_rvalid(rdo_rvalid), .rdo_rdata(rdo_rdata),
     .rd_valid(rd_valid), .rd_data(rd_data), .rd_last(rd_last), .rd_ready(rd_ready)

@@ -30,7 +30,7 @@ module psm_ingest_tb;
   logic                 overrun_event;
 
   psm_ingest u_ingest (
-    .clk(clk), .rst_n(core_rst_n), .scan_mode(1'b0),
+    .clk(clk), .rst_n(core_rst_n), .scan_en(1'b0), .scan_mode(1'b0),
     .smp_valid(smp_valid), .smp_i(smp_i), .smp_q(smp_q),
     .pt_valid(pt_valid), .pt_first(pt_first), .pt_re(pt_re), .pt_im(pt_im),
     .overrun_event(overrun_event)

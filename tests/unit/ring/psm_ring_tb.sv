@@ -49,7 +49,7 @@ module psm_ring_tb;
   psm_ring_node #(
     .NODE_ADDR(NODE)
   ) u_ring_node (
-    .ring_clk(ring_clk), .ring_rst_n(ring_core_rst_n),
+    .ring_clk(ring_clk), .ring_rst_n(ring_core_rst_n), .scan_en(1'b0),
     .ring_in_data(in_data), .ring_in_frame(in_frame),
     .ring_out_data(out_data), .ring_out_frame(out_frame),
     .cfg(ring_cfg), .status(ring_status)

@@ -29,6 +29,7 @@ include tools/tools.mk
 include tools/mutants.mk
 include tools/checks.mk
 include tests/unit/fft/fft.mk
+include tests/unit/units.mk
 
 synth: $(SYNTH_NETLIST)
 

@@ -30,6 +30,8 @@ step "sign-off function checks" signoff run signoff/psm.toml --only "${CI_FUNCTI
 # UNIT BENCHES
 step "FFT stage register-file delay lines" make fft-unit
 step "FFT stage bench on a bad reference" make fft-unit-bad
+step "unit benches" make unit-benches
+step "unit benches kill mutants 19, 20, 107 and 108" make unit-mutants
 
 # MUTANT PROOFS
 step "proofs of the surviving mutants" make mutant-proofs

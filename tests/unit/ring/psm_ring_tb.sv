@@ -81,7 +81,7 @@ module psm_ring_tb;
 
   function automatic void model_write(input logic [6:0] address, input logic [15:0] value);
     case (address)
-      REG_REF: model.ref_level = value[10:0];
+      REG_REF: model.ref_level = value[11:0];
       REG_DECAY: model.decay_shift = value[2:0];
       REG_SWEEP: model.sweep_interval = value;
       REG_CMD: begin
@@ -114,7 +114,7 @@ module psm_ring_tb;
     mask = model.masks[address[3:2]];
     case (address)
       REG_ID: return ID_VALUE;
-      REG_REF: return {5'd0, model.ref_level};
+      REG_REF: return {4'd0, model.ref_level};
       REG_DECAY: return {13'd0, model.decay_shift};
       REG_SWEEP: return model.sweep_interval;
       REG_CMD: return {1'b0, model.commands};
@@ -497,14 +497,14 @@ module psm_ring_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors", errors);
+      $error("BENCH FAIL: %0d errors", errors);
     end
     $finish;
   end
 
   initial begin
     #(20ms);
-    $display("BENCH FAIL: watchdog");
+    $error("BENCH FAIL: watchdog");
     $finish;
   end
 

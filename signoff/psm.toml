@@ -5,6 +5,16 @@ design = "design.json"
 results = "build/psm"              # a layout's results folder, for runs on a trial layout
 feed = "pins"                      # or "chip" for the crossings of the chip's TopMetal2 straps
 
+# RELEASE TARGETS
+# Power on the workload at the typical corner, and the placed cells of the power recovery.
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
+[[goal]]
+figure = "placed_cells"
+max = 38000
+
 [files]
 synth = "build/psm/synth/psm.v"
 def = "$results/final/psm.def"

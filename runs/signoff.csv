@@ -1,18 +1,18 @@
 name,figure,value
 psm,bench_spectrum_cycles,512
-psm,cell_area_um2,656140
+psm,cell_area_um2,622847
 psm,core_area_um2,5.10183e+06
 psm,die_area_um2,5.2022e+06
 psm,excepted_endpoints,1092
 psm,exceptions,12
-psm,hold_slack_ns,0.058456
+psm,hold_slack_ns,0.060853
 psm,max_delays_ns,9.76562
 psm,period_ns,9.76562
-psm,power_mw,83.2203
-psm,setup_slack_ns,1.16181
-psm,synth_cells,31766
-psm,timed_endpoints,26656
-psm,wire_length_um,2.00525e+06
+psm,power_mw,54.9642
+psm,setup_slack_ns,1.13305
+psm,synth_cells,30841
+psm,timed_endpoints,24096
+psm,wire_length_um,2.26576e+06
 psm-fill,bench_spectrum_cycles,512
 psm-fill,cell_area_um2,656140
 psm-fill,core_area_um2,5.10183e+06

@@ -99,6 +99,10 @@ Segment  Address   cos     sin
 
 Exponents stay below 384, so segments 6 and 7 are never read.
 
+The RTL works this mapping out for every value of a generator's position
+counter when it is elaborated, and registers the looked-up twiddle once, so
+a generator holds its counter and one twiddle register and no pipeline.
+
 Window
 ------
 
@@ -149,27 +153,52 @@ own output counter.
 
 A frame leaves the FFT while the next frame enters it, so the last bins of a
 frame need the points of the next. With points on every cycle, bin 0 of a
-frame is valid 539 cycles after its first point.
+frame is valid 535 cycles after its first point.
 
 =============  =========  =======================  ====================================
 Unit           Span       Delay line               Steps from input to output register
 =============  =========  =======================  ====================================
-stages 1 to 6  1 to 32    flops                    span + 1
+stages 1 to 3  1 to 4     flops, shifted           span + 1
+stages 4 to 6  8 to 32    flops, register file     span + 1
 stage 7        64         ``u_dly64`` 2P 256x32    span + 3
 stage 8        128        ``u_dly128`` 1P 64x64    span + 3
 stage 9        256        ``u_dly256`` 2P 256x32   span + 3
-rotator        none       none                     3
+rotator        none       none                     2
 =============  =========  =======================  ====================================
 
-The steps add up to 511 + 27 = 538, and ``bin_valid`` follows one cycle later.
+The steps add up to 511 + 23 = 534, and ``bin_valid`` follows one cycle later.
 
-Every SRAM input comes from a flop and every SRAM output is registered before
-any logic. In the two-port lines a point is read when it enters and its
-replacement is written three steps later, so a read and a write of one word
+Every SRAM output is registered before any logic, and every SRAM input but
+the two-port lines' write data comes from a flop. In the two-port lines a
+point is read when it enters and its replacement is written two steps later,
+straight from the butterfly's output mux, so a read and a write of one word
 never fall on one edge. The single-port line keeps two points a word. An even
 position reads the word holding itself and the next point, and an odd
 position writes the pair that entered five and four steps before. Its read
 register is loaded only in the step after a read.
+
+Stages 4, 5 and 6 hold their lines in register files (``REGISTER_FILE`` of
+``psm_fft_stage``). A line has one 2W-bit word for each point of its span,
+and the pointer is the low bits of the stage's position counter, so it moves
+once a step. Each word has its own clock gate, opened when the pointer
+equals its index, with ``scan_en`` as the test enable, and loads the
+butterfly's head with no enable mux and no reset. A step therefore clocks
+one word instead of the whole line. The master latch of a flop whose gated
+clock is held low follows its D input, so the lines of 16 and 32 words split
+the write bus into groups of four words, and a group's copy is held at zero
+while another group is written.
+
+The tail comes from a read register, which loads the word after the pointer
+on each step. That word holds the point that entered SPAN - 1 steps before
+and is not written on the same edge, so the register gives the butterfly
+the point from SPAN steps before, as the shift line did. Read directly, the
+tree added about 3 ns ahead of the butterfly adder, and synthesis at the
+slow corner left the word inputs of stages 5 and 6 short by 0.31 and
+1.43 ns. A gap in ``pt_valid`` stops the stage clock, so the pointer, the
+words and the read register hold. After a reset the first SPAN steps read
+words written before it, which belong to the 511 points that never leave,
+so the words need no reset. Stage 3 keeps its shift line, since a register
+file saved only 0.10 mW there in synthesis on the unit bench's activity.
 
 The update of bin ``k`` leaves six cycles after ``bin_valid`` of the bin that
 lets the window finish it (one register in the window, five in the magnitude
@@ -186,3 +215,16 @@ model. It runs the frames once without gaps after points that carry no
 checks 2048 magnitude cases (corners, every reference corner and random
 values) and every position of the four twiddle sequences. It passed at
 W = 13, 14 and 15 in Verilator with the kit's functional SRAM models.
+
+The unit testbench ``tests/unit/fft`` holds the stage with a register-file
+line against its own model of the stage, written from the rules above with
+a shift line. It runs four stages side by side (span 8, span 16 with the -j
+rotation, span 32, and span 4 with the rotation, three of them with a
+non-zero alignment), each behind its own clock gate with random stalls of
+25 to 50% of the cycles and random points weighted to the range limits. The
+model holds the words unknown until the line has been filled once after a
+reset, and from then on the outputs are compared on every cycle, stalls
+included. A second reset lands in mid-traffic, and each stage takes at least
+2,400 steps, more than four frames. ``make fft-unit`` runs it in Verilator
+and in the four-state simulator, and ``make fft-unit-bad`` passes only when
+both report a model whose line is one word too long.

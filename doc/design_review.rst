@@ -10,7 +10,9 @@ row says. Rows 1 to 8 come from the review of the plan, rows 9 to 12 from a
 second review of the command and reset rules, and rows 13 to 15 were found
 while the specification was written against the interface. Row 16 was found
 by the testbench, row 17 by the clock target check on the release 1.0
-layout, and row 18 by the release run of release 1.1.
+layout, and row 18 by the release run of release 1.1. Rows 19 to 26 come
+from the power breakdown of release 1.1.1 (runs/power.rst) and the power
+recovery of release 1.2.
 
 The last column names the testbench runs listed in the plan's verification
 section, or the check that covers the row.
@@ -203,6 +205,95 @@ section, or the check that covers the row.
        TopMetal2.
      - the ``psm`` release run and the ``psm-fill`` run of ``make
        signoff``
+   * - 19
+     - The delay lines of FFT stages 4 to 6 (1,456 flops) shift every word
+       on every step, 97.9% of the cycles of the workload, and take
+       10.4 mW with another 2.0 mW in their clock trees.
+     - high
+     - Register files: one word written a step at a pointer, each word
+       behind its own clock gate, and a read register that takes the tail
+       one step ahead so that the read tree stays off the butterfly.
+     - ``make fft-unit`` (against a shift-line model with stalls), the
+       datapath unit bench, every testbench run
+   * - 20
+     - A word flop whose gated clock is held low still follows its D input
+       in its master latch, so every word of a register-file line pays for
+       each toggle of the shared write bus (2.3 uW a flop in a trial
+       layout, against about 0.2 uW for its clock and output).
+     - medium
+     - The write bus of the 16- and 32-word lines is split into groups of
+       four words, and a group's copy is held at zero while another group
+       is written.
+     - ``make fft-unit``, every testbench run
+   * - 21
+     - The twiddle generators hold four pipeline levels (412 flops) that
+       carry no state of their own, and the rotators register their half
+       products (456 flops) between two short logic segments, all clocked
+       on every step.
+     - medium
+     - Each generator looks its twiddle up in a table worked out per
+       counter value and registers it once. The rotators sum the half
+       products in the cycle in which they are formed, so the FFT's
+       latency falls by four cycles to 535. The two-port lines write
+       without their own data register.
+     - the datapath unit bench (every position of the four twiddle
+       sequences, every bin), every testbench run
+   * - 22
+     - The readout buffer, its control and port flops and the pipe's
+       readout data register (354 flops) sit on the free ``clk`` and load
+       only during a readout, 11.8% of the cycles of the workload.
+     - medium
+     - Three clock gates, on ``rdo_rvalid``, on ``active`` or
+       ``rdo_start``, and on a readout read. Between readouts ``rd_data``
+       holds its last word.
+     - ``workload``, ``stalls_rearm``, ``clear_mid``, ``make
+       check-xprop``
+   * - 23
+     - The sweep lane of the histogram pipe (167 flops) shifts on every
+       cycle, while a sweep operation is in it on 8.8% of them.
+     - medium
+     - One gate, open on a sweep request or any valid sweep stage. Keys
+       and data hold when not valid, and every compare, bank select and
+       write that reads them is qualified by its stage's valid bit.
+     - ``same_word``, ``saturate_decay``, ``clear_mid``, ``make
+       check-xprop``, the netlist runs from random states
+   * - 24
+     - The mask counts, the ingest sample and write registers, the
+       sweeper's timer and position (126 flops) and the ring image (210
+       flops) load under enables that are seldom or half the time true,
+       on free clocks.
+     - low
+     - One gate for each mask count and one for each other group, on the
+       enable that it loaded under. The image gate runs on ``ring_clk``.
+       Gates in front of flops with an asynchronous reset also open
+       during reset.
+     - ``mask_edges``, ``strobe_window``, ``saturate_decay``,
+       ``ring_b2b``, ``reset_ring``, ``reset_both``, ``make
+       unit-benches``
+   * - 25
+     - The read and write selects of the banks and of the overlap buffer
+       are tied high, so every idle clock edge at these ports is charged
+       as a port with its select high (0.36 or 0.53 pJ, 0.52 mW in all).
+       Once they follow the enables, the sign-off power check prices the
+       selects and enables as independent pins, and charges a bank access
+       at its duty squared.
+     - low
+     - ``A_REN`` and ``B_WEN`` follow the port enables, low in
+       ``scan_mode``. ``make check-power`` prices the SRAM clock edges
+       again with the selects tied to the enables, and holds the corrected
+       block power to 70 mW.
+     - every testbench run with the kit's SRAM models, ``make
+       check-power``; the saving rests on the macro's Liberty alone
+   * - 26
+     - A Metal1 rail that ends at a macro halo or the core edge between
+       two straps of its net is fed from one end, up to 74 um. The worst
+       IR point of release 1.1 sat at the far end of such a rail.
+     - low
+     - The grid script finds such ends in the database and feeds each
+       within half a strap pitch: a strap of the net at the core edge, or
+       the rail carried through the halo to the next strap with a via
+       stack.
+     - ``make check-rail-stubs``, the sign-off IR check
 
 Recomputed and found to hold: the overlap buffer's slot mapping and start
 window, the decimation-in-time order, the window's wrap and output order,

@@ -259,8 +259,18 @@ Delay line      Points  Memory                   Use
 stage 9         256     ``u_dly256`` 2P 256x32   one point per word, read and write each cycle
 stage 8         128     ``u_dly128`` 1P 64x64    two points per word, write and read alternate
 stage 7         64      ``u_dly64`` 2P 256x32    64 of its 256 words, one point per word
-stages 1 to 6   63      flops
+stages 4 to 6   56      flops, register files    one point per word, one word clocked a step
+stages 1 to 3   7       flops                    shifted every step
 ==============  ======  =======================  ===========================================
+
+The delay lines of stages 4 to 6 were shift registers up to release 1.1.1,
+where their flops alone took 10.4 mW of the workload's power
+(runs/power.rst). Each of their words now sits behind a clock gate that the
+line's pointer opens, and a read register takes the tail one step ahead, so
+the read tree stays off the butterfly path. The twiddle generators look
+their factors up in a table that is worked out per counter value and
+registered once, and the rotators sum their half products in the cycle in
+which they are formed. The exact arrangement is in the data path section.
 
 The data path is W bits per component with one integer guard bit, W-2 data
 bits and one fractional guard bit. Each stage halves its result and
@@ -577,6 +587,18 @@ macro's Metal4 supply stripes and carries the current up to TopMetal1. The
 SRAMs' ``VDDARRAY!`` pin is joined to ``VDD`` with ``VDD!``, since the
 block has one supply.
 
+A rail joins TopMetal1 only through the via stack where a strap of its own
+net crosses it, so the piece of rail beyond its last stack is fed from one
+end. We keep that piece within half the strap pitch of its net (37.8 um).
+Where a rail ends at the core edge further out, the grid script adds a
+full-height strap of that net one strap width inside the edge. Where it ends
+at a macro halo, it is carried on through the halo to the next strap of its
+net, which always lies inside the 40 um halo, with a via stack there. The
+places are found from the rails, stacks and straps in the database once the
+grid is built. On this floorplan that adds two ``VDD`` straps at the core
+edges and carries 191 ``VDD`` and 40 ``VSS`` rails into the halos (design
+review row 26), and ``make check-rail-stubs`` holds the rule on the grid.
+
 The specification limits the static IR drop to 3% of the supply on each
 rail, 36 mV at 1.2 V. Power comes mostly from the SRAMs. From the typical
 Liberty, a 1024x32 read takes 48 pJ and a write 59 pJ, and at the access
@@ -667,8 +689,43 @@ cannot write a memory. The SRAMs' built-in test inputs are tied inactive and the
 ``*_DLY`` pins tied high.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``psm_clock_gate``, with the test
-enable on ``scan_en``. They gate the FFT stages and delay lines, the bank
-read registers and the transfer holding and capture registers.
+enable on ``scan_en``. There are 89, 66 of them in the FFT. Each gate sits on
+an enable that its flops already loaded under, so the flops behind it have
+no enable mux.
+
+=====================================  ========  ======  =======================================
+Gate                                   Clock     Flops   Enable
+=====================================  ========  ======  =======================================
+``u_fft``, input and stage gates (10)  clk       FFT     a point is taken
+``u_fft``, word gates of stages 4 to   clk       1,456   a point is taken and the pointer is on
+6 (56), behind their stage gates                         the word
+``u_hist.g_read[0]`` to ``[5]``        clk       192     a read of that bank in the cycle before
+``u_cfg_cdc``, four transfer gates     both      532     load of the holding register, capture
+``u_readout.u_gate_buffer``            clk       264     ``rdo_rvalid``
+``u_readout.u_gate_control``           clk       58      ``active`` or ``rdo_start``
+``u_hist.u_pipe.u_gate_readout``       clk       32      a readout read
+``u_hist.u_pipe.u_gate_lane``          clk       167     a sweep request or a valid sweep stage
+``u_masks.g_count[0]`` to ``[3]``      clk       40      an update that the mask counts, or the
+                                                         first update of a spectrum
+``u_ingest.u_gate_sample``             clk       24      ``smp_valid``
+``u_ingest.u_gate_write``              clk       33      an overlap buffer write
+``u_hist.u_sweep.u_gate_timer``        clk       16      counting, or ``SWEEP`` = 0
+``u_hist.u_sweep.u_gate_position``     clk       13      a sweep taken
+``u_ring_node.u_gate_image``           ring_clk  210     last byte of a write frame
+=====================================  ========  ======  =======================================
+
+Where the flops behind a gate have an asynchronous reset, the gate also
+opens while that reset is asserted, so that they take their reset values
+from any start state. The sweep lane of the histogram pipe holds its keys
+and data when no sweep operation is in it, and every use of them is
+qualified by its stage's valid bit. Between readouts ``rd_data`` holds the
+last word of the previous snapshot (0 after a reset).
+
+The histogram banks and the overlap buffer drive ``A_REN`` and ``B_WEN``
+from their port enables, held low in ``scan_mode`` as the memory enables
+are, because the macro's Liberty charges an idle port's clock edge while
+its select is high. The FFT's memories are enabled on every edge of their
+stage's gated clock, and the single-port wrapper is unchanged.
 
 RTL freeze
 ----------
@@ -680,6 +737,13 @@ report, a review or a failing test, named in its commit. One change has
 been made since: ``7a58630`` makes ``REF`` signed (review row 16), and the
 frozen RTL is now that commit. The outline stays as it was fixed at the
 first freeze.
+
+Release 1.2 changes the RTL for power, for the reasons that runs/power.rst
+gives and design review rows 19 to 25 record: register-file delay lines in
+FFT stages 4 to 6, table twiddles, rotators without a half-product register,
+thirteen clock gates on existing enables and SRAM selects on the port
+enables. The function at the ports is unchanged. The FFT's latency falls by
+four cycles, which no port budget or bench run depends on.
 
 =====================================  ==========================================
 Figure at freeze                       Value

@@ -1,13 +1,226 @@
 Power breakdown
 ===============
 
-The block takes 83.22 mW on the workload at the typical corner, against
-about 60 mW in the plan (39 mW in the ten SRAMs, about 20 mW in cells). The
-SRAMs come in under their share at 34.61 mW. The cells take 48.61 mW, and
-the FFT's registers and their clock trees hold most of it. This record
-splits the power by unit, kind, register group and clock domain, prices the
-fixes that the report points to, and traces the rise of the worst IR drop
-since release 1.0. No design change was made.
+Release 1.2 takes 54.96 mW on the workload at the typical corner by the
+sign-off power check, and 66.68 mW once the SRAM clock edges are priced with
+the selects that the netlist ties to the enables (below). Release 1.1.1 took
+83.22 mW (84.04 mW corrected in the same way). The plan allows about 60 mW
+(39 mW in the ten SRAMs, about 20 mW in cells). The first part of this record
+sets release 1.2 against release 1.1.1 and each fix's measured saving
+against its estimate. The second part is the breakdown of release 1.1.1
+that priced the fixes, and the trace of its IR drop rise.
+
+Release 1.2 against release 1.1.1
+---------------------------------
+
+The release 1.2 figures come from the recorded run of the ``psm``
+configuration on the release layout (``build/signoff/psm-record``), whose
+routed DEF the release run rebuilt byte for byte (runs/release-1.2.rst). The
+release 1.1.1 figures are those of its release run. One call printed the
+tables side by side, and another the SRAM correction::
+
+    python3 flow/power_breakdown.py --run build/signoff/psm-record \
+        --before ../base111/signoff-psm-fill
+    python3 flow/sram_power.py --run build/signoff/psm-record
+
+=================  ==============  ===============  ===============  =========
+Kind               Cells           Release 1.1.1    Release 1.2      Change
+                                   mW               mW               mW
+=================  ==============  ===============  ===============  =========
+SRAM               10 / 10         34.605           23.229           -11.376
+register           5,865 / 5,187   32.052           16.664           -15.388
+clock tree         1,093 / 1,290   8.600            5.710            -2.889
+combinational      28,157 / 28,479 7.964            9.361            +1.398
+total, sign-off                    83.220           54.964           -28.256
+SRAM correction                    +0.820           +11.715
+total, corrected                   84.040           66.679           -17.361
+=================  ==============  ===============  ===============  =========
+
+=====================  ===============  ===============  =========
+Unit                   Release 1.1.1    Release 1.2      Change
+                       mW               mW               mW
+=====================  ===============  ===============  =========
+``u_fft``              52.349           37.850           -14.499
+``u_hist``             15.907           5.595            -10.312
+``u_ingest``           6.652            5.400            -1.252
+``clk`` tree           2.714            2.165            -0.550
+``u_window``           1.632            1.613            -0.019
+``u_readout``          1.470            0.318            -1.152
+``u_magnitude``        1.420            1.412            -0.008
+``u_ring_node``        0.350            0.132            -0.218
+``u_cfg_cdc``          0.317            0.291            -0.025
+``u_masks``            0.211            0.095            -0.116
+``ring_clk`` tree      0.185            0.082            -0.103
+=====================  ===============  ===============  =========
+
+The unit table holds sign-off's figures, so the SRAM part of ``u_hist`` and
+``u_ingest`` is understated by the correction (10.3 and 1.2 mW). The
+combinational column is assigned to units by neighbours, as before.
+
+Register groups that changed, with the clock gates behind which they sit in
+release 1.2:
+
+=================================  ===========  ===============  ===============  ==========================
+Group                              Flops        Release 1.1.1    Release 1.2      Behind
+                                                mW               mW
+=================================  ===========  ===============  ===============  ==========================
+FFT stage 4 to 6 delay lines       1,456 / 0    10.432
+FFT stage 4 to 6 words             0 / 1,456                     1.270            56 word gates
+FFT stage 4 to 6 read registers    0 / 78                        0.579            stage gates
+FFT stage 7 and 9 pipeline         298 / 246    2.302            1.907            stage gates
+FFT rotators                       720 / 264    4.792            2.086            stage gates
+FFT twiddle generators             436 / 188    2.488            1.079            stage gates
+histogram pipe                     394 / 394    2.032            1.635            ``clk`` 195, lane 167,
+                                                                                  readout 32
+readout buffer                     264 / 264    1.163            0.138            ``u_gate_buffer``
+readout control and port           58 / 58      0.255            0.041            ``u_gate_control``
+ingest                             118 / 118    0.670            0.541            ``clk`` 61, write 33,
+                                                                                  sample 24
+masks                              46 / 46      0.203            0.071            four count gates
+histogram sweeper                  30 / 30      0.128            0.072            timer 16, position 13
+configuration, ring and resets     828 / 828    0.541            0.297            image gate 210 and others
+all registers                      5,865 /      32.052           16.664
+                                   5,187
+=================================  ===========  ===============  ===============  ==========================
+
+The words of the register files take 0.87 uW a flop (1.270 mW over 1,456
+flops), against 7.2 uW when they shifted. The clock tree behind the FFT's
+stage gates fell from 5.56 to 2.93 mW, and the 56 word gates with their 328
+buffers take 0.28 mW. The free ``clk`` tree lost 29 buffers and 0.55 mW,
+because 647 flops moved behind the new gates.
+
+==================================  ============  ===========  =========  =========
+Clock domain                        Open          Buffers      mW         Flops
+==================================  ============  ===========  =========  =========
+free ``clk`` tree                   1             266 / 237    2.71/2.17  1,341/694
+``u_fft.u_gate_stage6``             0.979         185 / 46     1.56/0.38  1,154/172
+``u_fft.u_gate_stage4``             0.979         84 / 36      0.91/0.27  526/168
+``u_fft.u_gate_stage5``             0.979         78 / 18      0.59/0.14  447/57
+``u_fft.u_gate_stage2``             0.979         57 / 30      0.72/0.27  366/190
+stage 4 to 6 word gates (56)        0.030 to      0 / 328      0/0.28     0/1,456
+                                    0.136
+``u_hist.u_pipe.u_gate_lane``       0.585         0 / 29       0/0.15     0/167
+``u_readout.u_gate_buffer``         0.118         0 / 39       0/0.07     0/264
+the other eleven new gates          0.002 to      0 / 96       0/0.18     0/426
+                                    0.849
+==================================  ============  ===========  =========  =========
+
+Pairs are release 1.1.1 / release 1.2.
+
+Measured savings
+~~~~~~~~~~~~~~~~
+
+A fix is measured on its own flops, found by name in both netlists, plus
+their share of the clock tree and, for the SRAM selects, the macros. The
+tree is shared out level by level, so a new gate whose flops all belong to
+one fix counts whole with the buffers behind it. The new gates are found by
+tracing the clocks of the fix's flops. Combinational cells carry no
+hierarchical name, so no fix is charged with them. The read trees and write
+groups of the register files show only in the combinational power of
+``u_fft``, which rose by 1.34 mW.
+
+===============================  ========  ========  =====  =============================
+Fix                              Estimate  Measured  Gap    Reason for a gap over 20%
+                                 mW        mW
+===============================  ========  ========  =====  =============================
+delay lines, stages 4 to 6       9.670     10.098    +4%
+readout buffer                   1.468     1.474     0%
+readout control and port         0.320     0.306     -5%
+readout data in the pipe         0.175     0.158     -10%
+mask counts                      0.186     0.180     -3%
+ingest samples                   0.074     0.064     -13%
+ingest writes                    0.103     0.070     -32%  the flops' data still toggles
+                                                            on half the cycles
+sweeper position                 0.072     0.053     -26%  the gate and its five buffers
+                                                            take 0.012 mW of 0.048
+sweeper timer                    0.027     0.014     -48%  the gate is open on 72% of the
+                                                            cycles, with its own tree
+pipe sweep lane                  0.959     0.463     -52%  the gate is open on 58.5% of
+                                                            the cycles, not 8.8%
+ring image                       0.365     0.369     +1%
+SRAM selects, banks              0.490     0.446     -9%   corrected; sign-off shows 10.14
+SRAM selects, ``u_ovl``          0.030     0.030     0%    corrected; sign-off shows 1.23
+twiddle table                    1.730     1.796     +4%
+rotator half products            3.390     3.437     +1%
+stage 7 and 9 write data         0.440     0.548     +24%  their tree share, 0.100 mW,
+                                                            was not in the estimate
+===============================  ========  ========  =====  =============================
+
+The estimates of the last three rows come from the pricing of the FFT's
+remaining registers, which used the same flop cost fit. The sweep lane's
+estimate took the share of cycles with a valid ``s0`` (8.8%), but the lane's
+gate also opens on a pending sweep request, which waits for a free cycle of
+the update loop and is high on most cycles. The corrected SRAM select
+figures come from ``flow/sram_power.py`` (below); the measured column of the
+breakdown script takes sign-off's macro power and shows 10.14 and 1.23 mW,
+which are not real.
+
+SRAM clock power with the selects on the enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off charges each clock edge of an SRAM by the Liberty ``when`` states
+of the clock pin's internal power (for port A of the 2P macros, states such
+as ``A_MEN & !A_WEN & A_REN``). It takes the probability of a state as the
+product of the pins' duties, as if they were independent. Release 1.2 drives
+the read select of port A and the write select of port B from their enables,
+so a read at duty d costs d of the edges, but sign-off charges d squared,
+about a sixth of the accesses of a histogram bank. The single-port
+``u_fft.u_dly128`` has been affected from the start, because its ``A_REN``
+is the inverse of ``A_WEN``.
+
+``flow/sram_power.py`` traces the enable and both selects of every port
+back through buffers and inverters to a tie cell, a port or a logic output.
+It prices the clock pin twice with the Liberty's energy per edge (all of
+these tables are scalar): (a) with independent pins, as sign-off does, and
+(b) with the joint states, in which pins from one source are equal or
+complementary and tied pins are fixed. Model (a) plus the macro's other pins
+must match sign-off's internal power for each macro within 3%, and did to the
+printed digit on both runs. The corrected block power is the sign-off figure
+plus the sum of (b) - (a). Only the SRAM clock pins are corrected.
+
+===============================  ==========  ===========  ============
+SRAM (mW)                        Sign-off    Joint (b)    (b) - (a)
+===============================  ==========  ===========  ============
+``u_hist.u_bank0``               0.377       1.955        +1.592
+``u_hist.u_bank1``               0.369       1.937        +1.581
+``u_hist.u_bank2``               0.519       2.312        +1.809
+``u_hist.u_bank3``               0.397       2.008        +1.626
+``u_hist.u_bank4``               0.295       1.722        +1.439
+``u_hist.u_bank5``               0.410       2.044        +1.649
+``u_ingest.u_ovl``               4.539       5.678        +1.199
+``u_fft.u_dly128`` (1P)          4.165       4.467        +0.820
+``u_fft.u_dly64``, ``u_dly256``  6.077,      5.960 each   0
+                                 6.081
+===============================  ==========  ===========  ============
+
+The sign-off column is each macro's total, and the joint column its clock
+pins alone. Under the joint model the selects on the enables save 0.446 mW
+on the six banks and 0.030 mW on ``u_ovl``, the cost of idle edges with a
+select high. ``make check-power`` holds the corrected figure to 70 mW, and
+``make check-power-bad`` shows the script refusing a cut instance table and
+a select on a net with no driver and no activity.
+
+Against the plan
+~~~~~~~~~~~~~~~~
+
+The corrected 66.7 mW is 6.7 mW over the plan's 60 mW allowance. The SRAMs
+take 34.9 mW of it corrected (the plan allowed 39), and the cells 31.7 mW
+(the plan allowed about 20). What holds the cells above the allowance is the
+FFT, which still moves on 97.9% of the cycles: its pipeline, rotator and
+twiddle flops (8.0 mW), its gated clock trees (2.9 mW), the register-file
+words and read registers (1.8 mW), and its combinational logic (about
+7.3 mW). The FFT's three delay-line SRAMs take 16.4 mW corrected, since they
+are read and written on every step. Not tried in this release: the stage outputs of
+stages 1, 2, 7 and 8 (0.90 mW, four steps of latency), the rotator pre-add
+register (its glitches would feed the multipliers), and reading the stage 7
+and 9 lines two steps ahead (about 0.8 mW, a new access plan).
+
+The IR drop of release 1.2 is 0.81 mV on ``VDD`` and 1.19 mV on ``VSS``
+(0.099%), at a ``VSS`` point between two via stacks, and no rail is now fed
+from one end over more than half a strap pitch (design review row 26).
+
+Release 1.1.1 breakdown
+-----------------------
 
 Every figure below comes from the working sign-off run ``psm-fill`` of
 release 1.1.1 (``build/signoff/psm-fill`` of the release run in
@@ -38,7 +251,7 @@ activity disagree. A power table cut at 5 MB failed as it must::
     power_breakdown: FAIL .../truncated.tsv:108949: 2 fields, 6 expected
 
 Where the power goes
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Run ``psm-fill``. The kinds reproduce the groups of the sign-off report
 (``report.json``) of both runs to the microwatt. Clock tree means the 20
@@ -81,7 +294,7 @@ on nets of up to 16 pins, so the combinational column is an estimate. The
 other columns are exact.
 
 SRAMs
------
+~~~~~
 
 Run ``psm-fill``. Reads and writes per cycle of ``clk`` were taken from the
 activity of each macro's pins, as the clock edges at the port per cycle
@@ -115,7 +328,7 @@ on ports whose enable is low, 0.36 pJ an edge on the read port and 0.53 pJ on
 the write port, because their read and write selects are tied high.
 
 Registers
----------
+~~~~~~~~~
 
 Run ``psm-fill``. Clocked is the number of clock edges at the group's flops
 per cycle of their own clock. Change is the number of output toggles per bit
@@ -180,7 +393,7 @@ rms residual                           0.62 uW
 =====================================  =========
 
 Clock tree by domain
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Run ``psm-fill``. A gate's row holds the gate and the buffers behind it. The
 port rows hold the buffers ahead of the gates. Open is the share of cycles of
@@ -211,7 +424,7 @@ The FFT's gated trees take 5.56 mW of the 8.60 mW, and stage 6 alone
 ``r10-ir``), 383 buffers more than release 1.1.
 
 Candidate fixes
----------------
+~~~~~~~~~~~~~~~
 
 None of these was tried. The savings are estimates from run ``psm-fill``
 with the flop cost above, and they count the clock tree behind a new gate
@@ -336,7 +549,7 @@ cell delays, so glitch power, which isolation also cuts, is not in the
 report.
 
 Target for the next release
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The delay lines of stages 4 to 6 (9.67 mW), the new clock gates (3.75 mW)
 and the SRAM selects (0.52 mW) add up to 13.9 mW, which would bring the
@@ -347,7 +560,7 @@ pipeline, rotator and twiddle registers (12.8 mW), which change on nearly
 every step of a busy FFT.
 
 IR drop rise from 0.098% to 0.126%
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The worst static drop on ``VDD`` rose from 1.17 mV (release 1.0) to 1.51 mV
 (release 1.1) while the power fell by 1.6 mW. Both figures were reproduced,
@@ -412,7 +625,7 @@ strap at the halo edge, or keeping clock buffers off rail stubs, would
 remove the one-sided feed.
 
 Not run or not checked
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 - Run ``r10-ir`` ran only the power and IR checks on the rebuilt release
   1.0 layout. Its DEF could not be

@@ -92,10 +92,12 @@ wire outside the block.
 Power and the top layers
 ------------------------
 
-The supply pins are the block's TopMetal1 straps, 73 in all, vertical and
-2.2 um wide. The 36 ``VDD`` straps lie at x = 66.78 to 2,712.78 um and the 37
-``VSS`` straps at x = 28.98 to 2,750.58 um (strap centres), each net at a
-pitch of 75.6 um, so the two nets alternate every 37.8 um. They run from
+The supply pins are the block's TopMetal1 straps, 75 in all, vertical and
+2.2 um wide. The 37 ``VSS`` straps lie at x = 28.98 to 2,750.58 um (strap
+centres) at a pitch of 75.6 um. The ``VDD`` straps lie between them, at
+x = 66.78 to 2,712.78 um at the same pitch, so the two nets alternate every
+37.8 um, with two more ``VDD`` straps at the core edges, x = 12.28 um and
+2,773.64 um, which feed the ends of the rails there. They run from
 y = 11.12 um to 1,856.20 um, and seven ``VSS`` straps in the east from 10.71
 to 1,856.61 um.
 
@@ -127,7 +129,7 @@ Metal2      17.6%         44.5%        35 to 60%
 Metal3      20.2%         46.6%        35 to 60%
 Metal4      19.7%         47.6%        35 to 60%
 Metal5      14.3%         45.4%        35 to 60%
-TopMetal1   5.7%          27.8%        25 to 70%
+TopMetal1   5.9%          27.7%        25 to 70%
 TopMetal2   0%            0%           25 to 70%
 ==========  ============  ===========  ==================
 
@@ -143,20 +145,20 @@ the same filled GDS. There every rule passes but TM2.c, which stays open
 in ``signoff/pending`` as the chip's to meet, and ``make check-top-metal2``
 holds the block to no TopMetal2 shape.
 
-TopMetal1 has only global rules (25 to 70%), and the block reaches 27.8%,
-2.8 points or 145,700 um2 above the minimum. ``make top-metal1-budget``
+TopMetal1 has only global rules (25 to 70%), and the block reaches 27.72%,
+2.72 points or 141,600 um2 above the minimum. ``make top-metal1-budget``
 shows what holds it there:
 
 ===================================  ========  ==============
 Area of the die                      Share     TopMetal1
 ===================================  ========  ==============
-supply straps                        5.7%      5.7%
-macros and a 5 um band, no fill      40.0%     2.3% (straps)
-strap clearance (3.1 um), no fill    9.6%      none
-open to fill                         47.0%     22.1% (fill)
+supply straps                        5.9%      5.9%
+macros and a 5 um band, no fill      40.0%     2.4% (straps)
+strap clearance (3.1 um), no fill    9.9%      none
+open to fill                         46.6%     21.9% (fill)
 ===================================  ========  ==============
 
-The fill takes 47% of the open area, near the 56% that its pattern of
+The fill takes 46.9% of the open area, near the 56% that its pattern of
 9.4 um squares at a 12.6 um pitch allows. The SRAMs hold no TopMetal1, and
 the fill keeps clear of them. The block therefore adds a little over the
 minimum to the chip's global TopMetal1 density. The rest of the chip must
@@ -194,13 +196,18 @@ grid for comparison.
 ==================================  ============  ===================  ===================
 Feed                                Points        ``VDD`` drop         ``VSS`` drop
 ==================================  ============  ===================  ===================
-block pins (sign-off run)           36 / 37       0.126%, 1.51 mV      0.086%, 1.03 mV
-chip TopMetal2 crossings            684 / 666     0.127%, 1.52 mV      0.087%, 1.04 mV
+block pins (sign-off run)           38 / 37       0.067%, 0.81 mV      0.099%, 1.19 mV
+chip TopMetal2 crossings            722 / 666     0.068%, 0.82 mV      0.100%, 1.20 mV
 ==================================  ============  ===================  ===================
 
-Both figures are from the release run at 83.2 mW (about 69 mA at 1.2 V), of
-which the SRAMs take 34.6 mW. At the chip's feed points the block uses 13% of
-its 1.0% share. A chip strap across the block drops about 1.3 mV when fed
+Both figures are from release 1.2's layout at the sign-off power of
+55.0 mW. That figure prices the banks' and the overlap buffer's accesses
+too low, because their selects follow their enables (runs/power.rst), and
+the block draws about 66.7 mW (56 mA at 1.2 V), of which the SRAMs take
+34.9 mW. Scaled by that ratio, the drop at the chip's feed points stays
+under 0.13%, 13% of the block's 1.0% share. The rails no longer end fed from
+one side over more than half a strap pitch, which moved the worst point from
+a ``VDD`` rail end to a ``VSS`` rail between two via stacks. A chip strap across the block drops about 1.3 mV when fed
 from both ends, inside the chip's 2.0%. The chip's own analysis must hold its
 part within 2.0% at that current.
 
@@ -278,9 +285,9 @@ input slew, rise and fall (``make integration-figures``).
 ==================  ========================  ========================
 Corner              ``clk`` (ns)              ``ring_clk`` (ns)
 ==================  ========================  ========================
-slow_1p08V_125C     1.42 to 1.65              1.03 to 1.12
-typ_1p20V_25C       0.91 to 1.06              0.68 to 0.74
-fast_1p32V_m40C     0.62 to 0.73              0.47 to 0.52
+slow_1p08V_125C     1.57 to 1.81              0.99 to 1.08
+typ_1p20V_25C       1.02 to 1.19              0.64 to 0.72
+fast_1p32V_m40C     0.71 to 0.83              0.44 to 0.50
 ==================  ========================  ========================
 
 Checks of the views
@@ -293,12 +300,12 @@ all three parts pass:
 
 * The abstract has the final DEF's size, all 105 pins with the DEF's name,
   direction, layer and place, Metal1 to Metal5 blocked over the whole block,
-  the 73 TopMetal1 straps as pins and nothing on TopMetal2.
+  the 75 TopMetal1 straps as pins and nothing on TopMetal2.
 * A test top (``tests/cases/views/``) puts a register on every port and is
   timed at each corner once with the model and once flat with ``psm.v`` and
   the paired SPEF read at the instance. Every port's setup and hold slack
   and clock-to-output agree within 10 ps. The largest differences are
-  -3.9 ps at slow, -3.2 ps at typical and -2.8 ps at fast. ``scan_en`` and
+  -3.8 ps at slow, -3.1 ps at typical and -2.6 ps at fast. ``scan_en`` and
   ``scan_mode`` are held at 0 in both, as the functional models assume.
 * Both SDC views read against ``psm.v`` with every object found and every
   endpoint constrained.

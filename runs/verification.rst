@@ -7,8 +7,106 @@ from ``model/gen_cases.py`` and are written to ``tests/cases``. The mutant
 draw is the sign-off's default seed, so the numbers below refer to the same
 30 + 20 mutants before and after.
 
+Release 1.2 draw
+----------------
+
+The power recovery of release 1.2 changed the text of many expressions, so
+the sign-off command drew new mutants in the changed modules. On the release
+1.2 RTL its run (``build/signoff/psm-record``) gives:
+
+=====================  ===========  ==========
+Figure                 Release 1.1  Release 1.2
+=====================  ===========  ==========
+Mutants, all           28 of 30     26 of 30
+Mutants, control       19 of 20     17 of 20
+Lines                  100 %        100 %
+Branches               99.6 %       99.6 %
+=====================  ===========  ==========
+
+Both bars hold (85% of 30 and 70% of 20), the first with no margin. The
+locked testbench cannot be changed, so every new survivor is answered by a
+unit bench or a proof:
+
+=======  ==========================================  ==========================================
+Mutant   Change                                      Answer
+=======  ==========================================  ==========================================
+2        ``read_first`` high on every read           proved equivalent at the ports (below)
+15       clear write enable also high in ``WAIT``    proved equivalent at the ports (below)
+19       clock gate enable of mask 3's count         killed by ``tests/unit/masks``
+         stuck at 0, reset term included
+20       bit 7 of ``timer`` read as 1 in             killed by ``tests/unit/sweep``
+         ``timer + 1 >= interval``
+90       readout ``active`` never falls              no proof since the readout control is
+                                                     gated (below); a listed gap
+107      a write to any ``ROWS`` register also       killed by ``tests/unit/ring`` (image bench)
+         clears bit 0 of mask 3's threshold
+108      ``interval == 0`` dropped from the          killed by ``tests/unit/sweep``
+         sweep timer's clock gate enable
+=======  ==========================================  ==========================================
+
+Mutants 107 and 21 of this draw are not the mutants of those numbers in the
+release 1.1 tables below.
+
+Unit benches for mutants 19, 20, 107 and 108
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of these changes an output of its own unit, so they are answered with
+unit benches written from the interface rules. A bench drives its unit
+through the ports, compares every output in every cycle with its model, and
+prints ``UNIT PASS`` or ``UNIT FAIL``. Each mutant is kept as a patch in
+``tests/cases/mutants/N.patch``.
+
+* Mutant 19: mask 3's count never gets a clock and stays at 0, so mask 3
+  fires on every hit at threshold 0 and never at any other threshold. The
+  masks bench runs each mask alone over the whole plane at thresholds 0 to
+  512, four masks on disjoint quarters and on one shared range, and 60
+  random spectra, and counts each mask's fires.
+* Mutant 20: every sweep interval up to 129 ends after one cycle, and
+  longer ones end up to 128 cycles early. The sweep bench measures the pace
+  at 29 settings from 1 to 65535, 127 to 130 among them.
+* Mutant 107: bit 153 of the 164-bit configuration image is mask 3's
+  ``threshold[0]``, and in the mutant any ``ROWS`` write clears it. The ring
+  image bench writes all 19 configuration registers in turn, in a new order
+  for each of eight rounds, reads all 19 back after every write, and checks
+  in every ``clk`` cycle that the core image equals one of the ring images
+  written, not older than one that arrived 16 ``ring_clk`` cycles before.
+* Mutant 108: ``SWEEP`` = 0 then clears the timer only while the sweeper is
+  enabled, so a count begun before a freeze survives a stop made during it,
+  and the first request after the restart comes early.
+
+``make unit-mutants`` builds each bench on ``rtl/`` and on a patched copy,
+in Verilator and in the four-state simulator, and passes only if every bench
+passes on ``rtl/`` and fails on its mutant. ``make unit-benches`` runs the
+benches on ``rtl/`` alone, together with the older ring bench. All runs take
+under two seconds each:
+
+=============  =================  =================  ================================
+Bench          rtl/, Verilator    rtl/, four-state   Mutants, errors (Verilator)
+=============  =================  =================  ================================
+masks          50 ms              167 ms             19: 547
+sweep          936 ms             603 ms             20: 815,394, 108: 81,243
+ring image     85 ms              125 ms             107: 88
+=============  =================  =================  ================================
+
+The interface only bounds the decay rate ("at most one word every ``SWEEP``
+cycles"). The sweep bench checks that bound on every take, and it also holds
+the sweeper to its exact pace (a request after ``SWEEP`` enabled cycles with
+none pending) and to a stop that discards the partial count. That is tighter
+than the interface, and a design that paced differently within the bound
+would fail it. These four mutants stay on the sign-off command's survivor
+list, whose mutant check runs only the top-level testbench.
+
+The older ring bench, ``tests/unit/ring/psm_ring_tb.sv``, had modelled
+``REF`` at 11 bits since ``REF`` became 12 bits, and printed ``BENCH FAIL``
+with exit status 0, so its failure went unseen. Its model now takes 12 bits,
+it reports a failure with ``$error``, and it passes. It was not in any make
+target before; ``make unit-benches`` runs it now.
+
+Release 1.1 draw
+----------------
+
 Results
--------
+~~~~~~~
 
 Both figures are from ``--only lock,design,bench,mutants,coverage -j 4``.
 
@@ -28,7 +126,7 @@ these changes it was already caught by ``same_word`` (see below), so the
 control count does not move.
 
 Survivors
----------
+~~~~~~~~~
 
 =======  =====================================  ==========================================
 Mutant   Change                                 Outcome
@@ -46,7 +144,7 @@ Mutant   Change                                 Outcome
 =======  =====================================  ==========================================
 
 Mutant 3
-~~~~~~~~
+^^^^^^^^
 
 The rotator computes the real part as ``common - x_im (w_re + w_im)``, split
 into high and low half products. Losing bit 0 of the low product adds one to
@@ -66,7 +164,7 @@ differing counts:
    ERROR at 95399.2 ns, cycle 9768: frame 0: word 59 (row 0, bin 239) reads 1, expected 0
 
 Mutant 21
-~~~~~~~~~
+^^^^^^^^^
 
 With the clock of the status capture gate inverted, the ring's copy of the
 status image is loaded half a ``ring_clk`` cycle early, on the falling edge
@@ -90,7 +188,7 @@ agree. With the mutant:
    ERROR at 330907.3 ns, cycle 33884: ring reset 1: STATUS reads 0021 before the first status image
 
 Mutant 107
-~~~~~~~~~~
+^^^^^^^^^^
 
 The window uses ``earlier_im`` as bin ``k - 1``. If it loads in a cycle
 without ``bin_valid``, a gap in the FFT output replaces it with bin ``k``.
@@ -102,7 +200,7 @@ changed for it.
 Proofs of the surviving mutants
 -------------------------------
 
-Mutants 2, 15 and 90 change nothing at the block's ports. Each was proved
+Mutants 2 and 15 change nothing at the block's ports. Each is proved
 equivalent to the unchanged RTL from reset by the equivalence checker, in
 a sequential mode in which registers are not paired one to one. The mutated
 RTL is the unchanged ``rtl/`` with the patch ``tests/cases/mutants/N.patch``,
@@ -111,39 +209,64 @@ synthesized as the release is. Both resets are asserted at the start,
 their pins, and glitches and clock crossings are not judged. Each proof
 needs hints in ``tools/mutants/``: a pairing of every other register with
 its source, and invariants of the unchanged design, which the checker
-proves along with the rest. Without the hints, mutants 2 and 90 ended with
-no answer after 824 s and 540 s.
+proves along with the rest.
 
-``make mutant-proofs mutant-proofs-bad`` runs the four proofs below one
-after the other on four threads, in 4 min 18 s (times below from that call). The bad input is
-mutant 0 of the sign-off draw (``rearm_pending <= 1'b0`` in
-``psm_hist_ctrl`` made ``1'b1``), which the testbench kills. The target
-passes only if the checker reports a difference and writes its trace.
+Since the FFT holds its delay lines in register files and its twiddles in
+tables, the block holds far more state, and at the block ports the checker
+gave no answer for mutant 15 in 1,188 s and for mutant 2 in 1,189 s. The
+proofs therefore cut the FFT out of both designs as a black box, compared at
+its pins like the SRAMs. Both the reference and the mutated netlist are built
+with the same modules read as black boxes. A boxed unit's inputs are
+compared, and its outputs are free inputs that both designs share, so a
+proof holds for any behaviour of the boxed unit, the real one included.
+Mutant 2 changes ``pt_first``, an FFT input, so there only the FFT's
+datapath units are boxed (its 17 stage, twiddle and rotator instances), and
+``running``, ``step``, the clock gates, the output counter and
+``bin_valid`` stay in the proof.
 
-=======  ========================================  ==========  ======  =====
-Mutant   Scope                                     Result      Exit    Time
-=======  ========================================  ==========  ======  =====
-2        block ports                               equivalent  0       59 s
-15       block ports, 1024-word banks modelled     equivalent  0       74 s
-90       block ports                               equivalent  0       79 s
-0 (bad)  masks, histogram and readout              difference  1       28 s
-=======  ========================================  ==========  ======  =====
+``make mutant-proofs mutant-proofs-bad`` runs the proofs below on four
+threads pinned to four cores. The bad inputs are mutant 0 of the release 1.1
+draw (``rearm_pending <= 1'b0`` in ``psm_hist_ctrl`` made ``1'b1``), which
+the testbench kills, at the readout scope, and ``bad_ports``, the ring's
+frame output inverted, at the block ports under the same FFT box. They pass
+only if the checker reports a difference and writes its trace. Times are
+the checker's own, from one call of ``make -k mutant-proofs
+mutant-proofs-bad mutant-proof-90``:
 
-Every pass ends with the same verdict line:
+=========  ========================================  ==============  ======  ======
+Mutant     Scope                                     Result          Exit    Time
+=========  ========================================  ==============  ======  ======
+2          block ports, FFT datapath boxed           equivalent      0       8 s
+15         block ports, FFT boxed, banks modelled    equivalent      0       18 s
+90         block ports, FFT boxed                    no answer       2       952 s
+bad        masks, histogram and readout              difference      1       35 s
+bad_ports  block ports, FFT boxed                    difference      1       8 s
+=========  ========================================  ==============  ======  ======
 
-.. code-block:: text
+``bad`` ends ``Found difference for PO: frozen (index 0)`` and ``bad_ports``
+ends ``Found difference for PO: ring_out_frame (index 0)``, so the harness
+that proves mutants 2 and 15 compares the block's ports, boxes and all.
+At the block ports ``bad`` gave no answer within 982 s, because the clear
+and rearm commands that it needs arrive only through the ring, so its run
+takes the scope of ``tests/cases/mutants/readout_scope.sv``, where the
+commands are ports.
 
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with
-   registers free (not paired one to one), assuming inputs held at constants: scan_en=0,
-   scan_mode=0; the run starts from a reset, no tick of any clock counted: rst_n=0, ring_rst_n=0,
-   all at once; control_rule: off (glitches on clocks and resets are not looked for); boxes,
-   compared at their pins alone: 10
-
-The bad input ends ``Found difference for PO: frozen (index 0)`` and
-``Verdict: NOT-EQUIVALENT (exit 1)``. At the block ports it gave no answer
-within 982 s, because the clear and rearm commands that it needs arrive
-only through the ring, so its run takes the scope of
-``tests/cases/mutants/readout_scope.sv``, where the commands are ports.
+Mutant 90's proof is retired from ``make mutant-proofs``. The readout's
+control and port flops are now behind the clock gate ``u_gate_control``,
+enabled by ``active | rdo_start | ~rst_n``. In the mutant ``active`` stays
+high after a readout, so that gate stays open and the flops keep loading.
+We believe each then reloads its own value: ``issued`` is 6144, so nothing
+is issued, nothing is in flight and the buffer is not written, ``rd_valid``
+and ``rd_last`` reload 0, and ``rd_data`` reloads the buffer slot that it
+already holds. No port moves, and the testbench, which compares every
+output in every cycle, does not kill it. The checker's first open goal is
+the latch inside the gate cell, which holds 1 in the mutant and 0 in the
+reference after a readout. The relation needed is that the mutant's latch
+equals the reference's or ``issued == 6144``, and the hints cannot state
+it, because they name storage by nets and the latch of a library gate has
+none. Taking the gates as enables, and a relation search of 400 s, did not
+close it either. Mutant 90 is therefore neither proved nor shown to differ,
+and it stays a listed gap. ``make mutant-proof-90`` still runs the attempt.
 
 Each proof shows a piece of redundant logic in the RTL. The RTL is left as
 it is, and the three mutants stay on the sign-off command's survivor list,
@@ -172,7 +295,8 @@ which cannot see these proofs.
   properties were read from the kit's behavioural model of the macro and
   were not proved. The mutant costs write power in ``WAIT``, about 1,000
   cycles after each clear.
-* Mutant 90: the clear of ``active`` on ``rdo_done`` in ``psm_readout``.
+* Mutant 90 (proved for release 1.1, before the readout's clock gates):
+  the clear of ``active`` on ``rdo_done`` in ``psm_readout``.
   ``rdo_done`` follows only the transfer of word 6144, so ``issued`` equals
   6144 and holds ``rdo_issue`` low by itself. ``issued`` stays there until
   the next ``rdo_start``, which sets ``active`` again. ``rdo_start`` cannot

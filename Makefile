@@ -68,6 +68,7 @@ signoff: synth layout views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_OUT) || status=1; \
 	$(MAKE) -k checks check-cases mutant-proofs mutant-proofs-bad || status=1; \
+	$(MAKE) -k fft-unit fft-unit-bad unit-benches unit-mutants || status=1; \
 	$(MAKE) eco-hold-gap worst-paths integration-figures || status=1; \
 	$(MAKE) census census-bad CENSUS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
 	$(MAKE) ir-feed check-top-metal2 check-top-metal2-bad top-metal1-budget || status=1; \

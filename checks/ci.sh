@@ -50,6 +50,7 @@ step "floorplan target check on a bad input" make check-targets-bad
 # EQUIVALENCE AND EARLY SIGN-OFF
 step "placed netlist" make placed-netlist
 step "equivalence of the placed netlist" make equivalence EQUIV_NETLIST=build/psm/repair/psm.v
+step "equivalence on a bad placed netlist" make equivalence-bad EQUIV_NETLIST=build/psm/repair/psm.v
 step "early sign-off on the placed design" signoff run signoff/psm.toml --early build/psm/repair/psm.def --out build/signoff/ci_early
 
 # ROUTED BLOCK AND VIEWS

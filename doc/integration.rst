@@ -123,12 +123,12 @@ the fill report of the release run:
 ==========  ============  ===========  ==================
 Layer       Without fill  With fill    Kit's global range
 ==========  ============  ===========  ==================
-Activ       29.4%         39.8%        35 to 55%
-Metal1      23.5%         39.7%        35 to 60%
-Metal2      17.6%         44.5%        35 to 60%
-Metal3      20.2%         46.6%        35 to 60%
-Metal4      19.7%         47.6%        35 to 60%
-Metal5      14.3%         45.4%        35 to 60%
+Activ       29.4%         39.7%        35 to 55%
+Metal1      23.3%         39.7%        35 to 60%
+Metal2      17.6%         44.3%        35 to 60%
+Metal3      20.5%         46.1%        35 to 60%
+Metal4      20.0%         47.2%        35 to 60%
+Metal5      14.7%         44.7%        35 to 60%
 TopMetal1   5.9%          27.7%        25 to 70%
 TopMetal2   0%            0%           25 to 70%
 ==========  ============  ===========  ==================
@@ -336,9 +336,8 @@ block's reset flops from the ports.
 Sign-off figures
 ----------------
 
-The views of release 1.1.1 come from the routed database of its release
-run (``runs/release-1.1.1.rst``), which is that of release 1.1 byte for
-byte. The block is signed off at release bars: ``signoff/psm.toml
+The views of release 1.2 come from the routed database of its release run
+(``runs/release-1.2.rst``). The block is signed off at release bars: ``signoff/psm.toml
 --release`` ended ``SIGNOFF PASS``. The density rules, run on the same GDS
 by ``signoff/psm-fill.toml``, all pass but TM2.c, which is the chip's to
 meet (see Fill and density):
@@ -346,20 +345,21 @@ meet (see Fill and density):
 ==========================================  ============================
 Check                                       Figure
 ==========================================  ============================
-setup slack, functional, slow corner        +1.162 ns
-hold slack, functional, fast corner         +0.058 ns
-hold slack, shift, fast corner              +0.060 ns
-static IR drop, pins and chip feed          0.126% and 0.127% of 3%
-power at the workload, typical corner       83.2 mW
+setup slack, functional, slow corner        +1.133 ns
+hold slack, functional, fast corner         +0.061 ns
+hold slack, shift, fast corner              +0.066 ns
+static IR drop, pins and chip feed          0.099% and 0.100% of 3%
+power at the workload, typical corner       55.0 mW (66.7 mW with the SRAM
+                                            selects priced as wired)
 DRC and LVS, release run                    clean
 DRC with the density rules                  TM2.c only (TopMetal2, 0%)
-views against the layout                    all ports within 3.9 ps
+views against the layout                    all ports within 3.8 ps
 ==========================================  ============================
 
 The chip's tree must balance to the insertion delays above. Against release
-1.0 those of ``clk`` start up to 50 ps earlier, and those of ``ring_clk`` are
-about 0.4 ns shorter at slow, so a chip balanced to the 1.0 models must be
-balanced again.
+1.1.1 those of ``clk`` are about 0.15 ns longer and those of ``ring_clk``
+about 0.04 ns shorter at slow, because the FFT's word gates add a level to
+its trees, so a chip balanced to the 1.1.1 models must be balanced again.
 
 Not checked: the abstract in a chip-level place and route, the models in
 shift mode, and the chip's own grid, which is assumed above.

@@ -35,3 +35,12 @@ rehearsal psm --release,2026-12-23,6524961,sign-off,1.162,0.000,0.058,0,0,656140
 r10-ir release 1.0 rebuilt (power ir),2026-12-23,114b589,sign-off,,,,,,
 release-1.1.1 psm-fill,2026-12-24,4f21793,sign-off,1.162,0.000,0.058,0,1,656140
 release-1.1.1 psm --release,2026-12-24,4f21793,sign-off,1.162,0.000,0.058,0,0,656140
+int1 register-file lines without the grouped bus (power ir),2026-12-24,185f092+,sign-off,,,,,,
+int2 grouped write bus (power ir),2026-12-24,3aa158e,sign-off,,,,,,
+int3 twiddle table and write data (power ir),2026-12-24,f947d38,sign-off,,,,,,
+trial1 rotators without half-product register (power),2026-12-24,33dd2fe,sign-off,,,,,,
+int4 new clock gates and SRAM selects (power ir),2026-12-24,1a7e561,sign-off,,,,,,
+int-full psm-fill on the 1a7e561 layout,2026-12-24,1a7e561,sign-off,1.133,0.000,0.061,0,1,622847
+psm-record psm --record,2026-12-24,a6407f3,sign-off,1.133,0.000,0.061,0,0,622847
+release-1.2 psm-fill,2026-12-24,97873b4,sign-off,1.133,0.000,0.061,0,1,622847
+release-1.2 psm --release,2026-12-24,97873b4,sign-off,1.133,0.000,0.061,0,0,622847

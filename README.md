@@ -8,7 +8,7 @@ frequency domain. Each bin is mapped to one of 48 amplitude rows, and an
 once per spectrum and decayed over time. Four density masks freeze the
 histogram and pulse a trigger, and the frozen snapshot streams out on a
 32-bit valid/ready port. Settings arrive over the chip's register ring. The
-block is flat, with 36,270 placed cells and ten SRAM macros.
+block is flat, with 35,995 placed cells and ten SRAM macros.
 
 ![Routed block](doc/layout.png)
 
@@ -21,47 +21,51 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.1.1 is commit `4f21793`** (tag `release-1.1.1`). From a clean
+**Release 1.2 is commit `97873b4`** (tag `release-1.2`). From a clean
 checkout of that commit with an empty build folder, one `make signoff`
 rebuilt synthesis, the layout with its fill and the views, ran the sign-off
-command twice, then the own checks and the mutant proofs
-([runs/release-1.1.1.rst](runs/release-1.1.1.rst)). It took 58 minutes. The
-release run (`signoff/psm.toml --release`) ended `SIGNOFF PASS`, so the
-block is signed off at release bars. The working run (`signoff/psm-fill.toml`,
-every check and the kit's density rules) ended `SIGNOFF OPEN` with one open
-item, TM2.c, the chip's TopMetal2 density rule (below). Every own check
-passed, and `make signoff` ended with status 0.
+command twice, then the own checks, the unit benches and the mutant proofs
+([runs/release-1.2.rst](runs/release-1.2.rst)). It took 57 minutes. The release
+run (`signoff/psm.toml --release`) ended `SIGNOFF PASS`, so the block is
+signed off at release bars. The working run (`signoff/psm-fill.toml`, every
+check and the kit's density rules) ended `SIGNOFF OPEN` with one open item,
+TM2.c, the chip's TopMetal2 density rule (below). Every own check passed,
+and `make signoff` ended with status 0.
 
-Release 1.1.1 keeps the RTL, the outline, the layout and the fill of release
-1.1, whose routed DEF it rebuilds byte for byte:
+Release 1.2 is the power recovery of release 1.1.1, made at the causes that
+[runs/power.rst](runs/power.rst) traced, with the same function at the
+ports, the same outline and the same targets:
 
-- The block is judged at block bars by `signoff/psm.toml`. The kit's density
-  rules run on the same filled GDS in `signoff/psm-fill.toml`, where every
-  rule passes but TM2.c, a minimum global TopMetal2 density that only the
-  chip can meet, since the specification gives TopMetal2 to the chip's
-  straps (design review row 18). TM2.c stands open in `signoff/pending`
-  under `psm-fill`, and `make check-top-metal2` holds the block to no
-  TopMetal2. The block's TopMetal1 reaches 27.8% against 25%
-  (`make top-metal1-budget`, doc/integration.rst).
-- The three surviving mutants (2, 15 and 90) are proved equivalent to the
-  RTL at the block ports from reset by the equivalence checker, so each
-  marks redundant logic; the RTL is unchanged
-  ([runs/verification.rst](runs/verification.rst)).
-- [runs/power.rst](runs/power.rst) breaks the 83.22 mW down by unit, kind,
-  register group and clock domain, prices the fixes for the next release's
-  power recovery (about 13.9 mW), and traces the IR drop rise of release 1.1
-  to a rail stub that its placement filled with stage 9's clock buffers.
+- Power on the workload at the typical corner is 54.96 mW by the sign-off
+  power check, against 83.22 mW. That check prices the banks' accesses too
+  low once their selects follow their enables, and priced with the selects
+  tied to the enables the block takes 66.68 mW (`make check-power`, target
+  70 mW). That is 6.7 mW over the plan's 60 mW allowance. The SRAMs are
+  within theirs (34.9 of 39 mW); the cells take 31.7 mW against about 20,
+  held there by the FFT, which moves on 97.9% of the cycles: its pipeline,
+  rotator and twiddle flops (8.0 mW), its gated trees (2.9 mW) and its
+  logic (about 7.3 mW).
+- The delay lines of FFT stages 4 to 6 are register files behind word clock
+  gates, the twiddles come from one registered table, the rotators lost
+  their half-product register (the FFT's latency falls by four cycles), and
+  thirteen clock gates sit on enables that the flops already loaded under.
+  The banks' and the overlap buffer's selects follow their enables.
+- The grid feeds every Metal1 rail end within half a strap pitch
+  (`make check-rail-stubs`); the worst drop is 0.099% on `VSS`.
+- The locked testbench and cases are unchanged. The new survivors of the
+  mutant draw are killed by unit benches (`make unit-mutants`), mutants 2
+  and 15 are proved equivalent at the ports with the FFT boxed, and mutant
+  90 has no proof since the readout control is gated.
 
-Release 1.1 is commit `2fb6d9a` (tag `release-1.1`,
-[runs/release-1.1.rst](runs/release-1.1.rst)); its `--release` run failed on
-TM2.c alone. Release 1.0 is commit `114b589` (tag `release-1.0`,
-[runs/release-1.0.rst](runs/release-1.0.rst)). A clean checkout of release
-1.1, rebuilt through the layout on this machine, gave the routed DEF and
-the GDS of release 1.1.1 byte for byte. Release 1.0, rebuilt the same way,
-gave its recorded cell count, power and IR drop (run `r10-ir`,
-runs/power.rst), and an earlier rebuild gave its DEF byte for byte. The RTL was frozen at
-`d90a905` with `FFT_WIDTH` = 13 and changed once since, at `7a58630`, to make
-`REF` signed (review row 16). The records are
+Release 1.1.1 is commit `4f21793` (tag `release-1.1.1`,
+[runs/release-1.1.1.rst](runs/release-1.1.1.rst)), release 1.1 is `2fb6d9a`
+(tag `release-1.1`, [runs/release-1.1.rst](runs/release-1.1.rst)) and
+release 1.0 is `114b589` (tag `release-1.0`,
+[runs/release-1.0.rst](runs/release-1.0.rst)). Their commits are unchanged,
+and each builds on its own; none was rebuilt in this release's session. The
+RTL was frozen at `d90a905` with `FFT_WIDTH` = 13, changed at `7a58630` to
+make `REF` signed (review row 16), and changed for power in release 1.2
+(review rows 19 to 25). The records are
 [runs/layout.rst](runs/layout.rst), [runs/views.rst](runs/views.rst),
 [runs/ir_feed.rst](runs/ir_feed.rst),
 [runs/verification.rst](runs/verification.rst), the earlier
@@ -71,70 +75,74 @@ Open points, each written up in its record:
 
 - TM2.c, as above: the chip's TopMetal2 straps and fill must bring the layer
   to 25% over the block (the assumed chip grid gives 29.7%).
-- The sign-off command still lists three mutants as survivors (ingest
-  `read_first` stuck at 1, the clear's write enable in its wait state,
-  readout `active` never falling). Each is proved equivalent at the ports
-  (`make mutant-proofs`), the proof of the second with a model of the
-  banks' word 0 whose match to the macro was read, not proved.
-- Power is 83.22 mW against the plan's 60 mW; runs/power.rst sets about
-  69 mW as the next release's target.
+- The sign-off power figure (54.96 mW) understates the SRAM accesses; the
+  corrected figure rests on `flow/sram_power.py` and the macro's Liberty.
+  The IR drop is computed at the sign-off power.
+- Mutant 90 (readout `active` never falling) has no proof and no bench that
+  kills it; the reasoning that no port moves is written up in
+  runs/verification.rst. The sign-off command lists seven survivors (2, 15,
+  19, 20, 90, 107, 108) and passes its bars with 26 of 30, no margin.
+- The sweep unit bench holds the sweeper to its exact pace, which the
+  interface leaves open.
 - The throughput figure is exact but shows no margin: with the regular strobe
   a frame enters every 512 cycles, so it reads 512 while no frame is lost.
-- The block is 36,270 placed cells against the planned 32,000 (the FFT is
-  25% over its estimate; doc/plan.rst).
+- The block is 35,995 placed cells against the planned 32,000 (the FFT is
+  over its estimate; doc/plan.rst).
 - The router's noise cures on reset nets and SRAM inputs were kept, though
-  no sign-off check asks for them (238 cells fewer in the one trial without
-  them, runs/layout.rst).
+  no sign-off check asks for them (runs/layout.rst).
 - The chip feed grid for the IR figure is assumed, not the chip's.
-- TopMetal1 is 2.8 points above its 25% minimum; no fill goes over the
+- TopMetal1 is 2.72 points above its 25% minimum; no fill goes over the
   macros (doc/integration.rst).
-- Sign-off hold is 8 to 10 ps above the 0.05 ns kept by the ECO stage, so a
-  later layout change may need that stage again.
+- Sign-off hold is about 10 ps above the 0.05 ns kept by the ECO stage, and
+  the global-route slack gap (0.258 ns) is 35 ps inside its 0.293 ns limit.
 
 ## Targets and results
 
-All figures come from the release 1.1.1 run (`make signoff` on commit
-`4f21793`, sign-off folders `build/signoff/psm-fill` and
+All figures come from the release 1.2 run (`make signoff` on commit
+`97873b4`, sign-off folders `build/signoff/psm-fill` and
 `build/signoff/psm-release`), where a row names an own check it ran in the
 same call.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| `clk` 102.4 MHz at slow (1.08 V, 125 C) with 5% OCV, 3% setup uncertainty | setup slack +1.162 ns (func), +8.90 ns (shift) | slack |
-| hold at every corner, 50 ps uncertainty | +0.058 ns (func, fast), +0.060 ns (shift, fast) | slack |
-| `ring_clk` 25 MHz asynchronous; modes `func` and `shift` | both timed; 274 crossing bits with listed schemes | slack, crossings |
+| `clk` 102.4 MHz at slow (1.08 V, 125 C) with 5% OCV, 3% setup uncertainty | setup slack +1.133 ns (func), +8.96 ns (shift) | slack |
+| hold at every corner, 50 ps uncertainty, 0.05 ns kept at sign-off | +0.061 ns (func, fast), +0.066 ns (shift, fast) | slack; own eco-hold-gap |
+| `ring_clk` 25 MHz asynchronous; modes `func` and `shift` | both timed; crossing bits with listed schemes | slack, crossings |
 | port budgets: samples 3.9 ns, trigger 4.4 ns, ring 20 ns, readout 6.35 ns | SDC checked against the limits | sdc, clocks |
-| full scan and clock gating | 9 chains (8 on `clk`, 1 on `ring_clk`) shift their full length; 20 clock gates | own check-scan |
-| about 32,000 placed cells, limit 64,000 | 36,270 placed (31,766 synthesized) | placement, size; own census |
-| outline fixed at RTL freeze, die 2,785.92 x 1,867.32 um within 0.5% | die 2,785.92 x 1,867.32 um, core 2,765.76 x 1,844.64 um, 51.6% | placement, goals; own check-targets |
+| full scan and clock gating | 9 chains (8 on `clk`, 1 on `ring_clk`) shift their full length; 89 clock gates | own check-scan |
+| placed cells at most 38,000 (limit 64,000) | 35,995 placed (30,841 synthesized) | placement, size, goals; own census |
+| power on the workload, typical corner, at most 70 mW | 54.96 mW by the sign-off check; 66.68 mW with the SRAM selects priced as wired | power, goals; own check-power |
+| outline fixed at RTL freeze, die 2,785.92 x 1,867.32 um within 0.5% | die 2,785.92 x 1,867.32 um, core 2,765.76 x 1,844.64 um | placement, goals; own check-targets |
 | pin sides: samples west, readout and trigger east, ring, clocks, reset, scan south | held | own check-targets |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held | routing; own check-targets, check-views, check-top-metal2 |
-| static IR drop 3% per rail (block share 1%) | 0.126% (1.51 mV) fed over the pins; 0.127% (1.52 mV) fed at the chip's TopMetal2 crossings | ir; own ir-feed |
-| one spectrum per 512 cycles | 512.0000 cycles (40,960 cycles over 80 spectra, frames fed checked) | goals (bench) |
-| estimated signal-net capacitance within 5% of extraction | +0.11% (264.08 against 263.79 pF) | own check-flow-results |
-| global-route slack of the 200 worst endpoints within 3% of the period | largest gap 0.095 ns of 0.293 ns | own check-flow-results |
-| each stage meets its own setup margin | placement 1.13 of 0.78 ns, tree 1.01 of 0.49, global route 1.15 of 0.29, ECO 1.15 of 0, extracted 1.17 of 0 | own check-flow-results |
-| clock skew and insertion delay (plan: `clk` slow skew 400 ps, insertion at most 3 ns) | skew 225 ps, insertion 1.422 to 1.647 ns routed at slow | own check-clock-targets |
-| post-route ECO stage hold margin 0.06 ns, 0.05 ns kept at sign-off | sign-off hold +0.058 and +0.060 ns; stage within 8.5 ps of sign-off on the 200 worst | own eco-hold-gap |
-| timing models and abstract match the layout | every port within 10 ps (largest 3.9 ps, slow); abstract equals the DEF | own check-views |
+| static IR drop 3% per rail (block share 1%) | 0.099% (1.19 mV, `VSS`) fed over the pins; 0.100% (1.20 mV) fed at the chip's TopMetal2 crossings | ir; own ir-feed |
+| no rail stub fed from one end over half a strap pitch | longest 11.34 um on `VDD`, 36.30 um on `VSS`, limit 37.8 um | own check-rail-stubs |
+| one spectrum per 512 cycles | 512 cycles | goals (bench) |
+| estimated signal-net capacitance within 5% of extraction | -0.75% (304.59 against 306.89 pF) | own check-flow-results |
+| global-route slack of the 200 worst endpoints within 3% of the period | largest gap 0.258 ns of 0.293 ns | own check-flow-results |
+| each stage meets its own setup margin | placement 1.07 of 0.78 ns, tree 1.05 of 0.49, global route 1.10 of 0.29, ECO 1.13 of 0, extracted 1.14 of 0 | own check-flow-results |
+| clock skew and insertion delay (plan: `clk` slow skew 400 ps, insertion at most 3 ns) | skew 251 ps, insertion 1.629 to 1.880 ns routed at slow | own check-clock-targets |
+| timing models and abstract match the layout | every port within 10 ps (largest 3.8 ps, slow); abstract equals the DEF | own check-views |
 | committed views equal a fresh build | 6 of 6 | rebuilt |
 | DRC and LVS, no waiver | release run: no marker, LVS clean; with the density rules (psm-fill): TM2.c only (pending) | drc, lvs |
 | coverage 90% of lines and branches | 100%, 99.6% | coverage |
-| mutants 85% of 30 and 70% of 20 | 28 of 30, 19 of 20; survivors 2, 15, 90 proved equivalent at the ports | mutants; own mutant-proofs |
-| power (workload, typical) | 83.22 mW | power |
+| mutants 85% of 30 and 70% of 20 | 26 of 30, 17 of 20; new survivors killed by unit benches, 2 and 15 proved, 90 open | mutants; own unit-mutants, mutant-proofs |
 
 ## Building and testing
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, run by CI: both sign-off configurations validated, the function checks of the sign-off command (lock, design, bench, mutants, coverage), the mutant proofs with their bad input, synthesis, the flow through legalized placement with its own checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the flow on to the filled GDS with the flow results, the TopMetal2 check, the views, their check and the cell census |
+| `make check` | the test command, run by CI: both sign-off configurations validated, the function checks of the sign-off command (lock, design, bench, mutants, coverage), the unit benches and their mutants, the mutant proofs with their bad inputs, synthesis, the flow through legalized placement with its own checks and the rail stub check, equivalence of the placed netlist with the RTL (through the synthesized netlist) and on a bad netlist, the early sign-off on the placed DEF, and the flow on to the filled GDS with the flow results, the TopMetal2 check, the views, their check and the cell census |
 | `make synth` | technology set-up and synthesis into `build/psm/synth/` |
 | `make layout` | floorplan to routed block, post-route ECO, filler cells, GDS and metal and active fill, one database a stage under `build/psm/<stage>/` |
 | `make views` | hand-off views in `build/psm/views/`: GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC; `make views-commit` copies the text views to `views/` |
-| `make signoff` | everything from a clean checkout to GDS and views, the sign-off command as a working run with the density rules (`signoff/psm-fill.toml`) and as a release run (`signoff/psm.toml --release`), the own checks, the mutant proofs, the ECO hold gap, the worst paths, the census, the IR drop at the chip feed, the TopMetal2 check and the TopMetal1 budget; it fails unless the release run passes and the working run leaves only TM2.c open (`SIGNOFF_RECORD=--record` renews the `psm-fill` rows of `runs/signoff.csv`) |
+| `make signoff` | everything from a clean checkout to GDS and views, the sign-off command as a working run with the density rules (`signoff/psm-fill.toml`) and as a release run (`signoff/psm.toml --release`), the own checks, the mutant proofs, the ECO hold gap, the worst paths, the census, the IR drop at the chip feed, the TopMetal2 check, the TopMetal1 budget, the corrected power and the rail stubs; it fails unless the release run passes and the working run leaves only TM2.c open (`SIGNOFF_RECORD=--record` renews the `psm-fill` rows of `runs/signoff.csv`) |
 | `make checks` | the own checks: four-state simulation, scan shift through every chain, flow correlation results, clock targets, views against the layout |
 | `make census` | placed cells by kind and synthesized cells by unit |
-| `make mutant-proofs` | proofs from reset that the surviving mutants 2, 15 and 90 change nothing at the ports (`make mutant-proofs-bad` must find a difference) |
+| `make mutant-proofs` | proofs from reset that the surviving mutants 2 and 15 change nothing at the ports, with the FFT boxed (`make mutant-proofs-bad` must find a difference at the readout scope and at the block ports) |
+| `make fft-unit`, `make unit-benches`, `make unit-mutants` | unit benches of the register-file FFT stage, the masks, the sweeper and the ring, and the check that each kills its mutant |
+| `make check-power` | the sign-off power with the SRAM clock edges priced as the netlist wires the selects, held to 70 mW |
+| `make check-rail-stubs` | no Metal1 rail fed from one end over half a strap pitch |
 | `make top-metal1-budget` | the block's TopMetal1 density and what limits it |
 | `make model` | the Murphi models of the update loop and the handshake (outside CI) |
 

@@ -219,6 +219,34 @@ The IR drop of release 1.2 is 0.81 mV on ``VDD`` and 1.19 mV on ``VSS``
 (0.099%), at a ``VSS`` point between two via stacks, and no rail is now fed
 from one end over more than half a strap pitch (design review row 26).
 
+Rail stubs
+~~~~~~~~~~
+
+The grid script now feeds every Metal1 rail end within half the strap pitch
+of its net (37.8 um), since the breakdown below found the worst point of
+release 1.1 at the far end of a 74 um stub. ``make check-rail-stubs`` reads
+the stubs from the pdn stage's database. Before is the release 1.1.1 layout,
+"grid only" is that routed layout with only its grid rebuilt by the new
+script, and release 1.2 is the new layout (``--only power,ir`` runs for the
+first two, the release run for the last).
+
+=========================================  ================  ================  ================
+Figure                                     Release 1.1.1     Grid only         Release 1.2
+=========================================  ================  ================  ================
+longest one-sided stub, ``VDD``            74.10 um          11.34 um          11.34 um
+longest one-sided stub, ``VSS``            49.14 um          36.30 um          36.30 um
+stubs over 37.8 um, ``VDD`` and ``VSS``    452 and 40        0 and 0           0 and 0
+worst static drop, ``VDD``                 1.51 mV           0.85 mV           0.81 mV
+worst static drop, ``VSS``                 1.03 mV           1.03 mV           1.19 mV
+TopMetal1 density (headroom over 25%)      27.80% (2.80)     not measured      27.72% (2.72)
+=========================================  ================  ================  ================
+
+The two edge straps add 8,119 um2 of TopMetal1, and the fill loses
+12,207 um2 around them. The worst ``VSS`` point of release 1.2 lies between
+two via stacks, at (578.4, 661.5) um, where 38 cells under two ``VSS``
+stacks draw 124 uW. Its drop comes mostly from the stack current (64.6 uA),
+not from a one-sided stub.
+
 Release 1.1.1 breakdown
 -----------------------
 

@@ -2,13 +2,14 @@
 GATESYN ?= gatesyn
 SYNTH_THREADS ?= 4
 SYNTH_DIR := $(BUILD)/synth
+RTL_DIR ?= rtl
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(RTL_SUBMODULES) $(SDC_FILES) $(TECH_DIR)/tech.tcl
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	TECH_TCL=$(abspath $(TECH_DIR)/tech.tcl) TOP=$(TOP) SYNTH_OUT=$(abspath $(SYNTH_DIR)) \
-	SYNTH_THREADS=$(SYNTH_THREADS) RTL_DIR=rtl RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
+	SYNTH_THREADS=$(SYNTH_THREADS) RTL_DIR=$(RTL_DIR) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
 	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -h "\[FLOW-040\]" $(SYNTH_DIR)/synth.log
 

@@ -43,6 +43,7 @@ include checks/views.mk
 include flow/chip_feed.mk
 include flow/rail_stubs.mk
 include flow/power.mk
+include flow/eco_trigger.mk
 
 # CHECKS
 SIGNOFF_CORES ?= 4

@@ -57,6 +57,11 @@ check-scan-bad-trace:
 	@$(CHECK_RUN) $@ --log $(CHECKS_BUILD)/scan/broken.log --timeout 600 --expect-fail "chain 2 is broken" \
 	  -- $(call scan_command,$(CASES)/scan_broken_chain.v,,$(CHECKS_BUILD)/scan/broken_tb.sv)
 
+check-scan-bad-unchained:
+	@mkdir -p $(CHECKS_BUILD)/scan
+	@$(CHECK_RUN) $@ --log $(CHECKS_BUILD)/scan/unchained.log --timeout 600 --expect-fail "1 flops are neither on a chain nor spares" \
+	  -- $(call scan_command,$(CASES)/scan_unchained_flop.v,,$(CHECKS_BUILD)/scan/unchained_tb.sv)
+
 # FLOW RESULTS
 FLOW_RESULTS_OPTIONS = --results $(BUILD) --tech $(TECH_DIR)/tech.tcl --sdc $(FUNC_SDC) --threads $(CHECK_THREADS) \
   --tool "$(LAYPNR) -exit"
@@ -88,7 +93,7 @@ check-clock-targets-bad:
 # ALL
 # Use make -k to run every check past the first failure.
 CHECKS := check-xprop check-xprop-gates check-scan check-flow-results check-clock-targets check-views
-CHECK_CASES := check-xprop-bad check-scan-bad check-scan-bad-trace check-flow-results-bad check-clock-targets-bad \
+CHECK_CASES := check-xprop-bad check-scan-bad check-scan-bad-trace check-scan-bad-unchained check-flow-results-bad check-clock-targets-bad \
   check-views-bad
 
 checks: $(CHECKS)

@@ -561,6 +561,61 @@ Placement
 * Macros keep R0 or MX, sit on the manufacturing grid, and get a 40 um
   halo. Soft blockages keep cells out of the channel mouths between banks.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry groups of spare cells, so that a logic fix found after
+tape-out can be made in the metals alone. A fix here is one of four classes:
+an inverted or gated condition (an inverter and a NAND2 or NOR2), an added
+term (NAND2, NOR2, AOI21 or OAI21), a select (MUX2, or XOR2 for a polarity),
+and one state bit (a flop with reset). A group holds one set for a fix of
+each class, with a second inverter, NAND2 and NOR2 for a two-level term:
+
+==================  ==============  =====
+Kind                Cell            Count
+==================  ==============  =====
+inverter            sg13g2_inv_1    2
+NAND2               sg13g2_nand2_1  2
+NOR2                sg13g2_nor2_1   2
+AOI21               sg13g2_a21oi_1  1
+OAI21               sg13g2_o21ai_1  1
+MUX2                sg13g2_mux2_1   1
+XOR2                sg13g2_xor2_1   1
+buffer              sg13g2_buf_2    1
+flop with reset     sg13g2_dfrbpq_1 1
+tie low, tie high   sg13g2_tielo,   3, 1
+                    sg13g2_tiehi
+==================  ==============  =====
+
+Every input is tied, the flop's reset high and the rest low, its clock
+included, with at most eight pins on a tie cell. Outputs stay open. The
+gates and ties are ``dont_touch``. The flops are not, because the clock
+tree builder stops on a marked flop. Spare flops have no clock and stay out
+of the scan chains, which are stitched before the spares are placed, and
+the scan check tells them from a functional flop by their name prefix
+(``spare_``) and their tied clock.
+
+The distance follows from the slow corner. A spare at distance d from the
+logic it joins adds up to 2d of wire. At 0.154 fF/um, an X1 NAND2 or
+inverter adds 4.3 ps/fF, or 0.67 ps/um, and the NOR2, the weakest, adds
+9.1 ps/fF, or 1.4 ps/um, so the worst wire costs 2.8 ps for each um of d.
+The worst setup slack of the block is 1.13 ns at sign-off, and a fix adds
+at least one gate (about 0.3 ns). A group must therefore sit within
+(1.13 - 0.3) / 2.8 ps = 297 um of the logic, and we allow 250 um from any
+register to the nearest complete group.
+
+* Groups are placed after the first legalized placement
+  (``flow/spares.tcl``). The core is divided into 200 um squares, and each
+  square that holds registers gets one group, at the register nearest the
+  median of its registers. That puts every group in a row of its unit's
+  standard cells, never in a macro halo, and gives the east and west edge
+  logic groups of their own.
+* On the release 1.2 placement this gives 58 groups, 928 cells (696 spares
+  and 232 ties), 2.6% of the placed cells, with every register within
+  206 um of a group by Manhattan distance.
+* A fix takes the nearest group whose cells are still tied, disconnects
+  their ties, and routes only the touched nets (``flow/eco_trigger.tcl``).
+
 Pins
 ~~~~
 

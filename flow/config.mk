@@ -47,6 +47,16 @@ export REPAIR_CAP_MARGIN = 20
 export TIE_MAX_FANOUT = 8
 export TIE_GROUP_SPAN = 40
 
+# SPARE CELLS
+# One group for each 200 um square of the grid that holds registers, which keeps every
+# register within 250 um of a complete group (doc/plan.rst, spare cells). Kinds as
+# name:master:count.
+export SPARE_PREFIX = spare_
+export SPARE_PITCH = 200
+export SPARE_MAX_DISTANCE = 250
+export SPARE_CELLS = inv:sg13g2_inv_1:2 nand:sg13g2_nand2_1:2 nor:sg13g2_nor2_1:2 aoi:sg13g2_a21oi_1:1 \
+  oai:sg13g2_o21ai_1:1 mux:sg13g2_mux2_1:1 xor:sg13g2_xor2_1:1 buf:sg13g2_buf_2:1 flop:sg13g2_dfrbpq_1:1
+
 # CLOCK TREE
 # Leaf clusters of 100 um fill to the fanout limit of 8. The leaf slew aim of 0.12 ns at the
 # slow corner stays under the 0.15 ns that sign-off allows at the typical one.

@@ -1,6 +1,6 @@
 include flow/config.mk
 
-LAYOUT_STAGES := floorplan scan_swap pdn place scan_stitch repair cts groute droute eco fill final
+LAYOUT_STAGES := floorplan scan_swap pdn place scan_stitch repair spares cts groute droute eco fill final
 
 RESULTS ?= build/psm
 TECH_FILE ?= build/psm/tech/tech.tcl
@@ -29,6 +29,8 @@ scan_stitch_FILES := flow/scan_stitch.tcl
 scan_stitch_VARS := SCAN_CELL_MAP SCAN_CHAINS_CLK SCAN_CHAINS_RING_CLK SCAN_STRIP
 repair_FILES := flow/repair.tcl
 repair_VARS := PORT_BUFFER_CELL REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN TIE_MAX_FANOUT TIE_GROUP_SPAN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+spares_FILES := flow/spares.tcl
+spares_VARS := SPARE_PREFIX SPARE_PITCH SPARE_CELLS TIE_MAX_FANOUT
 cts_FILES := flow/cts.tcl
 cts_VARS := CTS_HOLD_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SLEW MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 groute_FILES := flow/groute.tcl
@@ -72,7 +74,8 @@ $(eval $(call STAGE_RULE,pdn,scan_swap))
 $(eval $(call STAGE_RULE,place,pdn))
 $(eval $(call STAGE_RULE,scan_stitch,place))
 $(eval $(call STAGE_RULE,repair,scan_stitch))
-$(eval $(call STAGE_RULE,cts,repair))
+$(eval $(call STAGE_RULE,spares,repair))
+$(eval $(call STAGE_RULE,cts,spares))
 $(eval $(call STAGE_RULE,groute,cts))
 $(eval $(call STAGE_RULE,droute,groute))
 $(eval $(call STAGE_RULE,eco,droute))

@@ -14,6 +14,9 @@ INVERTERS = ["sg13g2_inv_*"]
 SCAN_DATA_PIN = "SCD"
 SCAN_ENABLE_PIN = "SCE"
 OUTPUT_PINS = {"Q", "X", "Y"}
+CLOCK_PIN = "CLK"
+TIE_PINS = {"L_LO", "L_HI"}
+SPARE_PREFIX = "spare_"
 MAX_HOPS = 16
 
 
@@ -102,6 +105,10 @@ class Netlist:
             seen.add(net)
             net = self.aliases[net]
         return net
+
+    def tie_nets(self):
+        return {self.resolve(net) for cell, pins in self.instances.values()
+                for pin, net in pins.items() if pin in TIE_PINS}
 
     def is_scan_flop(self, name):
         pins = self.instances[name][1]
@@ -309,6 +316,17 @@ def main():
         loose = [name for name in scan_flops if name not in netlist.on_chain]
         if loose:
             raise ChainError(f"{len(loose)} scan flops lie on no chain, such as {loose[0]}")
+
+        # Every other flop must be a spare: named so, with its clock on a tie cell.
+        ties = netlist.tie_nets()
+        plain = [name for name, (cell, pins) in netlist.instances.items()
+                 if CLOCK_PIN in pins and "D" in pins and name not in scan_flops]
+        spares = [name for name in plain if name.startswith(SPARE_PREFIX)
+                  and netlist.resolve(netlist.instances[name][1][CLOCK_PIN]) in ties]
+        forgotten = [name for name in plain if name not in spares]
+        if forgotten:
+            raise ChainError(f"{len(forgotten)} flops are neither on a chain nor spares, such as {forgotten[0]}")
+        print(f"{len(spares)} spare flops stay out of the chains, with their clocks tied")
 
         # Without a chain file the last chain is taken to be the ring_clk one.
         clocks = ["clk"] * (arguments.chains - 1) + ["ring_clk"]

@@ -44,6 +44,7 @@ include flow/chip_feed.mk
 include flow/rail_stubs.mk
 include flow/power.mk
 include flow/eco_trigger.mk
+include flow/spares.mk
 
 # CHECKS
 SIGNOFF_CORES ?= 4

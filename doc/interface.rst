@@ -24,7 +24,7 @@ Port                    Dir    Clock      Function
 ``rd_data[31:0]``       out    clk        readout word
 ``rd_last``             out    clk        last word of a snapshot (word 6143)
 ``rd_ready``            in     clk        consumer accepts the word
-``trig_pulse``          out    clk        one-cycle pulse when a mask fires
+``trig_pulse``          out    clk        high from a mask firing until an ack
 ``ring_in_data[7:0]``   in     ring_clk   ring byte in
 ``ring_in_frame``       in     ring_clk   high on the first byte of a frame
 ``ring_out_data[7:0]``  out    ring_clk   ring byte out, one cycle after it came in
@@ -163,7 +163,7 @@ The histogram is live, frozen or clearing.
 * **Masks.** Mask ``n`` counts the applied updates of one spectrum with
   ``BIN_LO <= k <= BIN_HI`` and ``ROWS[5:0] <= r <= ROWS[13:8]``. When its
   enable is set and its count passes its threshold (count becomes
-  ``THRESH + 1``), it fires: ``trig_pulse`` is high for one cycle, the
+  ``THRESH + 1``), it fires: ``trig_pulse`` rises, the
   histogram freezes and a readout starts. Masks that pass on the same update
   fire together, and ``STATUS[7:4]`` records them. While frozen or clearing,
   masks neither count nor store a crossing. Counts restart at every spectrum
@@ -176,8 +176,8 @@ The histogram is live, frozen or clearing.
   of which any update was discarded so. Freeze and readout commands that
   arrive in that time wait until it ends. A clear command during a clear is
   ignored. A clear does not change whether the histogram is frozen.
-* **Ack.** The ack command clears the overrun flag and the trigger source.
-  An overrun or a trigger in the same cycle is kept.
+* **Ack.** The ack command clears the overrun flag, the trigger source
+  and ``trig_pulse``. An overrun or a trigger in the same cycle is kept.
 * ``SPECTRA`` counts the spectra whose 512 updates were all applied.
 * **Overrun.** A sample that arrives when its slot in the overlap buffer has
   not yet been read is dropped, and sets the sticky overrun flag. A dropped
@@ -232,6 +232,39 @@ outcome is as follows.
      - Returns the whole 16-bit value from one status image, old or new.
    * - A write and a read of one register in consecutive frames
      - The read returns the written value.
+
+Trigger output
+--------------
+
+``trig_pulse`` rises in the cycle after the update on which a mask fires,
+as it did up to release 1.2. It then stays high until the
+core handles an ack command, and falls in the next cycle, the same cycle in
+which that ack clears ``STATUS[7:4]``. Since a write reaches the core at most
+16 ``ring_clk`` cycles after its byte 3 arrives, ``trig_pulse`` is low at most
+16 ``ring_clk`` cycles and two ``clk`` cycles after the ack's byte 3, unless a
+newer trigger keeps it high. A read of ``CMD_DONE`` that shows the ack
+handled therefore sees ``trig_pulse`` low, with the same exception.
+
+* A trigger is kept by an ack that cannot have seen it. If the ack is
+  handled in the cycle in which ``trig_pulse`` rises for a trigger, or in
+  the cycle before (the cycle of the firing update), ``trig_pulse`` stays
+  high until a later ack, without a low cycle if it was already high.
+* An ack with ``trig_pulse`` low leaves it low.
+* A rearm does not change ``trig_pulse``. If the histogram is rearmed while
+  ``trig_pulse`` is still high and a mask fires again, ``trig_pulse`` stays
+  high, with no second rising edge, and ``STATUS[7:4]`` adds the new
+  source. One ack clears both. A consumer that must see every trigger as
+  an edge acks before it rearms.
+* ``rst_n`` alone, while ``trig_pulse`` is high, takes it low at once, and
+  it stays low after the reset ends until a mask fires again.
+* ``ring_rst_n`` alone leaves ``trig_pulse`` as it is. It stays high
+  through the ring reset and after it, until an ack written after the ring
+  reset ends is handled.
+
+Up to release 1.2, ``trig_pulse`` was high for the one cycle after the
+firing update only. Release 1.3 made it hold until the ack, by a metal-only
+change on the spare cells of the release 1.3 base, so that a consumer on a
+slower clock, ``ring_clk`` included, cannot miss it.
 
 Resets
 ------

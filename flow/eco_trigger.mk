@@ -26,3 +26,44 @@ eco-synth: $(ECO_DESIGN)
 	  RTL_FILES="$(ECO_RTL_FILES)" RTL_SUBMODULES=
 
 .PHONY: eco-sources eco-synth
+
+# ECO STAGES
+# The ECO starts from the base's routed and filled database, and its final stage is the
+# base's own, so that the GDS is merged and filled as the base's is.
+ECO_START := $(BUILD)/fill/psm.odb
+eco_route_FILES := flow/eco_trigger.tcl flow/common.tcl $(TECH_FILE) $(wildcard constraints/*.sdc) $(ECO_START)
+eco_route_VARS := SPARE_PREFIX MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 \
+  GRT_ADJUST_METAL4 GRT_ADJUST_METAL5 LAYOUT_THREADS
+eco_final_FILES := $(final_FILES) flow/common.tcl $(TECH_FILE) $(ECO_BUILD)/route/psm.odb
+eco_final_VARS := LAYOUT_THREADS
+
+define ECO_STAGE_RULE
+$(ECO_BUILD)/$(1)/inputs.sha256: FORCE $$(filter %.odb,$$(eco_$(1)_FILES))
+	@mkdir -p $$(@D)
+	@{ sha256sum $$(eco_$(1)_FILES); echo '$$(foreach name,$$(eco_$(1)_VARS),$$(name)=$$($$(name)))'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ECO_BUILD)/$(1)/psm.odb: $(ECO_BUILD)/$(1)/inputs.sha256
+	@echo "ECO stage $(1)"
+	STAGE_INPUT=$(CURDIR)/$(2) STAGE_OUTPUT=$(CURDIR)/$(ECO_BUILD)/$(1) \
+	  $$(LAYOUT_TOOL) $(CURDIR)/$(3) > $(ECO_BUILD)/$(1)/$(1).log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/$(1)/$(1).log; exit 1; }
+endef
+
+$(eval $(call ECO_STAGE_RULE,route,$(ECO_START),flow/eco_trigger.tcl))
+$(eval $(call ECO_STAGE_RULE,final,$(ECO_BUILD)/route/psm.odb,flow/final.tcl))
+
+eco-layout: $(ECO_BUILD)/final/psm.odb
+
+.PHONY: eco-layout
+
+# VIEWS OF THE ECO'D BLOCK
+# The base's view rules, run on the ECO's results folder. Its final database is built by the
+# ECO stages above, so the base's stage rule for that folder is never run.
+eco-views: $(ECO_BUILD)/final/psm.odb
+	$(MAKE) --no-print-directory views RESULTS=$(ECO_BUILD) -o $(ECO_BUILD)/final/psm.odb
+
+eco-views-commit: eco-views
+	$(MAKE) --no-print-directory views-commit RESULTS=$(ECO_BUILD) -o $(ECO_BUILD)/final/psm.odb
+
+.PHONY: eco-views eco-views-commit

@@ -70,16 +70,4 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into nine chains after the first global placement"
 
 # HAND-OFF VIEWS
-# make views writes them, and make views-commit copies them to views/.
-[[rebuilt]]
-committed = "views/psm.lef"
-built = "$results/views/psm.lef"
-
-[[rebuilt]]
-committed = "views/psm_*.lib"
-built = "$results/views/psm_*.lib"
-
-[[rebuilt]]
-committed = "views/psm_*.sdc"
-built = "$results/views/psm_*.sdc"
-
+# The views in views/ are those of the ECO'd block, so signoff/psm-eco.toml compares them.

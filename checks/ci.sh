@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Continuous integration: the function checks of the sign-off command, the flow through
-# placement with its own checks, equivalence of the placed netlist, the early sign-off, and
-# the flow to GDS with its views and their checks.
+# placement with its own checks, equivalence of the placed netlist, the early sign-off, the
+# flow to GDS with its views and their checks, and the trigger ECO on that layout.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -24,8 +24,14 @@ step() {
 }
 
 # FUNCTION
-step "sign-off configurations" sh -c 'signoff validate signoff/psm.toml && signoff validate signoff/psm-fill.toml'
+step "sign-off configurations" sh -c 'for config in psm psm-fill psm-eco psm-eco-fill; do signoff validate signoff/$config.toml || exit 1; done'
 step "sign-off function checks" signoff run signoff/psm.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci_function
+
+# ECO PATCHES
+# The trigger ECO's patches apply to copies of the frozen RTL and testbench, and the patched
+# RTL passes the patched bench.
+step "ECO patches apply" make eco-sources
+step "patched RTL on the patched bench" signoff run signoff/psm-eco.toml --only lock,design,bench --out build/signoff/ci_eco_bench
 
 # UNIT BENCHES
 step "FFT stage register-file delay lines" make fft-unit
@@ -59,6 +65,14 @@ step "flow results" make check-flow-results
 step "TopMetal2 left to the chip" make check-top-metal2
 step "TopMetal2 check on a bad input" make check-top-metal2-bad
 step "TopMetal1 density budget" make top-metal1-budget
+step "spare cells against the plan" make check-spares
+step "spare check on a bad input" make check-spares-bad
+
+# METAL-ONLY ECO
+step "trigger ECO on the base's spares" make eco-layout
+step "ECO against the frozen base" signoff run signoff/psm-eco.toml --only frozen --out build/signoff/ci_eco_frozen
+step "views of the ECO'd block against its layout" make eco-check-views
+
 step "hand-off views" make views
 step "views against the layout" make check-views
 step "views checks on bad inputs" make check-views-bad

@@ -333,6 +333,39 @@ does at the ports is given in the interface specification.
 In scan mode the synchronizers are bypassed, and the tester drives the
 block's reset flops from the ports.
 
+Trigger output
+--------------
+
+From release 1.3, ``trig_pulse`` stays high from a mask firing until the
+core handles an ack command, where up to release 1.2 it was high for one
+``clk`` cycle. A consumer on a slower clock, ``ring_clk`` included, can
+therefore sample it with a two-flop synchronizer. The exact cycles are in
+the interface specification (Trigger output). The pin, its budget of
+4.4 ns and its place on the east edge are unchanged. The change was made
+in the metals alone, on the spare cells of the release 1.3 base, so the
+base layers of the two are identical.
+
+Spare cells
+-----------
+
+The base layers hold 58 groups of spare cells, one for each 200 um square
+of the core that holds registers, at the register nearest the middle of
+that square's registers. Each group has two inverters, two NAND2, two NOR2,
+an AOI21, an OAI21, a MUX2, an XOR2, a buffer and a flop with reset, with
+three tie-low and one tie-high cells on its inputs. Every register lies
+within 250 um of a complete group (206.9 um at most in release 1.3), and
+``doc/spares.png`` shows where the groups are.
+
+A later metal-only fix finds them by name: each cell is
+``spare_gNN_KINDn`` (for example ``spare_g50_nand1``), its inputs hang on
+the group's tie nets ``spare_gNN_lowN`` and ``spare_gNN_highN``, and its
+output is open. The gates and ties are ``dont_touch``, so the fix clears
+that flag on the cells that it takes. The spare flops have their clock
+tied low and lie in no scan chain. ``flow/eco_trigger.tcl`` is the pattern
+for such a fix: it takes the nearest group whose cells are still tied,
+moves their pins to the new nets, and routes only the touched nets again.
+Release 1.3 used four cells of ``spare_g50``.
+
 Sign-off figures
 ----------------
 

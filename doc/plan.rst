@@ -615,6 +615,11 @@ register to the nearest complete group.
   206 um of a group by Manhattan distance.
 * A fix takes the nearest group whose cells are still tied, disconnects
   their ties, and routes only the touched nets (``flow/eco_trigger.tcl``).
+  The trigger change of release 1.3 takes four cells of one group and
+  touches nine nets: the four that gain or lose a load (the fire term,
+  ``mask_trigger``, ``trig_pulse`` and the ack decode), four new nets
+  between the spares, and the group's tie net. ``signoff/psm-eco.toml``
+  allows no added or removed cell and those nine rerouted nets.
 
 Pins
 ~~~~

@@ -67,3 +67,19 @@ eco-views-commit: eco-views
 	$(MAKE) --no-print-directory views-commit RESULTS=$(ECO_BUILD) -o $(ECO_BUILD)/final/psm.odb
 
 .PHONY: eco-views eco-views-commit
+
+eco-check-views: eco-views
+	$(MAKE) --no-print-directory check-views RESULTS=$(ECO_BUILD) -o $(ECO_BUILD)/final/psm.odb
+
+.PHONY: eco-check-views
+
+# FOUR-STATE RUN AND SCAN OF THE ECO'D BLOCK
+# The patched RTL in the four-state run, where trig_pulse must be known after reset, and the
+# scan chains of the ECO'd netlist, which keep the base's chain file.
+eco-check-xprop: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory check-xprop XPROP_RTL="$(ECO_RTL_FILES)" CHECKS_BUILD=$(ECO_BUILD)/checks
+
+eco-check-scan: $(ECO_BUILD)/final/psm.odb
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_BUILD)/final/psm.v CHECKS_BUILD=$(ECO_BUILD)/checks
+
+.PHONY: eco-check-xprop eco-check-scan

@@ -36,8 +36,8 @@ Mutant   Change                                      Answer
          stuck at 0, reset term included
 20       bit 7 of ``timer`` read as 1 in             killed by ``tests/unit/sweep``
          ``timer + 1 >= interval``
-90       readout ``active`` never falls              no proof since the readout control is
-                                                     gated (below); a listed gap
+90       readout ``active`` never falls              killed by ``tests/unit/readout``; no proof
+                                                     since the readout control is gated (below)
 107      a write to any ``ROWS`` register also       killed by ``tests/unit/ring`` (image bench)
          clears bit 0 of mask 3's threshold
 108      ``interval == 0`` dropped from the          killed by ``tests/unit/sweep``
@@ -47,8 +47,8 @@ Mutant   Change                                      Answer
 Mutants 107 and 21 of this draw are not the mutants of those numbers in the
 release 1.1 tables below.
 
-Unit benches for mutants 19, 20, 107 and 108
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Unit benches for mutants 19, 20, 90, 107 and 108
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each of these changes an output of its own unit, so they are answered with
 unit benches written from the interface rules. A bench drives its unit
@@ -64,6 +64,21 @@ prints ``UNIT PASS`` or ``UNIT FAIL``. Each mutant is kept as a patch in
 * Mutant 20: every sweep interval up to 129 ends after one cycle, and
   longer ones end up to 128 cycles early. The sweep bench measures the pace
   at 29 settings from 1 to 65535, 127 to 130 among them.
+* Mutant 90: ``active`` stays high after the last word, so ``u_gate_control``
+  stays open between readouts and the control and port flops keep loading,
+  while no port moves. The plan gates the readout's clocks between readouts,
+  and the readout bench checks that gating. Its model of the histogram's
+  read side answers each read four cycles after the issue and puts noise on
+  the data bus between reads. The bench runs five full readouts and one that
+  a reset cuts, with ``rd_ready`` always high, high in one cycle of four, or
+  in runs of up to 40 cycles of ready and of stall. It checks every word's
+  order and data, ``rd_last`` on word 6143 alone, the hold under a stall, no
+  ``rd_valid`` in reset or between readouts, and ``rdo_done`` one cycle after
+  the last transfer. From the edge that takes ``rdo_done`` (or the end of a
+  reset) to the next ``rdo_start`` it reads ``active`` and the gate's enable
+  through hierarchical references and expects both low, with ``rd_data``
+  held. On the mutant only that check fails, after each of the five
+  readouts.
 * Mutant 107: bit 153 of the 164-bit configuration image is mask 3's
   ``threshold[0]``, and in the mutant any ``ROWS`` write clears it. The ring
   image bench writes all 19 configuration registers in turn, in a new order
@@ -86,6 +101,7 @@ Bench          rtl/, Verilator    rtl/, four-state   Mutants, errors (Verilator)
 masks          50 ms              167 ms             19: 547
 sweep          936 ms             603 ms             20: 815,394, 108: 81,243
 ring image     85 ms              125 ms             107: 88
+readout        122 ms             142 ms             90: 255
 =============  =================  =================  ================================
 
 The interface only bounds the decay rate ("at most one word every ``SWEEP``
@@ -93,7 +109,7 @@ cycles"). The sweep bench checks that bound on every take, and it also holds
 the sweeper to its exact pace (a request after ``SWEEP`` enabled cycles with
 none pending) and to a stop that discards the partial count. That is tighter
 than the interface, and a design that paced differently within the bound
-would fail it. These four mutants stay on the sign-off command's survivor
+would fail it. These five mutants stay on the sign-off command's survivor
 list, whose mutant check runs only the top-level testbench.
 
 The older ring bench, ``tests/unit/ring/psm_ring_tb.sv``, had modelled
@@ -101,6 +117,65 @@ The older ring bench, ``tests/unit/ring/psm_ring_tb.sv``, had modelled
 with exit status 0, so its failure went unseen. Its model now takes 12 bits,
 it reports a failure with ``$error``, and it passes. It was not in any make
 target before; ``make unit-benches`` runs it now.
+
+Survivors and the locked bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant check runs only the locked top-level
+testbench, so it lists seven survivors (2, 15, 19, 20, 90, 107 and 108)
+whatever the unit benches and proofs show. We read each patch in
+``tests/cases/mutants/`` against the reasoning above to see whether a new run
+of that testbench could kill it at its next unlock. A bench that drives and
+watches only the block's ports cannot kill a mutant proved equivalent at
+those ports, nor one that changes only internal state or power. The RTL ties
+``scan_out`` to 0, so scan shifting does not show internal state either.
+
+=======  ========  ==========================================================
+Mutant   Killable  Reason
+=======  ========  ==========================================================
+2        no        Proved equivalent at the block ports from reset. Only the
+                   FFT's datapath units are boxed, and the proof holds for
+                   any behaviour of a boxed unit.
+15       no        Proved equivalent at the ports, with the bank model. The
+                   extra writes of 0 to word 0 in ``WAIT`` change the banks'
+                   pins and write power, never a stored word.
+19       yes       Mask 3's count never gets a clock, so mask 3 fires at
+                   threshold 0 as before and never at 1 or more. No case of
+                   the generator makes mask 3 fire. A step in which mask 3
+                   alone crosses a threshold of 1 would expect a trigger,
+                   source 1000 in ``STATUS`` and a snapshot, and get none.
+20       yes       For ``SWEEP`` up to 129 the mutant takes a word every
+                   second cycle while its bank is free, above the
+                   interface's bound of one word every ``SWEEP`` cycles
+                   from ``SWEEP`` = 3 on. The locked bench sets ``SWEEP`` =
+                   1 for its decay runs, where both designs agree, and
+                   ``workload`` runs at 8 with checks that hold under any
+                   amount of decay. A run of T cycles at ``SWEEP`` = 100,
+                   with T under 614,400, decays at most T / 100 + 1 words,
+                   so every other hit word must read its exact count, while
+                   the mutant passes the whole histogram in 12,288 cycles
+                   or more.
+90       no        Only ``active`` and the gated clock of the readout's
+                   control and port flops differ, and no port moves. That
+                   rests on the reasoning above, since the proof gave no
+                   answer, and the release 1.1 proof predates the gate.
+107      yes       A ``ROWS`` write clears bit 0 of mask 3's threshold, and
+                   a ring read returns the threshold. The locked bench always
+                   writes mask 3's threshold after the ``ROWS`` registers of
+                   its step, and ``ring_b2b`` writes an even value. Writing
+                   an odd threshold, then any ``ROWS`` register, then reading
+                   the threshold would kill it.
+108      no        Only the cycle of the first decay after a stop made
+                   while the sweeper pauses moves, by at most ``SWEEP``
+                   cycles, and the spacing of decays stays within the
+                   bound. The interface leaves the exact cycle of each
+                   decay open, so a bench that keeps to it cannot tell. The
+                   sweep unit bench kills it only by holding the sweeper to
+                   its exact pace.
+=======  ========  ==========================================================
+
+None of the three extensions was written or run, and the figures for 20 come
+from the patch and the sweep unit bench, not from a run at the ports.
 
 Release 1.1 draw
 ----------------
@@ -265,8 +340,10 @@ reference after a readout. The relation needed is that the mutant's latch
 equals the reference's or ``issued == 6144``, and the hints cannot state
 it, because they name storage by nets and the latch of a library gate has
 none. Taking the gates as enables, and a relation search of 400 s, did not
-close it either. Mutant 90 is therefore neither proved nor shown to differ,
-and it stays a listed gap. ``make mutant-proof-90`` still runs the attempt.
+close it either. Mutant 90 is therefore not proved equivalent at the ports,
+and ``make mutant-proof-90`` still runs the attempt unchanged. The readout
+unit bench kills it (above), through ``active`` and the gate's enable, which
+no port shows.
 
 Each proof shows a piece of redundant logic in the RTL. The RTL is left as
 it is, and the three mutants stay on the sign-off command's survivor list,

@@ -8,19 +8,22 @@ include tools/checks.mk
 endif
 
 # BENCHES
-UNIT_BENCHES := masks sweep ring_image
+UNIT_BENCHES := masks sweep ring_image readout
 UNIT_TOP_masks := psm_masks_tb
 UNIT_TOP_sweep := psm_hist_sweep_tb
 UNIT_TOP_ring_image := psm_ring_image_tb
+UNIT_TOP_readout := psm_readout_tb
 UNIT_LIST_masks := tests/unit/masks/masks.f
 UNIT_LIST_sweep := tests/unit/sweep/sweep.f
 UNIT_LIST_ring_image := tests/unit/ring/ring_image.f
+UNIT_LIST_readout := tests/unit/readout/readout.f
 
 # MUTANTS
 # Survivors of the top-level bench, each with the unit bench that must kill it.
-UNIT_MUTANTS := 19 20 107 108
+UNIT_MUTANTS := 19 20 90 107 108
 UNIT_KILLER_19 := masks
 UNIT_KILLER_20 := sweep
+UNIT_KILLER_90 := readout
 UNIT_KILLER_107 := ring_image
 UNIT_KILLER_108 := sweep
 

@@ -53,28 +53,46 @@ early: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) -j $(SIGNOFF_CORES)
 
 # SIGN-OFF
-# The sign-off command reads the routed block, the GDS and the synthesized netlist twice. The
-# working run takes every check and the kit's density rules on the filled GDS (psm-fill), and
-# may leave only the chip's TopMetal2 rule open. The release run holds the block to the
-# release bars, where nothing may be open. The own checks cover what the command does not
-# measure. SIGNOFF_RECORD=--record renews runs/signoff.csv from the working run.
-SIGNOFF_THREADS ?= 8
+# The sign-off command judges the base and the ECO'd block, two runs each, the base's and the
+# ECO's side by side. The working runs take every check and the kit's density rules on the
+# filled GDS (psm-fill, psm-eco-fill), and may leave only the chip's TopMetal2 rule open. The
+# release runs hold each block to the release bars, where nothing may be open. The own checks
+# cover what the command does not measure. SIGNOFF_RECORD=--record renews runs/signoff.csv from
+# the working runs.
+SIGNOFF_THREADS ?= 7
 SIGNOFF_CONFIG := signoff/$(TOP)-fill.toml
 SIGNOFF_OUT := build/signoff/$(TOP)-fill
 RELEASE_OUT := build/signoff/$(TOP)-release
+ECO_SIGNOFF_OUT := build/signoff/$(TOP)-eco-fill
+ECO_RELEASE_OUT := build/signoff/$(TOP)-eco-release
 SIGNOFF_RECORD ?=
 SIGNOFF_HOLD_MARGIN := 0.05
 
-signoff: synth layout views
+# $(call signoff_pair,working config,working out,release config,release out)
+signoff_pair = status=0; \
+	signoff run $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(2) > $(2).log 2>&1 || status=1; \
+	signoff run $(3) --release -j $(SIGNOFF_THREADS) --out $(4) > $(4).log 2>&1 || status=1; \
+	grep -h "^SIGNOFF" $(2).log $(4).log; exit $$status
+
+signoff-base:
+	@mkdir -p build/signoff
+	@$(call signoff_pair,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),signoff/$(TOP).toml,$(RELEASE_OUT))
+
+signoff-eco:
+	@mkdir -p build/signoff
+	@$(call signoff_pair,signoff/$(TOP)-eco-fill.toml,$(ECO_SIGNOFF_OUT),signoff/$(TOP)-eco.toml,$(ECO_RELEASE_OUT))
+
+signoff: synth layout views eco-synth eco-layout eco-views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
-	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_OUT) || status=1; \
+	$(MAKE) -j 2 --output-sync=target signoff-base signoff-eco || status=1; \
 	$(MAKE) -k checks check-cases mutant-proofs mutant-proofs-bad || status=1; \
 	$(MAKE) -k fft-unit fft-unit-bad unit-benches unit-mutants || status=1; \
 	$(MAKE) eco-hold-gap worst-paths integration-figures || status=1; \
 	$(MAKE) census census-bad CENSUS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
 	$(MAKE) ir-feed check-top-metal2 check-top-metal2-bad top-metal1-budget || status=1; \
 	$(MAKE) check-power check-power-bad check-rail-stubs check-rail-stubs-bad || status=1; \
+	$(MAKE) -k check-spares check-spares-bad eco-check-xprop eco-check-scan eco-check-views || status=1; \
+	$(MAKE) check-power POWER_RUN=$(ECO_SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # The ECO stage's fast hold against sign-off's on the same endpoints, and the hold that
@@ -103,4 +121,4 @@ model:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: all tech synth early signoff eco-hold-gap worst-paths integration-figures check model clean
+.PHONY: all tech synth early signoff signoff-base signoff-eco eco-hold-gap worst-paths integration-figures check model clean

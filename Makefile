@@ -91,7 +91,7 @@ signoff: synth layout views eco-synth eco-layout eco-views
 	$(MAKE) census census-bad CENSUS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
 	$(MAKE) ir-feed check-top-metal2 check-top-metal2-bad top-metal1-budget || status=1; \
 	$(MAKE) check-power check-power-bad check-rail-stubs check-rail-stubs-bad || status=1; \
-	$(MAKE) -k check-spares check-spares-bad eco-check-xprop eco-check-scan eco-check-views || status=1; \
+	$(MAKE) -k check-spares check-spares-bad eco-trigger-tests eco-check-xprop eco-check-scan eco-check-views || status=1; \
 	$(MAKE) check-power POWER_RUN=$(ECO_SIGNOFF_OUT) || status=1; \
 	exit $$status
 

@@ -32,12 +32,13 @@ step "sign-off function checks" signoff run signoff/psm.toml --only "${CI_FUNCTI
 # RTL passes the patched bench.
 step "ECO patches apply" make eco-sources
 step "patched RTL on the patched bench" signoff run signoff/psm-eco.toml --only lock,design,bench --out build/signoff/ci_eco_bench
+step "tests of the held trigger, patched and release 1.2 RTL" make eco-trigger-tests
 
 # UNIT BENCHES
 step "FFT stage register-file delay lines" make fft-unit
 step "FFT stage bench on a bad reference" make fft-unit-bad
 step "unit benches" make unit-benches
-step "unit benches kill mutants 19, 20, 107 and 108" make unit-mutants
+step "unit benches kill mutants 19, 20, 90, 107 and 108" make unit-mutants
 
 # MUTANT PROOFS
 step "proofs of the surviving mutants" make mutant-proofs

@@ -5,7 +5,7 @@
 # base's routed database onto its spare cells.
 ECO_BUILD := build/psm-eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES ?= eco/rtl.patch eco/tb.patch eco/design.patch
+ECO_PATCHES ?= eco/rtl.patch eco/tb.patch
 ECO_BASE ?= $(BUILD)
 ECO_DESIGN := $(ECO_BUILD)/design.json
 
@@ -83,3 +83,31 @@ eco-check-scan: $(ECO_BUILD)/final/psm.odb
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_BUILD)/final/psm.v CHECKS_BUILD=$(ECO_BUILD)/checks
 
 .PHONY: eco-check-xprop eco-check-scan
+
+# TESTS OF THE CHANGE
+# The six tests of the held trigger run on the patched RTL, where each must pass, and on the
+# release 1.2 RTL, where each must fail. The sign-off bench takes twelve runs at most, so they
+# are a second bench of the same top (signoff/psm-eco.toml) and run here too. The unit bench
+# covers the cycles that the ports cannot align: an ack in the cycle of a firing and in the
+# trigger's first cycle.
+ECO_TESTS := trig_ack trig_ack_idle trig_rearm trig_core_reset trig_ring_reset trig_reset_access
+ECO_TEST_BUILD := $(ECO_BUILD)/tests
+eco_bench = $(SIMULATE) --top psm_tb $(SRAM_MODELS) $(CELL_MODELS) $(1) $(ECO_SRC)/tb/psm_tb.sv +test=$(2) +period_ns=9.765625
+
+# $(call eco_expect,label,PASS or FAIL,log,command): the run's last BENCH line must be the one expected.
+eco_expect = mkdir -p $(dir $(3)); $(4) > $(3) 2>&1; \
+	result=$$(grep -o "BENCH [A-Z]*" $(3) | tail -1); \
+	if [ "$$result" = "BENCH $(2)" ]; then echo "$(1): $$result as expected"; \
+	else echo "$(1): expected BENCH $(2), got '$$result'"; tail -5 $(3); exit 1; fi
+
+eco-trigger-tests: $(ECO_DESIGN)
+	@status=0; for test in $(ECO_TESTS); do \
+	  ( $(call eco_expect,$$test on the patched RTL,PASS,$(ECO_TEST_BUILD)/patched/$$test.log,$(call eco_bench,$(ECO_RTL_FILES),$$test)) ) || status=1; \
+	  ( $(call eco_expect,$$test on the release 1.2 RTL,FAIL,$(ECO_TEST_BUILD)/release_1_2/$$test.log,$(call eco_bench,$(RTL_FILES),$$test)) ) || status=1; \
+	done; \
+	( $(call unit_expect,trigger unit bench on the patched RTL,PASS,$(ECO_TEST_BUILD)/unit/patched.log,$(call unit_simulate,psm_trigger_tb,tests/unit/trigger/trigger.f)) ) || status=1; \
+	sed 's#^$(ECO_SRC)/rtl/#rtl/#' tests/unit/trigger/trigger.f > $(ECO_TEST_BUILD)/unit/release_1_2.f; \
+	( $(call unit_expect,trigger unit bench on the release 1.2 RTL,FAIL,$(ECO_TEST_BUILD)/unit/release_1_2.log,$(call unit_simulate,psm_trigger_tb,$(ECO_TEST_BUILD)/unit/release_1_2.f) -DRELEASE_1_2) ) || status=1; \
+	exit $$status
+
+.PHONY: eco-trigger-tests

@@ -46,6 +46,15 @@ synth = "build/psm-eco/synth/psm.v"
 def = "$results/final/psm.def"
 gds = "$results/final/psm.gds"
 
+# TESTS OF THE CHANGE
+# The bench takes twelve runs at most, and the locked list holds twelve, so the six tests of
+# the held trigger run as a second bench of the same top from the patched copy.
+[[extra_bench]]
+top = "psm_tb"
+files = ["build/psm-eco/src/tb/psm_tb.sv"]
+plusargs = ["+test=trig_ack", "+test=trig_ack_idle", "+test=trig_rearm", "+test=trig_core_reset",
+            "+test=trig_ring_reset", "+test=trig_reset_access"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/psm_func.sdc"]

@@ -294,6 +294,24 @@ section, or the check that covers the row.
        the rail carried through the halo to the next strap with a via
        stack.
      - ``make check-rail-stubs``, the sign-off IR check
+   * - 27
+     - ``trig_pulse`` is high for one ``clk`` cycle (9.77 ns). A consumer
+       on ``ring_clk`` (40 ns) samples it on one edge in four at best, so
+       it misses three triggers in four.
+     - medium
+     - ``trig_pulse`` holds until the core handles an ack, and an ack in
+       the trigger's first cycle keeps it, as for the trigger source. Made
+       as a metal-only ECO on the spares of release 1.3.
+     - ``make eco-trigger-tests`` (six bench tests and a unit bench, each
+       failing on release 1.2), the patched bench in ``signoff/psm-eco.toml``
+   * - 28
+     - A spare flop placed after stitching has no scan path, and a check
+       that only traces chains cannot tell it from a functional flop that
+       was never swapped or was cut out of its chain.
+     - low
+     - Spares carry the prefix ``spare_`` and a tied clock. The scan check
+       accepts only such flops off the chains, and fails on any other.
+     - ``make check-scan``, ``make check-scan-bad-unchained``
 
 Recomputed and found to hold: the overlap buffer's slot mapping and start
 window, the decimation-in-time order, the window's wrap and output order,

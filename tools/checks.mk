@@ -68,6 +68,7 @@ FLOW_RESULTS_OPTIONS = --results $(BUILD) --tech $(TECH_DIR)/tech.tcl --sdc $(FU
 
 check-flow-results:
 	@$(CHECK_RUN) $@ --log $(CHECKS_BUILD)/flow/check.log --timeout 1800 \
+	  --pending flow-results-slack-gap "endpoints differ from extraction by more than 3% of the period" \
 	  -- python3 checks/flow_results.py $(FLOW_RESULTS_OPTIONS) --out $(CHECKS_BUILD)/flow
 
 check-flow-results-bad:

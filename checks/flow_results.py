@@ -9,7 +9,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-STAGE_ORDER = ["floorplan", "scan_swap", "pdn", "place", "scan_stitch", "repair", "cts", "groute",
+STAGE_ORDER = ["floorplan", "scan_swap", "pdn", "place", "scan_stitch", "repair", "spares", "cts", "groute",
                "droute", "eco", "fill", "final"]
 
 # Each margin of the technology set-up is met by the last stage that repairs against it.

@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--require", action="append", default=[], help="a file that must exist first")
     parser.add_argument("--expect-fail", metavar="PATTERN",
                         help="pass only if the check fails with a reason that matches PATTERN")
+    parser.add_argument("--pending", nargs=2, metavar=("KEY", "PATTERN"),
+                        help="a miss listed under KEY in signoff/pending, whose reason matches PATTERN, is open")
     words = sys.argv[1:]
     split = words.index("--") if "--" in words else len(words)
     arguments = parser.parse_args(words[:split])
@@ -60,6 +62,20 @@ def main():
         else:
             passed, reason = verdict_of(text, status)
         reason = f"{reason} ({time.monotonic() - start:.0f} s, log {log})".strip()
+
+    # A listed miss stays open, as the sign-off command keeps its pending rows: it is still run
+    # and printed, another failure of the same check fails, and a row that nothing fails under
+    # must be removed.
+    if arguments.pending:
+        key, pattern = arguments.pending
+        rows = [line.split(None, 1) for line in Path("signoff/pending").read_text().splitlines() if line.strip()]
+        listed = any(row[0] == key for row in rows)
+        if passed and listed:
+            print(f"{arguments.name}: FAIL the check passes but {key} is still listed in signoff/pending: {reason}")
+            return 1
+        if not passed and listed and re.search(pattern, reason):
+            print(f"{arguments.name}: OPEN {reason}; listed in signoff/pending as {key}")
+            return 0
 
     if arguments.expect_fail is None:
         print(f"{arguments.name}: {'PASS' if passed else 'FAIL'} {reason}")

@@ -2,7 +2,7 @@ Integrating the persistence spectrum monitor
 ============================================
 
 ``psm`` is delivered as a hard block on IHP SG13G2. It is laid out flat, with
-36,270 placed cells and ten SRAM macros, on one supply (``VDD`` and
+36,865 placed cells (928 of them spares and their ties) and ten SRAM macros, on one supply (``VDD`` and
 ``VSS``). The core runs on ``clk`` at 102.4 MHz and the register ring on
 ``ring_clk`` at 25 MHz. What the block does at its ports and registers is
 given in the interface specification. These notes give what the chip needs
@@ -369,7 +369,14 @@ Release 1.3 used four cells of ``spare_g50``.
 Sign-off figures
 ----------------
 
-The views of release 1.2 come from the routed database of its release run
+The views in ``views/`` now come from the ECO'd block of release 1.3, which
+is not yet signed off at release bars. Its working run with the density
+rules passed every check but TM2.c and the record of its figures
+(``runs/eco-trigger.rst``), with setup +1.056 ns, hold +0.052 ns in both
+modes, power 54.39 mW (66.10 mW with the SRAM selects priced as wired) and
+0.070% of IR drop at the pins. The table below is that of release 1.2.
+
+The views of release 1.2 came from the routed database of its release run
 (``runs/release-1.2.rst``). The block is signed off at release bars: ``signoff/psm.toml
 --release`` ended ``SIGNOFF PASS``. The density rules, run on the same GDS
 by ``signoff/psm-fill.toml``, all pass but TM2.c, which is the chip's to

@@ -610,9 +610,10 @@ register to the nearest complete group.
   median of its registers. That puts every group in a row of its unit's
   standard cells, never in a macro halo, and gives the east and west edge
   logic groups of their own.
-* On the release 1.2 placement this gives 58 groups, 928 cells (696 spares
-  and 232 ties), 2.6% of the placed cells, with every register within
-  206 um of a group by Manhattan distance.
+* On the placement of release 1.3 this gives 58 groups, 928 cells (696
+  spares and 232 ties), 2.5% of the 36,865 placed cells, with every register
+  within 206.9 um of a complete group by Manhattan distance
+  (``make check-spares``).
 * A fix takes the nearest group whose cells are still tied, disconnects
   their ties, and routes only the touched nets (``flow/eco_trigger.tcl``).
   The trigger change of release 1.3 takes four cells of one group and

@@ -44,3 +44,5 @@ int-full psm-fill on the 1a7e561 layout,2026-12-24,1a7e561,sign-off,1.133,0.000,
 psm-record psm --record,2026-12-24,a6407f3,sign-off,1.133,0.000,0.061,0,0,622847
 release-1.2 psm-fill,2026-12-24,97873b4,sign-off,1.133,0.000,0.061,0,1,622847
 release-1.2 psm --release,2026-12-24,97873b4,sign-off,1.133,0.000,0.061,0,0,622847
+spares-1.3 psm-fill,2026-12-24,b85d02a,sign-off,1.056,0.000,0.052,0,1,631418
+eco-trigger-1.3 psm-eco-fill,2026-12-24,b85d02a,sign-off,1.056,0.000,0.052,0,1,631418

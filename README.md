@@ -8,7 +8,8 @@ frequency domain. Each bin is mapped to one of 48 amplitude rows, and an
 once per spectrum and decayed over time. Four density masks freeze the
 histogram and pulse a trigger, and the frozen snapshot streams out on a
 32-bit valid/ready port. Settings arrive over the chip's register ring. The
-block is flat, with 35,995 placed cells and ten SRAM macros.
+block is flat, with 36,923 placed cells (928 of them spare cells and their
+ties) and ten SRAM macros.
 
 ![Routed block](doc/layout.png)
 
@@ -20,6 +21,48 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
+
+**Release 1.3 is under way and not released.** It adds spare cells to the
+base layers and makes the first metal-only ECO on them: `trig_pulse` now
+holds from a mask firing until the ack command
+([doc/interface.rst](doc/interface.rst), Trigger output). What has landed:
+
+- 58 groups of spare cells (two inverters, two NAND2, two NOR2, AOI21,
+  OAI21, MUX2, XOR2, a buffer and a flop with reset, inputs tied), placed
+  after the first legalized placement, one in each 200 um square that holds
+  registers (`flow/spares.tcl`, doc/plan.rst, Spare cells). Every register
+  is within 206.9 um of a complete group, against 250 um allowed
+  (`make check-spares`, picture [doc/spares.png](doc/spares.png)). The scan
+  check tells spare flops from forgotten ones.
+- The ECO (`flow/eco_trigger.tcl`, [runs/eco-trigger.rst](runs/eco-trigger.rst))
+  on the base's routed database: four cells of one spare group, nine nets
+  routed again, no cell added, removed, resized or moved
+  (`signoff/psm-eco.toml`, `[frozen]`). The RTL and test changes are
+  patches in `eco/`, applied to copies; `rtl/`, `tb/psm_tb.sv` and the case
+  files are as in release 1.2, and `signoff lock` passes.
+- Mutant 90 is killed by a readout unit bench (`make unit-mutants`).
+
+Release 1.3 is not signed off. The working runs with the density rules, on
+layouts of this flow ([runs/eco-trigger.rst](runs/eco-trigger.rst)), gave:
+
+| Configuration | Verdict | Open or failed |
+|---|---|---|
+| base with spares, `signoff/psm-fill.toml` | `SIGNOFF OPEN`, 30 passed | TM2.c only |
+| ECO'd block, `signoff/psm-eco-fill.toml` | `SIGNOFF FAIL`, 30 passed | TM2.c; `record`, for want of rows, since written by `--record --only` |
+
+Both blocks hold setup +1.056 ns, hold +0.052 ns in both modes, 36,865
+placed cells and 54.39 mW (66.10 mW with the SRAM edges priced as wired).
+The ECO'd block has no cell added, removed, resized or moved and nine nets
+routed again, and its new path from the ack decode to `trig_pulse` has
++7.72 ns of setup at slow and +0.34 ns of hold at fast. Not done yet: the
+release runs (`--release`) of both configurations, the clean-checkout
+`make signoff` that rebuilds base and ECO (now written to run both pairs
+side by side), and `runs/release-1.3.rst`. One own check misses: the
+global-route slack gap of the flow results is 0.404 ns against 0.293 ns at
+three outputs of FFT rotator 8, next to a spare group
+(`signoff/pending`, `flow-results-slack-gap`). The views in `views/` and
+the layout picture are those of the ECO'd block.
+
 
 **Release 1.2 is commit `97873b4`** (tag `release-1.2`). From a clean
 checkout of that commit with an empty build folder, one `make signoff`
@@ -73,15 +116,23 @@ make `REF` signed (review row 16), and changed for power in release 1.2
 
 Open points, each written up in its record:
 
+- Release 1.3: the release runs, the clean-checkout run and its record, as
+  above, and the global-route slack gap (`flow-results-slack-gap`).
+- Sign-off hold in release 1.3 is 0.052 ns, 2 ps above the 0.05 ns kept at
+  sign-off.
+- The six tests of the held trigger run as a second bench, which the
+  sign-off bench check does not count, since the bench takes twelve runs
+  at most (`make eco-trigger-tests` runs them).
+
 - TM2.c, as above: the chip's TopMetal2 straps and fill must bring the layer
   to 25% over the block (the assumed chip grid gives 29.7%).
 - The sign-off power figure (54.96 mW) understates the SRAM accesses; the
   corrected figure rests on `flow/sram_power.py` and the macro's Liberty.
   The IR drop is computed at the sign-off power.
-- Mutant 90 (readout `active` never falling) has no proof and no bench that
-  kills it; the reasoning that no port moves is written up in
-  runs/verification.rst. The sign-off command lists seven survivors (2, 15,
-  19, 20, 90, 107, 108) and passes its bars with 26 of 30, no margin.
+- The sign-off command lists seven survivors (2, 15, 19, 20, 90, 107, 108)
+  and passes its bars with 26 of 30, no margin. Unit benches kill 19, 20,
+  90, 107 and 108, and 2 and 15 are proved equivalent at the ports
+  (runs/verification.rst).
 - The sweep unit bench holds the sweeper to its exact pace, which the
   interface leaves open.
 - The throughput figure is exact but shows no margin: with the regular strobe
@@ -98,7 +149,9 @@ Open points, each written up in its record:
 
 ## Targets and results
 
-All figures come from the release 1.2 run (`make signoff` on commit
+The table is that of release 1.2, the last release signed off; the release
+1.3 figures so far are above and in runs/eco-trigger.rst. All figures come
+from the release 1.2 run (`make signoff` on commit
 `97873b4`, sign-off folders `build/signoff/psm-fill` and
 `build/signoff/psm-release`), where a row names an own check it ran in the
 same call.
@@ -132,15 +185,18 @@ same call.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, run by CI: both sign-off configurations validated, the function checks of the sign-off command (lock, design, bench, mutants, coverage), the unit benches and their mutants, the mutant proofs with their bad inputs, synthesis, the flow through legalized placement with its own checks and the rail stub check, equivalence of the placed netlist with the RTL (through the synthesized netlist) and on a bad netlist, the early sign-off on the placed DEF, and the flow on to the filled GDS with the flow results, the TopMetal2 check, the views, their check and the cell census |
+| `make check` | the test command, run by CI: the four sign-off configurations validated, the function checks of the sign-off command (lock, design, bench, mutants, coverage), the unit benches and their mutants, the mutant proofs with their bad inputs, synthesis, the flow through legalized placement with its own checks and the rail stub check, equivalence of the placed netlist with the RTL (through the synthesized netlist) and on a bad netlist, the early sign-off on the placed DEF, and the flow on to the filled GDS with the flow results, the TopMetal2 check, the spare check, the trigger ECO on that layout with its frozen comparison and its views' check, the views, their check and the cell census; before the flow, the ECO patches applied, the patched bench and the tests of the held trigger |
 | `make synth` | technology set-up and synthesis into `build/psm/synth/` |
 | `make layout` | floorplan to routed block, post-route ECO, filler cells, GDS and metal and active fill, one database a stage under `build/psm/<stage>/` |
 | `make views` | hand-off views in `build/psm/views/`: GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC; `make views-commit` copies the text views to `views/` |
-| `make signoff` | everything from a clean checkout to GDS and views, the sign-off command as a working run with the density rules (`signoff/psm-fill.toml`) and as a release run (`signoff/psm.toml --release`), the own checks, the mutant proofs, the ECO hold gap, the worst paths, the census, the IR drop at the chip feed, the TopMetal2 check, the TopMetal1 budget, the corrected power and the rail stubs; it fails unless the release run passes and the working run leaves only TM2.c open (`SIGNOFF_RECORD=--record` renews the `psm-fill` rows of `runs/signoff.csv`) |
+| `make signoff` | everything from a clean checkout to GDS and views, base and ECO, the sign-off command as a working run with the density rules (`signoff/psm-fill.toml`, `signoff/psm-eco-fill.toml`) and as a release run (`signoff/psm.toml`, `signoff/psm-eco.toml`, `--release`), the base's pair beside the ECO's, the own checks, the mutant proofs, the ECO hold gap, the worst paths, the census, the IR drop at the chip feed, the TopMetal2 check, the TopMetal1 budget, the corrected power and the rail stubs; it fails unless the release run passes and the working run leaves only TM2.c open (`SIGNOFF_RECORD=--record` renews the `psm-fill` rows of `runs/signoff.csv`) |
 | `make checks` | the own checks: four-state simulation, scan shift through every chain, flow correlation results, clock targets, views against the layout |
 | `make census` | placed cells by kind and synthesized cells by unit |
+| `make eco-sources`, `make eco-synth`, `make eco-layout`, `make eco-views` | the trigger ECO: patched copies of the RTL and bench under `build/psm-eco/src/`, their synthesis, the ECO on the base's routed database and its final stage, and its views (`make eco-views-commit` copies them to `views/`) |
+| `make eco-trigger-tests` | the six tests of the held trigger and its unit bench, passing on the patched RTL and failing on the release 1.2 RTL |
+| `make check-spares` | spares by kind and group and the largest register-to-group distance against the plan (`check-spares-bad` drops a group near the east edge and must fail); `doc/spares.png` |
 | `make mutant-proofs` | proofs from reset that the surviving mutants 2 and 15 change nothing at the ports, with the FFT boxed (`make mutant-proofs-bad` must find a difference at the readout scope and at the block ports) |
-| `make fft-unit`, `make unit-benches`, `make unit-mutants` | unit benches of the register-file FFT stage, the masks, the sweeper and the ring, and the check that each kills its mutant |
+| `make fft-unit`, `make unit-benches`, `make unit-mutants` | unit benches of the register-file FFT stage, the masks, the sweeper, the ring and the readout, and the check that each kills its mutant |
 | `make check-power` | the sign-off power with the SRAM clock edges priced as the netlist wires the selects, held to 70 mW |
 | `make check-rail-stubs` | no Metal1 rail fed from one end over half a strap pitch |
 | `make top-metal1-budget` | the block's TopMetal1 density and what limits it |

@@ -112,9 +112,10 @@ layout script), side by side at seven threads each:
   ``SIGNOFF OPEN``, 30 passed, only TM2.c open (DRC 1,953 s with density).
 * ``signoff run signoff/psm-eco-fill.toml`` on the ECO'd block:
   ``SIGNOFF FAIL``, 30 passed, TM2.c open, and ``record`` failed because
-  ``runs/signoff.csv`` had no ``psm-eco-fill`` rows yet. Those rows were
-  then written by ``--record --only`` on the same layout (the checks that
-  give the recorded figures). Every other check passed, ``frozen`` and the
+  ``runs/signoff.csv`` had no ``psm-eco-fill`` rows yet. The rows of all four configurations (``psm``,
+  ``psm-fill``, ``psm-eco``, ``psm-eco-fill``) were then renewed by
+  ``--record --only bench,size,placement,routing,slack,power,exceptions,constrained``
+  on the same two layouts, each ``SIGNOFF PARTIAL`` with 8 passed. Every other check passed, ``frozen`` and the
   goals included (DRC 2,291 s).
 
 ::

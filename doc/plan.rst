@@ -779,8 +779,9 @@ Where the flops behind a gate have an asynchronous reset, the gate also
 opens while that reset is asserted, so that they take their reset values
 from any start state. The sweep lane of the histogram pipe holds its keys
 and data when no sweep operation is in it, and every use of them is
-qualified by its stage's valid bit. Between readouts ``rd_data`` holds the
-last word of the previous snapshot (0 after a reset).
+qualified by its stage's valid bit. Between readouts ``rd_data`` holds a
+word of the previous snapshot, word 6136, which the readout buffer's slot 0
+keeps (0 after a reset). The readout unit bench checks only that it holds.
 
 The histogram banks and the overlap buffer drive ``A_REN`` and ``B_WEN``
 from their port enables, held low in ``scan_mode`` as the memory enables

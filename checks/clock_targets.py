@@ -71,6 +71,8 @@ def read_targets(plan):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--results", default="build/psm")
+    parser.add_argument("--routed", default="", help="results folder of the routed block, if not --results "
+                        "(a metal-only ECO, whose clock tree is the base's)")
     parser.add_argument("--tech", default="build/psm/tech/tech.tcl")
     parser.add_argument("--plan", help="document with the targets; default: the specification named in design.json")
     parser.add_argument("--out", default="build/checks/clock")
@@ -83,8 +85,9 @@ def main():
     results = Path(arguments.results)
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
+    routed = Path(arguments.routed) if arguments.routed else results
     stages = [("clock tree", results / "cts" / "psm.odb", None),
-              ("routed", results / "final" / "psm.odb", results / "final" / "psm.spef")]
+              ("routed", routed / "final" / "psm.odb", routed / "final" / "psm.spef")]
     plan = Path(arguments.plan) if arguments.plan else Path(json.loads(Path("design.json").read_text())["spec"])
     script = Path(__file__).with_name("clock_targets.tcl").resolve()
 

@@ -34,24 +34,33 @@ def sha256_of(path):
 
 
 # SAME RUN
-def check_same_run(results):
+def stage_chain(results, eco):
+    """The stage folders in build order. A metal-only ECO's route and final stages follow the
+    base's fill stage, and its final database is the one measured."""
+    chain = [results / stage for stage in STAGE_ORDER]
+    if eco:
+        chain = chain[:STAGE_ORDER.index("fill") + 1] + [eco / "route", eco / "final"]
+    return chain
+
+
+def check_same_run(chain):
     """Every stage must have been built from the database that the stage before it holds now."""
-    for previous, stage in zip(STAGE_ORDER, STAGE_ORDER[1:]):
-        record = results / stage / "inputs.sha256"
-        database = results / previous / "psm.odb"
+    for previous, stage in zip(chain, chain[1:]):
+        record = stage / "inputs.sha256"
+        database = previous / "psm.odb"
         if not record.is_file():
-            raise CheckError(f"stage {stage} has no input record {record}")
+            raise CheckError(f"stage {stage.name} has no input record {record}")
         if not database.is_file():
-            raise CheckError(f"stage {previous} has no database {database}")
+            raise CheckError(f"stage {previous.name} has no database {database}")
         recorded = None
         for line in record.read_text().splitlines():
             fields = line.split()
-            if len(fields) == 2 and fields[1].endswith(f"/{previous}/psm.odb"):
+            if len(fields) == 2 and fields[1].endswith(f"/{previous.name}/psm.odb"):
                 recorded = fields[0]
         if recorded is None:
-            raise CheckError(f"{record} does not record the database of stage {previous}")
+            raise CheckError(f"{record} does not record the database of stage {previous.name}")
         if recorded != sha256_of(database):
-            raise CheckError(f"stage {stage} was built from another {previous} database than the one now in place")
+            raise CheckError(f"stage {stage} was built from another {previous.name} database than the one now in place")
 
 
 # STAGE MARGINS
@@ -65,7 +74,7 @@ def read_margins(tech_tcl):
 
 
 def stage_slack(results, stage):
-    log = results / stage / f"{stage}.log"
+    log = results / stage / f"{Path(stage).name}.log"
     if not log.is_file():
         raise CheckError(f"stage {stage} has no report {log}")
     values = re.findall(r"^worst slack max (\S+)$", log.read_text(errors="replace"), re.M)
@@ -124,32 +133,41 @@ def main():
     parser.add_argument("--tool", required=True, help="command that runs an OpenROAD Tcl script")
     parser.add_argument("--sdc", default="constraints/psm_func.sdc")
     parser.add_argument("--rc-override", default="", help="Tcl file that redefines set_layer_values")
+    parser.add_argument("--eco", default="", help="results folder of a metal-only ECO on the base in --results")
     parser.add_argument("--endpoints", type=int, default=200)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=float, default=1500)
     arguments = parser.parse_args()
 
     results = Path(arguments.results)
+    eco = Path(arguments.eco) if arguments.eco else None
+    chain = stage_chain(results, eco)
+    margin_stages = list(MARGIN_STAGES)
+    if eco:
+        # The ECO's route stage repairs nothing; it is held to the post-route margin.
+        margin_stages.append(("metal-only ECO", "eco", str(eco.resolve() / "route")))
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     failures = []
     try:
         if not Path(arguments.tech).is_file():
             raise CheckError(f"no technology set-up {arguments.tech}")
-        for _, _, stage in MARGIN_STAGES + [("sign-off", "final", "final")]:
+        for _, _, stage in margin_stages:
             if not (results / stage / "psm.odb").is_file():
                 raise CheckError(f"stage {stage} has no database {results / stage / 'psm.odb'}")
-        check_same_run(results)
+        if not (chain[-1] / "psm.odb").is_file():
+            raise CheckError(f"the final stage has no database {chain[-1] / 'psm.odb'}")
+        check_same_run(chain)
         print("same run: every stage database was built from the one before it")
 
         # STAGE MARGINS
         margins = read_margins(arguments.tech)
-        for label, key, stage in MARGIN_STAGES:
+        for label, key, stage in margin_stages:
             if key not in margins:
                 raise CheckError(f"the technology set-up states no setup margin for {key}")
             slack = stage_slack(results, stage)
             state = "met" if slack >= margins[key] else "MISSED"
-            print(f"margin {label:13s} stage {stage:7s} worst setup slack {slack:7.3f} ns, margin {margins[key]:.3f} ns: {state}")
+            print(f"margin {label:14s} stage {Path(stage).name:7s} worst setup slack {slack:7.3f} ns, margin {margins[key]:.3f} ns: {state}")
             if slack < margins[key]:
                 failures.append(f"{label} slack {slack:.3f} ns is under its margin {margins[key]:.3f} ns")
 
@@ -157,7 +175,7 @@ def main():
         environment = dict(os.environ, TECH_TCL=str(Path(arguments.tech).resolve()),
                            CHECK_THREADS=str(arguments.threads), CHECK_OUTPUT=str(out.resolve()),
                            ENDPOINT_COUNT=str(arguments.endpoints),
-                           FINAL_DB=str((results / "final" / "psm.odb").resolve()),
+                           FINAL_DB=str((chain[-1] / "psm.odb").resolve()),
                            SDC_FILE=str(Path(arguments.sdc).resolve()),
                            RC_OVERRIDE=str(Path(arguments.rc_override).resolve()) if arguments.rc_override else "")
         outputs = ("extracted.spef", "endpoints.tsv", "signoff_slack.txt", "clock_nets.txt")

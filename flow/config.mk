@@ -66,8 +66,15 @@ export CTS_MAX_SKEW = 0.15
 export CTS_MAX_SLEW = 0.12
 
 # GLOBAL ROUTE
-export GRT_ADJUST_METAL2 = 0.65
-export GRT_ADJUST_METAL3 = 0.5
+# The share of tracks that global routing holds back on each layer. With 0.65 on Metal2 and
+# 0.5 on Metal3, the first routes overflowed 9,758 tracks in the FFT logic south-west of the
+# 256-deep delay line, and rip-up sent nets there far round: one 4-pin net of rotator 8 had
+# 1,250 um of guides where detailed routing drew about a fifth of that. Its estimate then read
+# 0.4 ns of setup that extraction did not, and 3 of the 200 worst endpoints fell outside the
+# 3% slack correlation. With 0.4 and 0.25 the same netlist routed globally with no overflow,
+# detailed routing stayed at 0 violations, and the largest gap was 0.177 ns (runs/layout.rst).
+export GRT_ADJUST_METAL2 = 0.4
+export GRT_ADJUST_METAL3 = 0.25
 export GRT_ADJUST_METAL4 = 0.15
 export GRT_ADJUST_METAL5 = 0.15
 

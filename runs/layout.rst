@@ -472,3 +472,44 @@ hold buffers there, which the ECO stage covers), 36,270 placed cells, and a
 full sign-off run passed every check but ``drc`` (the density rules, not
 yet filled), ``rebuilt`` (views not yet committed) and ``record``: setup
 +1.162 ns, hold +0.058 ns, 83.22 mW, DRC with the density rules 1,957 s.
+
+Global-route slack correlation, release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the spare cells in the base, ``make check-flow-results`` found 3 of the
+200 worst setup endpoints outside the 3% slack correlation (0.293 ns), all at
+the outputs of FFT rotator 8: global route read ``out_im[11]`` at +0.871 ns and
+extraction at +1.275 ns. Release 1.2 had 0.258 ns, on the same placement up to
+the repair stage.
+
+The path runs between two groups of the rotator's cells, one in the channel
+between the 128- and 256-deep delay lines (y 617 to 756 um) and one below the
+256-deep delay line, so its nets go round that SRAM's east end. One of them,
+``net28230`` (4 pins), had 1,250 um of global-route guides, out to x = 785 um
+and back, and was estimated at 0.212 pF; extraction gave 0.153 pF. The global
+router's first routes overflowed 9,758 tracks on 4,226 gcell edges, most in
+the FFT logic south-west of that SRAM, and its rip-up sent such nets far
+round, where detailed routing, which had the tracks, drew them short. The
+estimate then priced wires that were never drawn.
+
+Three runs of ``make layout`` from the same netlist (8 threads), each judged
+by ``checks/flow_results.py``:
+
+===============================  =========  ========  ===========  ============
+Run                              Outside    Largest   Capacitance  Final setup
+===============================  =========  ========  ===========  ============
+base (Metal2 0.65, Metal3 0.5)   3          -0.404    -0.57%       +1.07
+long nets buffered at 200 um     5          -0.383    -1.85%       +0.92
+Metal2 0.5, Metal3 0.35          1          -0.305    -0.14%       +1.15
+Metal2 0.4, Metal3 0.25          0          -0.177    -0.68%       +1.15
+===============================  =========  ========  ===========  ============
+
+Gaps and slacks are in ns; the last column is the final stage's own setup
+slack on extracted wires, both corners loaded. Buffering long nets (``repair_design -max_wire_length``, not
+kept) added buffers on 1,812 nets and cost 0.15 ns of setup without closing
+the gap. With 0.4 on Metal2 and 0.25 on Metal3 (Metal4 and Metal5 stay at
+0.15), global route ended with no overflow (the base had one edge left),
+detailed routing ended with 0 violations and the antenna check with none, and
+the flow results passed. That setting is in ``flow/config.mk``, and the base
+and the ECO were laid out again with it; ``make check-flow-results`` and
+``make eco-check-flow-results`` both pass with the figures of the last row.

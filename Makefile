@@ -92,6 +92,7 @@ signoff: synth layout views eco-synth eco-layout eco-views
 	$(MAKE) ir-feed check-top-metal2 check-top-metal2-bad top-metal1-budget || status=1; \
 	$(MAKE) check-power check-power-bad check-rail-stubs check-rail-stubs-bad || status=1; \
 	$(MAKE) -k check-spares check-spares-bad eco-trigger-tests eco-check-xprop eco-check-scan eco-check-views || status=1; \
+	$(MAKE) -k eco-check-flow-results eco-check-flow-results-bad eco-check-clock-targets eco-census eco-ir-feed || status=1; \
 	$(MAKE) check-power POWER_RUN=$(ECO_SIGNOFF_OUT) || status=1; \
 	exit $$status
 
@@ -100,9 +101,11 @@ signoff: synth layout views eco-synth eco-layout eco-views
 eco-hold-gap:
 	python3 flow/eco_gap.py --stage $(BUILD)/eco --signoff $(SIGNOFF_OUT) --margin $(SIGNOFF_HOLD_MARGIN)
 
-# Outline, pins, supply straps and clock insertion delays of the views, for the integration notes.
+# Outline, pins, supply straps and clock insertion delays of the shipped views (the ECO'd
+# block's), for the integration notes.
 integration-figures:
-	python3 flow/integration_figures.py --def $(BUILD)/final/psm.def --libs $(MODEL_VIEWS)
+	python3 flow/integration_figures.py --def $(ECO_BUILD)/final/psm.def \
+	  --libs $(patsubst $(VIEWS_DIR)/%,$(ECO_BUILD)/views/%,$(MODEL_VIEWS))
 
 # The five worst setup paths of the functional mode at the slow corner, and the five worst
 # hold paths of each mode at the fast corner, from sign-off's reports.

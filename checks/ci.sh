@@ -72,6 +72,8 @@ step "spare check on a bad input" make check-spares-bad
 # METAL-ONLY ECO
 step "trigger ECO on the base's spares" make eco-layout
 step "ECO against the frozen base" signoff run signoff/psm-eco.toml --only frozen --out build/signoff/ci_eco_frozen
+step "flow results of the ECO'd block" make eco-check-flow-results
+step "flow results of the ECO'd block on a broken stage chain" make eco-check-flow-results-bad
 step "views of the ECO'd block against its layout" make eco-check-views
 
 step "hand-off views" make views

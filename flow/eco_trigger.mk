@@ -59,17 +59,28 @@ eco-layout: $(ECO_BUILD)/final/psm.odb
 
 # VIEWS OF THE ECO'D BLOCK
 # The base's view rules, run on the ECO's results folder. Its final database is built by the
-# ECO stages above, so the base's stage rule for that folder is never run.
+# ECO stages above. It is named to the view rules by its absolute path, which no stage rule
+# builds, so that the views follow its date and the base's stages are never run in that folder.
+ECO_VIEWS = $(MAKE) --no-print-directory $(1) RESULTS=$(ECO_BUILD) VIEWS_INPUT=$(CURDIR)/$(ECO_BUILD)/final/psm.odb
+
 eco-views: $(ECO_BUILD)/final/psm.odb
-	$(MAKE) --no-print-directory views RESULTS=$(ECO_BUILD) -o $(ECO_BUILD)/final/psm.odb
+	$(call ECO_VIEWS,views)
 
 eco-views-commit: eco-views
-	$(MAKE) --no-print-directory views-commit RESULTS=$(ECO_BUILD) -o $(ECO_BUILD)/final/psm.odb
+	$(call ECO_VIEWS,views-commit)
 
 .PHONY: eco-views eco-views-commit
 
+# The layout picture of the shipped block, drawn from the ECO's final DEF as flow/stages.mk
+# draws the base's.
+eco-picture: $(ECO_BUILD)/final/psm.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$(ECO_BUILD)/final/psm.def PICTURE=$(CURDIR)/doc/layout.png \
+	  openroad -no_init -exit flow/picture.tcl > $(ECO_BUILD)/final/picture.log 2>&1
+
+.PHONY: eco-picture
+
 eco-check-views: eco-views
-	$(MAKE) --no-print-directory check-views RESULTS=$(ECO_BUILD) -o $(ECO_BUILD)/final/psm.odb
+	$(call ECO_VIEWS,check-views)
 
 .PHONY: eco-check-views
 
@@ -83,6 +94,49 @@ eco-check-scan: $(ECO_BUILD)/final/psm.odb
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_BUILD)/final/psm.v CHECKS_BUILD=$(ECO_BUILD)/checks
 
 .PHONY: eco-check-xprop eco-check-scan
+
+# OWN CHECKS ON THE ECO'D DATABASE
+# The flow results follow the base's stages up to its fill stage and then the ECO's route and
+# final stages, and measure the ECO's final database. The clock targets take the base's tree,
+# which the ECO keeps, and the ECO's routed block. The census counts the base's stages with the
+# ECO's final database last, through a folder of links. The IR drop at the chip feed is the
+# sign-off power check of the ECO'd block fed where the chip's straps cross its TopMetal1.
+ECO_CENSUS_STAGES := $(ECO_BUILD)/census_stages
+
+eco-check-flow-results: $(ECO_BUILD)/final/psm.odb
+	$(MAKE) --no-print-directory check-flow-results FLOW_RESULTS_ECO=$(ECO_BUILD) CHECKS_BUILD=$(ECO_BUILD)/checks
+
+# Its bad input: a copy of the ECO's stages whose route stage records another fill database
+# than the base's must break the chain.
+ECO_BAD_CHAIN := $(ECO_BUILD)/checks/flow_bad_chain
+
+eco-check-flow-results-bad: $(ECO_BUILD)/final/psm.odb
+	rm -rf $(ECO_BAD_CHAIN)
+	mkdir -p $(ECO_BAD_CHAIN)/route $(ECO_BAD_CHAIN)/final
+	ln -s $(CURDIR)/$(ECO_BUILD)/route/psm.odb $(CURDIR)/$(ECO_BUILD)/route/route.log $(ECO_BAD_CHAIN)/route/
+	ln -s $(CURDIR)/$(ECO_BUILD)/final/psm.odb $(ECO_BAD_CHAIN)/final/
+	cp $(ECO_BUILD)/final/inputs.sha256 $(ECO_BAD_CHAIN)/final/
+	sed 's#^[0-9a-f]*\(  .*/fill/psm\.odb\)$$#0000000000000000000000000000000000000000000000000000000000000000\1#' \
+	  $(ECO_BUILD)/route/inputs.sha256 > $(ECO_BAD_CHAIN)/route/inputs.sha256
+	@$(CHECK_RUN) $@ --log $(ECO_BAD_CHAIN)/check.log --timeout 600 \
+	  --expect-fail "route was built from another fill database" \
+	  -- python3 checks/flow_results.py $(FLOW_RESULTS_OPTIONS) --eco $(ECO_BAD_CHAIN) --out $(ECO_BAD_CHAIN)/out
+
+eco-check-clock-targets: $(ECO_BUILD)/final/psm.odb
+	$(MAKE) --no-print-directory check-clock-targets CLOCK_ROUTED=$(ECO_BUILD) CHECKS_BUILD=$(ECO_BUILD)/checks
+
+eco-census: $(ECO_BUILD)/final/psm.odb
+	rm -rf $(ECO_CENSUS_STAGES)
+	mkdir -p $(ECO_CENSUS_STAGES)
+	for stage in $(filter-out final,$(LAYOUT_STAGES)); do ln -s $(CURDIR)/$(BUILD)/$$stage $(ECO_CENSUS_STAGES)/$$stage; done
+	ln -s $(CURDIR)/$(ECO_BUILD)/final $(ECO_CENSUS_STAGES)/final
+	$(MAKE) --no-print-directory census CENSUS_RESULTS=$(ECO_CENSUS_STAGES) CENSUS_DIR=$(ECO_BUILD)/census \
+	  CENSUS_SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json
+
+eco-ir-feed: signoff/feed/chip.toml
+	signoff run signoff/$(TOP)-eco.toml -D feed=chip --only power,ir -j $(SIGNOFF_CORES) --out build/irfeed/eco-chip
+
+.PHONY: eco-check-flow-results eco-check-flow-results-bad eco-check-clock-targets eco-census eco-ir-feed
 
 # TESTS OF THE CHANGE
 # The six tests of the held trigger run on the patched RTL, where each must pass, and on the

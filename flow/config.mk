@@ -82,7 +82,12 @@ export GRT_ADJUST_METAL5 = 0.15
 # Hold is repaired twice. Behind the clock tree only the ends that miss are mended, above all
 # the SRAM data inputs, which miss by about 0.6 ns, so that their delay cells are placed before
 # routing. After routing the stage times sign-off's RC corners, so its margin is sign-off's
-# 0.05 ns and 0.01 ns for the gap between the two extractions (8.5 ps at most, make eco-hold-gap).
+# 0.05 ns and 0.03 ns for the gap between the stage's timing and sign-off's. That gap was
+# 8.5 ps at most in release 1.2; with the global-route adjustments of release 1.3 it was
+# 27 ps at input ports (u_ingest.sample_data, rd_ready), and sign-off hold fell to 0.045 ns
+# at a margin of 0.06 (make eco-hold-gap). At fast the stage's extraction gives the clock
+# trunk about half of sign-off's delay, and each picks its own register nearest the mean
+# arrival as the ports' reference, so a port path's launch and capture clocks move apart.
 export CTS_HOLD_MARGIN = 0.0
-export ECO_HOLD_MARGIN = 0.06
+export ECO_HOLD_MARGIN = 0.08
 export ECO_ENDPOINTS = 200

@@ -156,20 +156,22 @@ sign-off, where release 1.2 kept 11 ps.
 The flow results
 ----------------
 
-``make check-flow-results`` on the base: capacitance -0.57% and every stage
-margin hold, but 3 of the 200 worst setup endpoints read more than 3% of the
-period (0.293 ns) worse at global route than extracted, the largest
--0.404 ns at ``u_fft.u_rotator8.out_im[11]`` (0.871 ns estimated, 1.275 ns
-extracted). Release 1.2 had 0.258 ns. All three are outputs of rotator 8,
-and spare group ``spare_g07`` was placed 11 um from the middle of those
-registers, at the register nearest the median of its square. We did not
-trace the nets of these paths. The likely cause is that the group's 16
-cells, put into the rotator's densest rows, moved its cells and crowded
-its global routing, so that its nets were estimated with detours that
-detailed routing did not take. The miss stands in
-``signoff/pending`` (``flow-results-slack-gap``). The fix we would try next
-is to place each group at the least crowded row site of its square, within
-the plan's distance, instead of at the median register.
+On the first layout with spares, ``make check-flow-results`` on the base
+found capacitance at -0.57% and every stage margin held, but 3 of the 200
+worst setup endpoints read more than 3% of the period (0.293 ns) worse at
+global route than extracted, the largest -0.404 ns at
+``u_fft.u_rotator8.out_im[11]`` (0.871 ns estimated, 1.275 ns extracted).
+Release 1.2 had 0.258 ns. Spare group ``spare_g07`` lies 11 um from those
+registers, and the miss was first put down to it. Tracing the nets showed
+another cause: the rotator's cells sit on both sides of the 256-deep delay
+line, the global router's rip-up sent the nets between them far round the
+SRAM's east end (1,250 um of guides for one 4-pin net), and detailed routing
+drew them short. The Metal2 and Metal3 adjustments of global routing were
+lowered from 0.65 and 0.5 to 0.4 and 0.25, which closed the gap to 0.177 ns
+with no overflow and no routing violation (``runs/layout.rst``, Global-route
+slack correlation, release 1.3). Base and ECO were then laid out again, and
+``make check-flow-results`` and ``make eco-check-flow-results`` (the ECO's
+route and final stages after the base's fill stage) both pass.
 
 What failed on the way
 ----------------------

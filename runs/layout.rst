@@ -513,3 +513,24 @@ detailed routing ended with 0 violations and the antenna check with none, and
 the flow results passed. That setting is in ``flow/config.mk``, and the base
 and the ECO were laid out again with it; ``make check-flow-results`` and
 ``make eco-check-flow-results`` both pass with the figures of the last row.
+
+Hold at the input ports, release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the layout with the new adjustments, ``signoff run --only`` read hold at
++0.045 ns, at ``smp_q[8]`` into ``u_ingest.sample_data[8]``, where the ECO
+stage had read +0.072 ns. ``flow/eco_gap.py`` put the gap between the stage's
+fast hold and sign-off's at 27 ps at most, all at input-port paths
+(``smp_i``, ``smp_q``, ``rd_ready``), against 8.5 ps in release 1.2. Both
+timers take a port's launch at the register nearest the mean clock arrival,
+and each picks its own: the stage took ``u_cfg_cdc.u_status_transfer.hold_data[14]``
+at 0.461 ns, 4 ps after the capture flop, and sign-off
+``u_hist.u_pipe.uh2_data[19]`` at 0.749 ns, 47 ps before it. At the fast
+corner the stage's extraction gives the clock trunk about half of sign-off's
+delay (``clkbuf_1_0__f_clk``: 0.045 against 0.156 ns), so the spread between
+registers differs too. The ECO stage's hold margin was raised from 0.06 to
+0.08 ns, 0.05 ns for sign-off and 0.03 ns for the measured gap. A trial
+layout with it (``ECO_HOLD_MARGIN=0.08``, 51 more cells changed by the ECO
+stage) read hold +0.055 ns, setup +1.150 ns and 54.46 mW in
+``signoff run --only slack,power,size``. The clock trunk's delay at the fast
+corner in the flow's extraction was not traced further.

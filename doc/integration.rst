@@ -2,7 +2,7 @@ Integrating the persistence spectrum monitor
 ============================================
 
 ``psm`` is delivered as a hard block on IHP SG13G2. It is laid out flat, with
-36,865 placed cells (928 of them spares and their ties) and ten SRAM macros, on one supply (``VDD`` and
+36,874 placed cells (928 of them spares and their ties) and ten SRAM macros, on one supply (``VDD`` and
 ``VSS``). The core runs on ``clk`` at 102.4 MHz and the register ring on
 ``ring_clk`` at 25 MHz. What the block does at its ports and registers is
 given in the interface specification. These notes give what the chip needs
@@ -285,9 +285,9 @@ input slew, rise and fall (``make integration-figures``).
 ==================  ========================  ========================
 Corner              ``clk`` (ns)              ``ring_clk`` (ns)
 ==================  ========================  ========================
-slow_1p08V_125C     1.57 to 1.81              0.99 to 1.08
-typ_1p20V_25C       1.02 to 1.19              0.64 to 0.72
-fast_1p32V_m40C     0.71 to 0.83              0.44 to 0.50
+slow_1p08V_125C     1.54 to 1.80              1.00 to 1.10
+typ_1p20V_25C       0.99 to 1.18              0.66 to 0.74
+fast_1p32V_m40C     0.67 to 0.82              0.46 to 0.52
 ==================  ========================  ========================
 
 Checks of the views
@@ -369,37 +369,35 @@ Release 1.3 used four cells of ``spare_g50``.
 Sign-off figures
 ----------------
 
-The views in ``views/`` now come from the ECO'd block of release 1.3, which
-is not yet signed off at release bars. Its working run with the density
-rules passed every check but TM2.c and the record of its figures
-(``runs/eco-trigger.rst``), with setup +1.056 ns, hold +0.052 ns in both
-modes, power 54.39 mW (66.10 mW with the SRAM selects priced as wired) and
-0.070% of IR drop at the pins. The table below is that of release 1.2.
-
-The views of release 1.2 came from the routed database of its release run
-(``runs/release-1.2.rst``). The block is signed off at release bars: ``signoff/psm.toml
---release`` ended ``SIGNOFF PASS``. The density rules, run on the same GDS
-by ``signoff/psm-fill.toml``, all pass but TM2.c, which is the chip's to
+The views in ``views/`` come from the ECO'd block of release 1.3, built from
+the same routed database as its release run (``runs/release-1.3.rst``); the
+release run's ``rebuilt`` check found them equal to a fresh build. The block
+is signed off at release bars: ``signoff/psm-eco.toml --release`` ended
+``SIGNOFF PASS``. The density rules, run on the same GDS by
+``signoff/psm-eco-fill.toml``, all pass but TM2.c, which is the chip's to
 meet (see Fill and density):
 
 ==========================================  ============================
 Check                                       Figure
 ==========================================  ============================
-setup slack, functional, slow corner        +1.133 ns
-hold slack, functional, fast corner         +0.061 ns
-hold slack, shift, fast corner              +0.066 ns
-static IR drop, pins and chip feed          0.099% and 0.100% of 3%
-power at the workload, typical corner       55.0 mW (66.7 mW with the SRAM
+setup slack, functional, slow corner        +1.150 ns
+hold slack, functional, fast corner         +0.055 ns
+hold slack, shift, fast corner              +0.055 ns
+static IR drop, pins and chip feed          0.075% and 0.077% of 3%
+power at the workload, typical corner       54.5 mW (66.2 mW with the SRAM
                                             selects priced as wired)
 DRC and LVS, release run                    clean
 DRC with the density rules                  TM2.c only (TopMetal2, 0%)
-views against the layout                    all ports within 3.8 ps
+views against the layout                    all ports within 3.7 ps
 ==========================================  ============================
 
 The chip's tree must balance to the insertion delays above. Against release
 1.1.1 those of ``clk`` are about 0.15 ns longer and those of ``ring_clk``
 about 0.04 ns shorter at slow, because the FFT's word gates add a level to
 its trees, so a chip balanced to the 1.1.1 models must be balanced again.
+Against release 1.2 the release 1.3 models move by 0.04 ns at most
+(``clk`` at the fast corner); a chip tree balanced to the 1.2 models must
+be checked against them again.
 
 Not checked: the abstract in a chip-level place and route, the models in
 shift mode, and the chip's own grid, which is assumed above.

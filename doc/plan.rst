@@ -601,7 +601,7 @@ inverter adds 4.3 ps/fF, or 0.67 ps/um, and the NOR2, the weakest, adds
 9.1 ps/fF, or 1.4 ps/um, so the worst wire costs 2.8 ps for each um of d.
 The worst setup slack of the block is 1.13 ns at sign-off, and a fix adds
 at least one gate (about 0.3 ns). A group must therefore sit within
-(1.13 - 0.3) / 2.8 ps = 297 um of the logic, and we allow 250 um from any
+(1.13 - 0.3) / 2.8 ps = 297 um of the logic, and the plan allows 250 um from any
 register to the nearest complete group.
 
 * Groups are placed after the first legalized placement
@@ -611,7 +611,7 @@ register to the nearest complete group.
   standard cells, never in a macro halo, and gives the east and west edge
   logic groups of their own.
 * On the placement of release 1.3 this gives 58 groups, 928 cells (696
-  spares and 232 ties), 2.5% of the 36,865 placed cells, with every register
+  spares and 232 ties), 2.5% of the 36,874 placed cells, with every register
   within 206.9 um of a complete group by Manhattan distance
   (``make check-spares``).
 * A fix takes the nearest group whose cells are still tied, disconnects
@@ -650,7 +650,7 @@ block has one supply.
 
 A rail joins TopMetal1 only through the via stack where a strap of its own
 net crosses it, so the piece of rail beyond its last stack is fed from one
-end. We keep that piece within half the strap pitch of its net (37.8 um).
+end. That piece is kept within half the strap pitch of its net (37.8 um).
 Where a rail ends at the core edge further out, the grid script adds a
 full-height strap of that net one strap width inside the edge. Where it ends
 at a macro halo, it is carried on through the halo to the next strap of its

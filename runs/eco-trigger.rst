@@ -6,8 +6,8 @@ clock can miss. The change holds it high until the core handles an ack
 command (interface specification, Trigger output). It was made as a
 metal-only ECO on the spare cells of the release 1.3 base. The frozen RTL,
 testbench and layout scripts stay as they are. ``eco/rtl.patch`` changes
-``psm_masks`` and ``psm`` on a copy, ``eco/tb.patch`` and
-``eco/design.patch`` change a copy of the testbench and its list of runs, and
+``psm_masks`` and ``psm`` on a copy, ``eco/tb.patch`` adds the six tests of
+the held trigger to a copy of the testbench, and
 ``flow/eco_trigger.tcl`` edits the base's routed database.
 
 The logic
@@ -64,8 +64,9 @@ the fill of the touched metals is redrawn.
 Frozen figures
 --------------
 
-From ``signoff run signoff/psm-eco.toml --only frozen,equiv,structure,goals``
-on the layout of commit ``b85d02a``:
+From the release run of ``signoff/psm-eco.toml`` (``runs/release-1.3.rst``,
+commit ``797ed47``); the first run on the layout of commit ``b85d02a`` gave
+the same figures:
 
 =====================  =====
 Figure                 Value
@@ -92,9 +93,9 @@ slow, minimum RC at fast):
 ==========================================  ===============  ===============
 Path                                        Setup, slow      Hold, fast
 ==========================================  ===============  ===============
-``command[4]`` through the spares to D      +7.72 ns         +0.34 ns
-worst path to ``trig_pulse`` D (fire term)  +3.69 ns         +0.34 ns
-whole block                                 +1.09 ns         +0.06 ns
+``command[4]`` through the spares to D      +7.69 ns         +0.37 ns
+worst path to ``trig_pulse`` D (fire term)  +3.61 ns         +0.37 ns
+whole block                                 +1.17 ns         +0.08 ns
 ==========================================  ===============  ===============
 
 The ack path is 0.74 ns of clock-to-output and three spare gates (0.50 ns).
@@ -104,54 +105,34 @@ because four cells and 100 um of wire lie between the two flops.
 Sign-off of the base and the ECO'd block
 ----------------------------------------
 
-Both working runs with the density rules ran on the layouts of this flow
-(base and ECO stages as at commit ``b85d02a``; later commits changed no
-layout script), side by side at seven threads each:
-
-* ``signoff run signoff/psm-fill.toml`` on the base with spares:
-  ``SIGNOFF OPEN``, 30 passed, only TM2.c open (DRC 1,953 s with density).
-* ``signoff run signoff/psm-eco-fill.toml`` on the ECO'd block:
-  ``SIGNOFF FAIL``, 30 passed, TM2.c open, and ``record`` failed because
-  ``runs/signoff.csv`` had no ``psm-eco-fill`` rows yet. The rows of all four configurations (``psm``,
-  ``psm-fill``, ``psm-eco``, ``psm-eco-fill``) were then renewed by
-  ``--record --only bench,size,placement,routing,slack,power,exceptions,constrained``
-  on the same two layouts, each ``SIGNOFF PARTIAL`` with 8 passed. Every other check passed, ``frozen`` and the
-  goals included (DRC 2,291 s).
-
-::
-
-    PASS  frozen       7 of 7 items passed, 521 s
-    PASS  bench        16 of 16 items passed, 298 s
-    OPEN  drc          3 of 4 items passed, 2291 s
-            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ...
-    PASS  goals        8 of 8 items passed, 0 s
-    ERROR record       0 of 1 items passed, 0 s
-            error run: runs/signoff.csv has no row for psm-eco-fill: run once with --record, and commit it
+The release figures are in ``runs/release-1.3.rst``: from one clean-checkout
+``make signoff`` on commit ``797ed47``, ``signoff/psm.toml --release`` and
+``signoff/psm-eco.toml --release`` both ended ``SIGNOFF PASS``, and the
+density runs left only TM2.c open.
 
 ==========================================  ============  ============  ============
 Figure                                      Release 1.2   1.3 base      1.3 ECO'd
 ==========================================  ============  ============  ============
-placed cells (sign-off)                     35,995        36,865        36,865
+placed cells (sign-off)                     35,995        36,874        36,874
 spare cells and ties                        0             928           928 (4 used)
-setup slack, func, slow                     +1.133 ns     +1.056 ns     +1.056 ns
-setup slack, shift, slow                    +8.96 ns      +8.97 ns      +8.97 ns
-hold slack, func and shift, fast            +0.061 ns     +0.052 ns     +0.052 ns
-power, sign-off check                       54.96 mW      54.39 mW      54.39 mW
-power, SRAM edges as wired                  66.68 mW      66.10 mW      66.10 mW
-static IR drop, pins                        0.099%        0.070%        0.070%
-``clk`` skew, sign-off                      0.251 ns      0.252 ns      0.252 ns
+setup slack, func, slow                     +1.133 ns     +1.150 ns     +1.150 ns
+setup slack, shift, slow                    +8.96 ns      +8.98 ns      +8.98 ns
+hold slack, func and shift, fast            +0.061 ns     +0.055 ns     +0.055 ns
+power, sign-off check                       54.96 mW      54.46 mW      54.46 mW
+power, SRAM edges as wired                  66.68 mW      66.17 mW      66.17 mW
+static IR drop, pins                        0.099%        0.075%        0.075%
+``clk`` skew, sign-off                      0.251 ns      0.237 ns      0.237 ns
 mutants, all and control                    26/30, 17/20  26/30, 17/20  27/30, 17/20
 coverage, lines and branches                100%, 99.6%   100%, 99.6%   100%, 99.6%
 ==========================================  ============  ============  ============
 
-The own checks on the base passed (four-state RTL and gates, scan with 58
-spare flops off the chains, clock targets, views, spares, corrected power,
-IR at the chip feed 0.071%), except the flow results, below. On the ECO'd
-block, the four-state run of the patched RTL, the scan check of its
-netlist, the views check (in CI) and the corrected power passed.
-
-Sign-off hold is 0.052 ns in both modes, 2 ps above the 0.05 ns kept at
-sign-off, where release 1.2 kept 11 ps.
+The first working runs, on the first layout with spares (commit
+``b85d02a``), gave ``SIGNOFF OPEN`` on the base (TM2.c only) and
+``SIGNOFF FAIL`` on the ECO'd block, whose ``record`` failed because
+``runs/signoff.csv`` had no ``psm-eco-fill`` rows yet; setup was +1.056 ns
+and hold +0.052 ns there. The layout then changed twice (below and
+``runs/layout.rst``), and the rows of all four configurations were renewed
+on the final layouts before the release call.
 
 The flow results
 ----------------

@@ -46,3 +46,12 @@ release-1.2 psm-fill,2026-12-24,97873b4,sign-off,1.133,0.000,0.061,0,1,622847
 release-1.2 psm --release,2026-12-24,97873b4,sign-off,1.133,0.000,0.061,0,0,622847
 spares-1.3 psm-fill,2026-12-24,b85d02a,sign-off,1.056,0.000,0.052,0,1,631418
 eco-trigger-1.3 psm-eco-fill,2026-12-24,b85d02a,sign-off,1.056,0.000,0.052,0,1,631418
+layout-maxwire-200,2026-12-24,26ac767+,final,0.92,0.000,0.05,0,0,
+layout-grt-0.5-0.35,2026-12-24,26ac767+,final,1.15,0.000,0.06,0,0,
+layout-grt-0.4-0.25,2026-12-24,26ac767+,final,1.15,0.000,0.06,0,0,
+layout-eco-hold-0.08,2026-12-24,8c1306c+,final,1.15,0.000,0.08,0,0,
+record-1.3 psm --record --only,2026-12-24,797ed47,sign-off,1.150,0.000,0.055,0,,632915
+release-1.3 psm-fill,2026-12-24,797ed47,sign-off,1.150,0.000,0.055,0,1,632915
+release-1.3 psm --release,2026-12-24,797ed47,sign-off,1.150,0.000,0.055,0,0,632915
+release-1.3 psm-eco-fill,2026-12-24,797ed47,sign-off,1.150,0.000,0.055,0,1,632915
+release-1.3 psm-eco --release,2026-12-24,797ed47,sign-off,1.150,0.000,0.055,0,0,632915

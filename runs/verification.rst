@@ -123,9 +123,9 @@ Survivors and the locked bench
 
 The sign-off command's mutant check runs only the locked top-level
 testbench, so it lists seven survivors (2, 15, 19, 20, 90, 107 and 108)
-whatever the unit benches and proofs show. We read each patch in
-``tests/cases/mutants/`` against the reasoning above to see whether a new run
-of that testbench could kill it at its next unlock. A bench that drives and
+whatever the unit benches and proofs show. Each patch in
+``tests/cases/mutants/`` was read against the reasoning above to see whether a
+new run of that testbench could kill it at its next unlock. A bench that drives and
 watches only the block's ports cannot kill a mutant proved equivalent at
 those ports, nor one that changes only internal state or power. The RTL ties
 ``scan_out`` to 0, so scan shifting does not show internal state either.
@@ -176,6 +176,14 @@ Mutant   Killable  Reason
 
 None of the three extensions was written or run, and the figures for 20 come
 from the patch and the sweep unit bench, not from a run at the ports.
+
+The ECO'd block of release 1.3 draws its mutants from the patched copies, so
+its numbers differ. Its release run (``runs/release-1.3.rst``) passed 27 of
+30 and 17 of 20, with survivors 3, 16 and 20 in the draw of all lines and 90,
+107 and 108 in the control draw. 3 (``rtl/psm_ingest.sv:154``) and 16
+(``rtl/psm_hist_clear.sv:25``) are the faults of the base's 2 and 15, in
+modules that the patch does not touch; their proofs were run on the base RTL
+and not again on the patched copy.
 
 Release 1.1 draw
 ----------------
@@ -330,7 +338,7 @@ Mutant 90's proof is retired from ``make mutant-proofs``. The readout's
 control and port flops are now behind the clock gate ``u_gate_control``,
 enabled by ``active | rdo_start | ~rst_n``. In the mutant ``active`` stays
 high after a readout, so that gate stays open and the flops keep loading.
-We believe each then reloads its own value: ``issued`` is 6144, so nothing
+Each then reloads its own value, by that reasoning: ``issued`` is 6144, so nothing
 is issued, nothing is in flight and the buffer is not written, ``rd_valid``
 and ``rd_last`` reload 0, and ``rd_data`` reloads the buffer slot that it
 already holds. No port moves, and the testbench, which compares every

@@ -11,8 +11,10 @@ export PYTHON_EXE ?= python3
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_SUBMODULES := $(filter-out $(RTL_FILES),$(wildcard rtl/*.sv))
 SDC_FILES := $(wildcard constraints/*.sdc)
-FUNC_SDC := constraints/$(TOP)_func.sdc
-SHIFT_SDC := constraints/$(TOP)_shift.sdc
+# Synthesis and layout are constrained at the speed grade that the layout is closed for
+# (LAYOUT_GRADE in flow/config.mk); sign-off judges the one layout at both grades.
+FUNC_SDC = constraints/$(TOP)_func$(LAYOUT_GRADE).sdc
+SHIFT_SDC = constraints/$(TOP)_shift$(LAYOUT_GRADE).sdc
 
 all: synth
 

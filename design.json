@@ -86,7 +86,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/psm_func.sdc"
+      "constraints/psm_func_122mhz.sdc"
     ]
   },
   "goal": {

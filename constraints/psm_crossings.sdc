@@ -1,6 +1,7 @@
 # CONFIGURATION AND STATUS HANDSHAKES
-# Each bound is one core period at 102.4 MHz, also in shift mode where the clocks are slower.
-set crossing_delay 9.765625
+# Each bound is one core period of the speed grade (core_period, set by the grade's file), also
+# in shift mode where the clocks are slower.
+set crossing_delay $core_period
 
 foreach transfer {u_cfg_cdc.u_cfg_transfer u_cfg_cdc.u_status_transfer} {
   set request [get_cells $transfer.request*]

@@ -1,6 +1,11 @@
 # THREADS
 export LAYOUT_THREADS ?= 8
 
+# SPEED GRADE
+# The layout is closed at 122.88 MHz (constraints/psm_func_122mhz.sdc and its shift twin) and
+# signed off at both grades; the suffix picks the grade's constraint files ("" for 102.4 MHz).
+export LAYOUT_GRADE = _122mhz
+
 # FLOORPLAN
 export CORE_UTILIZATION = 52
 # Placed cell area at RTL freeze (run closure-4, um2), which sizes the outline.

@@ -8,8 +8,8 @@ NETLIST_FILE ?= $(or $(SYNTH_NETLIST),$(RESULTS)/synth/psm.v)
 export FLOW_DIR := $(CURDIR)/flow
 export TECH_TCL = $(abspath $(TECH_FILE))
 export NETLIST = $(abspath $(NETLIST_FILE))
-export SDC_FILE = $(abspath constraints/psm_func.sdc)
-export SHIFT_SDC_FILE = $(abspath constraints/psm_shift.sdc)
+export SDC_FILE = $(abspath constraints/psm_func$(LAYOUT_GRADE).sdc)
+export SHIFT_SDC_FILE = $(abspath constraints/psm_shift$(LAYOUT_GRADE).sdc)
 
 # STAGE INPUTS
 # A stage runs again only when the content of its inputs changes: the scripts, the

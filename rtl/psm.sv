@@ -106,6 +106,7 @@ module psm
   );
 
   // MASKS
+  logic [COMMANDS-1:0] command;
   logic       count_enable;
   logic       mask_trigger;
   logic [3:0] mask_source;
@@ -113,12 +114,11 @@ module psm
   psm_masks u_masks (
     .clk(clk), .rst_n(core_rst_n), .scan_en(scan_en), .masks(cfg.masks),
     .upd_valid(upd_valid), .upd_first(upd_first), .upd_bin(upd_bin), .upd_row(upd_row),
-    .count_enable(count_enable),
+    .count_enable(count_enable), .ack(command[CMD_ACK]),
     .mask_trigger(mask_trigger), .mask_source(mask_source), .trig_pulse(trig_pulse)
   );
 
   // HISTOGRAM
-  logic [COMMANDS-1:0] command;
   logic                rdo_start;
   logic                rdo_done;
   logic                rdo_issue;

@@ -13,6 +13,7 @@ module psm_masks
   input  logic [8:0]      upd_bin,
   input  logic [5:0]      upd_row,
   input  logic            count_enable,
+  input  logic            ack,
 
   // TRIGGER
   output logic            mask_trigger,
@@ -65,7 +66,8 @@ module psm_masks
 
   // TRIGGER
   // trig_pulse is a flop of its own, because it is placed at the east edge
-  // next to its port, away from mask_trigger's loads.
+  // next to its port, away from mask_trigger's loads. It holds until an ack. An ack in
+  // the trigger's first cycle (mask_trigger high) has not seen it, so it is kept.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mask_trigger <= 1'b0;
@@ -74,7 +76,7 @@ module psm_masks
     end else begin
       mask_trigger <= |fire;
       mask_source <= fire;
-      trig_pulse <= |fire;
+      trig_pulse <= (|fire) | mask_trigger | (trig_pulse & ~ack);
     end
   end
 

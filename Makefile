@@ -7,6 +7,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 # The GDS merge needs a Python with the KLayout module.
 export PYTHON_EXE ?= python3
 
+include flow/config.mk
+
 # SOURCES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_SUBMODULES := $(filter-out $(RTL_FILES),$(wildcard rtl/*.sv))
@@ -21,8 +23,9 @@ all: synth
 # TECHNOLOGY
 tech: $(TECH_DIR)/tech.tcl
 
-$(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.mk &: flow/tech/make_tech.py design.json
-	python3 flow/tech/make_tech.py --out $(TECH_DIR)
+# The stage margins are shares of the period of the grade that the layout is closed for.
+$(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.mk &: flow/tech/make_tech.py design$(LAYOUT_GRADE).json
+	python3 flow/tech/make_tech.py --out $(TECH_DIR) --design design$(LAYOUT_GRADE).json
 
 -include $(TECH_DIR)/tech.mk
 

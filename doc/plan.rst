@@ -735,6 +735,167 @@ ring_clk    all         slow    300            3000
 ring_clk    all         fast    200            1500
 ==========  ==========  ======  =============  ====================
 
+Speed grade of 122.88 MHz
+-------------------------
+
+A second chip samples at 61.44 Msps, so the block is also sold at a core
+clock of 122.88 MHz (8.138021 ns). One layout serves both grades. It is
+synthesized and laid out with the constraints of the faster grade and signed
+off at each. Function, throughput, memories, outline, pins, scan, the ring
+and shift clocks, the port budgets in nanoseconds and the supply rules are
+those of the 102.4 MHz block.
+
+==============  ===========  ==========================  ===================
+Figure          102.4 MHz    122.88 MHz                  Rule
+==============  ===========  ==========================  ===================
+``clk`` period  9.765625 ns  8.138021 ns
+setup, hold     0.293 ns,    0.245 ns, 0.050 ns          3% of the period,
+uncertainty     0.050 ns                                 50 ps
+crossing bound  9.766 ns     8.138 ns                    one core period
+``smp_*`` left  5.57 ns      3.99 ns                     period less 3.9 ns
+inside                                                   and the uncertainty
+``trig_pulse``  5.07 ns      3.49 ns                     4.4 ns outside
+``rd_*``,       3.12 ns      1.54 ns                     6.35 ns outside
+``rd_ready``
+power goal      70 mW        84 mW                       same energy a cycle
+placed cells    38,000       38,000                      spares included
+==============  ===========  ==========================  ===================
+
+The constraint files of the two grades differ only in the period
+(``constraints/psm_func.sdc`` and ``psm_func_122mhz.sdc`` set it and source
+the shared mode files). The flow's stage margins are shares of the faster
+period: 0.651 ns at placement, 0.407 ns after the tree and 0.244 ns at global
+route.
+
+Where it misses
+~~~~~~~~~~~~~~~
+
+We timed the routed release 1.3 block with the 122.88 MHz constraints and its
+own sign-off parasitics at the slow corner (run ``grade-sta-1.3``). 232 setup
+endpoints fail, worst -0.43 ns, in three groups. A trial layout of the folded
+RTL, synthesized and repaired at the new period but otherwise unchanged
+(run ``grade-1``), leaves two of them.
+
+===============================  ==============  =================  ================
+Endpoints                        Count           Release 1.3 STA    Trial ``grade-1``
+===============================  ==============  =================  ================
+bank read registers              192             -0.43 ns           -0.33 ns
+``u_hist.g_read[*].word[*]``
+``u_readout.rd_data[*]`` from    32              -0.40 ns           -0.18 ns (8)
+``rd_ready``
+rotators 2, 4, 6 and 8, bit 12   8               -0.17 ns           met
+everything else                                  +0.54 ns or more
+===============================  ==============  =================  ================
+
+The rotators close by synthesis and repair at the new period, so their RTL
+stays. The other two need a change each.
+
+Bank read
+~~~~~~~~~
+
+The path runs from a 1024x32 bank's ``A_CLK`` to its read register in one
+cycle, with no logic, because the update loop must stay at four cycles from
+read to write-back with the read registered and the merge in one cycle. Its
+parts at the slow corner on the release 1.3 layout:
+
+=============================================  ==========
+Part                                           ns
+=============================================  ==========
+clock-to-output with the 5% late derate        7.864
+output buffer and wire to the register         0.177
+register setup (``sg13g2_sdfrbpq_1``)          0.337
+setup uncertainty                              0.245
+common clock path credit                       -0.119
+total                                          8.504
+=============================================  ==========
+
+This is 0.366 ns longer than the period, so the read registers must be
+clocked at least 0.37 ns after their bank's ``A_CLK``. In release 1.3 they
+were clocked 0.063 ns before it. The next stage, from the read registers
+into the update pipe (``u_hist.u_pipe.s3_data``), had 0.92 ns of slack at
+122.88 MHz on the same layout, which bounds the delay from above.
+
+We schedule the skew with the read registers' own clock gates
+(``u_hist.g_read[0]`` to ``[5]``, one per bank). After the tree is built the
+flow puts a delay cell between each gate's output and the subtree below it,
+and checks the result by query. ``sg13g2_dlygate4sd3_1`` takes 0.58 to
+0.71 ns at the slow corner and 0.27 to 0.32 ns at the fast corner for the
+loads of one clock buffer. The target is a clock-tree target of its own:
+
+* Each read register of a bank is clocked 0.55 to 0.80 ns after that bank's
+  ``A_CLK`` at the slow corner. The lower bound is the 0.37 ns above with
+  0.18 ns for the spread within a bank and the gap between the flow's timing
+  and sign-off's. The upper bound keeps 0.12 ns of the next stage's 0.92 ns.
+* ``make check-clock-targets`` measures it on the routed block from the
+  clock arrivals of every ``A_CLK`` and every ``g_read`` register at both
+  corners.
+
+Hold is checked with it. The read registers take data from the SRAM's
+output, whose clock-to-output at the fast corner is over 2 ns, so 0.3 ns
+of later capture leaves those paths far from a miss. The scan input of the
+first register of each bank's run in its chain loses the same 0.3 ns in
+``shift`` and gets hold buffers from the flow's repair. The registers'
+outputs launch later, which only helps hold into the update pipe. The skew
+only moves clock edges, so the 102.4 MHz grade keeps its slack less the
+0.6 ns taken from the update pipe's first stage, which has 2.5 ns there.
+
+Scheduled skew needs the flow's clock arrivals to agree with sign-off's. In
+release 1.3 the post-route stage read the fast corner's clock trunk at
+about half of sign-off's delay, and hold at the input ports 27 ps better
+than sign-off did. That gap is traced to its cause before the skew is
+added (runs/layout.rst).
+
+Readout ready
+~~~~~~~~~~~~~
+
+``rd_ready`` has 1.54 ns inside the block at 122.88 MHz. Today it selects
+whether the 34 port flops load: through the input buffer, the load select,
+a fan-out tree to 34 flops and each flop's load mux, 1.44 ns from the port
+to the flops' data pins on the release 1.3 layout. With the setup of
+0.34 ns and the port flops clocked 0.17 ns before the reference register
+that the budget counts from, it misses by 0.40 ns.
+
+The port flops move to a clock gate of their own, whose enable is the load
+select (``rd_ready`` or not ``rd_valid``) during a readout. The port then
+drives one gate's enable, through its input buffer and one gate, about
+0.35 ns, and the gate's clock pin sits about 0.4 ns ahead of the flops that
+it clocks. That leaves about 0.5 ns of slack. The flops load under exactly
+the same condition in the same cycle, so every rule of the interface
+specification (Readout stream) holds cycle for cycle, and the readout unit
+bench and the testbench runs stay as they are. ``loaded`` and ``rdo_done``
+still take ``rd_ready`` through one gate each.
+
+A registered ready with a skid buffer was weighed and not taken. It adds a
+33-bit skid register and a select in front of ``rd_data``, whose outputs
+have only 0.54 ns of slack left at 122.88 MHz.
+
+Spare cells at 122.88 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 250 um rule came from the worst slack of 1.13 ns at 102.4 MHz. At
+122.88 MHz the worst slack is near zero, so that rule gives no distance
+for the block as a whole. We apply the same arithmetic to each register
+instead. A one-gate fix on a path into a register with setup slack *s* at
+122.88 MHz holds if the group is within (*s* - 0.3 ns) / 2.8 ps of it. The
+groups stay where they are, one for each 200 um square with registers, so
+every register is within 250 um of a complete group, and a fix there keeps
+timing at both grades wherever *s* is at least 1.0 ns. A register with less
+slack can take a fix through a nearer group or at 102.4 MHz only, where it
+has 1.63 ns more. ``make check-spares`` lists, from the post-route stage's
+endpoints at 122.88 MHz, the registers under 1.0 ns and the distance that
+each has to its nearest group.
+
+Power, drop and size
+~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock. Release 1.3 drew 54.46 mW by the
+sign-off check and 66.17 mW with the SRAM selects priced as wired, so at
+122.88 MHz we expect about 65 mW and 79 mW, within the 84 mW goal, and at
+102.4 MHz the release 1.3 figures. The IR drop is taken at the grade's
+power, about 0.09% of the supply against the block's 1% share. The
+changes add six delay cells, one clock gate and some hold buffers, so the
+placed cells stay near release 1.3's 36,874, within 38,000 at both grades.
+
 Test structure and clock gating
 -------------------------------
 

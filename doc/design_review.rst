@@ -12,7 +12,10 @@ while the specification was written against the interface. Row 16 was found
 by the testbench, row 17 by the clock target check on the release 1.0
 layout, and row 18 by the release run of release 1.1. Rows 19 to 26 come
 from the power breakdown of release 1.1.1 (runs/power.rst) and the power
-recovery of release 1.2.
+recovery of release 1.2. Rows 29 to 36 come from the review of the plan for the
+122.88 MHz speed grade, made before its RTL and clock tree changes, and row
+37 from the sign-off clocks check on the first trial layout with the
+scheduled skew.
 
 The last column names the testbench runs listed in the plan's verification
 section, or the check that covers the row.
@@ -313,6 +316,94 @@ section, or the check that covers the row.
        accepts only such flops off the chains, and fails on any other.
      - ``make check-scan``, ``make check-scan-bad-unchained``
 
+   * - 29
+     - At 122.88 MHz the planned clock gate for the readout port flops was
+       given about 0.5 ns of slack on ``rd_ready``. The sum left out the
+       gate's own enable setup (0.21 to 0.32 ns at slow) and took its lead
+       over the flops as 0.4 ns where the control gate's is 0.63 ns. With
+       the release 1.3 arrivals the enable has about +0.05 ns.
+     - high
+     - The plan gives the enable's timing with the gate's setup and its
+       real lead, keeps the registered ready as the fallback, and the
+       layout is judged on the gate's enable pin.
+     - sign-off slack at 122.88 MHz (``signoff/psm-122mhz.toml``),
+       readout unit bench
+   * - 30
+     - An enable of ``rd_ready`` or not ``rd_valid`` alone opens the port
+       flops' gate between readouts. After a readout cut by ``rst_n``,
+       the flops would load an unreset buffer word on every edge, and
+       ``rd_data`` would not hold.
+     - medium
+     - The gate's enable is the load select and the control gate's
+       enable (``active``, ``rdo_start`` or reset).
+     - readout unit bench, ``reset_core``, ``reset_both``
+   * - 31
+     - Chains stitched by location weave in and out of a bank's read
+       registers: in release 1.3, 34 of their scan inputs came from
+       outside the bank. With the read registers 0.55 to 0.80 ns late at
+       slow and 0.3 ns at fast, 29 of those inputs miss hold at slow
+       (worst about -0.48 ns), 30 at typical and 33 at fast, in ``func``
+       as well as ``shift``.
+     - high
+     - Each bank's 32 read registers are stitched as one run, so that one
+       scan input a bank enters the late clock, and the post-route hold
+       repair pads them in both modes.
+     - sign-off hold at every corner, ``make check-scan``
+   * - 32
+     - The skew window mixed derated and underated arrivals: the read
+       registers were 0.063 ns early with derates and 0.07 to 0.12 ns
+       late without, and the clock target check measures without. At the
+       window's lower bound of 0.55 ns, so measured, the 1.3 figures left
+       no margin.
+     - high
+     - The window is stated as the check measures it, without derates,
+       and its bounds are derived so. The flow measures each bank and
+       adds a buffer where a bank is short.
+     - ``make check-clock-targets`` (scheduled skew), sign-off setup
+   * - 33
+     - The clock tree targets hold ``clk`` to 400 ps of skew at slow and
+       250 ps at fast over every register. 192 read registers clocked
+       0.55 to 0.80 ns late make it about 0.9 and 0.4 ns, and the check
+       fails.
+     - medium
+     - The read registers leave the skew of ``clk`` and get a scheduled
+       skew target of their own, by bank, at both corners.
+     - ``make check-clock-targets``, ``make check-clock-targets-bad``
+   * - 34
+     - The spare rule per register gives no distance where the slack is
+       under 0.3 ns, and a fix for 102.4 MHz alone does not fit one
+       layout signed off at both grades. The gain at 102.4 MHz is 1.58 ns,
+       not 1.63, since the uncertainty changes too.
+     - medium
+     - The plan states that such registers take no metal fix at
+       122.88 MHz, that a 102.4 MHz-only fix is a derived layout signed
+       off at that grade alone, and gives 1.58 ns.
+     - ``make check-spares``
+   * - 35
+     - The STA and trial runs behind the plan's table had no record, so
+       their figures and the cell headroom could not be checked.
+     - low
+     - Both runs are recorded with their figures.
+     - runs/speed-grade.rst
+   * - 36
+     - The 102.4 MHz power was carried over from release 1.3, with
+       3.8 mW left to the 70 mW goal, and the 122.88 MHz figure was a
+       scaled one. Sign-off's power check needs a workload run at the
+       mode's own period.
+     - low
+     - Both figures are measured on the new layout, each from a workload
+       run at its grade's period.
+     - sign-off power of both configurations, ``make check-power`` at
+       each grade
+   * - 37
+     - A chain that ends on a read register puts the late clock on a
+       port path: on the trial layout, ``u_hist.g_read[5].word[31]``
+       drove ``scan_out`` at 2.356 ns against a mean of 1.852 ns, 0.504 ns
+       where sign-off allows 0.5.
+     - medium
+     - No chain starts or ends on a read register.
+     - sign-off clocks check
+
 Recomputed and found to hold: the overlap buffer's slot mapping and start
 window, the decimation-in-time order, the window's wrap and output order,
 the histogram's word, bank and address mapping, the stale-read analysis
@@ -321,3 +412,12 @@ for d = 1 to 3, the ring's read-replace timing, the bank read path (about
 the east-edge port paths, the core size (2,738 x 1,825 um), the FFT macro
 stack in the band (958 of 1,054 um), the pin counts on each edge, and the
 IR drop estimate.
+
+For the 122.88 MHz plan, recomputed and found to hold: the bank read sum
+(8.504 ns, 0.366 ns over the period), hold from the SRAM outputs into the
+read registers (6.93 ns at slow, 2.52 ns at fast), the next stage's slack
+(0.92 ns at 122.88 MHz, 2.50 at 102.4), the port budgets left inside
+(3.99, 3.49 and 1.54 ns), the stage margins, the crossing, reset, recovery
+and removal paths, the gated port flops cycle for cycle with ``rd_ready``
+toggling every cycle, low in the first readout cycle or rising with
+``rd_valid``, and the power and IR scaling.

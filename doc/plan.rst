@@ -735,6 +735,20 @@ ring_clk    all         slow    300            3000
 ring_clk    all         fast    200            1500
 ==========  ==========  ======  =============  ====================
 
+Scheduled skew
+~~~~~~~~~~~~~~
+
+The bank read registers are clocked after their bank's ``A_CLK`` on purpose
+(speed grade of 122.88 MHz, bank read), and are left out of the skew of
+``clk`` above. ``N`` stands for the bank.
+
+========  ================================  ========================================  ======  ===========
+Banks     Sinks                             Reference                                 Corner  Window (ps)
+========  ================================  ========================================  ======  ===========
+0 to 5    ``u_hist.g_read[N].word*/CLK``    ``u_hist.u_bankN.g_1024.u_sram/A_CLK``    slow    550 to 800
+0 to 5    ``u_hist.g_read[N].word*/CLK``    ``u_hist.u_bankN.g_1024.u_sram/A_CLK``    fast    0 to 500
+========  ================================  ========================================  ======  ===========
+
 Speed grade of 122.88 MHz
 -------------------------
 
@@ -823,21 +837,34 @@ and checks the result by query. ``sg13g2_dlygate4sd3_1`` takes 0.58 to
 loads of one clock buffer. The target is a clock-tree target of its own:
 
 * Each read register of a bank is clocked 0.55 to 0.80 ns after that bank's
-  ``A_CLK`` at the slow corner. The lower bound is the 0.37 ns above with
-  0.18 ns for the spread within a bank and the gap between the flow's timing
-  and sign-off's. The upper bound keeps 0.12 ns of the next stage's 0.92 ns.
-* ``make check-clock-targets`` measures it on the routed block from the
-  clock arrivals of every ``A_CLK`` and every ``g_read`` register at both
-  corners.
+  ``A_CLK`` at the slow corner, measured without the OCV derates. With the
+  derates on the unshared 1.7 ns of tree, the path reaches zero slack near
+  0.42 ns, so the lower bound leaves about 0.12 ns for the spread within a
+  bank and the gap between the flow's timing and sign-off's. The upper
+  bound keeps about 0.1 ns of the next stage's 0.92 ns.
+* ``make check-clock-targets`` measures it on the built tree and on the
+  routed block from the clock arrivals of every ``A_CLK`` and every
+  ``g_read`` register at both corners (Scheduled skew, below). The read
+  registers are left out of the skew of ``clk``.
+* The flow measures the skew after the delay cells are placed, and adds a
+  buffer behind the delay cell of a bank that is still under 0.55 ns.
 
 Hold is checked with it. The read registers take data from the SRAM's
-output, whose clock-to-output at the fast corner is over 2 ns, so 0.3 ns
-of later capture leaves those paths far from a miss. The scan input of the
-first register of each bank's run in its chain loses the same 0.3 ns in
-``shift`` and gets hold buffers from the flow's repair. The registers'
-outputs launch later, which only helps hold into the update pipe. The skew
-only moves clock edges, so the 102.4 MHz grade keeps its slack less the
-0.6 ns taken from the update pipe's first stage, which has 2.5 ns there.
+output, with 2.5 ns of hold at the fast corner, so 0.3 ns of later capture
+leaves those paths far from a miss. Their scan inputs are another matter.
+Chains stitched by location alone weave in and out of a bank's registers,
+and in release 1.3 34 of them took their scan input from outside the bank.
+Each such input loses the skew in hold, 0.55 to 0.80 ns at the slow corner
+and about 0.3 ns at the fast one, in both modes, since sign-off times the
+scan pins in ``func`` too. The stitch therefore takes each bank's 32 read
+registers as one run, so that one scan input a bank enters the late clock,
+and the flow's hold repair pads those six at every corner it times. No
+chain starts or ends on a read register, because the register at a chain's
+end is on a port path and must stay within 500 ps of the mean arrival. The
+registers' outputs launch later, which only helps hold into the update
+pipe. The skew only moves clock edges, so the 102.4 MHz grade keeps its
+slack less the 0.6 ns taken from the update pipe's first stage, which has
+2.5 ns there.
 
 Scheduled skew needs the flow's clock arrivals to agree with sign-off's. In
 release 1.3 the post-route stage read the fast corner's clock trunk at
@@ -855,15 +882,19 @@ to the flops' data pins on the release 1.3 layout. With the setup of
 0.34 ns and the port flops clocked 0.17 ns before the reference register
 that the budget counts from, it misses by 0.40 ns.
 
-The port flops move to a clock gate of their own, whose enable is the load
-select (``rd_ready`` or not ``rd_valid``) during a readout. The port then
-drives one gate's enable, through its input buffer and one gate, about
-0.35 ns, and the gate's clock pin sits about 0.4 ns ahead of the flops that
-it clocks. That leaves about 0.5 ns of slack. The flops load under exactly
-the same condition in the same cycle, so every rule of the interface
-specification (Readout stream) holds cycle for cycle, and the readout unit
-bench and the testbench runs stay as they are. ``loaded`` and ``rdo_done``
-still take ``rd_ready`` through one gate each.
+The port flops move to a clock gate of their own. Its enable is the load
+select (``rd_ready`` or not ``rd_valid``) and the control gate's enable
+(``active``, ``rdo_start`` or reset), so the flops still hold between
+readouts and take their reset values. The port then drives one gate's
+enable through its input buffer and about two gates. The gate's own setup
+is 0.21 to 0.32 ns at the slow corner, and its clock pin sits about 0.6 ns
+ahead of the flops, as the control gate's does today, which leaves about
++0.05 ns by the release 1.3 arrivals. The flops load under exactly the same
+condition in the same cycle, so every rule of the interface specification
+(Readout stream) holds cycle for cycle, and the readout unit bench and the
+testbench runs stay as they are. ``loaded`` and ``rdo_done`` still take
+``rd_ready`` through one gate each. The margin is small, so the registered
+ready below stays the fallback if the layout does not keep it.
 
 A registered ready with a skid buffer was weighed and not taken. It adds a
 33-bit skid register and a select in front of ``rd_data``, whose outputs
@@ -880,18 +911,22 @@ instead. A one-gate fix on a path into a register with setup slack *s* at
 groups stay where they are, one for each 200 um square with registers, so
 every register is within 250 um of a complete group, and a fix there keeps
 timing at both grades wherever *s* is at least 1.0 ns. A register with less
-slack can take a fix through a nearer group or at 102.4 MHz only, where it
-has 1.63 ns more. ``make check-spares`` lists, from the post-route stage's
-endpoints at 122.88 MHz, the registers under 1.0 ns and the distance that
-each has to its nearest group.
+slack can take a fix through a nearer group if *s* is over 0.3 ns. Under
+0.3 ns (the read registers, the readout port gate and the paths near them)
+a metal fix in the path cannot keep 122.88 MHz. Such a fix would make a
+derived layout for the 102.4 MHz chip, where the register has 1.58 ns more,
+signed off at that grade alone. ``make check-spares`` lists, from the
+post-route stage's endpoints at 122.88 MHz, the registers under 1.0 ns and
+under 0.3 ns and the distance that each has to its nearest group.
 
 Power, drop and size
 ~~~~~~~~~~~~~~~~~~~~
 
 Dynamic power scales with the clock. Release 1.3 drew 54.46 mW by the
 sign-off check and 66.17 mW with the SRAM selects priced as wired, so at
-122.88 MHz we expect about 65 mW and 79 mW, within the 84 mW goal, and at
-102.4 MHz the release 1.3 figures. The IR drop is taken at the grade's
+122.88 MHz we expect about 65 mW and 79 mW, within the 84 mW goal. These
+are estimates. Both grades' figures are measured on the new layout, each
+from a workload run of the bench at that grade's period. The IR drop is taken at the grade's
 power, about 0.09% of the supply against the block's 1% share. The
 changes add six delay cells, one clock gate and some hold buffers, so the
 placed cells stay near release 1.3's 36,874, within 38,000 at both grades.

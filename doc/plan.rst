@@ -946,7 +946,7 @@ cannot write a memory. The SRAMs' built-in test inputs are tied inactive and the
 ``*_DLY`` pins tied high.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``psm_clock_gate``, with the test
-enable on ``scan_en``. There are 89, 66 of them in the FFT. Each gate sits on
+enable on ``scan_en``. There are 90, 66 of them in the FFT. Each gate sits on
 an enable that its flops already loaded under, so the flops behind it have
 no enable mux.
 
@@ -959,7 +959,9 @@ Gate                                   Clock     Flops   Enable
 ``u_hist.g_read[0]`` to ``[5]``        clk       192     a read of that bank in the cycle before
 ``u_cfg_cdc``, four transfer gates     both      532     load of the holding register, capture
 ``u_readout.u_gate_buffer``            clk       264     ``rdo_rvalid``
-``u_readout.u_gate_control``           clk       58      ``active`` or ``rdo_start``
+``u_readout.u_gate_control``           clk       24      ``active`` or ``rdo_start``
+``u_readout.u_gate_port``              clk       34      ``rd_ready`` or not ``rd_valid``, and
+                                                         the control gate's enable
 ``u_hist.u_pipe.u_gate_readout``       clk       32      a readout read
 ``u_hist.u_pipe.u_gate_lane``          clk       167     a sweep request or a valid sweep stage
 ``u_masks.g_count[0]`` to ``[3]``      clk       40      an update that the mask counts, or the

@@ -102,12 +102,21 @@ module psm_readout (
   end
 
   // PORT FLOPS
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  // The port flops load through a clock gate of their own rather than a load mux, so that
+  // rd_ready, which arrives late in the cycle, only reaches one gate's enable.
+  logic port_enable;
+  logic port_clk;
+
+  assign port_enable = control_enable & load;
+
+  psm_clock_gate u_gate_port (.clk(clk), .enable(port_enable), .scan_en(scan_en), .gclk(port_clk));
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
       rd_data <= '0;
       rd_last <= 1'b0;
-    end else if (load) begin
+    end else begin
       rd_valid <= available;
       rd_data <= buffer[read_ptr[2:0]][31:0];
       rd_last <= available & buffer[read_ptr[2:0]][32];

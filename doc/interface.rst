@@ -13,7 +13,7 @@ Ports
 ======================  =====  =========  ====================================================
 Port                    Dir    Clock      Function
 ======================  =====  =========  ====================================================
-``clk``                 in                core clock, 102.4 MHz
+``clk``                 in                core clock, 102.4 MHz, or 122.88 MHz in the faster grade
 ``rst_n``               in     async      core reset, active low
 ``ring_clk``            in                register ring clock, 25 MHz, asynchronous to ``clk``
 ``ring_rst_n``          in     async      ring reset, active low
@@ -261,10 +261,11 @@ handled therefore sees ``trig_pulse`` low, with the same exception.
   through the ring reset and after it, until an ack written after the ring
   reset ends is handled.
 
-Up to release 1.2, ``trig_pulse`` was high for the one cycle after the
-firing update only. Release 1.3 made it hold until the ack, by a metal-only
-change on the spare cells of the release 1.3 base, so that a consumer on a
-slower clock, ``ring_clk`` included, cannot miss it.
+This is the block's behaviour from release 2.0 on, in its RTL and base
+layers. Up to release 1.2, ``trig_pulse`` was high for the one cycle after
+the firing update only, which a consumer on a slower clock, ``ring_clk``
+included, could miss. Release 1.3 made it hold by a metal-only change on
+the spare cells of its base.
 
 Resets
 ------

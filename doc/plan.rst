@@ -11,7 +11,8 @@ one passes its threshold, the histogram freezes, ``trig_pulse`` fires and the
 snapshot is streamed out. Settings arrive over the chip's register ring.
 
 The block is built flat on IHP SG13G2 at 102.4 MHz, with about 40,400 placed
-cells and ten SRAM macros. What is seen at the ports and registers is fixed
+cells and ten SRAM macros. From release 2.0 the same layout also serves a
+122.88 MHz grade (Speed grade of 122.88 MHz). What is seen at the ports and registers is fixed
 in the interface specification. This note gives the structure behind it and
 the reasons, budgets and sizes that the RTL, constraints and layout are built
 to.

@@ -31,13 +31,18 @@ proc repair_design_all_nets {args} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Stages after the clock tree read the constraints with propagated clocks.
-proc open_stage {{clock_tree_built 0}} {
+# Stages after the clock tree read the constraints with propagated clocks. The port delays
+# count from the register nearest the mean clock arrival, picked while the constraints are
+# read, so a stage that times wires passes the command that gives the timer its parasitics
+# to run first. Without wires the fast arrivals were 0.25 to 0.37 ns short, and the pick
+# could land 20 ps or more from the mean that sign-off finds on extracted wires.
+proc open_stage {{clock_tree_built 0} {parasitics {}}} {
   set ::clock_tree_built $clock_tree_built
   read_libraries
   read_db $::env(STAGE_INPUT)
-  read_modes
   set_layer_values
+  uplevel #0 $parasitics
+  read_modes
   set_dont_use $::dont_use
 }
 

@@ -14,8 +14,10 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -max_slew $::env(CTS_MAX_SLEW)
 detailed_placement
 
-# Port budgets count from the mean clock arrival, so the constraints are read again on the built tree.
+# Port budgets count from the mean clock arrival, so the constraints are read again on the built
+# tree, once its wires are estimated.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_modes
 estimate_parasitics -placement
 report_clock_skew

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
-open_stage 1
+open_stage 1 {estimate_parasitics -placement}
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)

@@ -1,5 +1,9 @@
 source $::env(FLOW_DIR)/common.tcl
-open_stage 1
+# Hold at the ports is judged at the fast corner, so the port reference is picked on minimum RC.
+open_stage 1 {
+  set_extraction_cuts
+  extract_parasitics -for_timing -ext_model_file $::rcx_rules_corner(rcmin) -exact
+}
 
 set out $::env(STAGE_OUTPUT)
 set block [ord::get_db_block]
@@ -8,7 +12,6 @@ set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_METAL4)
 set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_METAL5)
-set_extraction_cuts
 
 # Setup and the limits are judged on maximum RC, hold on minimum RC, as at sign-off.
 proc extract_args {rc} {

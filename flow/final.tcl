@@ -1,15 +1,14 @@
 source $::env(FLOW_DIR)/common.tcl
-open_stage 1
+open_stage 1 {
+  set_extraction_cuts
+  extract_parasitics -for_timing -ext_model_file $::rcx_rules
+}
 
 set out $::env(STAGE_OUTPUT)
 save_stage
 write_verilog $out/psm.v
 
 # EXTRACTION
-if {![info exists rcx_rules]} {
-  set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-}
-set_extraction_cuts
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 write_spef $out/psm.spef
 

@@ -12,6 +12,8 @@ from pathlib import Path
 CLOCKS = ["clk", "ring_clk"]
 CORNERS = ["slow", "fast"]
 TITLE = re.compile(r"^clock tree targets$", re.I)
+SCHEDULED_TITLE = re.compile(r"^scheduled skew$", re.I)
+SCHEDULED_SINKS = r"u_hist.g_read\[*\].word*"
 
 
 class CheckError(Exception):
@@ -37,20 +39,43 @@ def simple_table(lines):
     return rows
 
 
-def read_targets(plan):
-    """Targets by (clock, stage, corner): max skew and insertion delay range, in ns."""
+def section_rows(plan, title):
+    """Rows of the first simple table under the heading that matches title."""
     if not plan.is_file():
-        return {}
+        return []
     lines = plan.read_text().splitlines()
-    start = next((index for index, line in enumerate(lines) if TITLE.match(line.strip())), None)
+    start = next((index for index, line in enumerate(lines) if title.match(line.strip())), None)
     if start is None:
-        return {}
+        return []
     section = lines[start + 2:]
     following = next((index for index in range(1, len(section))
                       if re.fullmatch(r"[=~\-^\"'`#*+]{3,}", section[index]) and section[index - 1].strip()
                       ), len(section))
+    return simple_table(section[:following])
+
+
+def read_scheduled(plan):
+    """Scheduled groups by (group, corner): sinks, reference pin and the window in ns."""
+    groups = {}
+    for cells in section_rows(plan, SCHEDULED_TITLE):
+        if len(cells) != 5:
+            raise CheckError(f"{plan}: a scheduled skew row needs five columns: {cells}")
+        banks, sinks, reference, corner, window = (cell.strip("`") for cell in cells)
+        try:
+            first, last = (int(value) for value in re.split(r"\s+to\s+", banks))
+            low, high = (float(value) / 1000 for value in re.split(r"\s+to\s+", window))
+        except ValueError:
+            raise CheckError(f"{plan}: unreadable scheduled skew row {cells}")
+        for bank in range(first, last + 1):
+            escaped = sinks.replace("[N]", f"\\[{bank}\\]").replace("N", str(bank))
+            groups[(f"bank{bank}", corner)] = (escaped, reference.replace("N", str(bank)), low, high)
+    return groups
+
+
+def read_targets(plan):
+    """Targets by (clock, stage, corner): max skew and insertion delay range, in ns."""
     targets = {}
-    for cells in simple_table(section[:following]):
+    for cells in section_rows(plan, TITLE):
         if len(cells) != 5:
             raise CheckError(f"{plan}: a target row needs five columns: {cells}")
         clock, stage, corner, skew, delay = cells
@@ -93,6 +118,14 @@ def main():
 
     try:
         targets = read_targets(plan)
+        scheduled = read_scheduled(plan)
+        if not scheduled:
+            raise CheckError(f"no scheduled skew stated in {plan}")
+        groups = {}
+        for (group, corner), (sinks, reference, _, _) in scheduled.items():
+            groups[group] = (sinks, reference)
+        group_list = " ".join(f"{group} {{{sinks}}} {{{reference}}}" for group, (sinks, reference) in sorted(groups.items()))
+        measured_groups = {}
         if not Path(arguments.tech).is_file():
             raise CheckError(f"no technology set-up {arguments.tech}")
         measured = {}
@@ -104,11 +137,15 @@ def main():
             for corner in CORNERS:
                 name = f"{stage.replace(' ', '_')}_{corner}"
                 table = out / f"{name}.tsv"
+                group_table = out / f"{name}_scheduled.tsv"
                 table.unlink(missing_ok=True)
+                group_table.unlink(missing_ok=True)
                 environment = dict(os.environ, TECH_TCL=str(Path(arguments.tech).resolve()),
                                    CHECK_THREADS=str(arguments.threads), CORNER=corner,
                                    STAGE_DB=str(database.resolve()), SPEF=str(spef.resolve()) if spef else "",
-                                   SDC_FILE=str(Path(arguments.sdc).resolve()), CHECK_OUTPUT=str(table.resolve()))
+                                   SDC_FILE=str(Path(arguments.sdc).resolve()), CHECK_OUTPUT=str(table.resolve()),
+                                   CHECK_SCHEDULED=str(group_table.resolve()), SCHEDULED_SINKS=SCHEDULED_SINKS,
+                                   SCHEDULED_GROUPS=group_list)
                 with open(out / f"{name}.log", "w") as log:
                     try:
                         status = subprocess.run(shlex.split(arguments.tool) + [str(script)], stdout=log,
@@ -116,8 +153,11 @@ def main():
                                                 timeout=arguments.timeout).returncode
                     except subprocess.TimeoutExpired:
                         raise CheckError(f"the {stage} measurement at {corner} timed out")
-                if status != 0 or not table.is_file():
+                if status != 0 or not table.is_file() or not group_table.is_file():
                     raise CheckError(f"the {stage} measurement at {corner} failed, see {out / (name + '.log')}")
+                for row in group_table.read_text().splitlines()[1:]:
+                    group, sinks, earliest, latest = row.split("\t")
+                    measured_groups[(group, stage, corner)] = (int(sinks), float(earliest), float(latest))
                 for row in table.read_text().splitlines()[1:]:
                     clock, sinks, low, mean, high, skew = row.split("\t")
                     measured[(clock, stage, corner)] = (int(sinks), float(low), float(mean), float(high), float(skew))
@@ -150,12 +190,26 @@ def main():
                 if low < delay_low or high > delay_high:
                     failures.append(f"{clock} {stage} {corner} insertion delay {1000 * low:.0f} to {1000 * high:.0f} ps "
                                     f"outside {1000 * delay_low:.0f} to {1000 * delay_high:.0f} ps")
+    print()
+    print(f"{'group':9s} {'stage':11s} {'corner':6s} {'sinks':>5s} {'after reference':>15s}  window")
+    for (group, corner), (sinks_pattern, reference, low, high) in sorted(scheduled.items()):
+        for stage, _, _ in stages:
+            key = (group, stage, corner)
+            if key not in measured_groups:
+                failures.append(f"{group} was not measured at {stage}, {corner}")
+                continue
+            sinks, earliest, latest = measured_groups[key]
+            print(f"{group:9s} {stage:11s} {corner:6s} {sinks:5d} {earliest:6.3f} to {latest:5.3f} ns  "
+                  f"{low:.3f} to {high:.3f} after {reference}")
+            if earliest < low or latest > high:
+                failures.append(f"{group} {stage} {corner} clocked {1000 * earliest:.0f} to {1000 * latest:.0f} ps "
+                                f"after {reference}, outside {1000 * low:.0f} to {1000 * high:.0f} ps")
     if untargeted:
         failures.insert(0, f"no target stated for {untargeted} of {len(measured)} measurements in {plan}")
     if failures:
         print(f"RESULT FAIL {'; '.join(failures)}")
         return 1
-    print("RESULT PASS clock skew and insertion delay meet the plan at both corners")
+    print("RESULT PASS clock skew, insertion delay and scheduled skew meet the plan at both corners")
     return 0
 
 

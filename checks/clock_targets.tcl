@@ -28,6 +28,9 @@ puts $table "clock\tsinks\tlatency_min_ns\tlatency_mean_ns\tlatency_max_ns\tskew
 foreach clock {clk ring_clk} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match $::env(SCHEDULED_SINKS) [get_full_name $pin]]} {
+      continue
+    }
     lappend arrivals [get_property $pin arrival_max_rise]
   }
   if {[llength $arrivals] == 0} {
@@ -38,5 +41,24 @@ foreach clock {clk ring_clk} {
   set high [lindex $arrivals end]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts $table [format "%s\t%d\t%.4f\t%.4f\t%.4f\t%.4f" $clock [llength $arrivals] $low $mean $high [expr {$high - $low}]]
+}
+close $table
+
+# SCHEDULED SKEW
+# Each group of sinks is clocked on purpose after its reference pin: the earliest and latest
+# arrival in the group, counted from the reference.
+set table [open $::env(CHECK_SCHEDULED) w]
+puts $table "group\tsinks\tearliest_ns\tlatest_ns"
+foreach {group sinks reference} $::env(SCHEDULED_GROUPS) {
+  set reference_arrival [get_property [get_pins $reference] arrival_max_rise]
+  set arrivals {}
+  foreach pin [get_pins $sinks] {
+    lappend arrivals [expr {[get_property $pin arrival_max_rise] - $reference_arrival}]
+  }
+  if {[llength $arrivals] == 0} {
+    error "scheduled group $group has no sink"
+  }
+  set arrivals [lsort -real $arrivals]
+  puts $table [format "%s\t%d\t%.4f\t%.4f" $group [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
 }
 close $table

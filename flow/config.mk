@@ -59,6 +59,8 @@ export TIE_GROUP_SPAN = 40
 export SPARE_PREFIX = spare_
 export SPARE_PITCH = 200
 export SPARE_MAX_DISTANCE = 250
+# Setup endpoints that the post-route stage lists for the spare check's reach at the grade.
+export SPARE_REACH_ENDPOINTS = 4000
 export SPARE_CELLS = inv:sg13g2_inv_1:2 nand:sg13g2_nand2_1:2 nor:sg13g2_nor2_1:2 aoi:sg13g2_a21oi_1:1 \
   oai:sg13g2_o21ai_1:1 mux:sg13g2_mux2_1:1 xor:sg13g2_xor2_1:1 buf:sg13g2_buf_2:1 flop:sg13g2_dfrbpq_1:1
 
@@ -69,6 +71,13 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_MAX_SKEW = 0.15
 export CTS_MAX_SLEW = 0.12
+# Scheduled skew of the bank read registers against their bank's A_CLK at the slow corner
+# (doc/plan.rst, bank read). The delay cell gives 0.58 to 0.71 ns at slow, the trim cell about
+# 0.13 ns, for a bank that the first leaves under the minimum.
+export SKEW_CELL = sg13g2_dlygate4sd3_1
+export SKEW_TRIM_CELL = sg13g2_buf_2
+export SKEW_MIN = 0.55
+export SKEW_MAX = 0.80
 
 # GLOBAL ROUTE
 # The share of tracks that global routing holds back on each layer. With 0.65 on Metal2 and

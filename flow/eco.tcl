@@ -57,6 +57,7 @@ report_design_area
 write_stage_endpoints after min rcmin
 report_checks -path_delay min -group_path_count 5 -format end
 write_stage_endpoints after max rcmax
+write_endpoints $out/spare_reach_slow.tsv slow max $::env(SPARE_REACH_ENDPOINTS)
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -88,6 +88,14 @@ proc output_net {flop} {
   return $net
 }
 
+# The bank of a read register, or nothing for any other flop.
+proc read_bank {flop} {
+  if {[regexp {^u_hist\.g_read\\?\[([0-9]+)\\?\]\.word} [$flop getName] -> bank]} {
+    return $bank
+  }
+  return ""
+}
+
 # A first synchronizer stage takes its D from another domain, or a constant while its reset comes from a port.
 proc first_stage {flop domain} {
   set d_net [[$flop findITerm D] getNet]
@@ -136,9 +144,32 @@ foreach inst [$block getInsts] {
 set strip [expr {int($::env(SCAN_STRIP) * [$block getDbUnitsPerMicron])}]
 set chains {}
 foreach {domain count} [list clk $::env(SCAN_CHAINS_CLK) ring_clk $::env(SCAN_CHAINS_RING_CLK)] {
+  # Each bank's read registers are clocked later than the rest (scheduled skew), so they are
+  # stitched as one run at their centre, and only one scan path a bank enters the late clock.
+  set runs [dict create]
+  foreach flop [dict get $flops $domain] {
+    if {[set bank [read_bank $flop]] ne ""} {
+      dict lappend runs $bank $flop
+    }
+  }
+  set run_center [dict create]
+  dict for {bank members} $runs {
+    set x_sum 0
+    set y_sum 0
+    foreach flop $members {
+      lassign [center $flop] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    dict set run_center $bank [list [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]]
+  }
   set keyed {}
   foreach flop [dict get $flops $domain] {
-    lassign [center $flop] x y
+    if {[set bank [read_bank $flop]] ne ""} {
+      lassign [dict get $run_center $bank] x y
+    } else {
+      lassign [center $flop] x y
+    }
     set row [expr {$y / $strip}]
     if {$row % 2} {
       set x [expr {-$x}]
@@ -158,7 +189,8 @@ foreach {domain count} [list clk $::env(SCAN_CHAINS_CLK) ring_clk $::env(SCAN_CH
 }
 
 # ENDS
-# A chain starts at the flop nearer to its scan-in port, and never ends on a first synchronizer stage.
+# A chain starts at the flop nearer to its scan-in port, and never ends on a first synchronizer
+# stage. Neither end is a read register, whose late clock would fall on a port path.
 set stitched {}
 set number 0
 foreach chain $chains {
@@ -171,7 +203,7 @@ foreach chain $chains {
   }
   set end [expr {[llength $members] - 1}]
   set swap $end
-  while {$swap >= 0 && [first_stage [lindex $members $swap] $domain]} {
+  while {$swap >= 0 && ([first_stage [lindex $members $swap] $domain] || [read_bank [lindex $members $swap]] ne "")} {
     incr swap -1
   }
   if {$swap < 0} {
@@ -181,6 +213,15 @@ foreach chain $chains {
     set tail [lindex $members $end]
     lset members $end [lindex $members $swap]
     lset members $swap $tail
+  }
+  set swap 0
+  while {$swap < $end && [read_bank [lindex $members $swap]] ne ""} {
+    incr swap
+  }
+  if {$swap != 0} {
+    set head [lindex $members 0]
+    lset members 0 [lindex $members $swap]
+    lset members $swap $head
   }
   lappend stitched [list $number $domain $members]
   incr number

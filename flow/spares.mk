@@ -1,9 +1,11 @@
 # SPARE CELLS
 # Spares by kind and group, and the largest distance from a register to the nearest complete
-# group, against the plan. The bad case drops one group near the east edge and must fail.
+# group, against the plan, and each register's reach at the grade the layout is closed for. The
+# bad case drops one group near the east edge and must fail.
 SPARES_DEF ?= $(BUILD)/final/psm.def
+SPARES_ENDPOINTS ?= $(BUILD)/eco/spare_reach_slow.tsv
 SPARES_OPTIONS = --def $(SPARES_DEF) --prefix $(SPARE_PREFIX) --cells "$(SPARE_CELLS)" \
-  --max-distance $(SPARE_MAX_DISTANCE)
+  --max-distance $(SPARE_MAX_DISTANCE) --endpoints $(SPARES_ENDPOINTS)
 
 check-spares: $(SPARES_DEF)
 	python3 flow/spares_report.py $(SPARES_OPTIONS)

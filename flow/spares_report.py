@@ -81,6 +81,11 @@ def main():
     parser.add_argument("--cells", required=True, help="the group as name:master:count, space separated")
     parser.add_argument("--max-distance", type=float, required=True, help="um, register to the nearest complete group")
     parser.add_argument("--remove-east-group", action="store_true", help="the bad case: drop the group nearest the east edge")
+    parser.add_argument("--endpoints", help="setup endpoints at the grade (endpoint, slack in ns, startpoint), "
+                        "for each register's reach")
+    parser.add_argument("--reach-slack", type=float, default=1.0, help="ns, slack under which the reach is listed")
+    parser.add_argument("--gate-ns", type=float, default=0.3, help="ns, the delay of the gate that a fix adds")
+    parser.add_argument("--wire-ps-per-um", type=float, default=2.8, help="ps for each um from register to group")
     parser.add_argument("--picture")
     parser.add_argument("--lef", nargs="*", default=[], help="macro LEFs, for their outlines in the picture")
     arguments = parser.parse_args()
@@ -95,6 +100,7 @@ def main():
     pattern = re.compile(re.escape(arguments.prefix) + r"(g\d+)_([a-z]+?)(\d+)$")
     groups = defaultdict(lambda: defaultdict(list))
     registers = []
+    register_places = {}
     macros = []
     sizes = {}
     for path in arguments.lef:
@@ -108,6 +114,7 @@ def main():
             groups[group][kind].append((master, x, y))
         elif REGISTER_CELLS.match(master):
             registers.append((x, y))
+            register_places[name] = (x, y)
         elif master in sizes:
             macros.append((x, y, x + sizes[master][0], y + sizes[master][1]))
     if not groups:
@@ -167,6 +174,40 @@ def main():
           f"group {group}), limit {arguments.max_distance:.0f} um")
     if distance > arguments.max_distance:
         failures.append(f"a register lies {distance:.1f} um from the nearest complete group, over {arguments.max_distance:.0f} um")
+
+    # REACH AT THE GRADE
+    # A one-gate fix into a register with slack s keeps timing if the group is within
+    # (s - gate) / wire of it. The list must reach past the slack of interest to be whole.
+    if arguments.endpoints:
+        try:
+            rows = [line.split("\t") for line in open(arguments.endpoints).read().splitlines() if line.strip()]
+            slacks = {}
+            for row in rows:
+                slacks.setdefault(row[0].rsplit("/", 1)[0], float(row[1]))
+        except (OSError, IndexError, ValueError) as error:
+            sys.exit(f"FAIL unreadable endpoint list {arguments.endpoints}: {error}")
+        if not rows or max(float(row[1]) for row in rows) < arguments.reach_slack:
+            sys.exit(f"FAIL the endpoint list {arguments.endpoints} ends under {arguments.reach_slack} ns of slack, "
+                     "so it does not hold every register in question")
+        near = []
+        for name, slack in slacks.items():
+            if slack >= arguments.reach_slack or name not in register_places:
+                continue
+            x, y = register_places[name]
+            distance = min(abs(x - cx) + abs(y - cy) for cx, cy in complete.values())
+            reach = max(0.0, (slack - arguments.gate_ns) / arguments.wire_ps_per_um * 1000.0)
+            near.append((slack, name, distance, reach))
+        near.sort()
+        short = [entry for entry in near if entry[2] > entry[3]]
+        unfixable = [entry for entry in near if entry[0] < arguments.gate_ns]
+        print(f"registers under {arguments.reach_slack:.1f} ns of setup slack at the grade: {len(near)}; "
+              f"of them {len(short)} farther from a complete group than a one-gate fix allows, "
+              f"{len(unfixable)} under {arguments.gate_ns:.1f} ns with no metal fix in the path")
+        print("slack ns  distance um  reach um  register")
+        for slack, name, distance, reach in near[:20]:
+            print(f"{slack:8.3f}  {distance:11.1f}  {reach:8.1f}  {name}")
+        if len(near) > 20:
+            print(f"... {len(near) - 20} more")
 
     if arguments.picture:
         draw(arguments.picture, die, macros, registers, complete, 4.0)

@@ -48,8 +48,8 @@ include checks/views.mk
 include flow/chip_feed.mk
 include flow/rail_stubs.mk
 include flow/power.mk
-include flow/eco_trigger.mk
 include flow/spares.mk
+include flow/trigger_tests.mk
 
 # CHECKS
 SIGNOFF_CORES ?= 4
@@ -57,67 +57,90 @@ SIGNOFF_CORES ?= 4
 early: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) -j $(SIGNOFF_CORES)
 
+# PICTURE
+picture: doc/layout.png
+
 # SIGN-OFF
-# The sign-off command judges the base and the ECO'd block, two runs each, the base's and the
-# ECO's side by side. The working runs take every check and the kit's density rules on the
-# filled GDS (psm-fill, psm-eco-fill), and may leave only the chip's TopMetal2 rule open. The
-# release runs hold each block to the release bars, where nothing may be open. The own checks
-# cover what the command does not measure. SIGNOFF_RECORD=--record renews runs/signoff.csv from
-# the working runs.
-SIGNOFF_THREADS ?= 7
+# One layout is signed off at both speed grades. The working run takes every check at
+# 102.4 MHz and the kit's density rules on the filled GDS (psm-fill), and may leave only the
+# chip's TopMetal2 rule open. The release runs hold the block to the release bars at each
+# grade, where nothing may be open. The three run side by side, and the own checks then cover
+# what the command does not measure.
+SIGNOFF_THREADS ?= 5
 SIGNOFF_CONFIG := signoff/$(TOP)-fill.toml
 SIGNOFF_OUT := build/signoff/$(TOP)-fill
 RELEASE_OUT := build/signoff/$(TOP)-release
-ECO_SIGNOFF_OUT := build/signoff/$(TOP)-eco-fill
-ECO_RELEASE_OUT := build/signoff/$(TOP)-eco-release
-SIGNOFF_RECORD ?=
+FAST_CONFIG := signoff/$(TOP)-122mhz.toml
+FAST_RELEASE_OUT := build/signoff/$(TOP)-122mhz-release
 SIGNOFF_HOLD_MARGIN := 0.05
 
-# $(call signoff_pair,working config,working out,release config,release out)
-signoff_pair = status=0; \
-	signoff run $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(2) > $(2).log 2>&1 || status=1; \
-	signoff run $(3) --release -j $(SIGNOFF_THREADS) --out $(4) > $(4).log 2>&1 || status=1; \
-	grep -h "^SIGNOFF" $(2).log $(4).log; exit $$status
+# RECORD
+# A release run compares its figures with its configuration's rows of runs/signoff.csv and
+# cannot write them itself. SIGNOFF_RECORD=--record renews the rows of psm and psm-122mhz
+# from working runs of the checks that give figures, before the release runs, and those of
+# psm-fill from its own run.
+SIGNOFF_RECORD ?=
+RECORD_CHECKS := bench,size,placement,routing,slack,power,exceptions,constrained
+RECORD_THREADS ?= 7
 
-signoff-base:
+# $(call signoff_log,command,folder): the run's log lies beside its folder.
+signoff_log = $(1) --out $(2) > $(2).log 2>&1; status=$$?; grep -h "^SIGNOFF" $(2).log; exit $$status
+
+signoff-record:
 	@mkdir -p build/signoff
-	@$(call signoff_pair,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),signoff/$(TOP).toml,$(RELEASE_OUT))
+	@$(call signoff_log,signoff run signoff/$(TOP).toml --record --only $(RECORD_CHECKS) -j $(RECORD_THREADS),build/signoff/$(TOP)-record)
 
-signoff-eco:
+signoff-record-122mhz:
 	@mkdir -p build/signoff
-	@$(call signoff_pair,signoff/$(TOP)-eco-fill.toml,$(ECO_SIGNOFF_OUT),signoff/$(TOP)-eco.toml,$(ECO_RELEASE_OUT))
+	@$(call signoff_log,signoff run $(FAST_CONFIG) --record --only $(RECORD_CHECKS) -j $(RECORD_THREADS),build/signoff/$(TOP)-122mhz-record)
 
-signoff: synth layout views eco-synth eco-layout eco-views
+signoff-working:
+	@mkdir -p build/signoff
+	@$(call signoff_log,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD),$(SIGNOFF_OUT))
+
+signoff-release:
+	@mkdir -p build/signoff
+	@$(call signoff_log,signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_THREADS),$(RELEASE_OUT))
+
+signoff-release-122mhz:
+	@mkdir -p build/signoff
+	@$(call signoff_log,signoff run $(FAST_CONFIG) --release -j $(SIGNOFF_THREADS),$(FAST_RELEASE_OUT))
+
+signoff: synth layout views
 	status=0; \
-	$(MAKE) -j 2 --output-sync=target signoff-base signoff-eco || status=1; \
+	$(if $(filter --record,$(SIGNOFF_RECORD)),$(MAKE) -j 2 --output-sync=target signoff-record signoff-record-122mhz || status=1;) \
+	$(MAKE) -j 3 --output-sync=target signoff-working signoff-release signoff-release-122mhz || status=1; \
 	$(MAKE) -k checks check-cases mutant-proofs mutant-proofs-bad || status=1; \
-	$(MAKE) -k fft-unit fft-unit-bad unit-benches unit-mutants || status=1; \
-	$(MAKE) eco-hold-gap worst-paths integration-figures || status=1; \
+	$(MAKE) -k fft-unit fft-unit-bad unit-benches unit-mutants trigger-tests trigger-tests-bad || status=1; \
+	$(MAKE) -k eco-hold-gap worst-paths worst-paths-122mhz integration-figures || status=1; \
 	$(MAKE) census census-bad CENSUS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
-	$(MAKE) ir-feed check-top-metal2 check-top-metal2-bad top-metal1-budget || status=1; \
-	$(MAKE) check-power check-power-bad check-rail-stubs check-rail-stubs-bad || status=1; \
-	$(MAKE) -k check-spares check-spares-bad eco-trigger-tests eco-check-xprop eco-check-scan eco-check-views || status=1; \
-	$(MAKE) -k eco-check-flow-results eco-check-flow-results-bad eco-check-clock-targets eco-census eco-ir-feed || status=1; \
-	$(MAKE) check-power POWER_RUN=$(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k ir-feed check-top-metal2 check-top-metal2-bad top-metal1-budget || status=1; \
+	$(MAKE) -k check-power check-power-bad check-rail-stubs check-rail-stubs-bad || status=1; \
+	$(MAKE) check-power POWER_RUN=$(FAST_RELEASE_OUT) POWER_LIMIT_MW=84 || status=1; \
+	$(MAKE) -k check-spares check-spares-bad || status=1; \
 	exit $$status
 
-# The ECO stage's fast hold against sign-off's on the same endpoints, and the hold that
-# sign-off keeps in both modes against the margin that the stage is set for.
+# The post-route repair stage's fast hold against sign-off's on the same endpoints, and the
+# hold that sign-off keeps in both modes against the margin that the stage is set for.
 eco-hold-gap:
 	python3 flow/eco_gap.py --stage $(BUILD)/eco --signoff $(SIGNOFF_OUT) --margin $(SIGNOFF_HOLD_MARGIN)
 
-# Outline, pins, supply straps and clock insertion delays of the shipped views (the ECO'd
-# block's), for the integration notes.
+# Outline, pins, supply straps and clock insertion delays of the hand-off views, for the
+# integration notes.
 integration-figures:
-	python3 flow/integration_figures.py --def $(ECO_BUILD)/final/psm.def \
-	  --libs $(patsubst $(VIEWS_DIR)/%,$(ECO_BUILD)/views/%,$(MODEL_VIEWS))
+	python3 flow/integration_figures.py --def $(RESULTS)/final/psm.def --libs $(MODEL_VIEWS)
 
 # The five worst setup paths of the functional mode at the slow corner, and the five worst
-# hold paths of each mode at the fast corner, from sign-off's reports.
+# hold paths of each mode at the fast corner, from a sign-off run's reports.
+worst_paths = python3 flow/path_summary.py $(1)/timing/func/slow_1p08V_125C/setup.rpt && \
+	python3 flow/path_summary.py $(1)/timing/func/fast_1p32V_m40C/hold.rpt --groups clk,ring_clk,asynchronous && \
+	python3 flow/path_summary.py $(1)/timing/shift/fast_1p32V_m40C/hold.rpt --groups clk,ring_clk,asynchronous
+
 worst-paths:
-	python3 flow/path_summary.py $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/setup.rpt
-	python3 flow/path_summary.py $(SIGNOFF_OUT)/timing/func/fast_1p32V_m40C/hold.rpt --groups clk,ring_clk,asynchronous
-	python3 flow/path_summary.py $(SIGNOFF_OUT)/timing/shift/fast_1p32V_m40C/hold.rpt --groups clk,ring_clk,asynchronous
+	$(call worst_paths,$(SIGNOFF_OUT))
+
+worst-paths-122mhz:
+	$(call worst_paths,$(FAST_RELEASE_OUT))
 
 # CONTINUOUS INTEGRATION
 check:
@@ -129,4 +152,5 @@ model:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: all tech synth early signoff signoff-base signoff-eco eco-hold-gap worst-paths integration-figures check model clean
+.PHONY: all tech synth early picture signoff signoff-record signoff-record-122mhz signoff-working signoff-release signoff-release-122mhz eco-hold-gap \
+  worst-paths worst-paths-122mhz integration-figures check model clean

@@ -28,7 +28,7 @@ check-views-models:
 	  --out $(VIEWS_CHECK)/models
 
 # CONSTRAINT VIEWS
-# Each mode's view is read against the routed netlist.
+# Each mode's view of both speed grades is read against the routed netlist.
 check-views-constraints:
 	@$(VIEWS_CHECK_RUN) $@ --log $(VIEWS_CHECK)/constraints/check.log --timeout 600 \
 	  -- python3 checks/views_constraints.py $(SDC_VIEWS) $(CONSTRAINT_OPTIONS) --out $(VIEWS_CHECK)/constraints

@@ -2,7 +2,7 @@
 VIEWS_DIR := $(RESULTS)/views
 VIEWS_WORK := build/views
 VIEWS_INPUT := $(RESULTS)/final/psm.odb
-VIEW_MODES := func shift
+VIEW_MODES := func shift func_122mhz shift_122mhz
 RC_CORNERS := rcmin rcnom rcmax
 
 # Each timing corner is paired with its RC corner: slow with maximum, fast with minimum.
@@ -55,7 +55,10 @@ $(VIEWS_WORK)/constraints/%.sdc: constraints/%.sdc
 MODEL_SDC := $(patsubst constraints/%,$(VIEWS_WORK)/constraints/%,$(wildcard constraints/*.sdc))
 
 # TIMING MODELS
-# One session a corner, with only that corner's libraries loaded.
+# One session a corner, with only that corner's libraries loaded. Both grades share one model,
+# written from the 102.4 MHz func constraints. Its arcs come out the same from the 122.88 MHz
+# file, and only the minimum_period of clk differs: it takes the file's setup uncertainty,
+# which is 48 ps larger at 102.4 MHz, so the shared figure is the safe one for both grades.
 define MODEL_RULE
 $(VIEWS_DIR)/psm_$($(1)_CORNER).lib: flow/views_model.tcl flow/views.mk $(VIEWS_DIR)/psm_$($(1)_RC).spef $(MODEL_SDC)
 	$(VIEWS_ENV) VIEW_CORNER=$(1) VIEW_SPEF=$(abspath $(VIEWS_DIR)/psm_$($(1)_RC).spef) \

@@ -1,6 +1,6 @@
 --timescale 1ns/1ps
-build/psm-eco/src/rtl/psm_pkg.sv
-build/psm-eco/src/rtl/psm_clock_gate.sv
+rtl/psm_pkg.sv
+rtl/psm_clock_gate.sv
 tests/unit/ring/sg13g2_slgcp_1.sv
-build/psm-eco/src/rtl/psm_masks.sv
+rtl/psm_masks.sv
 tests/unit/trigger/psm_trigger_tb.sv

@@ -63,10 +63,8 @@ check-scan-bad-unchained:
 	  -- $(call scan_command,$(CASES)/scan_unchained_flop.v,,$(CHECKS_BUILD)/scan/unchained_tb.sv)
 
 # FLOW RESULTS
-# FLOW_RESULTS_ECO names the results folder of a metal-only ECO on $(BUILD), whose final database is then measured.
-FLOW_RESULTS_ECO ?=
 FLOW_RESULTS_OPTIONS = --results $(BUILD) --tech $(TECH_DIR)/tech.tcl --sdc $(FUNC_SDC) --threads $(CHECK_THREADS) \
-  --tool "$(LAYPNR) -exit" $(if $(FLOW_RESULTS_ECO),--eco $(FLOW_RESULTS_ECO))
+  --tool "$(LAYPNR) -exit"
 
 check-flow-results:
 	@$(CHECK_RUN) $@ --log $(CHECKS_BUILD)/flow/check.log --timeout 1800 \
@@ -79,10 +77,8 @@ check-flow-results-bad:
 	  --rc-override $(CASES)/layer_rc_half.tcl
 
 # CLOCK TARGETS
-# CLOCK_ROUTED names the results folder of the routed block when it is not $(BUILD) (a metal-only ECO).
-CLOCK_ROUTED ?=
 CLOCK_TARGETS_OPTIONS = --results $(BUILD) --tech $(TECH_DIR)/tech.tcl --sdc $(FUNC_SDC) --threads $(CHECK_THREADS) \
-  --tool "$(LAYPNR) -exit" $(if $(CLOCK_ROUTED),--routed $(CLOCK_ROUTED))
+  --tool "$(LAYPNR) -exit"
 
 check-clock-targets:
 	@$(CHECK_RUN) $@ --log $(CHECKS_BUILD)/clock/check.log --timeout 1200 \

@@ -19,13 +19,18 @@ UNIT_LIST_ring_image := tests/unit/ring/ring_image.f
 UNIT_LIST_readout := tests/unit/readout/readout.f
 
 # MUTANTS
-# Survivors of the top-level bench, each with the unit bench that must kill it.
-UNIT_MUTANTS := 19 20 90 107 108
-UNIT_KILLER_19 := masks
+# Survivors of the top-level bench, each with the unit bench that must kill it. The numbers
+# are those of the sign-off draw on the RTL with the held trigger.
+UNIT_MUTANTS := 20 90 107 108
 UNIT_KILLER_20 := sweep
 UNIT_KILLER_90 := readout
 UNIT_KILLER_107 := ring_image
 UNIT_KILLER_108 := sweep
+
+# Mask 3's count gate held shut survived the draw of release 1.3 and is no longer drawn,
+# and the masks bench still has to kill it.
+UNIT_MUTANTS += mask3_gate
+UNIT_KILLER_mask3_gate := masks
 
 # RUN AND JUDGE
 # $(call unit_expect,name,PASS or FAIL,log,command): a run passes on exit 0 with a PASS line

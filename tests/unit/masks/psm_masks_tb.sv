@@ -21,6 +21,7 @@ module psm_masks_tb;
   logic [8:0]            upd_bin = '0;
   logic [5:0]            upd_row = '0;
   logic                  count_enable = 1'b0;
+  logic                  ack = 1'b0;
   logic                  mask_trigger;
   logic [MASKS-1:0]      mask_source;
   logic                  trig_pulse;
@@ -28,7 +29,7 @@ module psm_masks_tb;
   psm_masks u_masks (
     .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .masks(masks),
     .upd_valid(upd_valid), .upd_first(upd_first), .upd_bin(upd_bin), .upd_row(upd_row),
-    .count_enable(count_enable),
+    .count_enable(count_enable), .ack(ack),
     .mask_trigger(mask_trigger), .mask_source(mask_source), .trig_pulse(trig_pulse)
   );
 
@@ -45,12 +46,26 @@ module psm_masks_tb;
   // MODEL
   // A mask counts the applied updates of one spectrum that fall inside its bins and rows,
   // and fires on the update that takes its count from THRESH to THRESH + 1. The outputs
-  // follow one cycle after the update.
+  // follow one cycle after the update. trig_pulse then holds until an ack, and falls in the
+  // cycle after it. An ack in the cycle of a firing update, or in the cycle after it, cannot
+  // have seen that trigger, so trig_pulse stays high.
   int               count [MASKS];
   int               fires [MASKS];
   logic [MASKS-1:0] expected_source = '0;
+  logic             expected_trig = 1'b0;
+  logic             fired_last = 1'b0;
   int               updates_applied = 0;
+  int               acks = 0;
   string            phase = "reset";
+
+  // corner cycles of the ack, counted as the model meets them
+  int ack_low = 0;
+  int ack_on_firing_low = 0;
+  int ack_on_firing_high = 0;
+  int ack_on_first_high = 0;
+  int ack_lowering = 0;
+  int fire_while_held = 0;
+  int reset_while_high = 0;
 
   function automatic bit inside_mask(input mask_cfg_t mask, input logic [8:0] bin, input logic [5:0] row);
     return bin >= mask.bin_lo && bin <= mask.bin_hi && row >= mask.row_lo && row <= mask.row_hi;
@@ -62,6 +77,8 @@ module psm_masks_tb;
         count[n] = 0;
       end
       expected_source = '0;
+      expected_trig = 1'b0;
+      fired_last = 1'b0;
     end else begin
       logic [MASKS-1:0] fire;
       for (int n = 0; n < MASKS; n++) begin
@@ -82,6 +99,21 @@ module psm_masks_tb;
       if (upd_valid && count_enable) begin
         updates_applied++;
       end
+
+      // held trigger
+      if (ack) begin
+        acks++;
+        if (!expected_trig) ack_low++;
+        if (|fire && !expected_trig) ack_on_firing_low++;
+        if (|fire && expected_trig) ack_on_firing_high++;
+        if (fired_last) ack_on_first_high++;
+        if (expected_trig && !fire && !fired_last) ack_lowering++;
+      end
+      if (|fire && expected_trig) begin
+        fire_while_held++;
+      end
+      expected_trig = |fire || fired_last || (expected_trig && !ack);
+      fired_last = |fire;
       expected_source = fire;
     end
   end
@@ -95,15 +127,47 @@ module psm_masks_tb;
     if (checking) begin
       cycles_checked++;
       if (mask_source !== expected_source || mask_trigger !== |expected_source
-          || trig_pulse !== |expected_source) begin
-        fail($sformatf("%s: mask_source %b, mask_trigger %b, trig_pulse %b, expected %b", phase,
-                       mask_source, mask_trigger, trig_pulse, expected_source));
+          || trig_pulse !== expected_trig) begin
+        fail($sformatf("%s: mask_source %b, mask_trigger %b, trig_pulse %b, expected %b, %b, %b", phase,
+                       mask_source, mask_trigger, trig_pulse, expected_source, |expected_source,
+                       expected_trig));
+      end
+    end
+  end
+
+  // The reset is asynchronous, so the outputs must be low shortly after rst_n falls,
+  // well before the next edge of clk.
+  always @(negedge rst_n) begin
+    if (checking) begin
+      if (trig_pulse === 1'b1) begin
+        reset_while_high++;
+      end
+      #(0.5);
+      if (trig_pulse !== 1'b0 || mask_trigger !== 1'b0 || mask_source !== '0) begin
+        fail($sformatf("%s: rst_n low, mask_source %b, mask_trigger %b, trig_pulse %b", phase,
+                       mask_source, mask_trigger, trig_pulse));
       end
     end
   end
 
   // STIMULUS
   // Inputs change at the falling edge. An update is applied when count_enable is high with it.
+  // Acks come at random, one cycle in ack_one_in on average, and never while ack_one_in is 0.
+  int ack_one_in = 0;
+
+  function automatic logic random_ack();
+    return ack_one_in > 0 && $urandom_range(ack_one_in - 1) == 0;
+  endfunction
+
+  function automatic int random_ack_rate();
+    case ($urandom_range(4))
+      0: return 0;
+      1: return 2;
+      2: return 8;
+      default: return 40;
+    endcase
+  endfunction
+
   task automatic idle(input int cycles);
     repeat (cycles) begin
       @(negedge clk);
@@ -112,6 +176,7 @@ module psm_masks_tb;
       count_enable = 1'b0;
       upd_bin = 9'($urandom);
       upd_row = 6'($urandom);
+      ack = random_ack();
     end
   endtask
 
@@ -122,6 +187,7 @@ module psm_masks_tb;
     upd_bin = bin;
     upd_row = row;
     count_enable = applied;
+    ack = random_ack();
   endtask
 
   typedef logic [5:0] rows_t [512];
@@ -254,6 +320,7 @@ module psm_masks_tb;
         int fires_at_start [MASKS];
         int expected [MASKS];
         phase = $sformatf("mask %0d alone, threshold %0d", n, thresholds[t]);
+        ack_one_in = random_ack_rate();
         for (int m = 0; m < MASKS; m++) begin
           masks[m] = full_mask(10'(thresholds[t]), m == n);
           fires_at_start[m] = fires[m];
@@ -274,6 +341,7 @@ module psm_masks_tb;
     rows = random_rows();
     for (int round = 0; round < 8; round++) begin
       phase = $sformatf("disjoint quarters, round %0d", round);
+      ack_one_in = random_ack_rate();
       for (int n = 0; n < MASKS; n++) begin
         masks[n] = full_mask(10'($urandom_range(127)), 1'b1);
         masks[n].bin_lo = 9'(128 * n);
@@ -288,6 +356,7 @@ module psm_masks_tb;
     end
     for (int round = 0; round < 8; round++) begin
       phase = $sformatf("shared range, round %0d", round);
+      ack_one_in = random_ack_rate();
       for (int n = 0; n < MASKS; n++) begin
         masks[n] = full_mask(10'(20 + 10 * ((n + round) % 2)), 1'b1);
         masks[n].row_lo = 6'd0;
@@ -316,6 +385,7 @@ module psm_masks_tb;
       expected[n] = 0;
     end
     phase = "threshold one above the hits of a spectrum";
+    ack_one_in = 8;
     for (int s = 0; s < 4; s++) begin
       spectrum(rows, APPLY_ALL, s % 2);
     end
@@ -332,6 +402,7 @@ module psm_masks_tb;
     rows_t rows;
     rows = random_rows();
     phase = "reset in a spectrum";
+    ack_one_in = 40;
     for (int n = 0; n < MASKS; n++) begin
       masks[n] = full_mask(10'd300, 1'b1);
     end
@@ -362,8 +433,146 @@ module psm_masks_tb;
         default: apply = APPLY_UNTIL_FIRE;
       endcase
       phase = $sformatf("random spectrum %0d", s);
+      ack_one_in = random_ack_rate();
       spectrum(rows, apply, $urandom_range(3));
     end
+  endtask
+
+  // ACK CORNERS
+  // Cycle c of a plan runs from rising edge c to rising edge c + 1. A firing update or an ack
+  // placed in cycle c is driven at the falling edge inside it, and seen[c] is trig_pulse in
+  // cycle c. The masks are full with threshold 0, so only the first update of a spectrum fires.
+  task automatic quiet();
+    upd_valid = 1'b0;
+    upd_first = 1'b0;
+    count_enable = 1'b0;
+    upd_bin = 9'($urandom);
+    upd_row = 6'($urandom);
+    ack = 1'b0;
+  endtask
+
+  task automatic run_plan(input int cycles, input int fire_at [$], input int ack_at [$], output logic seen [$]);
+    seen = {};
+    for (int c = 0; c <= cycles; c++) begin
+      @(negedge clk);
+      seen.push_back(trig_pulse);
+      quiet();
+      if (c == cycles) begin
+        break;
+      end
+      foreach (fire_at[i]) begin
+        if (fire_at[i] == c) begin
+          upd_valid = 1'b1;
+          upd_first = 1'b1;
+          count_enable = 1'b1;
+          upd_row = 6'($urandom_range(47));
+        end
+      end
+      foreach (ack_at[i]) begin
+        if (ack_at[i] == c) begin
+          ack = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // trig_pulse must be value in cycles first to last of the plan
+  task automatic expect_seen(input string name, input logic seen [$], input int first, input int last,
+                             input logic value);
+    for (int c = first; c <= last; c++) begin
+      if (seen[c] !== value) begin
+        fail($sformatf("%s: trig_pulse %b in cycle %0d, expected %b", name, seen[c], c, value));
+        break;
+      end
+    end
+  endtask
+
+  // Takes trig_pulse low with an ack in a quiet cycle.
+  task automatic lower();
+    @(negedge clk);
+    quiet();
+    if (trig_pulse !== 1'b0) begin
+      ack = 1'b1;
+      @(negedge clk);
+      quiet();
+    end
+    repeat (2) @(negedge clk);
+  endtask
+
+  // Each case fires the next mask in turn.
+  int corner_mask = 0;
+
+  task automatic corner(input string name, input int cycles, input int fire_at [$], input int ack_at [$],
+                        output logic seen [$]);
+    phase = name;
+    for (int n = 0; n < MASKS; n++) begin
+      masks[n] = full_mask(10'd0, n == corner_mask);
+    end
+    corner_mask = (corner_mask + 1) % MASKS;
+    lower();
+    run_plan(cycles, fire_at, ack_at, seen);
+  endtask
+
+  // A firing update in cycle 2 raises trig_pulse in cycle 3.
+  task automatic test_ack_corners();
+    logic seen [$];
+    int   none [$];
+    ack_one_in = 0;
+    for (int round = 0; round < 2; round++) begin
+      corner("acks with trig_pulse low", 10, none, '{1, 2, 3, 6}, seen);
+      expect_seen(phase, seen, 0, 10, 1'b0);
+
+      corner("ack in the cycle before the firing update", 10, '{2}, '{1}, seen);
+      expect_seen(phase, seen, 0, 2, 1'b0);
+      expect_seen(phase, seen, 3, 10, 1'b1);
+
+      corner("ack in the firing update's cycle", 10, '{2}, '{2}, seen);
+      expect_seen(phase, seen, 3, 10, 1'b1);
+
+      corner("ack in the trigger's first cycle", 10, '{2}, '{3}, seen);
+      expect_seen(phase, seen, 3, 10, 1'b1);
+
+      corner("ack in the trigger's second cycle", 10, '{2}, '{4}, seen);
+      expect_seen(phase, seen, 3, 4, 1'b1);
+      expect_seen(phase, seen, 5, 10, 1'b0);
+
+      corner("ack held from the firing update on", 10, '{2}, '{1, 2, 3, 4, 5, 6}, seen);
+      expect_seen(phase, seen, 3, 4, 1'b1);
+      expect_seen(phase, seen, 5, 10, 1'b0);
+
+      corner("repeated firing while held, no ack", 14, '{2, 6, 9}, none, seen);
+      expect_seen(phase, seen, 3, 14, 1'b1);
+
+      corner("ack in a repeated firing update's cycle", 14, '{2, 6}, '{6}, seen);
+      expect_seen(phase, seen, 3, 14, 1'b1);
+
+      corner("ack in the cycle after a repeated firing update", 14, '{2, 6}, '{7}, seen);
+      expect_seen(phase, seen, 3, 14, 1'b1);
+
+      corner("ack two cycles after a repeated firing update", 14, '{2, 6}, '{8}, seen);
+      expect_seen(phase, seen, 3, 8, 1'b1);
+      expect_seen(phase, seen, 9, 14, 1'b0);
+
+      corner("firing update in the cycle after a lowering ack", 12, '{2, 6}, '{5}, seen);
+      expect_seen(phase, seen, 3, 5, 1'b1);
+      expect_seen(phase, seen, 6, 6, 1'b0);
+      expect_seen(phase, seen, 7, 12, 1'b1);
+
+      corner("firing updates in consecutive cycles", 12, '{2, 3}, '{4}, seen);
+      expect_seen(phase, seen, 3, 12, 1'b1);
+
+      // rst_n alone takes a held trigger low at once, and it stays low until the next firing
+      corner("rst_n while trig_pulse is high", 6, '{2}, none, seen);
+      expect_seen(phase, seen, 3, 6, 1'b1);
+      #(CLK_HALF / 2.0) rst_n = 1'b0;
+      repeat (3) @(negedge clk);
+      #(CLK_HALF / 2.0) rst_n = 1'b1;
+      phase = "after rst_n with trig_pulse high";
+      run_plan(16, '{12}, '{1, 5}, seen);
+      expect_seen(phase, seen, 0, 12, 1'b0);
+      expect_seen(phase, seen, 13, 16, 1'b1);
+    end
+    lower();
   endtask
 
   // SEQUENCE
@@ -383,10 +592,20 @@ module psm_masks_tb;
     test_independent();
     test_restart();
     test_reset();
+    test_ack_corners();
     test_random(60);
 
     $display("%0d cycles checked, %0d updates applied, fires by mask %0d %0d %0d %0d", cycles_checked,
              updates_applied, fires[0], fires[1], fires[2], fires[3]);
+    $display("%0d acks: %0d with trig_pulse low, %0d in a firing update's cycle (%0d of them held),",
+             acks, ack_low, ack_on_firing_low + ack_on_firing_high, ack_on_firing_high);
+    $display("  %0d in a trigger's first cycle, %0d lowering; %0d firings while held, %0d resets while high",
+             ack_on_first_high, ack_lowering, fire_while_held, reset_while_high);
+
+    if (ack_low == 0 || ack_on_firing_low == 0 || ack_on_firing_high == 0 || ack_on_first_high == 0
+        || ack_lowering == 0 || fire_while_held == 0 || reset_while_high == 0) begin
+      fail("an ack corner was never reached");
+    end
     if (errors == 0) begin
       $display("UNIT PASS: masks");
     end else begin

@@ -1,5 +1,5 @@
 # MUTANT PROOFS
-MUTANTS := 2 15
+MUTANTS := 3 16
 # Mutant 90's proof no longer closes once the readout control sits behind a clock gate,
 # whose latch the hints cannot name (no answer after 952 s). make mutant-proof-90 still
 # runs it, and runs/verification.rst gives the reasoning that stands in for it.
@@ -27,10 +27,10 @@ SCOPE_SOURCES_readout := $(MUTANT_CASES)/readout_scope.sv
 SCOPE_RESET_readout := rst_n: 0
 SCOPE_CLOCKS_readout := 'clk'
 
-# Mutant 15 only changes what the banks hold, so the 1024-word banks get a model that
+# Mutant 16 only changes what the banks hold, so the 1024-word banks get a model that
 # keeps word 0 in flops, where the checker sees it.
 SCOPE_SRAM_word0 := $(MUTANT_CASES)/sram_2p_word0.sv
-MUTANT_SCOPE_15 := word0
+MUTANT_SCOPE_16 := word0
 
 # The bad mutant needs a clear and a rearm, which reach the block through the ring, and
 # there the checker found no trace in 982 s. The readout scope takes commands as ports.
@@ -41,9 +41,9 @@ MUTANT_SCOPE_bad := readout
 # SRAMs. No mutant touches it, and its delay lines and twiddle tables hold most of the state.
 BLOCK_BOXES := psm_fft
 
-# Mutant 2 changes pt_first, which the FFT reads, so there only the FFT's datapath units are
+# Mutant 3 changes pt_first, which the FFT reads, so there only the FFT's datapath units are
 # boxed, and its frame start and output counter stay in the proof.
-MUTANT_BOXES_2 := psm_fft_stage psm_fft_stage_1p psm_fft_stage_2p psm_fft_twiddle psm_fft_rotator
+MUTANT_BOXES_3 := psm_fft_stage psm_fft_stage_1p psm_fft_stage_2p psm_fft_twiddle psm_fft_rotator
 
 mutant_scope = $(or $(MUTANT_SCOPE),$(MUTANT_SCOPE_$(1)),block)
 mutant_top = $(or $(SCOPE_TOP_$(call mutant_scope,$(1))),$(TOP))

@@ -135,6 +135,9 @@ def main():
     parser.add_argument("--rc-override", default="", help="Tcl file that redefines set_layer_values")
     parser.add_argument("--eco", default="", help="results folder of a metal-only ECO on the base in --results")
     parser.add_argument("--endpoints", type=int, default=200)
+    parser.add_argument("--listed-miss", action="append", default=[], metavar="STAGE",
+                        help="a stage margin (place, cts, groute, eco) whose miss is listed in the project's "
+                             "records; it is reported and not failed, and the check fails if it is met")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=float, default=1500)
     arguments = parser.parse_args()
@@ -149,7 +152,11 @@ def main():
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     failures = []
+    listed_misses = []
     try:
+        unknown = [key for key in arguments.listed_miss if key not in [key for _, key, _ in margin_stages]]
+        if unknown:
+            raise CheckError(f"no stage margin is named {', '.join(unknown)}")
         if not Path(arguments.tech).is_file():
             raise CheckError(f"no technology set-up {arguments.tech}")
         for _, _, stage in margin_stages:
@@ -166,10 +173,18 @@ def main():
             if key not in margins:
                 raise CheckError(f"the technology set-up states no setup margin for {key}")
             slack = stage_slack(results, stage)
+            listed = key in arguments.listed_miss
             state = "met" if slack >= margins[key] else "MISSED"
+            if listed:
+                state += ", a listed miss"
             print(f"margin {label:14s} stage {Path(stage).name:7s} worst setup slack {slack:7.3f} ns, margin {margins[key]:.3f} ns: {state}")
-            if slack < margins[key]:
+            if slack < margins[key] and listed:
+                listed_misses.append(f"{label} {slack:.3f} of {margins[key]:.3f} ns")
+            elif slack < margins[key]:
                 failures.append(f"{label} slack {slack:.3f} ns is under its margin {margins[key]:.3f} ns")
+            elif listed:
+                failures.append(f"{label} slack {slack:.3f} ns meets its margin {margins[key]:.3f} ns, "
+                                f"so its listed miss no longer stands: take it off the list")
 
         # MEASUREMENT
         environment = dict(os.environ, TECH_TCL=str(Path(arguments.tech).resolve()),
@@ -259,6 +274,10 @@ def main():
     if failures:
         print(f"RESULT FAIL {'; '.join(failures)}")
         return 1
+    if listed_misses:
+        print(f"RESULT PASS capacitance and worst-endpoint slack hold in one run, and every stage margin but the "
+              f"listed misses ({'; '.join(listed_misses)})")
+        return 0
     print("RESULT PASS capacitance, worst-endpoint slack and every stage margin hold in one run")
     return 0
 

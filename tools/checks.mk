@@ -64,7 +64,7 @@ check-scan-bad-unchained:
 
 # FLOW RESULTS
 FLOW_RESULTS_OPTIONS = --results $(BUILD) --tech $(TECH_DIR)/tech.tcl --sdc $(FUNC_SDC) --threads $(CHECK_THREADS) \
-  --tool "$(LAYPNR) -exit"
+  --tool "$(LAYPNR) -exit" $(FLOW_RESULTS_LISTED_MISSES:%=--listed-miss %)
 
 check-flow-results:
 	@$(CHECK_RUN) $@ --log $(CHECKS_BUILD)/flow/check.log --timeout 1800 \
@@ -75,6 +75,11 @@ check-flow-results-bad:
 	  --require $(CASES)/layer_rc_half.tcl \
 	  -- python3 checks/flow_results.py $(FLOW_RESULTS_OPTIONS) --out $(CHECKS_BUILD)/flow_bad \
 	  --rc-override $(CASES)/layer_rc_half.tcl
+
+# A listed miss that is met fails: the post-route margin is met, so listing it must fail.
+check-flow-results-bad-listed:
+	@$(CHECK_RUN) $@ --log $(CHECKS_BUILD)/flow_bad_listed/check.log --timeout 1800 --expect-fail "listed miss no longer stands" \
+	  -- python3 checks/flow_results.py $(FLOW_RESULTS_OPTIONS) --listed-miss eco --out $(CHECKS_BUILD)/flow_bad_listed
 
 # CLOCK TARGETS
 CLOCK_TARGETS_OPTIONS = --results $(BUILD) --tech $(TECH_DIR)/tech.tcl --sdc $(FUNC_SDC) --threads $(CHECK_THREADS) \
@@ -93,7 +98,7 @@ check-clock-targets-bad:
 # ALL
 # Use make -k to run every check past the first failure.
 CHECKS := check-xprop check-xprop-gates check-scan check-flow-results check-clock-targets check-views
-CHECK_CASES := check-xprop-bad check-scan-bad check-scan-bad-trace check-scan-bad-unchained check-flow-results-bad check-clock-targets-bad \
+CHECK_CASES := check-xprop-bad check-scan-bad check-scan-bad-trace check-scan-bad-unchained check-flow-results-bad check-flow-results-bad-listed check-clock-targets-bad \
   check-views-bad
 
 checks: $(CHECKS)

@@ -53,9 +53,9 @@ include flow/trigger_tests.mk
 
 # CHECKS
 SIGNOFF_CORES ?= 4
-# Stage margins that the layout at 122.88 MHz misses (runs/speed-grade.rst, Stage margins): the
-# flow results check reports them and fails if one of them is met again.
-FLOW_RESULTS_LISTED_MISSES := place cts groute
+# The stage margin that the layout at 122.88 MHz misses (runs/speed-grade.rst, Stage margins): the
+# flow results check reports it and fails if it is met again.
+FLOW_RESULTS_LISTED_MISSES := place
 
 early: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) -j $(SIGNOFF_CORES)

@@ -13,7 +13,6 @@ CLOCKS = ["clk", "ring_clk"]
 CORNERS = ["slow", "fast"]
 TITLE = re.compile(r"^clock tree targets$", re.I)
 SCHEDULED_TITLE = re.compile(r"^scheduled skew$", re.I)
-SCHEDULED_SINKS = r"u_hist.g_read\[*\].word*"
 
 
 class CheckError(Exception):
@@ -60,13 +59,19 @@ def read_scheduled(plan):
     for cells in section_rows(plan, SCHEDULED_TITLE):
         if len(cells) != 5:
             raise CheckError(f"{plan}: a scheduled skew row needs five columns: {cells}")
-        banks, sinks, reference, corner, window = (cell.strip("`") for cell in cells)
+        name, sinks, reference, corner, window = (cell.strip("`") for cell in cells)
         try:
-            first, last = (int(value) for value in re.split(r"\s+to\s+", banks))
             low, high = (float(value) / 1000 for value in re.split(r"\s+to\s+", window))
         except ValueError:
             raise CheckError(f"{plan}: unreadable scheduled skew row {cells}")
-        for bank in range(first, last + 1):
+        banks = re.fullmatch(r"(\d+)\s+to\s+(\d+)", name)
+        if banks is None:
+            # A group of its own, named in the first column.
+            if not re.fullmatch(r"[a-z][a-z0-9_]*", name):
+                raise CheckError(f"{plan}: unreadable scheduled skew group {name!r}")
+            groups[(name, corner)] = (sinks, reference, low, high)
+            continue
+        for bank in range(int(banks.group(1)), int(banks.group(2)) + 1):
             escaped = sinks.replace("[N]", f"\\[{bank}\\]").replace("N", str(bank))
             groups[(f"bank{bank}", corner)] = (escaped, reference.replace("N", str(bank)), low, high)
     return groups
@@ -125,6 +130,8 @@ def main():
         for (group, corner), (sinks, reference, _, _) in scheduled.items():
             groups[group] = (sinks, reference)
         group_list = " ".join(f"{group} {{{sinks}}} {{{reference}}}" for group, (sinks, reference) in sorted(groups.items()))
+        # Every scheduled sink is left out of its clock's skew.
+        scheduled_sinks = " ".join(sorted({f"{{{sinks}}}" for sinks, _ in groups.values()}))
         measured_groups = {}
         if not Path(arguments.tech).is_file():
             raise CheckError(f"no technology set-up {arguments.tech}")
@@ -144,7 +151,7 @@ def main():
                                    CHECK_THREADS=str(arguments.threads), CORNER=corner,
                                    STAGE_DB=str(database.resolve()), SPEF=str(spef.resolve()) if spef else "",
                                    SDC_FILE=str(Path(arguments.sdc).resolve()), CHECK_OUTPUT=str(table.resolve()),
-                                   CHECK_SCHEDULED=str(group_table.resolve()), SCHEDULED_SINKS=SCHEDULED_SINKS,
+                                   CHECK_SCHEDULED=str(group_table.resolve()), SCHEDULED_SINKS=scheduled_sinks,
                                    SCHEDULED_GROUPS=group_list)
                 with open(out / f"{name}.log", "w") as log:
                     try:

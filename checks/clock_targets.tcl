@@ -28,7 +28,8 @@ puts $table "clock\tsinks\tlatency_min_ns\tlatency_mean_ns\tlatency_max_ns\tskew
 foreach clock {clk ring_clk} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[string match $::env(SCHEDULED_SINKS) [get_full_name $pin]]} {
+    set name [get_full_name $pin]
+    if {[lsearch -exact [lmap pattern $::env(SCHEDULED_SINKS) {string match $pattern $name}] 1] >= 0} {
       continue
     }
     lappend arrivals [get_property $pin arrival_max_rise]
@@ -41,16 +42,22 @@ foreach clock {clk ring_clk} {
   set high [lindex $arrivals end]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts $table [format "%s\t%d\t%.4f\t%.4f\t%.4f\t%.4f" $clock [llength $arrivals] $low $mean $high [expr {$high - $low}]]
+  set clock_mean($clock) $mean
 }
 close $table
 
 # SCHEDULED SKEW
-# Each group of sinks is clocked on purpose after its reference pin: the earliest and latest
-# arrival in the group, counted from the reference.
+# Each group of sinks is clocked on purpose after its reference: a pin, or "mean", the mean
+# arrival of the other clk registers above. The earliest and latest arrival in the group are
+# counted from the reference.
 set table [open $::env(CHECK_SCHEDULED) w]
 puts $table "group\tsinks\tearliest_ns\tlatest_ns"
 foreach {group sinks reference} $::env(SCHEDULED_GROUPS) {
-  set reference_arrival [get_property [get_pins $reference] arrival_max_rise]
+  if {$reference eq "mean"} {
+    set reference_arrival $clock_mean(clk)
+  } else {
+    set reference_arrival [get_property [get_pins $reference] arrival_max_rise]
+  }
   set arrivals {}
   foreach pin [get_pins $sinks] {
     lappend arrivals [expr {[get_property $pin arrival_max_rise] - $reference_arrival}]

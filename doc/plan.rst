@@ -739,15 +739,23 @@ ring_clk    all         fast    200            1500
 Scheduled skew
 ~~~~~~~~~~~~~~
 
-The bank read registers are clocked after their bank's ``A_CLK`` on purpose
-(speed grade of 122.88 MHz, bank read), and are left out of the skew of
-``clk`` above. ``N`` stands for the bank.
+The bank read registers are clocked after their bank's ``A_CLK`` on purpose,
+and the readout port flops after the mean arrival of the other ``clk``
+registers (speed grade of 122.88 MHz, bank read and readout ready); both are
+left out of the skew of ``clk`` above. ``N`` stands for the bank, and
+``mean`` for the mean arrival of the other ``clk`` registers.
 
 ========  ================================  ========================================  ======  ===========
-Banks     Sinks                             Reference                                 Corner  Window (ps)
+Group     Sinks                             Reference                                 Corner  Window (ps)
 ========  ================================  ========================================  ======  ===========
-0 to 5    ``u_hist.g_read[N].word*/CLK``    ``u_hist.u_bankN.g_1024.u_sram/A_CLK``    slow    550 to 800
-0 to 5    ``u_hist.g_read[N].word*/CLK``    ``u_hist.u_bankN.g_1024.u_sram/A_CLK``    fast    0 to 500
+0 to 5    ``u_hist.g_read[N].word*/CLK``    ``u_hist.u_bankN.g_1024.u_sram/A_CLK``    slow    800 to 1150
+0 to 5    ``u_hist.g_read[N].word*/CLK``    ``u_hist.u_bankN.g_1024.u_sram/A_CLK``    fast    0 to 700
+port      ``u_readout.rd_*/CLK``            ``mean``                                  slow    0 to 500
+port      ``u_readout.rd_*/CLK``            ``mean``                                  fast    0 to 500
+banks     ``u_hist.u_bank*.u_sram/A_CLK``   ``mean``                                  slow    -450 to 0
+banks     ``u_hist.u_bank*.u_sram/A_CLK``   ``mean``                                  fast    -250 to 0
+overlap   ``u_ingest.u_ovl.*/A_CLK``        ``mean``                                  slow    -450 to 0
+overlap   ``u_ingest.u_ovl.*/A_CLK``        ``mean``                                  fast    -250 to 0
 ========  ================================  ========================================  ======  ===========
 
 Speed grade of 122.88 MHz
@@ -850,6 +858,25 @@ loads of one clock buffer. The target is a clock-tree target of its own:
 * The flow measures the skew after the delay cells are placed, and adds a
   buffer behind the delay cell of a bank that is still under 0.55 ns.
 
+The layout at 122.88 MHz with this skew met sign-off with +0.20 ns, but the
+tree ended at +0.16 ns and global route at +0.19 ns, under their margins of
+0.407 and 0.244 ns (runs/speed-grade.rst, Stage margins). The bank read and
+the next stage into ``u_hist.u_pipe.s3_data`` share the time that the skew
+moves, so the flow gives the loop more of it from the other end: each bank's
+``A_CLK``, and the overlap buffer's, sits alone on a leaf buffer of the tree,
+and the flow takes that buffer out and joins the pin to the net that fed it.
+The read then starts 0.13 to 0.19 ns before ``B_CLK``. The read inputs of the
+banks had 3.16 ns of setup slack or more (the overlap buffer's 6.41 ns) and
+gain hold; the macros' Liberty has no check between ``A_CLK`` and ``B_CLK``.
+The read registers' delay cell stays, and up to two trim buffers follow it
+while a bank's read keeps less than the tree's margin and 0.05 ns at the
+slow corner; the repair after them takes the next stage back to the margin.
+On the release layout the read registers are clocked 0.90 to 1.03 ns after
+their bank's ``A_CLK`` at slow and 0.39 to 0.46 ns at fast, and the window of
+the clock-tree target is 0.80 to 1.15 ns at slow and up to 0.70 ns at fast;
+the ``A_CLK`` pins are a scheduled group of their own, 0 to 0.45 ns before
+the mean arrival at slow (Clock tree targets, Scheduled skew).
+
 Hold is checked with it. The read registers take data from the SRAM's
 output, with 2.5 ns of hold at the fast corner, so 0.3 ns of later capture
 leaves those paths far from a miss. Their scan inputs are another matter.
@@ -870,8 +897,15 @@ slack less the 0.6 ns taken from the update pipe's first stage, which has
 Scheduled skew needs the flow's clock arrivals to agree with sign-off's. In
 release 1.3 the post-route stage read the fast corner's clock trunk at
 about half of sign-off's delay, and hold at the input ports 27 ps better
-than sign-off did. That gap is traced to its cause before the skew is
-added (runs/layout.rst).
+than sign-off did. The cause was the constraints' reference register: each
+stage after the tree picked the register nearest the mean clock arrival
+while it read the constraints, before it had estimated or extracted any
+wire, where the fast corner's mean arrival read 0.49 ns against 0.79 ns on
+extracted wires, and the pick landed 14 ps from the mean that it had on
+wires. Each stage now gives the timer its wires before it reads the
+constraints, so the pick lands within 7 ps of the mean and the clock
+arrivals that the port budgets count from are those of the wired tree
+(runs/layout.rst, Port reference pick).
 
 Readout ready
 ~~~~~~~~~~~~~
@@ -896,6 +930,18 @@ condition in the same cycle, so every rule of the interface specification
 testbench runs stay as they are. ``loaded`` and ``rdo_done`` still take
 ``rd_ready`` through one gate each. The margin is small, so the registered
 ready below stays the fallback if the layout does not keep it.
+
+On the first layouts the gate met sign-off but read +0.20 ns at the tree,
+under its margin, with its clock pin 0.71 ns ahead of the reference
+register, while the readout outputs kept about 0.5 ns. The two share that
+time: a later gate clock delays the port flops behind it by the same amount.
+The flow therefore puts ``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_1`` in
+front of the gate's clock pin (0.32 ns at slow), and places each of the 34
+port flops at its output's port buffer before repair, which took the
+outputs' max-capacitance buffer out of their path. The port flops are a
+scheduled group, clocked 0.25 to 0.32 ns after the mean arrival at slow on
+the release layout, within the 0.5 ns that sign-off allows a register on a
+port path.
 
 A registered ready with a skid buffer was weighed and not taken. It adds a
 33-bit skid register and a select in front of ``rd_data``, whose outputs

@@ -71,13 +71,18 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_MAX_SKEW = 0.15
 export CTS_MAX_SLEW = 0.12
-# Scheduled skew of the bank read registers against their bank's A_CLK at the slow corner
-# (doc/plan.rst, bank read). The delay cell gives 0.58 to 0.71 ns at slow, the trim cell about
-# 0.13 ns, for a bank that the first leaves under the minimum.
+# Scheduled skew (doc/plan.rst, speed grade of 122.88 MHz). Each bank's read registers follow
+# a delay cell (0.58 to 0.71 ns at slow) and as many as two trim cells (about 0.1 ns each),
+# until their read keeps the tree's margin and SKEW_READ_EXTRA; the banks' A_CLK pins move up
+# one level, about 0.17 ns. SKEW_MIN and SKEW_MAX are the plan's window after A_CLK at slow,
+# which the stage reports. The port gate's clock pin waits behind PORT_GATE_CELLS, about
+# 0.32 ns at slow, which balanced rd_ready against the readout outputs.
 export SKEW_CELL = sg13g2_dlygate4sd3_1
 export SKEW_TRIM_CELL = sg13g2_buf_2
-export SKEW_MIN = 0.55
-export SKEW_MAX = 0.80
+export SKEW_MIN = 0.80
+export SKEW_MAX = 1.15
+export SKEW_READ_EXTRA = 0.05
+export PORT_GATE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1
 
 # GLOBAL ROUTE
 # The share of tracks that global routing holds back on each layer. With 0.65 on Metal2 and

@@ -22,9 +22,13 @@ read_modes
 estimate_parasitics -placement
 
 # SCHEDULED SKEW
-# The bank read registers are clocked after their bank's A_CLK, because the macro's
-# clock-to-output leaves the path longer than the period at 122.88 MHz. A delay cell goes
-# between each read gate and its subtree, and a trim cell follows where a bank stays short.
+# The SRAM reads and the readout port gate are clocked off balance on purpose
+# (doc/plan.rst, speed grade of 122.88 MHz). The macros' clock-to-output leaves a read
+# path longer than the period, so each bank's A_CLK and the overlap buffer's move one level
+# up the tree, and a delay cell goes between each bank's read gate and its subtree, with trim
+# cells where a bank's read still keeps less than the tree's margin. rd_ready has 1.54 ns
+# inside the block, so the port gate's clock pin waits behind delay cells, which the port
+# flops behind it follow.
 set block [ord::get_db_block]
 set skew_min $::env(SKEW_MIN)
 set skew_max $::env(SKEW_MAX)
@@ -47,24 +51,82 @@ proc delay_read_clock {bank cell name} {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# Each read port's A_CLK hangs on a leaf buffer of its own. That buffer is taken out and the
+# pin joins the net that fed it, so the SRAM's read starts one tree level earlier. Its read
+# inputs had over 3 ns of setup slack and gain hold.
+proc advance_read_clock {inst} {
+  set block [ord::get_db_block]
+  set pin [[$block findInst $inst] findITerm A_CLK]
+  set leaf [$pin getNet]
+  set driver ""
+  set loads 0
+  foreach term [$leaf getITerms] {
+    if {[$term isOutputSignal]} { set driver [$term getInst] } else { incr loads }
+  }
+  if {$driver eq "" || $loads != 1} {
+    error "advance_read_clock: $inst/A_CLK is not alone on a leaf buffer"
+  }
+  set input [[$driver findITerm A] getNet]
+  $pin disconnect
+  $pin connect $input
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $leaf
+}
+set advanced_reads {u_hist.u_bank0.g_1024.u_sram u_hist.u_bank1.g_1024.u_sram u_hist.u_bank2.g_1024.u_sram
+  u_hist.u_bank3.g_1024.u_sram u_hist.u_bank4.g_1024.u_sram u_hist.u_bank5.g_1024.u_sram u_ingest.u_ovl.g_512.u_sram}
+foreach inst $advanced_reads {
+  advance_read_clock $inst
+}
+
 set banks {0 1 2 3 4 5}
 foreach bank $banks {
   delay_read_clock $bank $::env(SKEW_CELL) skew_bank$bank
 }
-detailed_placement
-estimate_parasitics -placement
-foreach bank $banks {
-  lassign [bank_skew $bank] early late
-  if {$early < $skew_min} {
-    delay_read_clock $bank $::env(SKEW_TRIM_CELL) skew_trim_bank$bank
-  }
+
+# Each cell of PORT_GATE_CELLS goes in front of the port gate's clock pin, the first nearest
+# the tree.
+set index 0
+foreach cell $::env(PORT_GATE_CELLS) {
+  insert_buffer -load_pins [get_pins u_readout.u_gate_port.u_icg/CLK] -buffer_cell $cell \
+    -buffer_name skew_port_gate$index -net_name skew_port_gate${index}_clk
+  incr index
 }
 detailed_placement
+estimate_parasitics -placement
+
+# A bank whose read registers keep less than the tree's margin and SKEW_READ_EXTRA gets the
+# trim cell. The read path is the macro's output and a wire, which repair hardly moves; the
+# next stage has logic, and the repair below takes it back to the margin.
+proc worst_slack_at {pins} {
+  return [lindex [lsort -real [lmap pin $pins {get_property $pin slack_max}]] 0]
+}
+set read_target [expr {$setup_margin_ns(cts) + $::env(SKEW_READ_EXTRA)}]
+foreach round {1 2} {
+  foreach bank $banks {
+    set slack [worst_slack_at [get_pins "u_hist.g_read\\\[$bank\\\].word*/D"]]
+    if {$slack < $read_target} {
+      delay_read_clock $bank $::env(SKEW_TRIM_CELL) skew_trim${round}_bank$bank
+    }
+    puts [format "scheduled skew bank %d: read slack %.3f ns before trim round %d, target %.3f ns" $bank $slack $round $read_target]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+# The port budgets count from the mean arrival of the tree as it now stands.
+read_modes
 estimate_parasitics -placement
 foreach bank $banks {
   lassign [bank_skew $bank] early late count
   puts [format "scheduled skew bank %d: %d read registers %.3f to %.3f ns after A_CLK (target %.2f to %.2f)" \
     $bank $count $early $late $skew_min $skew_max]
+}
+puts [format "scheduled skew port gate: CLK at %.3f ns" [get_property [get_pins u_readout.u_gate_port.u_icg/CLK] arrival_max_rise]]
+foreach bank $banks {
+  puts [format "scheduled skew bank %d: read slack %.3f ns" $bank [worst_slack_at [get_pins "u_hist.g_read\\\[$bank\\\].word*/D"]]]
+}
+foreach inst $advanced_reads {
+  puts [format "advanced read clock %s: A_CLK at %.3f ns, B_CLK at %.3f ns" $inst \
+    [get_property [get_pins $inst/A_CLK] arrival_max_rise] [get_property [get_pins $inst/B_CLK] arrival_max_rise]]
 }
 report_clock_skew
 

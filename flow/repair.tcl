@@ -32,6 +32,31 @@ foreach bterm [$block getBTerms] {
   lappend port_buffers [$buffer getName]
 }
 detailed_placement
+
+# READOUT PORT FLOPS
+# At 122.88 MHz a readout output has 1.54 ns inside the block from its flop's clock to the
+# pin, so each flop that drives an rd_ output is placed at its port buffer, and the
+# legaliser finds it a site there. Their inputs come from the readout buffer over a full cycle.
+set port_flops 0
+foreach bterm [$block getBTerms] {
+  if {![string match rd_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set flop ""
+  foreach term [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$term isOutputSignal]} { set flop [$term getInst] }
+  }
+  if {$flop eq "" || ![string match *_DFF* [$flop getName]]} {
+    error "readout port [$bterm getName] is not driven by a flop through its port buffer"
+  }
+  lassign [$buffer getLocation] x y
+  $flop setLocation $x $y
+  $flop setPlacementStatus PLACED
+  incr port_flops
+}
+detailed_placement
+puts "readout port flops placed at their port buffers: $port_flops"
 # Timing repair would size or remove these buffers, so they are frozen once placed.
 set_dont_touch [get_cells $port_buffers]
 puts "port buffers: [llength $port_buffers]"

@@ -534,3 +534,61 @@ layout with it (``ECO_HOLD_MARGIN=0.08``, 51 more cells changed by the ECO
 stage) read hold +0.055 ns, setup +1.150 ns and 54.46 mW in
 ``signoff run --only slack,power,size``. The clock trunk's delay at the fast
 corner in the flow's extraction was not traced further.
+
+Port reference pick, release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold gap at the input ports and the fast-corner trunk delay of release
+1.3 (above) were traced on the 122.88 MHz layout before the skew commit.
+The constraints give every port budget against ``at_mean_arrival``, the
+register whose clock arrival lies nearest the mean at every corner loaded.
+``flow/common.tcl`` read the constraints in ``open_stage``, before the stage
+estimated or extracted its wires, so the pick was made on arrivals of a tree
+without wires; the stage then timed on wires against that register.
+``-reference_pin`` follows the picked register's arrival as the wires
+change, so the port delays were right for that register, but the register
+was no longer the one nearest the mean.
+
+Measured with one-off scripts in the router's timer: the mean and the pick on
+the detailed-route database of the layout with the skew and stitch changes but
+without the fix (run ``grade-3r``, 8 threads), the trunk pin on the post-route
+database of the release layout (the trunk is the same in both):
+
+=====================================  ===============  ==================
+Figure, fast corner                    no wires         minimum-RC extract
+=====================================  ===============  ==================
+mean ``clk`` arrival at the registers  0.489 ns         0.786 ns
+``clkbuf_1_0__f_clk/X`` arrival        0.096-0.107 ns   0.228-0.252 ns
+pick against the wired mean            -14.3 ps         +7.4 ps
+=====================================  ===============  ==================
+
+The same pin read 0.228-0.252 ns in an OpenSTA session on sign-off's own
+fast-corner parasitics of the release layout (``signoff run
+signoff/psm-122mhz.toml``, folder ``psm-122mhz-full``): the flow's extracted
+trunk equals sign-off's within 0.3 ps. The trunk delay "about half of
+sign-off's" in release 1.3 was therefore the unwired arrival, read where the
+pick was made, not an extraction fault.
+
+``e378c3f`` gives each stage its wires before the constraints are read:
+estimated at the tree, global route and detailed route, extracted at minimum
+RC in the post-route repair stage (hold is judged at the fast corner, with
+minimum RC, as at sign-off) and at nominal RC in the final stage. Runs with
+the skew and stitch changes, same RTL:
+
+================================  ============  ============  ==============
+Run                               Stage hold    Sign-off      Gap stage -
+                                  (fast)        hold          sign-off, max
+================================  ============  ============  ==============
+``grade-3r`` (pick on no wires)   +0.081 ns     +0.078 ns     +10.7 ps
+``grade-4`` (pick on wires)       +0.081 ns     +0.080 ns     +8.8 ps
+================================  ============  ============  ==============
+
+The gap is ``make eco-hold-gap`` on the 200 worst hold endpoints of the
+functional mode against ``signoff run --only slack`` of
+``signoff/psm-122mhz.toml``. With the pick on wires the widest gap is no
+longer at a port path (``u_fft.u_stage9.turn_pipe[0]``), so the gap that the
+0.03 ns share of the 0.08 ns post-route hold margin was set for is gone; the
+margin stays at 0.08 ns, since the remaining 9 ps gap and the spread of the
+hold repair still need some of it. ``grade-4`` was built at 6 threads and
+``grade-3r`` at 8, so the two differ in the repair too; the release layout
+is built at 8 threads.

@@ -15,208 +15,208 @@ create_clock -name ring_clk -period 40.0000 [get_ports {ring_clk}]
 set_clock_uncertainty -setup 1.2000 ring_clk
 set_clock_uncertainty -hold 0.0500 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_ready}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_ready}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_frame}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_in_frame}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rst_n}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[0]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[10]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[11]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[1]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[2]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[3]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[4]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[5]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[6]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[7]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[8]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[9]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_i[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[0]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[10]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[11]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[1]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[2]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[3]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[4]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[5]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[6]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[7]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[8]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[9]}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_q[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_valid}]
-set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {smp_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[0]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[10]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[11]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[12]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[13]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[14]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[15]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[16]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[17]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[18]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[19]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[1]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[20]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[21]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[22]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[23]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[24]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[25]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[26]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[27]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[28]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[29]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[2]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[30]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[31]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[3]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[4]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[5]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[6]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[7]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[8]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[9]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_last}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_last}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_valid}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {rd_valid}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_frame}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {ring_out_frame}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {trig_pulse}]
-set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[5]$_SDFF_PP0_/CLK}] [get_ports {trig_pulse}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_ready}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_ready}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_frame}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_frame}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rst_n}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_mode}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_mode}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[0]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[10]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[11]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[1]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[2]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[3]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[4]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[5]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[6]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[7]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[8]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[9]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_i[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[0]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[10]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[11]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[1]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[2]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[3]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[4]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[5]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[6]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[7]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[8]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[9]}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_q[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_valid}]
+set_input_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {smp_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[0]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[10]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[11]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[12]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[13]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[14]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[15]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[16]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[17]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[18]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[19]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[1]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[20]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[21]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[22]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[23]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[24]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[25]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[26]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[27]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[28]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[29]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[2]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[30]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[31]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[3]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[4]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[5]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[6]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[7]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[8]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[9]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_last}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_last}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_valid}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {rd_valid}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_frame}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_frame}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[190]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {trig_pulse}]
+set_output_delay 20.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[23].word[15]$_DFF_P_/CLK}] [get_ports {trig_pulse}]
 set_max_delay -ignore_clock_latency\
     -from [get_cells {u_cfg_cdc.u_cfg_transfer.acknowledge$_DFF_PP0_}]\
     -to [get_cells {u_cfg_cdc.u_cfg_transfer.u_acknowledge_sync.stage1$_DFF_PP1_}] 9.765625
@@ -224,12 +224,12 @@ set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[0]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[100]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[101]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[101]$_DFF_P__24087}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[101]$_DFF_P__24089}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[102]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[103]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[104]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[105]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[105]$_DFF_P__23126}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[105]$_DFF_P__23128}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[106]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[107]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[108]$_DFF_P_}]\
@@ -241,11 +241,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[113]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[114]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[115]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[115]$_DFF_P__23569}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[115]$_DFF_P__23571}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[116]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[117]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[118]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[118]$_DFF_P__23711}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[118]$_DFF_P__23713}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[119]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[11]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[120]$_DFF_P_}]\
@@ -257,24 +257,24 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[126]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[127]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[128]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[128]$_DFF_P__23715}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[128]$_DFF_P__23717}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[129]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[12]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[130]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[131]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[132]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[133]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[133]$_DFF_P__23935}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[133]$_DFF_P__23937}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[134]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[135]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[136]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[137]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[137]$_DFF_P__24192}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[137]$_DFF_P__24194}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[138]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[139]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[13]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[140]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[140]$_DFF_P__24378}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[140]$_DFF_P__24380}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[141]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[142]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[143]$_DFF_P_}]\
@@ -284,7 +284,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[147]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[148]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[149]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[149]$_DFF_P__23209}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[149]$_DFF_P__23211}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[14]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[150]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[151]$_DFF_P_}]\
@@ -292,7 +292,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[153]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[154]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[155]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[155]$_DFF_P__23300}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[155]$_DFF_P__23302}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[156]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[157]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[158]$_DFF_P_}]\
@@ -315,13 +315,13 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[173]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[174]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[175]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[175]$_DFF_P__24242}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[175]$_DFF_P__24244}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[176]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[177]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[178]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[179]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[17]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[17]$_DFF_P__23664}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[17]$_DFF_P__23666}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[180]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[181]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[182]$_DFF_P_}]\
@@ -332,14 +332,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[187]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[188]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P__23633}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P__23635}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[18]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[190]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[191]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[192]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[193]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[194]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[194]$_DFF_P__23509}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[194]$_DFF_P__23511}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[195]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[196]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[197]$_DFF_P_}]\
@@ -354,7 +354,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[204]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[205]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[206]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[206]$_DFF_P__24187}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[206]$_DFF_P__24189}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[207]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[208]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[209]$_DFF_P_}]\
@@ -366,12 +366,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[24]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[25]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[26]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[26]$_DFF_P__23693}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[26]$_DFF_P__23695}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[27]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[28]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[29]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[2]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[2]$_DFF_P__24572}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[2]$_DFF_P__24574}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[30]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[31]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[32]$_DFF_P_}]\
@@ -384,22 +384,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[39]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[40]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[40]$_DFF_P__23177}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[40]$_DFF_P__23179}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[41]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[42]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[43]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[43]$_DFF_P__23378}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[43]$_DFF_P__23380}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[44]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[45]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[46]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[46]$_DFF_P__23288}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[46]$_DFF_P__23290}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[47]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[48]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[49]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[4]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[50]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[51]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[51]$_DFF_P__24196}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[51]$_DFF_P__24198}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[52]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[53]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[54]$_DFF_P_}]\
@@ -408,7 +408,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[57]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[58]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[59]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[59]$_DFF_P__24267}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[59]$_DFF_P__24269}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[5]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[60]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[61]$_DFF_P_}]\
@@ -417,19 +417,19 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[64]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[65]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[66]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[66]$_DFF_P__23321}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[66]$_DFF_P__23323}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[67]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[67]$_DFF_P__23322}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[67]$_DFF_P__23324}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[68]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[69]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[69]$_DFF_P__23353}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[69]$_DFF_P__23355}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[6]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[70]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[71]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[72]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[73]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[74]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[74]$_DFF_P__23030}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[74]$_DFF_P__23032}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[75]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[76]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[77]$_DFF_P_}]\
@@ -438,33 +438,33 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[7]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[80]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[81]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[81]$_DFF_P__22981}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[81]$_DFF_P__22983}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[82]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[83]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[84]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[85]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[85]$_DFF_P__23104}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[85]$_DFF_P__23106}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[86]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[87]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[87]$_DFF_P__22985}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[87]$_DFF_P__22987}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[88]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[89]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[8]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[8]$_DFF_P__24485}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[8]$_DFF_P__24487}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[90]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[90]$_DFF_P__23718}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[90]$_DFF_P__23720}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[92]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[93]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[94]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[95]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[95]$_DFF_P__23766}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[95]$_DFF_P__23768}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[96]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[97]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[97]$_DFF_P__24094}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[97]$_DFF_P__24096}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[98]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[99]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[99]$_DFF_P__24268}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[99]$_DFF_P__24270}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[9]$_DFF_P_}]]\
     -to [list [get_cells {u_cfg_cdc.u_cfg_transfer.receive_data[0]$_DFF_PP0_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.receive_data[100]$_DFF_PP0_}]\
@@ -687,25 +687,25 @@ set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_cfg_cdc.u_status_transfer.hold_data[0]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[10]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[11]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[11]$_DFF_P__23962}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[11]$_DFF_P__23964}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[12]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[13]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[13]$_DFF_P__24281}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[13]$_DFF_P__24283}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[14]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[15]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[15]$_DFF_P__24283}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[15]$_DFF_P__24285}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[16]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[17]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[18]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[19]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[19]$_DFF_P__24555}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[19]$_DFF_P__24557}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[1]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[1]$_DFF_P__23538}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[1]$_DFF_P__23540}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[20]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[21]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[22]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[23]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[23]$_DFF_P__24489}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[23]$_DFF_P__24491}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[24]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[25]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[26]$_DFF_P_}]\
@@ -716,7 +716,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[30]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[31]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[32]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[32]$_DFF_P__24556}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[32]$_DFF_P__24558}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[33]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[34]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[35]$_DFF_P_}]\
@@ -725,10 +725,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[38]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[39]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[3]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[3]$_DFF_P__23965}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[3]$_DFF_P__23967}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[40]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[41]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[41]$_DFF_P__23774}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[41]$_DFF_P__23776}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[42]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[43]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[44]$_DFF_P_}]\
@@ -738,20 +738,20 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[48]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[49]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[4]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[4]$_DFF_P__23636}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[4]$_DFF_P__23638}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[50]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[50]$_DFF_P__24400}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[50]$_DFF_P__24402}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[51]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[52]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[53]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[53]$_DFF_P__23973}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[53]$_DFF_P__23975}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[54]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[54]$_DFF_P__23974}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[54]$_DFF_P__23976}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[5]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[6]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[7]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[8]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[8]$_DFF_P__23542}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[8]$_DFF_P__23544}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[9]$_DFF_P_}]]\
     -to [list [get_cells {u_cfg_cdc.u_status_transfer.receive_data[0]$_DFF_PP0_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.receive_data[10]$_DFF_PP0_}]\
@@ -818,12 +818,12 @@ set_false_path -hold\
     -from [list [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[0]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[100]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[101]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[101]$_DFF_P__24087}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[101]$_DFF_P__24089}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[102]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[103]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[104]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[105]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[105]$_DFF_P__23126}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[105]$_DFF_P__23128}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[106]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[107]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[108]$_DFF_P_}]\
@@ -835,11 +835,11 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[113]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[114]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[115]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[115]$_DFF_P__23569}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[115]$_DFF_P__23571}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[116]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[117]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[118]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[118]$_DFF_P__23711}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[118]$_DFF_P__23713}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[119]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[11]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[120]$_DFF_P_}]\
@@ -851,24 +851,24 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[126]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[127]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[128]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[128]$_DFF_P__23715}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[128]$_DFF_P__23717}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[129]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[12]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[130]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[131]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[132]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[133]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[133]$_DFF_P__23935}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[133]$_DFF_P__23937}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[134]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[135]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[136]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[137]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[137]$_DFF_P__24192}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[137]$_DFF_P__24194}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[138]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[139]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[13]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[140]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[140]$_DFF_P__24378}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[140]$_DFF_P__24380}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[141]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[142]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[143]$_DFF_P_}]\
@@ -878,7 +878,7 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[147]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[148]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[149]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[149]$_DFF_P__23209}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[149]$_DFF_P__23211}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[14]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[150]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[151]$_DFF_P_}]\
@@ -886,7 +886,7 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[153]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[154]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[155]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[155]$_DFF_P__23300}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[155]$_DFF_P__23302}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[156]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[157]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[158]$_DFF_P_}]\
@@ -909,13 +909,13 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[173]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[174]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[175]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[175]$_DFF_P__24242}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[175]$_DFF_P__24244}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[176]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[177]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[178]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[179]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[17]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[17]$_DFF_P__23664}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[17]$_DFF_P__23666}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[180]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[181]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[182]$_DFF_P_}]\
@@ -926,14 +926,14 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[187]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[188]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P__23633}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P__23635}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[18]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[190]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[191]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[192]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[193]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[194]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[194]$_DFF_P__23509}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[194]$_DFF_P__23511}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[195]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[196]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[197]$_DFF_P_}]\
@@ -948,7 +948,7 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[204]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[205]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[206]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[206]$_DFF_P__24187}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[206]$_DFF_P__24189}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[207]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[208]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[209]$_DFF_P_}]\
@@ -960,12 +960,12 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[24]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[25]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[26]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[26]$_DFF_P__23693}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[26]$_DFF_P__23695}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[27]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[28]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[29]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[2]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[2]$_DFF_P__24572}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[2]$_DFF_P__24574}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[30]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[31]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[32]$_DFF_P_}]\
@@ -978,22 +978,22 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[39]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[40]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[40]$_DFF_P__23177}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[40]$_DFF_P__23179}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[41]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[42]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[43]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[43]$_DFF_P__23378}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[43]$_DFF_P__23380}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[44]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[45]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[46]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[46]$_DFF_P__23288}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[46]$_DFF_P__23290}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[47]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[48]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[49]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[4]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[50]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[51]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[51]$_DFF_P__24196}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[51]$_DFF_P__24198}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[52]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[53]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[54]$_DFF_P_}]\
@@ -1002,7 +1002,7 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[57]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[58]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[59]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[59]$_DFF_P__24267}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[59]$_DFF_P__24269}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[5]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[60]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[61]$_DFF_P_}]\
@@ -1011,19 +1011,19 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[64]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[65]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[66]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[66]$_DFF_P__23321}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[66]$_DFF_P__23323}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[67]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[67]$_DFF_P__23322}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[67]$_DFF_P__23324}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[68]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[69]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[69]$_DFF_P__23353}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[69]$_DFF_P__23355}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[6]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[70]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[71]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[72]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[73]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[74]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[74]$_DFF_P__23030}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[74]$_DFF_P__23032}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[75]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[76]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[77]$_DFF_P_}]\
@@ -1032,33 +1032,33 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[7]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[80]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[81]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[81]$_DFF_P__22981}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[81]$_DFF_P__22983}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[82]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[83]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[84]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[85]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[85]$_DFF_P__23104}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[85]$_DFF_P__23106}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[86]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[87]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[87]$_DFF_P__22985}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[87]$_DFF_P__22987}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[88]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[89]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[8]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[8]$_DFF_P__24485}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[8]$_DFF_P__24487}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[90]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[90]$_DFF_P__23718}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[90]$_DFF_P__23720}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[92]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[93]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[94]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[95]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[95]$_DFF_P__23766}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[95]$_DFF_P__23768}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[96]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[97]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[97]$_DFF_P__24094}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[97]$_DFF_P__24096}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[98]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[99]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[99]$_DFF_P__24268}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[99]$_DFF_P__24270}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[9]$_DFF_P_}]]\
     -to [list [get_cells {u_cfg_cdc.u_cfg_transfer.receive_data[0]$_DFF_PP0_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.receive_data[100]$_DFF_PP0_}]\
@@ -1281,25 +1281,25 @@ set_false_path -hold\
     -from [list [get_cells {u_cfg_cdc.u_status_transfer.hold_data[0]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[10]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[11]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[11]$_DFF_P__23962}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[11]$_DFF_P__23964}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[12]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[13]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[13]$_DFF_P__24281}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[13]$_DFF_P__24283}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[14]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[15]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[15]$_DFF_P__24283}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[15]$_DFF_P__24285}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[16]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[17]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[18]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[19]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[19]$_DFF_P__24555}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[19]$_DFF_P__24557}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[1]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[1]$_DFF_P__23538}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[1]$_DFF_P__23540}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[20]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[21]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[22]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[23]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[23]$_DFF_P__24489}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[23]$_DFF_P__24491}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[24]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[25]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[26]$_DFF_P_}]\
@@ -1310,7 +1310,7 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[30]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[31]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[32]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[32]$_DFF_P__24556}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[32]$_DFF_P__24558}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[33]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[34]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[35]$_DFF_P_}]\
@@ -1319,10 +1319,10 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[38]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[39]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[3]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[3]$_DFF_P__23965}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[3]$_DFF_P__23967}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[40]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[41]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[41]$_DFF_P__23774}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[41]$_DFF_P__23776}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[42]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[43]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[44]$_DFF_P_}]\
@@ -1332,20 +1332,20 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[48]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[49]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[4]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[4]$_DFF_P__23636}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[4]$_DFF_P__23638}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[50]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[50]$_DFF_P__24400}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[50]$_DFF_P__24402}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[51]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[52]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[53]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[53]$_DFF_P__23973}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[53]$_DFF_P__23975}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[54]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[54]$_DFF_P__23974}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[54]$_DFF_P__23976}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[5]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[6]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[7]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[8]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[8]$_DFF_P__23542}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[8]$_DFF_P__23544}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[9]$_DFF_P_}]]\
     -to [list [get_cells {u_cfg_cdc.u_status_transfer.receive_data[0]$_DFF_PP0_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.receive_data[10]$_DFF_PP0_}]\

@@ -41,7 +41,7 @@ step "tests of the held trigger on the release 1.2 pulse" make trigger-tests-bad
 step "FFT stage register-file delay lines" make fft-unit
 step "FFT stage bench on a bad reference" make fft-unit-bad
 step "unit benches" make unit-benches
-step "unit benches kill mutants 19, 20, 90, 107 and 108" make unit-mutants
+step "unit benches kill mutants 20, 90, 107, 108 and mask3_gate" make unit-mutants
 
 # MUTANT PROOFS
 step "proofs of the surviving mutants" make mutant-proofs
@@ -69,6 +69,7 @@ step "early sign-off on the placed design at 122.88 MHz" signoff run signoff/psm
 # ROUTED BLOCK AND VIEWS
 step "layout to GDS with the post-route repair stage" make layout
 step "flow results" make check-flow-results
+step "flow results with a met margin listed as missed" make check-flow-results-bad-listed
 step "TopMetal2 left to the chip" make check-top-metal2
 step "TopMetal2 check on a bad input" make check-top-metal2-bad
 step "TopMetal1 density budget" make top-metal1-budget

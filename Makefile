@@ -117,7 +117,7 @@ signoff: synth layout views
 	$(MAKE) -k fft-unit fft-unit-bad unit-benches unit-mutants trigger-tests trigger-tests-bad || status=1; \
 	$(MAKE) -k eco-hold-gap worst-paths worst-paths-122mhz integration-figures || status=1; \
 	$(MAKE) census census-bad CENSUS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
-	$(MAKE) -k ir-feed check-top-metal2 check-top-metal2-bad top-metal1-budget || status=1; \
+	$(MAKE) -k ir-feed ir-feed-122mhz check-top-metal2 check-top-metal2-bad top-metal1-budget || status=1; \
 	$(MAKE) -k check-power check-power-bad check-rail-stubs check-rail-stubs-bad || status=1; \
 	$(MAKE) check-power POWER_RUN=$(FAST_RELEASE_OUT) POWER_LIMIT_MW=84 || status=1; \
 	$(MAKE) -k check-spares check-spares-bad || status=1; \

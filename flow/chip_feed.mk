@@ -7,7 +7,7 @@ CHIP_STRAP_WIDTH := 15
 CHIP_STRAP_PITCH := 100
 CHIP_STRAP_OFFSET := 25
 
-.PHONY: chip-feed chip-feed-check ir-feed
+.PHONY: chip-feed chip-feed-check ir-feed ir-feed-122mhz
 
 chip-feed: signoff/feed/chip.toml
 
@@ -21,6 +21,10 @@ chip-feed-check:
 # IR DROP AT THE CHIP FEED
 ir-feed: signoff/feed/chip.toml
 	signoff run signoff/psm.toml -D feed=chip --only power,ir -j $(SIGNOFF_CORES) --out build/irfeed/chip
+
+# The drop at the 122.88 MHz grade's power.
+ir-feed-122mhz: signoff/feed/chip.toml
+	signoff run signoff/psm-122mhz.toml -D feed=chip --only power,ir -j $(SIGNOFF_CORES) --out build/irfeed/chip_122mhz
 
 # TOPMETAL2
 # The kit's TopMetal2 density rule cannot be met inside the block, whose TopMetal2 is the

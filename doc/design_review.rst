@@ -304,9 +304,12 @@ section, or the check that covers the row.
      - medium
      - ``trig_pulse`` holds until the core handles an ack, and an ack in
        the trigger's first cycle keeps it, as for the trigger source. Made
-       as a metal-only ECO on the spares of release 1.3.
-     - ``make eco-trigger-tests`` (six bench tests and a unit bench, each
-       failing on release 1.2), the patched bench in ``signoff/psm-eco.toml``
+       as a metal-only ECO on the spares of release 1.3, and in the RTL
+       from release 2.0.
+     - ``make trigger-tests`` (six bench tests at both grades and a unit
+       bench; ``make trigger-tests-bad`` fails all thirteen on release
+       1.2's pulse), the second bench of ``signoff/psm.toml`` and
+       ``signoff/psm-122mhz.toml``
    * - 28
      - A spare flop placed after stitching has no scan path, and a check
        that only traces chains cannot tell it from a functional flop that

@@ -611,17 +611,17 @@ register to the nearest complete group.
   median of its registers. That puts every group in a row of its unit's
   standard cells, never in a macro halo, and gives the east and west edge
   logic groups of their own.
-* On the placement of release 1.3 this gives 58 groups, 928 cells (696
-  spares and 232 ties), 2.5% of the 36,874 placed cells, with every register
-  within 206.9 um of a complete group by Manhattan distance
-  (``make check-spares``).
+* On the placement of release 2.0 this gives 64 groups, 1,024 cells (768
+  spares and 256 ties), 2.8% of the 36,591 placed cells, with every register
+  within 222.2 um of a complete group by Manhattan distance
+  (``make check-spares``). Release 1.3 had 58 groups within 206.9 um.
 * A fix takes the nearest group whose cells are still tied, disconnects
-  their ties, and routes only the touched nets (``flow/eco_trigger.tcl``).
-  The trigger change of release 1.3 takes four cells of one group and
-  touches nine nets: the four that gain or lose a load (the fire term,
+  their ties, and routes only the touched nets (``flow/eco_trigger.tcl`` at
+  commit ``797ed47``). The trigger change of release 1.3 took four cells of one group and
+  touched nine nets: the four that gained or lost a load (the fire term,
   ``mask_trigger``, ``trig_pulse`` and the ack decode), four new nets
-  between the spares, and the group's tie net. ``signoff/psm-eco.toml``
-  allows no added or removed cell and those nine rerouted nets.
+  between the spares, and the group's tie net. Its ``signoff/psm-eco.toml``
+  allowed no added or removed cell and those nine rerouted nets.
 
 Pins
 ~~~~

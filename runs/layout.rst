@@ -552,7 +552,8 @@ was no longer the one nearest the mean.
 Measured with one-off scripts in the router's timer: the mean and the pick on
 the detailed-route database of the layout with the skew and stitch changes but
 without the fix (run ``grade-3r``, 8 threads), the trunk pin on the post-route
-database of the release layout (the trunk is the same in both):
+database of the layout with the fix (``9ea3f7f``, run ``grade-5a``; the trunk is
+the same in both):
 
 =====================================  ===============  ==================
 Figure, fast corner                    no wires         minimum-RC extract
@@ -563,9 +564,9 @@ pick against the wired mean            -14.3 ps         +7.4 ps
 =====================================  ===============  ==================
 
 The same pin read 0.228-0.252 ns in an OpenSTA session on sign-off's own
-fast-corner parasitics of the release layout (``signoff run
-signoff/psm-122mhz.toml``, folder ``psm-122mhz-full``): the flow's extracted
-trunk equals sign-off's within 0.3 ps. The trunk delay "about half of
+fast-corner parasitics of that layout (from a ``signoff run
+signoff/psm-122mhz.toml`` on it): the flow's extracted trunk equals
+sign-off's within 0.3 ps. The trunk delay "about half of
 sign-off's" in release 1.3 was therefore the unwired arrival, read where the
 pick was made, not an extraction fault.
 
@@ -590,5 +591,7 @@ longer at a port path (``u_fft.u_stage9.turn_pipe[0]``), so the gap that the
 0.03 ns share of the 0.08 ns post-route hold margin was set for is gone; the
 margin stays at 0.08 ns, since the remaining 9 ps gap and the spread of the
 hold repair still need some of it. ``grade-4`` was built at 6 threads and
-``grade-3r`` at 8, so the two differ in the repair too; the release layout
-is built at 8 threads.
+``grade-3r`` at 8, so the two differ in the repair too. On the release
+layout, with the read clocks and the port gate scheduled as well
+(runs/speed-grade.rst), the gap was +9.4 ps and sign-off hold +0.072 ns
+(run ``sm-b5``).

@@ -406,6 +406,55 @@ section, or the check that covers the row.
      - medium
      - No chain starts or ends on a read register.
      - sign-off clocks check
+   * - 38
+     - The plan moved each SRAM's ``A_CLK`` one tree level before
+       ``B_CLK``. The macros' datasheet gives the ports no conflict
+       handling. The histogram reads and writes one word on one edge for
+       two updates three cycles apart, where the merge forwards the older
+       result and drops the read; the overlap buffer never does. The read
+       now starts 0.13 to 0.18 ns before the write at slow.
+     - note
+     - The plan names the datasheet rule and the forward. No simulation
+       with a model that spoils a same-edge access was run.
+     - histogram unit bench and testbench (the forward), sign-off slack
+   * - 39
+     - Banks 4 and 5 share one tree buffer once their leaf buffers are
+       gone, and their ``A_CLK`` slew is 0.21 ns at slow and 0.13 ns at
+       typical, over the 0.12 ns leaf aim and 20 ps from the 150 ps that
+       sign-off allows at typical; it costs the read about 20 ps.
+     - low
+     - Left as it is and listed; the stage does not report it.
+     - sign-off clocks and electrical checks
+   * - 40
+     - The plan kept the first window (0.55 to 0.80 ns) and trim rule next
+       to the new ones, and the new windows had no derivation.
+     - low
+     - The first scheme is described as such, and each window of the
+       table is derived from the release layout's figures.
+     - doc/plan.rst, ``make check-clock-targets``
+   * - 41
+     - The check's mean arrival (the other ``clk`` sinks, macros included,
+       no derate) is not sign-off's (every register, no macro, midpoint
+       of early and late): 30 ps apart at slow for the port flops, while
+       the window equalled sign-off's 0.5 ns.
+     - low
+     - The port window is 0 to 450 ps, 50 ps inside sign-off's bound.
+     - ``make check-clock-targets``, sign-off clocks check
+   * - 42
+     - No bad input showed the named groups or the mean reference failing.
+     - low
+     - A copy of the targets with the port window at 0 to 100 ps, which
+       the check must fail.
+     - ``make check-clock-targets-bad-group``
+   * - 43
+     - The port flops are placed at their port buffers after the scan
+       stitch, about 0.56 mm from where the stitch put them, so their scan
+       wires are long; the leaf-buffer bypass does not check that the
+       driver is a buffer; the stage reports the bank windows but does not
+       stop outside them, and the trims per bank can vary between runs.
+     - note
+     - Listed; the windows are enforced by the clock-target check.
+     - ``make check-scan``, ``make check-clock-targets``
 
 Recomputed and found to hold: the overlap buffer's slot mapping and start
 window, the decimation-in-time order, the window's wrap and output order,
@@ -424,3 +473,13 @@ read registers (6.93 ns at slow, 2.52 ns at fast), the next stage's slack
 and removal paths, the gated port flops cycle for cycle with ``rd_ready``
 toggling every cycle, low in the first readout cycle or rising with
 ``rd_valid``, and the power and IR scaling.
+
+A second review took the clock schedule of the tree stage (rows 38 to 43)
+and recomputed, on the release layout with sign-off's parasitics in the
+router's timer: setup and hold at the macros' read inputs after the move
+(3.13 ns and 0.091 ns at worst), the port gate's cells (0.333 ns at slow),
+``rd_ready`` into the gate (+0.628 ns), the port flops' hold (0.219 ns on
+data, 0.105 ns on scan at fast), the outputs (+0.548 ns), the port flops
+0.22 to 0.23 ns after sign-off's mean at slow, and shift hold at the read
+registers' first scan inputs (0.072 ns at fast). It ran no simulation and
+no sign-off.

@@ -750,8 +750,8 @@ Group     Sinks                             Reference                           
 ========  ================================  ========================================  ======  ===========
 0 to 5    ``u_hist.g_read[N].word*/CLK``    ``u_hist.u_bankN.g_1024.u_sram/A_CLK``    slow    800 to 1150
 0 to 5    ``u_hist.g_read[N].word*/CLK``    ``u_hist.u_bankN.g_1024.u_sram/A_CLK``    fast    0 to 700
-port      ``u_readout.rd_*/CLK``            ``mean``                                  slow    0 to 500
-port      ``u_readout.rd_*/CLK``            ``mean``                                  fast    0 to 500
+port      ``u_readout.rd_*/CLK``            ``mean``                                  slow    0 to 450
+port      ``u_readout.rd_*/CLK``            ``mean``                                  fast    0 to 450
 banks     ``u_hist.u_bank*.u_sram/A_CLK``   ``mean``                                  slow    -450 to 0
 banks     ``u_hist.u_bank*.u_sram/A_CLK``   ``mean``                                  fast    -250 to 0
 overlap   ``u_ingest.u_ovl.*/A_CLK``        ``mean``                                  slow    -450 to 0
@@ -845,18 +845,19 @@ and checks the result by query. ``sg13g2_dlygate4sd3_1`` takes 0.58 to
 0.71 ns at the slow corner and 0.27 to 0.32 ns at the fast corner for the
 loads of one clock buffer. The target is a clock-tree target of its own:
 
-* Each read register of a bank is clocked 0.55 to 0.80 ns after that bank's
-  ``A_CLK`` at the slow corner, measured without the OCV derates. With the
-  derates on the unshared 1.7 ns of tree, the path reaches zero slack near
-  0.42 ns, so the lower bound leaves about 0.12 ns for the spread within a
-  bank and the gap between the flow's timing and sign-off's. The upper
-  bound keeps about 0.1 ns of the next stage's 0.92 ns.
+* Each read register of a bank was to be clocked 0.55 to 0.80 ns after that
+  bank's ``A_CLK`` at the slow corner, measured without the OCV derates.
+  With the derates on the unshared 1.7 ns of tree, the path reaches zero
+  slack near 0.42 ns, so the lower bound left about 0.12 ns for the spread
+  within a bank and the gap between the flow's timing and sign-off's. The
+  upper bound kept about 0.1 ns of the next stage's 0.92 ns. The window
+  that the layout is held to now is derived below.
 * ``make check-clock-targets`` measures it on the built tree and on the
   routed block from the clock arrivals of every ``A_CLK`` and every
   ``g_read`` register at both corners (Scheduled skew, below). The read
   registers are left out of the skew of ``clk``.
-* The flow measures the skew after the delay cells are placed, and adds a
-  buffer behind the delay cell of a bank that is still under 0.55 ns.
+* The flow measured the skew after the delay cells were placed, and added a
+  buffer behind the delay cell of a bank that was still under 0.55 ns.
 
 The layout at 122.88 MHz with this skew met sign-off with +0.20 ns, but the
 tree ended at +0.16 ns and global route at +0.19 ns, under their margins of
@@ -866,24 +867,47 @@ moves, so the flow gives the loop more of it from the other end: each bank's
 ``A_CLK``, and the overlap buffer's, sits alone on a leaf buffer of the tree,
 and the flow takes that buffer out and joins the pin to the net that fed it.
 The read then starts 0.13 to 0.19 ns before ``B_CLK``. The read inputs of the
-banks had 3.16 ns of setup slack or more (the overlap buffer's 6.41 ns) and
-gain hold; the macros' Liberty has no check between ``A_CLK`` and ``B_CLK``.
+banks had 3.16 ns of setup slack or more before the move and 3.13 ns after
+it (the overlap buffer's 6.41 ns), and gain hold; the macros' Liberty has no check between ``A_CLK`` and ``B_CLK``.
 The read registers' delay cell stays, and up to two trim buffers follow it
 while a bank's read keeps less than the tree's margin and 0.05 ns at the
 slow corner; the repair after them takes the next stage back to the margin.
+The datasheet of the macros gives the two ports no conflict handling. The
+histogram reads and writes one word on one edge only for two updates three
+cycles apart, where the merge forwards the older result and drops the read
+(update loop, above), and the overlap buffer never does; the schedule keeps
+each access on the edge it had.
+
+The windows of the clock-tree target (Clock tree targets, Scheduled skew)
+follow from the release layout's figures at slow, with sign-off's
+parasitics:
+
+* Bank reads, 0.80 to 1.15 ns after ``A_CLK``. The reads had +0.49 to
+  +0.58 ns at 0.93 to 1.03 ns, so zero slack lies near 0.45 ns. The lower
+  bound is the one at which the read keeps the tree's margin and 0.05 ns in
+  the flow's timing, where the trims stop. The next stage had +0.80 ns at
+  1.03 ns, so the upper bound keeps about 0.68 ns there. At fast the reads
+  have over 5 ns of setup and 2.1 ns of hold from the macro, and the window
+  (up to 0.70 ns) only bounds the tree; what binds at fast is hold at each
+  bank's first scan input (0.072 ns), which sign-off times.
+* ``A_CLK`` pins, 0 to 0.45 ns before the mean arrival at slow and 0 to
+  0.25 ns at fast. The read inputs keep 3.1 ns of setup at the lower bound.
+* Port flops, 0 to 0.45 ns after the mean arrival at both corners. Sign-off
+  allows 0.5 ns to a register on a port path, counted from its own mean,
+  which the check's mean (the other ``clk`` registers, macros included)
+  missed by 30 ps at slow on the release layout; the window leaves 50 ps
+  for that. The outputs keep about 0.28 ns at slow at the upper bound.
+
 On the release layout the read registers are clocked 0.90 to 1.03 ns after
-their bank's ``A_CLK`` at slow and 0.39 to 0.46 ns at fast, and the window of
-the clock-tree target is 0.80 to 1.15 ns at slow and up to 0.70 ns at fast;
-the ``A_CLK`` pins are a scheduled group of their own, 0 to 0.45 ns before
-the mean arrival at slow (Clock tree targets, Scheduled skew).
+their bank's ``A_CLK`` at slow and 0.39 to 0.46 ns at fast.
 
 Hold is checked with it. The read registers take data from the SRAM's
 output, with 2.5 ns of hold at the fast corner, so 0.3 ns of later capture
 leaves those paths far from a miss. Their scan inputs are another matter.
 Chains stitched by location alone weave in and out of a bank's registers,
 and in release 1.3 34 of them took their scan input from outside the bank.
-Each such input loses the skew in hold, 0.55 to 0.80 ns at the slow corner
-and about 0.3 ns at the fast one, in both modes, since sign-off times the
+Each such input loses the skew in hold, about 0.6 to 0.8 ns at the slow corner
+and 0.25 to 0.33 ns at the fast one on the release layout, in both modes, since sign-off times the
 scan pins in ``func`` too. The stitch therefore takes each bank's 32 read
 registers as one run, so that one scan input a bank enters the late clock,
 and the flow's hold repair pads those six at every corner it times. No

@@ -95,11 +95,17 @@ check-clock-targets-bad:
 	  -- python3 checks/clock_targets.py $(CLOCK_TARGETS_OPTIONS) --out $(CHECKS_BUILD)/clock_bad \
 	  --plan $(CASES)/clock_targets_tight.rst
 
+check-clock-targets-bad-group:
+	@$(CHECK_RUN) $@ --log $(CHECKS_BUILD)/clock_bad_group/check.log --timeout 1200 --expect-fail "port .* outside 0 to 100 ps" \
+	  --require $(CASES)/clock_targets_port.rst \
+	  -- python3 checks/clock_targets.py $(CLOCK_TARGETS_OPTIONS) --out $(CHECKS_BUILD)/clock_bad_group \
+	  --plan $(CASES)/clock_targets_port.rst
+
 # ALL
 # Use make -k to run every check past the first failure.
 CHECKS := check-xprop check-xprop-gates check-scan check-flow-results check-clock-targets check-views
 CHECK_CASES := check-xprop-bad check-scan-bad check-scan-bad-trace check-scan-bad-unchained check-flow-results-bad check-flow-results-bad-listed check-clock-targets-bad \
-  check-views-bad
+  check-clock-targets-bad-group check-views-bad
 
 checks: $(CHECKS)
 

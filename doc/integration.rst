@@ -2,9 +2,12 @@ Integrating the persistence spectrum monitor
 ============================================
 
 ``psm`` is delivered as a hard block on IHP SG13G2. It is laid out flat, with
-36,874 placed cells (928 of them spares and their ties) and ten SRAM macros, on one supply (``VDD`` and
-``VSS``). The core runs on ``clk`` at 102.4 MHz and the register ring on
-``ring_clk`` at 25 MHz. What the block does at its ports and registers is
+36,581 placed cells (1,024 of them spares and their ties) and ten SRAM macros, on one supply (``VDD`` and
+``VSS``). The core runs on ``clk`` at 102.4 MHz or, in the 122.88 MHz speed
+grade, at 122.88 MHz, and the register ring on ``ring_clk`` at 25 MHz. One
+layout serves both grades: from release 2.0 it is laid out at 122.88 MHz and
+signed off at each grade (``signoff/psm.toml`` and ``signoff/psm-122mhz.toml``),
+so a chip picks its grade by its clock and its constraints alone. What the block does at its ports and registers is
 given in the interface specification. These notes give what the chip needs
 to place, power, connect and time it.
 
@@ -33,8 +36,10 @@ File                           Committed   Content
 ``psm_slow_1p08V_125C.lib``    yes         timing model, slow corner, with maximum RC
 ``psm_typ_1p20V_25C.lib``      yes         timing model, typical corner, with nominal RC
 ``psm_fast_1p32V_m40C.lib``    yes         timing model, fast corner, with minimum RC
-``psm_func.sdc``               yes         functional mode constraints after the clock tree
-``psm_shift.sdc``              yes         scan shift constraints after the clock tree
+``psm_func.sdc``               yes         functional mode constraints after the clock tree, 102.4 MHz
+``psm_shift.sdc``              yes         scan shift constraints after the clock tree, 102.4 MHz grade
+``psm_func_122mhz.sdc``        yes         functional mode constraints after the clock tree, 122.88 MHz
+``psm_shift_122mhz.sdc``       yes         scan shift constraints after the clock tree, 122.88 MHz grade
 =============================  ==========  ==============================================================
 
 The scripts are ``flow/views.tcl`` (abstract, netlists, parasitics),
@@ -57,9 +62,14 @@ extraction.
 Constraints
 ~~~~~~~~~~~
 
-The two SDC files are written from ``constraints/psm_func.sdc`` and
-``constraints/psm_shift.sdc`` with the clocks propagated, in a session with
-the slow libraries and the maximum RC parasitics. The port delays refer to
+The four SDC files are written from ``constraints/psm_func.sdc``,
+``constraints/psm_shift.sdc`` and their 122.88 MHz twins
+``constraints/psm_func_122mhz.sdc`` and ``constraints/psm_shift_122mhz.sdc``
+with the clocks propagated, in a session with the slow libraries and the
+maximum RC parasitics. A grade's pair differs from the other's only in the
+``clk`` period and the setup uncertainty, which is 3% of it, and in the
+bound on the resets and crossings, which is one ``clk`` period; the chip
+uses the pair of the grade it runs at. The port delays refer to
 the clock pin of the register nearest the mean clock arrival
 (``-reference_pin``), and the exceptions name leaf cells of the flat
 netlist. They serve flat timing of the chip with ``psm.v`` and a SPEF read
@@ -71,12 +81,12 @@ Outline and pins
 The block is a rectangle of 2,785.92 x 1,867.32 um with its origin at the
 lower left corner. Every signal pin is a 0.2 x 0.72 um stub at the edge. The
 figures in this section come from ``make integration-figures`` on the final
-DEF and models of the release run (``runs/release-1.1.rst``).
+DEF and models of the release run (``runs/release-2.0.rst``).
 
 =====  ======  =======================================================  ====  ==============================
 Side   Layer   Ports                                                    Pins  Span
 =====  ======  =======================================================  ====  ==============================
-west   Metal3  ``smp_valid``, ``smp_i[11:0]``, ``smp_q[11:0]``          25    y 1,101.24 to 1,121.40 um
+west   Metal3  ``smp_valid``, ``smp_i[11:0]``, ``smp_q[11:0]``          25    y 1,107.12 to 1,127.28 um
 east   Metal3  ``rd_valid``, ``rd_data[31:0]``, ``rd_last``,            36    y 880.32 to 909.72 um
                ``rd_ready``, ``trig_pulse``
 south  Metal2  ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,        42    x 479.04 to 518.40 um
@@ -84,7 +94,10 @@ south  Metal2  ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,        42    x 
 north          none
 =====  ======  =======================================================  ====  ==============================
 
-Pins are 0.84 um apart on Metal3 and 0.96 um apart on Metal2. The chip
+Pins are 0.84 um apart on Metal3 and 0.96 um apart on Metal2. Every pin
+is where release 1.3 put it (the abstracts of the two give the same pin
+shapes). Up to release 1.3 this table gave release 1.1's west span,
+y 1,101.24 to 1,121.40 um. The chip
 should bring the sample bus in from the west and take the readout stream and
 the trigger from the east, because their port budgets leave little time for
 wire outside the block.
@@ -118,17 +131,17 @@ final stage draws fill into the block's top cell in the GDS
 (``flow/density_fill.py``), on the kit's filler datatype, clear of cells,
 the macros and a 5 um band round them, pins and wires. Metal1 fill lies
 only over filler cells, between their rails. The block's GDS then holds, by
-the fill report of the release run:
+the fill report of the release 2.0 run:
 
 ==========  ============  ===========  ==================
 Layer       Without fill  With fill    Kit's global range
 ==========  ============  ===========  ==================
 Activ       29.4%         39.7%        35 to 55%
 Metal1      23.3%         39.7%        35 to 60%
-Metal2      17.6%         44.3%        35 to 60%
-Metal3      20.5%         46.1%        35 to 60%
-Metal4      20.0%         47.2%        35 to 60%
-Metal5      14.7%         44.7%        35 to 60%
+Metal2      17.6%         44.4%        35 to 60%
+Metal3      20.4%         46.1%        35 to 60%
+Metal4      19.9%         47.5%        35 to 60%
+Metal5      14.7%         45.1%        35 to 60%
 TopMetal1   5.9%          27.7%        25 to 70%
 TopMetal2   0%            0%           25 to 70%
 ==========  ============  ===========  ==================
@@ -193,21 +206,22 @@ strap against 240 mA that the LEF allows. Each crossing takes a column of
 seven TopVia2 cuts. ``runs/ir_feed.rst`` has the derivation and a sparse
 grid for comparison.
 
-==================================  ============  ===================  ===================
-Feed                                Points        ``VDD`` drop         ``VSS`` drop
-==================================  ============  ===================  ===================
-block pins (sign-off run)           38 / 37       0.067%, 0.81 mV      0.099%, 1.19 mV
-chip TopMetal2 crossings            722 / 666     0.068%, 0.82 mV      0.100%, 1.20 mV
-==================================  ============  ===================  ===================
+=================================  ============  ======================  ======================
+Feed                               Points        102.4 MHz (54.5 mW)     122.88 MHz (65.2 mW)
+=================================  ============  ======================  ======================
+block pins (sign-off run)          38 / 37       0.115%, 1.39 mV         0.138%, 1.66 mV
+chip TopMetal2 crossings           722 / 666     0.117%, 1.40 mV         0.140%, 1.67 mV
+=================================  ============  ======================  ======================
 
-Both figures are from release 1.2's layout at the sign-off power of
-55.0 mW. That figure prices the banks' and the overlap buffer's accesses
-too low, because their selects follow their enables (runs/power.rst), and
-the block draws about 66.7 mW (56 mA at 1.2 V), of which the SRAMs take
-34.9 mW. Scaled by that ratio, the drop at the chip's feed points stays
-under 0.13%, 13% of the block's 1.0% share. The rails no longer end fed from
-one side over more than half a strap pitch, which moved the worst point from
-a ``VDD`` rail end to a ``VSS`` rail between two via stacks. A chip strap across the block drops about 1.3 mV when fed
+Each figure is the worse rail, from the release 2.0 run (``make ir-feed``
+and ``make ir-feed-122mhz`` for the chip's feed) at the sign-off power of
+the grade. That power prices the banks' and the overlap buffer's accesses
+too low, because their selects follow their enables (runs/power.rst); the
+block draws about 66.2 mW at 102.4 MHz and 79.4 mW at 122.88 MHz (66 mA at
+1.2 V). Scaled by that ratio, the drop at the chip's feed points is about 0.17% at
+122.88 MHz, 17% of the block's 1.0% share. It is higher than release 1.3's
+(0.077% at the chip's feed) at about the same power; the cause was not
+traced. A chip strap across the block drops about 1.3 mV when fed
 from both ends, inside the chip's 2.0%. The chip's own analysis must hold its
 part within 2.0% at that current.
 
@@ -219,13 +233,23 @@ block. The budgets below are the time that the chip may use outside the
 block, counted from the mean arrival of the clock at the block's registers.
 The block uses the rest of the period.
 
-==============  =============  ===============  ===============
-Clock           Mode           Period           Uncertainty
-==============  =============  ===============  ===============
-``clk``         functional     9.765625 ns      setup 0.293 ns, hold 0.05 ns
-``ring_clk``    functional     40 ns            setup 1.2 ns, hold 0.05 ns
-both            scan shift     40 ns            setup 1.2 ns, hold 0.05 ns
-==============  =============  ===============  ===============
+==============  ===========  =============  ===============  ===============
+Clock           Grade        Mode           Period           Uncertainty
+==============  ===========  =============  ===============  ===============
+``clk``         102.4 MHz    functional     9.765625 ns      setup 0.293 ns, hold 0.05 ns
+``clk``         122.88 MHz   functional     8.138021 ns      setup 0.245 ns, hold 0.05 ns
+``ring_clk``    both         functional     40 ns            setup 1.2 ns, hold 0.05 ns
+both            both         scan shift     40 ns            setup 1.2 ns, hold 0.05 ns
+==============  ===========  =============  ===============  ===============
+
+The chip that runs the block at 122.88 MHz must give ``clk`` that period at
+the slow corner with the block's port budgets below unchanged in
+nanoseconds, and use ``psm_func_122mhz.sdc`` and ``psm_shift_122mhz.sdc``.
+At 122.88 MHz the block keeps 1.54 ns of the readout budget inside
+(``rd_ready`` in, ``rd_*`` out), 3.99 ns for the samples and 3.49 ns for
+``trig_pulse``, so the chip's wires to these pins must not grow beyond the
+budgets: there is no slack inside the block to absorb them (setup +0.411 ns
+at sign-off).
 
 ``ring_clk`` is asynchronous to ``clk``. The block's only paths between them
 are its own two four-phase transfers, which the block constrains itself.
@@ -249,13 +273,22 @@ Every minimum delay is 0 ns. The budgets assume that each input is driven by
 an ``sg13g2_buf_4`` and that each output drives 10 fF. The resets
 ``rst_n`` and ``ring_rst_n`` are asynchronous to both clocks, so the chip
 times them to no clock. Inside the block each is bounded by one ``clk``
-period (9.765625 ns) from its port to its synchronizer.
+period from its port to its synchronizer (8.138021 ns in the 122.88 MHz
+constraints, which the layout is closed for, and 9.765625 ns at 102.4 MHz).
 
 In operation ``scan_mode`` and ``scan_en`` must be tied low, and ``scan_in``
 should be tied to a constant. ``scan_out`` may be left open.
 
 Timing models
 ~~~~~~~~~~~~~
+
+One set of models serves both grades. They are written from the 102.4 MHz
+functional constraints. Written from the 122.88 MHz ones, the three models
+differ only in the ``minimum_period`` of ``clk`` (7.824 against 7.872 ns at
+slow, 48 ps less, the difference of the two setup uncertainties) and in one
+rounding of 10 fs; that was compared on the release layout with a model of
+each corner written from each file. The shipped figure is the larger, so it
+is the safe one at both grades.
 
 Each model is written in a session with only its own corner loaded, because
 with several corners loaded the fast model takes the slow clock-to-output
@@ -285,10 +318,19 @@ input slew, rise and fall (``make integration-figures``).
 ==================  ========================  ========================
 Corner              ``clk`` (ns)              ``ring_clk`` (ns)
 ==================  ========================  ========================
-slow_1p08V_125C     1.54 to 1.80              1.00 to 1.10
-typ_1p20V_25C       0.99 to 1.18              0.66 to 0.74
-fast_1p32V_m40C     0.67 to 0.82              0.46 to 0.52
+slow_1p08V_125C     1.47 to 2.57              0.96 to 1.02
+typ_1p20V_25C       0.94 to 1.65              0.63 to 0.67
+fast_1p32V_m40C     0.64 to 1.13              0.43 to 0.47
 ==================  ========================  ========================
+
+From release 2.0 the ``clk`` tree is not balanced everywhere on purpose
+(doc/plan.rst, Clock tree targets, Scheduled skew). The bank read registers
+are clocked about 1 ns after their SRAM's read clock, the SRAMs' read
+clocks up to 0.3 ns before the mean arrival, and the readout port flops
+0.25 to 0.32 ns after it at slow, which is why the ``clk`` range above is
+wider than release 1.3's (1.54 to 1.80 ns at slow). The port budgets count
+from the mean arrival of the registers, as before; a chip balanced to the
+release 1.3 models must be balanced again.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -336,68 +378,75 @@ block's reset flops from the ports.
 Trigger output
 --------------
 
-From release 1.3, ``trig_pulse`` stays high from a mask firing until the
-core handles an ack command, where up to release 1.2 it was high for one
-``clk`` cycle. A consumer on a slower clock, ``ring_clk`` included, can
-therefore sample it with a two-flop synchronizer. The exact cycles are in
-the interface specification (Trigger output). The pin, its budget of
-4.4 ns and its place on the east edge are unchanged. The change was made
-in the metals alone, on the spare cells of the release 1.3 base, so the
-base layers of the two are identical.
+``trig_pulse`` stays high from a mask firing until the core handles an ack
+command; up to release 1.2 it was high for one ``clk`` cycle. A consumer on
+a slower clock, ``ring_clk`` included, can therefore sample it with a
+two-flop synchronizer. The exact cycles are in the interface specification
+(Trigger output). Release 1.3 made the change in the metals alone, on the
+spare cells of its base (commit ``797ed47``); from release 2.0 it is in the
+RTL, and every layer is laid out again, so the chip sees the same
+behaviour from a new layout. The pin, its budget of 4.4 ns and its place on
+the east edge are unchanged.
 
 Spare cells
 -----------
 
-The base layers hold 58 groups of spare cells, one for each 200 um square
+The base layers hold 64 groups of spare cells, one for each 200 um square
 of the core that holds registers, at the register nearest the middle of
 that square's registers. Each group has two inverters, two NAND2, two NOR2,
 an AOI21, an OAI21, a MUX2, an XOR2, a buffer and a flop with reset, with
 three tie-low and one tie-high cells on its inputs. Every register lies
-within 250 um of a complete group (206.9 um at most in release 1.3), and
-``doc/spares.png`` shows where the groups are.
+within 250 um of a complete group (222.2 um at most in release 2.0), and
+``doc/spares.png`` shows where the groups are. At 122.88 MHz a one-gate fix
+also needs the slack of the path it goes into: ``make check-spares`` lists
+the 261 registers with less than 1.0 ns of setup slack at that grade, 55 of
+them farther from a complete group than (slack - 0.3 ns) / 2.8 ps per um
+allows, and none under 0.3 ns (doc/plan.rst, Spare cells at 122.88 MHz). A
+fix near those registers keeps 102.4 MHz, where they have 1.58 ns more.
 
 A later metal-only fix finds them by name: each cell is
 ``spare_gNN_KINDn`` (for example ``spare_g50_nand1``), its inputs hang on
 the group's tie nets ``spare_gNN_lowN`` and ``spare_gNN_highN``, and its
 output is open. The gates and ties are ``dont_touch``, so the fix clears
 that flag on the cells that it takes. The spare flops have their clock
-tied low and lie in no scan chain. ``flow/eco_trigger.tcl`` is the pattern
-for such a fix: it takes the nearest group whose cells are still tied,
-moves their pins to the new nets, and routes only the touched nets again.
-Release 1.3 used four cells of ``spare_g50``.
+tied low and lie in no scan chain. ``flow/eco_trigger.tcl`` at commit
+``797ed47`` (release 1.3) is the pattern for such a fix: it takes the
+nearest group whose cells are still tied, moves their pins to the new nets,
+and routes only the touched nets again. Release 1.3 used four cells of its
+``spare_g50``; the groups of release 2.0 are placed anew and all are tied.
 
 Sign-off figures
 ----------------
 
-The views in ``views/`` come from the ECO'd block of release 1.3, built from
-the same routed database as its release run (``runs/release-1.3.rst``); the
+The views in ``views/`` come from the release 2.0 layout, built from the
+same routed database as its release run (``runs/release-2.0.rst``); each
 release run's ``rebuilt`` check found them equal to a fresh build. The block
-is signed off at release bars: ``signoff/psm-eco.toml --release`` ended
-``SIGNOFF PASS``. The density rules, run on the same GDS by
-``signoff/psm-eco-fill.toml``, all pass but TM2.c, which is the chip's to
-meet (see Fill and density):
+is signed off at release bars at both grades: ``signoff/psm.toml --release``
+and ``signoff/psm-122mhz.toml --release`` ended ``SIGNOFF PASS``. The density
+rules, run once on the shared GDS by ``signoff/psm-fill.toml``, all pass but
+TM2.c, which is the chip's to meet (see Fill and density):
 
-==========================================  ============================
-Check                                       Figure
-==========================================  ============================
-setup slack, functional, slow corner        +1.150 ns
-hold slack, functional, fast corner         +0.055 ns
-hold slack, shift, fast corner              +0.055 ns
-static IR drop, pins and chip feed          0.075% and 0.077% of 3%
-power at the workload, typical corner       54.5 mW (66.2 mW with the SRAM
-                                            selects priced as wired)
-DRC and LVS, release run                    clean
+==========================================  ================  ================
+Check                                       102.4 MHz         122.88 MHz
+==========================================  ================  ================
+setup slack, functional, slow corner        +1.990 ns         +0.411 ns
+setup slack, shift, slow corner             +8.88 ns          +7.26 ns
+hold slack, functional and shift, fast      +0.072 ns         +0.072 ns
+power at the workload, typical corner       54.5 mW           65.2 mW
+power with the SRAM selects priced as       66.2 mW           79.4 mW
+wired (goal 70 and 84 mW)
+static IR drop, pins                        0.115%            0.138%
+static IR drop, chip feed                   0.117%            0.140%
+DRC and LVS, release runs                   clean             clean
 DRC with the density rules                  TM2.c only (TopMetal2, 0%)
-views against the layout                    all ports within 3.7 ps
-==========================================  ============================
+views against the layout                    all ports within 4.6 ps
+==========================================  ================  ================
 
 The chip's tree must balance to the insertion delays above. Against release
-1.1.1 those of ``clk`` are about 0.15 ns longer and those of ``ring_clk``
-about 0.04 ns shorter at slow, because the FFT's word gates add a level to
-its trees, so a chip balanced to the 1.1.1 models must be balanced again.
-Against release 1.2 the release 1.3 models move by 0.04 ns at most
-(``clk`` at the fast corner); a chip tree balanced to the 1.2 models must
-be checked against them again.
+1.3 the ``clk`` range is wider by the scheduled groups (Timing models), and
+those of ``ring_clk`` are about 0.05 ns shorter at slow, so a chip balanced
+to the release 1.3 models must be balanced again.
 
 Not checked: the abstract in a chip-level place and route, the models in
-shift mode, and the chip's own grid, which is assumed above.
+shift mode, the models written from the 122.88 MHz constraints beyond the
+comparison above, and the chip's own grid, which is assumed above.

@@ -55,3 +55,20 @@ release-1.3 psm-fill,2026-12-24,797ed47,sign-off,1.150,0.000,0.055,0,1,632915
 release-1.3 psm --release,2026-12-24,797ed47,sign-off,1.150,0.000,0.055,0,0,632915
 release-1.3 psm-eco-fill,2026-12-24,797ed47,sign-off,1.150,0.000,0.055,0,1,632915
 release-1.3 psm-eco --release,2026-12-24,797ed47,sign-off,1.150,0.000,0.055,0,0,632915
+grade-sta-1.3 at 8.138 ns,2026-12-24,797ed47,sign-off,-0.430,-63.250,,,,
+grade-1,2026-12-24,8dc15c1,eco,-0.330,,,,,
+grade-2 psm-122mhz,2026-12-24,fd9c840+,sign-off,0.154,0.000,0.078,,,
+grade-3 psm-122mhz,2026-12-24,33f831f+,sign-off,0.198,0.000,0.078,,,
+grade-3r psm-122mhz --only slack,2026-12-24,33f831f+,sign-off,0.198,0.000,0.078,,,
+grade-4 psm-122mhz --only slack,2026-12-24,33f831f+,sign-off,0.200,0.000,0.080,,,
+sm-a,2026-12-24,9ea3f7f+,groute,0.14,0.000,,,,
+sm-c,2026-12-24,9ea3f7f+,groute,0.13,0.000,,,,
+sm-b1,2026-12-24,9ea3f7f+,groute,0.31,0.000,,,,
+sm-b2,2026-12-24,9ea3f7f+,groute,0.41,0.000,,,,
+sm-b3,2026-12-24,9ea3f7f+,groute,0.42,0.000,,,,
+sm-b4,2026-12-24,9ea3f7f+,groute,0.38,0.000,,,,
+sm-b5,2026-12-24,9ea3f7f+,groute,0.42,0.000,,,,
+sm-b5 psm-122mhz --only slack,2026-12-24,9ea3f7f+,sign-off,0.411,0.000,0.072,,,
+record-2.0 psm --record --only,2026-12-24,73f297c,sign-off,1.990,0.000,0.072,0,,630740
+record-2.0 psm-122mhz --record,2026-12-25,73f297c,sign-off,0.411,0.000,0.072,0,0,630740
+record-2.0 psm-fill --record,2026-12-25,73f297c,sign-off,1.990,0.000,0.072,0,1,630740

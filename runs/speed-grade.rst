@@ -131,6 +131,12 @@ Run          Change                                                 Placement   
              up; read window 0.80 to 1.05 ns; a delay cell
              (``sg13g2_dlygate4sd1_1``) before the port gate's
              clock pin
+``sm-b2``    ``sm-b1`` with the read window raised to 0.90 ns       -0.33       +0.40       +0.41     no
+             (every bank trimmed), and a trim before the port
+             gate decided on slack read before the repair
+``sm-b3``    trims by each bank's read slack at the tree, one       -0.33       +0.34       +0.42     no
+             round, and ``sg13g2_buf_1`` always before the port
+             gate
 ``sm-b4``    ``sm-b1``, with trims by each bank's read slack at     -0.33       +0.36       +0.38     step
              the tree (target: margin + 0.05 ns), a second cell
              before the port gate, the constraints read again
@@ -156,6 +162,13 @@ Notes on each:
   macro's ``A_CLK``, alone on a leaf buffer, joins the net that fed that
   buffer, 0.13 to 0.19 ns earlier than ``B_CLK``. The Liberty of the macros
   has no check between ``A_CLK`` and ``B_CLK``.
+* ``sm-b2``: the slacks that decided the port gate's trim were read before
+  the tree's repair (gate -0.014 ns, outputs -0.197 ns) and meant nothing;
+  banks 0 and 3 stayed at +0.40 ns, and bank 3's next stage was +0.41 ns
+  with the ``sg13g2_buf_1`` above still in it.
+* ``sm-b3``: one trim took banks 0 and 3 from +0.31 to +0.40 ns only; the
+  outputs fell to +0.40 ns behind the port gate's second cell. The tree's
+  log read +0.34 ns against the stale reference (below).
 * ``sm-b4``: the second cell (``sg13g2_buf_8``) moved the port gate 0.14 ns
   and took the outputs to +0.36 ns; ``rd_ready`` and the outputs share
   0.85 ns between them at the tree. The stage's own log read the slack
@@ -177,5 +190,40 @@ and more. That margin is a listed miss of ``make check-flow-results``.
 Release layout
 --------------
 
-``grade-5`` is the release layout: ``sm-b5``'s flow at 8 threads. Its figures
-are in runs/release-2.0.rst.
+``grade-5`` is the release layout: ``sm-b5``'s flow at 8 threads
+(``73f297c``). Before it, ``grade-5a`` was ``grade-4``'s flow at 8 threads
+(``9ea3f7f``); it gave +1.780 ns and +0.080 ns at 102.4 MHz in a recorded
+run that was not kept, and was the layout of the trunk trace in
+runs/layout.rst. The release figures are from ``signoff run
+signoff/psm-122mhz.toml --record`` (``SIGNOFF PASS``, 30 passed) and
+``signoff run signoff/psm.toml --record --only ...`` on ``grade-5``; the
+release run in runs/release-2.0.rst gave the same.
+
+==========================================  ============  ============
+Figure                                      ``grade-3r``  ``grade-5``
+==========================================  ============  ============
+setup slack at 122.88 MHz (func, slow)      +0.198 ns     +0.411 ns
+setup slack at 102.4 MHz (func, slow)       +1.778 ns     +1.990 ns
+hold slack (func and shift, fast)           +0.078 ns     +0.072 ns
+worst path at 122.88 MHz                    bank 0 read   rotator 4
+tree, global route margins (0.407, 0.244)   +0.16, +0.19  +0.43, +0.43
+placed cells                                not read      36,581
+==========================================  ============  ============
+
+The worst paths at 122.88 MHz on ``grade-5`` (sign-off, slow corner)::
+
+  0.411  u_fft.u_rotator4.data_sum[4] -> u_fft.u_rotator4.out_im[12]  [clk]
+         launch clock 1.928, data 7.101 in 37 stages; capture clock 9.879,
+         setup -0.332, uncertainty -0.245
+  0.446  u_ingest.u_ovl.g_512.u_sram -> u_ingest.point_data[13]  [clk]
+         launch clock 1.721, data 7.253 in 5 stages, A_DOUT[13] 6.963;
+         capture clock 9.831, setup -0.312, uncertainty -0.245
+
+What limits the grade
+---------------------
+
+The rotators' multiply in one cycle (37 stages) and the SRAM reads. The
+bank reads now have +0.49 to +0.58 ns, and the overlap buffer's read
++0.45 ns with its ``A_CLK`` moved up. More margin on the rotators needs a
+pipeline stage in them, which changes the FFT's latency, or useful skew on
+their output registers, whose next stage has 2.19 ns; neither was tried.

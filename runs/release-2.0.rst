@@ -102,6 +102,11 @@ The worst setup paths, from the release runs (slow corner, func)::
     hold, both grades
       0.072  u_window.held1_re[5] -> u_hist.g_read[2].word[0]/SCD    (a bank's first scan input)
 
+A CI run (``.ci/run``) on a clean clone of the same commit with an empty
+``HOME`` passed 36 of 36 steps in 11 min 9 s after this call, the early
+sign-off of both grades on the placed design and the function checks at both
+grades among them.
+
 Release 1.3 against 2.0
 -----------------------
 
@@ -194,4 +199,3 @@ Not run or not checked
   unchanged.
 - Glitch power is in no figure, since the activity comes from a run without
   cell delays.
-- A CI run of the release commit: see below.

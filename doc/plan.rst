@@ -572,21 +572,21 @@ term (NAND2, NOR2, AOI21 or OAI21), a select (MUX2, or XOR2 for a polarity),
 and one state bit (a flop with reset). A group holds one set for a fix of
 each class, with a second inverter, NAND2 and NOR2 for a two-level term:
 
-==================  ==============  =====
-Kind                Cell            Count
-==================  ==============  =====
-inverter            sg13g2_inv_1    2
-NAND2               sg13g2_nand2_1  2
-NOR2                sg13g2_nor2_1   2
-AOI21               sg13g2_a21oi_1  1
-OAI21               sg13g2_o21ai_1  1
-MUX2                sg13g2_mux2_1   1
-XOR2                sg13g2_xor2_1   1
-buffer              sg13g2_buf_2    1
-flop with reset     sg13g2_dfrbpq_1 1
-tie low, tie high   sg13g2_tielo,   3, 1
+==================  ================  =====
+Kind                Cell              Count
+==================  ================  =====
+inverter            sg13g2_inv_1      2
+NAND2               sg13g2_nand2_1    2
+NOR2                sg13g2_nor2_1     2
+AOI21               sg13g2_a21oi_1    1
+OAI21               sg13g2_o21ai_1    1
+MUX2                sg13g2_mux2_1     1
+XOR2                sg13g2_xor2_1     1
+buffer              sg13g2_buf_2      1
+flop with reset     sg13g2_dfrbpq_1   1
+tie low, tie high   sg13g2_tielo,     3, 1
                     sg13g2_tiehi
-==================  ==============  =====
+==================  ================  =====
 
 Every input is tied, the flop's reset high and the rest low, its clock
 included, with at most eight pins on a tie cell. Outputs stay open. The
@@ -1001,6 +1001,265 @@ from a workload run of the bench at that grade's period. The IR drop is taken at
 power, about 0.09% of the supply against the block's 1% share. The
 changes add six delay cells, one clock gate and some hold buffers, so the
 placed cells stay near release 1.3's 36,874, within 38,000 at both grades.
+
+Derivative for the 61.44 Msps chip
+----------------------------------
+
+A second product takes the block from the same RTL and synthesized netlist
+as release 2.0 and closes it at 122.88 MHz alone, in a chip slot whose die
+is at most 2,300 um wide and 1,840 um tall (die area 4,150,000 to
+4,232,000 um2). Pin sides, layers, the IR limit and every figure of the
+122.88 MHz grade stay as they are (Speed grade of 122.88 MHz). The floorplan
+script derives the outline from the die limit (``DIE_MAX``):
+
+=======================  ========================  ========================
+Figure                   Release 2.0               Slot
+=======================  ========================  ========================
+core (um)                2,765.76 x 1,844.64       2,279.52 x 1,814.40
+sites, rows              5,762, 488                4,749, 480
+die (um)                 2,785.92 x 1,867.32       2,299.68 x 1,837.08
+die area (um2)           5,202,204                 4,224,696
+bank columns (x, core)   549.12, 1,314.72,         0, 828.48, 1,593.60
+                         2,079.84
+gaps between columns     80.11, 79.63 um           142.99, 79.63 um
+=======================  ========================  ========================
+
+Positions below are core coordinates in um, with the core at die (10.08,
+11.34). Figures marked (est.) are estimates. The others are measured on the
+release 2.0 layout (final DEF and database, sign-off folders, stage logs)
+or follow from the kit's LEF and Liberty by the formula given.
+
+Utilization and rows
+~~~~~~~~~~~~~~~~~~~~
+
+With release 2.0's placed cell area of 630,740 um2 and 1,978,676 um2 of
+macros (LEF sizes), the slot's 4,135,961 um2 of core is filled to 63.1%,
+against 51.2% in release 2.0 (52.0% with the 672,780 um2 that
+``PLACED_CELL_AREA`` sizes from, 64.1% in the slot). The rows left outside
+the macros and their halos were counted site by site on both outlines:
+
+=================================  ===============  ================
+Rows free for standard cells       Release 2.0      Slot
+=================================  ===============  ================
+whole core (um2)                   2,289,580        1,577,882
+cell density in the free rows      27.5%            40.0%
+band east of the FFT stack (um2)   1,922,408        1,396,859
+FFT channels 1 and 2 (um2)         49,796, 44,542   34,220, 38,311
+rows west of bank 0 (um2)          217,329          none
+rows in the west bank gaps (um2)   none             47,646
+=================================  ===============  ================
+
+Release 2.0's count leaves out the closed north-west pocket. The slot has
+no rows west of the banks, where release 2.0 placed FFT stage 9 and most of
+the window (23,262 um2 of cells), so these move east of ``u_dly256``'s halo.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The data flow keeps the release 2.0 order, from the samples at ``u_ovl``
+through the FFT stack at the west core edge to the histogram, masks and
+readout in the band. The band is 1,814.40 - 2 x 385.37 = 1,043.66 um high.
+With the west column flush with the core edge, ``u_dly256`` and its halo
+cover bank 0's whole pin edge (x 0 to 742.83 against 0 to 685.49), and
+``u_ovl`` covers bank 3's (to 725.49). With 40 um halos on every edge only
+the two halos lie between each bank and the stack, with no row. In release
+2.0 only the west 194 um of bank 0 and 176 um of bank 3 were covered, and
+even that shows in their reads (Wire lengths, below).
+
+We therefore change the halos, for both products. Every pin edge and every
+side keeps 40 um (``MACRO_HALO``), while the FFT macros' pinless edges (the
+south edges of ``u_dly256`` and ``u_dly64``, the north edges of
+``u_dly128`` and ``u_ovl``) take 10 um (``MACRO_HALO_PINLESS``). The
+floorplan script cuts rows with the smaller halo above and below every
+macro and puts a placement blockage over the 40 um in front of each pin
+edge. Each bank row keeps a strip of at least 10 rows at its pins where the
+stack covers it, and the two channels between the stack's pin edges share
+the rest equally on rows. The stack then needs 558.07 um of macros,
+2 x (40 + 37.8 + 10) um of strips, 2 x 10 um between ``u_dly128`` and
+``u_dly64`` and two channels of at least 2 x 40 um + 10 rows = 117.8 um, or
+989.27 um of the band. As placed by the script (core y of the lower edges):
+
+==============================  ======================  ======================
+Stack                           Release 2.0             Slot
+==============================  ======================  ======================
+``u_dly256``, ``u_dly128``      476.28, 771.12          476.28, 756.00
+``u_dly64``, ``u_ovl``          854.28, 1,149.12        839.16, 1,118.88
+strip at bank 0's pins          40.91 um                40.91 um
+strip at bank 3's pins          40.38 um                40.38 um
+channel 1, channel 2            157.87, 157.87 um       142.76, 142.72 um
+``u_dly128`` to ``u_dly64``     18.80 um                18.80 um
+==============================  ======================  ======================
+
+Release 2.0 had channels of 138.97 and 127.63 um and no strip, with
+``u_dly256`` 83.35 um above bank 0. Banks 0 and 3 now keep their read
+registers and ties at their pins, and both channels have more rows than in
+release 2.0. We did not check whether the kit asks for more than 10 um
+beside an SRAM's pinless edge, so the first layout of each product must
+show that detailed routing and the DRC deck stay clean there.
+
+Channels, pins and density
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nets were counted where a routed segment of the release 2.0 DEF crosses a
+cut line through each channel or gap. Tracks are those of the cut on the
+layers that cross it (Metal3 and Metal5 at 0.42 um for an east-west flow,
+Metal2 and Metal4 at 0.48 um for a north-south flow), less the global-route
+adjustments of ``flow/config.mk`` and the Metal5 supply straps:
+
+===============================================  ===========  ==========  ===============  ======
+Cut                                              Nets (2.0)   Tracks 2.0  Nets, slot       Tracks
+                                                                          (est.)           slot
+===============================================  ===========  ==========  ===============  ======
+east bank gaps, south and north (79.63 um)       2, 0         241         2, 0             241
+rows west of bank 0 into the band (509 um)       206          1,538       none
+west bank gap, south (142.99 um)                 none                     about 50         432
+bank 0 to ``u_dly256``, at x 742.83 (83.35 um)   145          313         50 or fewer      313
+``u_ovl`` to bank 3, at x 725.49 (82.82 um)      30           311         50 or fewer      311
+FFT channel 1 at x 824.48                        140          522         140              451
+FFT channel 2 at x 824.48                        16           479         16               451
+80 um strip at the bank pin edges (per cut)      58 to 75     300         58 to 75         300
+===============================================  ===========  ==========  ===============  ======
+
+Each bank has 122 pins on signal nets and 258 on its 40 tie nets. Without
+the strips, all 162 nets of bank 0 and of bank 3 would leave along the gap
+to its east end, with their ties up to 700 um from the pins, far beyond
+``TIE_GROUP_SPAN``. With them, the ties and read registers stand at the
+pins, and the gap carries about the 32 read data and the address, enable
+and write buses that release 2.0 ran there (est.). The west gap carries the 42
+south pins, the clock trunks and any ring logic placed in its 63 um of
+rows. The buses along the bank edges keep their counts, since the bank row
+is as long as before.
+
+==============================  ==========  ============  =========  ==========
+Pins                            Pins        Region 2.0    Slot       Per um
+==============================  ==========  ============  =========  ==========
+west, in channel 2              25          77.9 um       102.8 um   0.24
+east, at mid-height             36          108 um        108 um     0.33
+south, in the west bank gap     42          429 um        123 um     0.34
+==============================  ==========  ============  =========  ==========
+
+In the slot the west pins keep 20 um from the macros (``PIN_CLEARANCE``),
+against the 40 um halo of release 2.0, and the south pins half that. The
+east pins stay at mid-height, about y 868.
+
+The densest 100 um squares of release 2.0 fill 74% to 77% of their rows,
+in the FFT east of the stack (x 1,000 to 1,100, y 900 to 1,100) and in the
+configuration transfer and ring node (x 1,300 to 1,700, y 500 to 700).
+FFT channel 1 fills 72%. In the slot the band loses 27% of its rows and
+gains the south-west cells, so it averages about 40% against 27%, and 55%
+of its squares reach the placement density of 0.62 against 36% (est.). We
+expect congestion first in the FFT logic east of the stack and at the east
+end of the bank 0 gap, where stage 9, the window and bank 0 meet, and the
+global-route adjustments to hold.
+
+Wire lengths
+~~~~~~~~~~~~
+
+Release 2.0 figures are routed lengths of the named nets, or Manhattan
+distances between register centroids. For the slot, band logic is mapped
+into the narrower band (x scaled by 0.750 east of x 824.48, y by 0.972),
+logic at the stack keeps its place against its macro, the bank read
+registers move with their bank, and the south-west logic moves east of
+``u_dly256``'s halo. The slot figures are therefore estimates.
+
+===============================================  ===================  ==================
+Path                                             Release 2.0 (um)     Slot (um, est.)
+===============================================  ===================  ==================
+``A_DOUT`` to read register, banks 1, 2, 4, 5    mean 46, max 56      unchanged
+``A_DOUT`` to read register, banks 0 and 3       max 172 and 219      about 50
+farthest read registers to ``s3_data``           1,642 (1,246 at      1,216
+                                                 the best point)
+FFT output through window and magnitude to U0    1,712                1,154
+farthest read registers to ``rdo_rdata``         1,567                1,448
+``rdo_rdata`` to the port flops and east pins    834                  629
+===============================================  ===================  ==================
+
+The band is 486 um narrower, so every path through it shortens. Without
+the strips the reads of banks 0 and 3 would have grown to 706 um, which at
+1.92 ps/fF on ``A_DOUT`` (1024x32 slow Liberty) and 0.173 fF/um, with the
+wire's own delay, adds about 0.3 ns (est.).
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` pin moves from x 468.96 on the south edge into the west bank
+gap's pin region (x 695.49 to 818.48), about x 736 (est.). The tree of
+release 2.0 is balanced. Its routed
+arrivals at slow (1.661 to 1.901 ns, mean 1.803 ns, from a timing query on
+the final database with its SPEF) rise by only 0.011 ps per um of distance
+from the pin (r = 0.13).
+
+====================================  ================  ================
+Distance from the ``clk`` pin (um)    Release 2.0       Slot (est.)
+====================================  ================  ================
+all sinks, mean and farthest          1,718, 3,151      1,372, 2,396
+bank 5 read registers                 3,365             2,669
+readout port flops                    3,140             2,372
+sample registers                      1,465             1,702
+====================================  ================  ================
+
+The levels of the tree set its delay, so we expect the same insertion
+delay, 1.65 to 1.90 ns at slow (est.). The scheduled-skew windows follow
+from the new wires:
+
+* Banks 1, 2, 4 and 5 keep 0.80 to 1.15 ns after ``A_CLK``, since their
+  read wires stay local and the merge comes nearer.
+* The ``A_CLK`` and port windows rest on slack and sign-off's port bound,
+  not on wire, and stay.
+* Banks 0 and 3 keep the same window, since their strips hold the read
+  registers at the pins. Without them, the 0.3 ns longer read would have
+  moved their window to about 1.10 to 1.45 ns, with a ``SKEW_MIN`` and
+  ``SKEW_MAX`` for each bank.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the settings of ``flow/config.mk``. Placed from the core
+origin, it gives the slot these TopMetal1 pins (die x of the strap
+centres):
+
+=====================  ==================================  ==================================
+Straps                 Release 2.0                         Slot
+=====================  ==================================  ==================================
+``VSS``, 75.6 um       37, 28.98 to 2,750.58               30, 28.98 to 2,221.38
+``VDD``, 75.6 um       36, 66.78 to 2,712.78               30, 66.78 to 2,259.18
+edge straps            ``VDD`` at 12.28 and 2,773.64       ``VDD`` at 12.28, ``VSS`` at 2,287.40
+total                  75                                  62
+Metal5 straps          21                                  20
+=====================  ==================================  ==================================
+
+The slot's ``VSS`` rails end 68.22 um east of their last strap, over the
+37.8 um limit, so the east edge strap is a ``VSS`` strap. The straps run
+from y 11.12 to about 1,826.0.
+
+Release 2.0 dropped 0.138% at 65.23 mW over the pins, worst on ``VSS`` in
+FFT channel 1 (x 265, y 650) among dense cells. At a fixed grid the drop
+scales with current, so 84 mW gives 0.178% over the pins and 0.180% at the
+chip's feed (est.). Channel 1 loses 31% of its rows, and if it fills to
+77% instead of 72%, the drop is about 0.19% (est.), a fifth of the block's
+1% share.
+
+Spare cells
+~~~~~~~~~~~
+
+The grid rule stays, one group for each 200 um square with registers.
+Applied to release 2.0's 5,187 registers it gives 64 groups and 222.8 um,
+next to the 64 groups and 222.2 um of ``make check-spares``. Applied to the
+same registers moved into the slot:
+
+=================================  ===============  ================
+Figure                             Release 2.0      Slot (est.)
+=================================  ===============  ================
+grid squares                       14 x 10          12 x 10
+groups                             64               44
+spare and tie cells                1,024            704
+worst register-to-group distance   222.2 um         240 um
+=================================  ===============  ================
+
+The placed cells fall to about 36,261 (est.). At 122.88 MHz a group
+within 240 um serves a one-gate fix wherever *s* is at least
+0.3 ns + 240 x 2.8 ps = 0.97 ns, as in release 2.0. Only 10 um are left
+under 250 um, so the first placement of the slot must measure the reach.
 
 Test structure and clock gating
 -------------------------------

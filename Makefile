@@ -50,6 +50,7 @@ include flow/rail_stubs.mk
 include flow/power.mk
 include flow/spares.mk
 include flow/trigger_tests.mk
+include tests/collision/collision.mk
 
 # CHECKS
 SIGNOFF_CORES ?= 4

@@ -1,5 +1,5 @@
 # VIEW CHECKS
-VIEWS_CHECK := build/views_check
+VIEWS_CHECK := build/views_check$(if $(PRODUCT),-$(PRODUCT))
 VIEWS_CHECK_THREADS ?= 4
 VIEWS_CHECK_RUN := python3 checks/run_check.py
 VIEWS_CASES := tests/cases/views

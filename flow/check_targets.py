@@ -7,6 +7,10 @@ import sys
 # TARGETS
 UTILIZATION = (49.0, 56.0)
 HALO_UM = 40.0
+PINLESS_HALO_UM = 10.0
+# The derivative's slot in the 61.44 Msps chip, and the utilization that it gives.
+SLOT_UM = (2300.0, 1840.0)
+SLOT_UTILIZATION = (60.0, 66.0)
 MANUFACTURING_GRID = 5
 TOP_SIGNAL_LAYER = "Metal5"
 SUPPLY_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
@@ -157,12 +161,16 @@ def main():
     views = parser.add_mutually_exclusive_group(required=True)
     views.add_argument("--lef", nargs="+")
     views.add_argument("--tech", help="technology set-up in Tcl that names tech_lef, cell_lef and macro_lefs")
-    parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--settings", nargs="+", default=["flow/config.mk"])
+    parser.add_argument("--product", choices=["block", "compact"], default="block",
+                        help="the release 2.0 block, or the derivative in the slot")
     args = parser.parse_args()
 
     sizes, directions = read_lef(args.lef or tech_views(args.tech))
     design = read_def(args.def_file)
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     report = Report()
     units = design["units"]
     components = design["components"]
@@ -173,6 +181,8 @@ def main():
                  f"top routing layer of the settings is {top or 'unset'}, at most {TOP_SIGNAL_LAYER}")
     report.check(float(settings.get("MACRO_HALO", "0")) >= HALO_UM,
                  f"macro halo of the settings is {settings.get('MACRO_HALO')} um, at least {HALO_UM:g}")
+    report.check(float(settings.get("MACRO_HALO_PINLESS", "0")) >= PINLESS_HALO_UM,
+                 f"pinless-edge halo of the settings is {settings.get('MACRO_HALO_PINLESS')} um, at least {PINLESS_HALO_UM:g}")
 
     # OUTLINE
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
@@ -182,7 +192,13 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
     width = (core[2] - core[0]) / units
     height = (core[3] - core[1]) / units
-    report.check(abs(width / height - 1.5) < 0.03, f"core {width:.1f} x {height:.1f} um, aspect {width / height:.3f} (1.5)")
+    die_width = (design["die"][2] - design["die"][0]) / units
+    die_height = (design["die"][3] - design["die"][1]) / units
+    if args.product == "compact":
+        report.check(die_width <= SLOT_UM[0] and die_height <= SLOT_UM[1],
+                     f"die {die_width:.2f} x {die_height:.2f} um, inside the slot of {SLOT_UM[0]:g} x {SLOT_UM[1]:g} um")
+    else:
+        report.check(abs(width / height - 1.5) < 0.03, f"core {width:.1f} x {height:.1f} um, aspect {width / height:.3f} (1.5)")
 
     # UTILIZATION
     macros = {}
@@ -201,8 +217,9 @@ def main():
             cell_area += w * h
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros.values())
     utilization = 100 * (cell_area + macro_area) / core_area
-    report.check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                 f"utilization {utilization:.1f}% of cells and macros, within {UTILIZATION[0]:g} to {UTILIZATION[1]:g}%")
+    low, high = SLOT_UTILIZATION if args.product == "compact" else UTILIZATION
+    report.check(low <= utilization <= high,
+                 f"utilization {utilization:.1f}% of cells and macros, within {low:g} to {high:g}%")
     report.check(not unplaced, f"{len(unplaced)} instances unplaced")
 
     # MACROS
@@ -237,7 +254,15 @@ def main():
         report.check(order == sorted(order, reverse=True), "FFT macros stacked u_ovl, u_dly64, u_dly128, u_dly256 from north")
 
     # KEEP-OUTS
+    # A macro's pins face north when it is flipped (FS) and south otherwise, and its other
+    # edge above or below takes the pinless halo.
     halo = round(HALO_UM * units)
+    pinless = round(PINLESS_HALO_UM * units)
+    keep_outs = []
+    for pattern, box in boxes.items():
+        orient = macros[next(n for n in macros if fnmatch.fnmatchcase(n, pattern))]["orient"]
+        below, above = (pinless, halo) if orient == "FS" else (halo, pinless)
+        keep_outs.append((box[0] - halo, box[1] - below, box[2] + halo, box[3] + above))
     intruders = []
     for name, component in components.items():
         master = component["master"]
@@ -245,12 +270,12 @@ def main():
             continue
         w, h = (round(v * units) for v in sizes[master])
         x, y = component["x"], component["y"]
-        for box in boxes.values():
-            if x < box[2] + halo and x + w > box[0] - halo and y < box[3] + halo and y + h > box[1] - halo:
+        for box in keep_outs:
+            if x < box[2] and x + w > box[0] and y < box[3] and y + h > box[1]:
                 intruders.append(name)
                 break
-    report.check(not intruders, f"{len(intruders)} cells inside a {HALO_UM:g} um macro halo" +
-                 (f", such as {intruders[0]}" if intruders else ""))
+    report.check(not intruders, f"{len(intruders)} cells inside a macro halo ({HALO_UM:g} um at pins and sides, "
+                 f"{PINLESS_HALO_UM:g} um at pinless edges)" + (f", such as {intruders[0]}" if intruders else ""))
     mouths = 0
     for row in ("0", "3"):
         for step in range(2):
@@ -264,7 +289,7 @@ def main():
 
     # PINS
     die = design["die"]
-    south_limit = min((boxes[f"*u_bank{b}.*"][0] for b in range(3) if f"*u_bank{b}.*" in boxes), default=die[2])
+    south_banks = [boxes[f"*u_bank{b}.*"] for b in range(3) if f"*u_bank{b}.*" in boxes]
     bank_low = max((boxes[f"*u_bank{b}.*"][3] for b in range(3) if f"*u_bank{b}.*" in boxes), default=die[1])
     bank_high = min((boxes[f"*u_bank{b}.*"][1] for b in range(3, 6) if f"*u_bank{b}.*" in boxes), default=die[3])
     misplaced = []
@@ -278,7 +303,7 @@ def main():
         elif side == "east":
             ok = x >= die[2] - units and bank_low < y < bank_high
         elif side == "south":
-            ok = y <= die[1] + units and x < south_limit
+            ok = y <= die[1] + units and not any(b[0] - units < x < b[2] + units for b in south_banks)
         else:
             ok = False
         if not ok:

@@ -30,7 +30,7 @@ ir-feed-122mhz: signoff/feed/chip.toml
 # The kit's TopMetal2 density rule cannot be met inside the block, whose TopMetal2 is the
 # chip's. This check holds the block to no TopMetal2 shape and the assumed chip straps to
 # the rule's 25 to 70% over the block.
-TOP_METAL2_GDS := build/psm/final/psm.gds
+TOP_METAL2_GDS = $(RESULTS)/final/psm.gds
 top_metal2_check = python3 checks/run_check.py $(1) --log build/checks/top_metal2/$(1).log --timeout 300 \
   --require $(TOP_METAL2_GDS) $(3) -- python3 checks/top_metal2.py --gds $(TOP_METAL2_GDS) \
   --pitch $(CHIP_STRAP_PITCH) --offset $(CHIP_STRAP_OFFSET) --width $(2)

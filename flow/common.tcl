@@ -21,6 +21,34 @@ proc read_modes {} {
   }
 }
 
+# Before the tree the clocks are ideal, so the stages time the skew that the tree will schedule
+# (doc/plan.rst, Scheduled skew): the SRAM read clocks one level early, the bank read registers
+# within the window after them, and the readout port gate behind its delay cells. Without it
+# placement and its repair saw the bank reads 0.33 ns short and worked on paths that the tree
+# then closed.
+proc schedule_ideal_clocks {} {
+  set current [sta::cmd_mode_name]
+  foreach mode {func shift} {
+    set_mode $mode
+    schedule_mode_clocks
+  }
+  set_mode $current
+}
+
+proc schedule_mode_clocks {} {
+  set read_clock $::env(SCHEDULE_READ_CLOCK_LATENCY)
+  foreach pin [get_pins -quiet {u_hist.u_bank*.g_1024.u_sram/A_CLK u_ingest.u_ovl.g_512.u_sram/A_CLK}] {
+    set_clock_latency $read_clock $pin
+  }
+  set read_registers [get_pins -quiet u_hist.g_read*.word*/CLK]
+  if {[llength $read_registers] != 192} {
+    error "schedule_ideal_clocks: [llength $read_registers] bank read registers, expected 192"
+  }
+  set_clock_latency -min [expr {$read_clock + $::env(SKEW_MIN)}] $read_registers
+  set_clock_latency -max [expr {$read_clock + $::env(SKEW_MAX)}] $read_registers
+  set_clock_latency $::env(SCHEDULE_PORT_GATE_LATENCY) [get_pins u_readout.u_gate_port.u_icg/CLK]
+}
+
 # Both modes hold scan_mode and scan_en constant, so the timer gives their nets no slew
 # and design-rule repair leaves them alone, while sign-off judges their slew as wires that
 # switch. Repair therefore runs with the functional mode's case analysis lifted.

@@ -1,6 +1,13 @@
 # THREADS
 export LAYOUT_THREADS ?= 8
 
+# PRODUCT
+# Both products are laid out from one netlist by the same stages. PRODUCT=compact builds the
+# derivative for the 61.44 Msps chip's slot under build/psm-compact, with the floorplan inputs
+# of flow/compact.mk; the release 2.0 block takes the settings below as they stand.
+export PRODUCT ?=
+LAYOUT_NAME := psm$(if $(PRODUCT),-$(PRODUCT))
+
 # SPEED GRADE
 # The layout is closed at 122.88 MHz (constraints/psm_func_122mhz.sdc and its shift twin) and
 # signed off at both grades; the suffix picks the grade's constraint files ("" for 102.4 MHz).
@@ -13,6 +20,9 @@ export PLACED_CELL_AREA = 672780
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 10.08 11.34
 export MACRO_HALO = 40
+# The FFT macros' pinless edges face the bank rows' pins and each other, and take a smaller
+# halo, so that banks 0 and 3 keep rows at their pins where the stack covers them.
+export MACRO_HALO_PINLESS = 10
 export SITE = CoreSite
 export PIN_LAYER_HORIZONTAL = Metal3
 export PIN_LAYER_VERTICAL = Metal2
@@ -43,6 +53,11 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Ideal clocks before the tree carry the scheduled skew: the SRAM read clocks one tree level
+# (about 0.17 ns) early, the bank read registers SKEW_MIN to SKEW_MAX after them, and the
+# readout port gate behind PORT_GATE_CELLS (about 0.32 ns at slow).
+export SCHEDULE_READ_CLOCK_LATENCY = -0.17
+export SCHEDULE_PORT_GATE_LATENCY = 0.32
 
 # REPAIR
 export PORT_BUFFER_CELL = sg13g2_buf_4
@@ -110,3 +125,7 @@ export GRT_ADJUST_METAL5 = 0.15
 export CTS_HOLD_MARGIN = 0.0
 export ECO_HOLD_MARGIN = 0.08
 export ECO_ENDPOINTS = 200
+
+ifneq ($(PRODUCT),)
+include flow/$(PRODUCT).mk
+endif

@@ -130,6 +130,182 @@ foreach inst $advanced_reads {
 }
 report_clock_skew
 
+# CLOCK NET SLEW
+# The tree builder meets its slew aim on its own wire estimates. On the placement estimates
+# some leaf nets of the clock gates, which span up to 1 mm, and the nets that the schedule
+# changed read up to 0.22 ns at the slow corner. A driver over the aim is sized up, and one
+# that is already the largest is cloned onto half of its loads, which keeps their level, so
+# that the stage can stop on any clock net still over the aim.
+# The clock network, from the clock ports through buffers, delay cells and clock gates.
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port {clk ring_clk} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  set names [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $names [$net getName]]} continue
+    dict set names [$net getName] 1
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set pin [[$term getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} continue
+      if {$pin eq "CLK" && [$inst findITerm GCLK] ne "NULL"} {
+        set output [$inst findITerm GCLK]
+      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+      } else {
+        continue
+      }
+      if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
+  return [dict keys $names]
+}
+
+# Clock nets over the aim at a sink: a register, clock gate or macro clock pin. The trunk
+# above the leaves is left to the tree builder, and the stage reports its largest slew.
+proc clock_nets_over {aim} {
+  set over {}
+  foreach name [clock_nets] {
+    set worst 0
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+      if {[get_property $pin lib_pin_name] ni {CLK A_CLK B_CLK}} continue
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $aim} { lappend over [list $name $worst] }
+  }
+  return $over
+}
+
+# A clone of a net's driver takes the given loads, and keeps their level of the tree. It
+# stands beside the driver (at) or amid its loads.
+proc clone_driver_for {net_name terms at} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver [$term getInst] }
+  }
+  incr ::clones
+  set clone [odb::dbInst_create $block [$driver getMaster] "clkbuf_clone_$::clones"]
+  set clone_net [odb::dbNet_create $block "clknet_clone_$::clones"]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm X] connect $clone_net
+  set sum_x 0
+  set sum_y 0
+  foreach term $terms {
+    lassign [$term getAvgXY] found x y
+    if {!$found} { lassign [[$term getInst] getLocation] x y }
+    incr sum_x $x
+    incr sum_y $y
+    $term disconnect
+    $term connect $clone_net
+  }
+  if {$at eq "driver"} {
+    lassign [$driver getLocation] x y
+  } else {
+    set x [expr {$sum_x / [llength $terms]}]
+    set y [expr {$sum_y / [llength $terms]}]
+  }
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  return [$clone getName]
+}
+
+# Half of the loads, split along the net's longer side, go to a clone of its driver.
+proc clone_driver {net_name} {
+  set loads {}
+  foreach term [[[ord::get_db_block] findNet $net_name] getITerms] {
+    if {[$term isOutputSignal]} continue
+    lassign [$term getAvgXY] found x y
+    if {!$found} { lassign [[$term getInst] getLocation] x y }
+    lappend loads [list $term $x $y]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  return [clone_driver_for $net_name [lmap load $half {lindex $load 0}] loads]
+}
+
+set ::clones 0
+set slew_aim $::env(CTS_MAX_SLEW)
+set largest [lindex $cts_buffers end]
+
+# EARLY READ CLOCKS
+# An advanced A_CLK shares the net one level up with other leaf buffers, and two banks' pins
+# may share one net. Each pin whose slew is over the aim gets a clone of that net's driver of
+# its own, beside the driver, so that the net above gains no wire.
+foreach inst $advanced_reads {
+  set pin [get_pins $inst/A_CLK]
+  set slew [get_property $pin slew_max]
+  if {$slew > $slew_aim} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set term [[[ord::get_db_block] findInst $inst] findITerm A_CLK]
+    set clone [clone_driver_for $net [list $term] driver]
+    puts [format "early read clock %s: %.3f ns on %s, given %s" $inst $slew $net $clone]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+for {set round 1} {$round <= 6} {incr round} {
+  set over [clock_nets_over $slew_aim]
+  puts [format "clock net slew round %d: %d nets over %.3f ns" $round [llength $over] $slew_aim]
+  if {[llength $over] == 0} break
+  foreach entry $over {
+    lassign $entry name slew
+    set output [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
+    if {$output eq ""} {
+      puts [format "clock net %s: %.3f ns, driven by a port, left" $name $slew]
+      continue
+    }
+    set driver [get_cells -of_objects $output]
+    set master [get_property $driver ref_name]
+    set index [lsearch $cts_buffers $master]
+    if {$index >= 0 && $master ne $largest} {
+      replace_cell $driver [lindex $cts_buffers [expr {$index + 1}]]
+      puts [format "clock net %s: %.3f ns, %s sized to %s" $name $slew $master [lindex $cts_buffers [expr {$index + 1}]]]
+    } elseif {$index >= 0} {
+      clone_driver $name
+      puts [format "clock net %s: %.3f ns, %s cloned" $name $slew $master]
+    } else {
+      puts [format "clock net %s: %.3f ns, driven by %s, left" $name $slew $master]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set over [clock_nets_over $slew_aim]
+foreach entry $over {
+  puts [format "clock net over the slew aim: %s %.3f ns" {*}$entry]
+}
+if {[llength $over] > 0} {
+  error "[llength $over] clock nets over the slew aim of $slew_aim ns at the slow corner"
+}
+foreach inst $advanced_reads {
+  puts [format "early read clock %s: A_CLK at %.3f ns, slew %.3f ns, B_CLK at %.3f ns" $inst \
+    [get_property [get_pins $inst/A_CLK] arrival_max_rise] [get_property [get_pins $inst/A_CLK] slew_max] \
+    [get_property [get_pins $inst/B_CLK] arrival_max_rise]]
+}
+set inner {0 ""}
+foreach name [clock_nets] {
+  set output [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
+  if {$output eq ""} continue
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > [lindex $inner 0]} { set inner [list $slew [get_full_name $pin]] }
+  }
+}
+puts [format "clock network: largest slew below the root %.3f ns (%s)" {*}$inner]
+
 # SETUP AND HOLD
 repair_timing -setup -setup_margin $setup_margin_ns(cts)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -hold_missed_only

@@ -7,6 +7,7 @@ import sys
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
+SOUTH_PIN_PITCH = 2.0
 GRID = 0.005
 
 # MACROS
@@ -84,6 +85,10 @@ def snap_up(value, step):
     return math.ceil(value / step - 1e-9) * step
 
 
+def snap_nearest(value, step):
+    return round(value / step) * step
+
+
 def fmt(value):
     return f"{round(value / GRID) * GRID:.3f}"
 
@@ -100,6 +105,8 @@ def main():
     aspect = float(os.environ.get("CORE_ASPECT_RATIO", "1.5"))
     margin_x, margin_y = (float(v) for v in os.environ.get("CORE_MARGIN", "10.08 11.34").split())
     halo = float(os.environ.get("MACRO_HALO", "40"))
+    pinless_halo = float(os.environ.get("MACRO_HALO_PINLESS", str(halo)))
+    pin_clearance = float(os.environ.get("PIN_CLEARANCE", str(halo)))
     scan_map = dict(pair.split(":") for pair in os.environ.get("SCAN_CELL_MAP", "").split())
 
     sizes = read_lef_sizes(args.lef)
@@ -138,34 +145,59 @@ def main():
     width = aspect * height
 
     # OUTLINE
+    # A chip slot fixes the die, and the core is then the largest on the grid inside it.
     bank_width, bank_height = sizes[BANK]
     stack = [sizes[DELAY_2P][1], sizes[DELAY_1P][1], sizes[DELAY_2P][1], sizes[OVERLAP][1]]
+    # The stack's pinless edges face the bank rows and each other, and take the smaller halo.
+    # Each bank row keeps a strip of rows at its pins, and the two channels between the
+    # stack's pin edges get the rest.
     channel_min = 2 * halo + 10 * ROW_HEIGHT
-    band_min = sum(stack) + 3 * 2 * halo + 2 * channel_min
-    height = max(height, 2 * bank_height + band_min)
-    height = snap_up(height, ROW_HEIGHT)
-    width = snap_up(max(width, 3 * bank_width + 4 * 2 * halo), SITE_WIDTH)
+    strip_min = halo + 10 * ROW_HEIGHT + pinless_halo
+    band_min = sum(stack) + 2 * strip_min + 2 * pinless_halo + 2 * channel_min
+    die_limit = os.environ.get("DIE_MAX", "").split()
+    if die_limit:
+        width = snap_down(float(die_limit[0]) - 2 * margin_x, SITE_WIDTH)
+        height = snap_down(float(die_limit[1]) - 2 * margin_y, ROW_HEIGHT)
+        if height < 2 * bank_height + band_min or width < 3 * bank_width + 2 * 2 * halo:
+            sys.exit(f"floorplan.py: core {width:.2f} x {height:.2f} um inside the die limit holds no bank rows and FFT stack")
+    else:
+        height = max(height, 2 * bank_height + band_min)
+        height = snap_up(height, ROW_HEIGHT)
+        width = snap_up(max(width, 3 * bank_width + 4 * 2 * halo), SITE_WIDTH)
 
     # BANK ROWS
+    # The banks sit against the east edge with gaps of two halos. Where the rows west of them
+    # cannot hold the south pins, the west column moves to the west edge, and the spare width
+    # widens the west gap, which takes the south pins.
     bank_gap = 2 * halo
-    placements = []
+    south_pins = sum(1 for port in ports if PIN_SIDES[2][1].match(port) and not PIN_SIDES[0][1].match(port)
+                     and not PIN_SIDES[1][1].match(port))
+    south_span = south_pins * SOUTH_PIN_PITCH
     bank_x = []
     for column in range(3):
         x = width - bank_width - (2 - column) * (bank_width + bank_gap)
         bank_x.append(snap_down(x, SITE_WIDTH))
+    pins_in_gap = bank_x[0] - 3 * halo < south_span
+    if pins_in_gap:
+        bank_x[0] = 0.0
+    placements = []
     north_y = height - bank_height
     for column in range(3):
         placements.append((BANK, f"*u_bank{column}.*", bank_x[column], 0.0, "MX"))
         placements.append((BANK, f"*u_bank{column + 3}.*", bank_x[column], north_y, "R0"))
 
     # FFT STACK
+    # The two channels of the stack are kept equal after the macros are put on rows.
     band_low = bank_height
     band_high = north_y
-    channel = (band_high - band_low - sum(stack) - 3 * 2 * halo) / 2
-    y_dly256 = snap_up(band_low + 2 * halo, ROW_HEIGHT)
-    y_dly128 = snap_up(y_dly256 + stack[0] + channel, ROW_HEIGHT)
-    y_dly64 = snap_up(y_dly128 + stack[1] + 2 * halo, ROW_HEIGHT)
-    y_ovl = snap_down(band_high - 2 * halo - stack[3], ROW_HEIGHT)
+    y_dly256 = snap_up(band_low + strip_min, ROW_HEIGHT)
+    y_ovl = snap_down(band_high - strip_min - stack[3], ROW_HEIGHT)
+    channel = (y_ovl - y_dly256 - stack[0] - stack[1] - stack[2] - 2 * pinless_halo) / 2
+    y_dly128 = snap_nearest(y_dly256 + stack[0] + channel, ROW_HEIGHT)
+    y_dly64 = snap_nearest(y_dly128 + stack[1] + 2 * pinless_halo, ROW_HEIGHT)
+    channels = (y_dly128 - y_dly256 - stack[0], y_ovl - y_dly64 - stack[2])
+    if min(channels) < channel_min - ROW_HEIGHT:
+        sys.exit(f"floorplan.py: stack channels {channels[0]:.2f} and {channels[1]:.2f} um, under {channel_min:.2f}")
     placements.append((DELAY_2P, "*u_dly256.*", 0.0, y_dly256, "MX"))
     placements.append((DELAY_1P, "*u_dly128.*", 0.0, y_dly128, "R0"))
     placements.append((DELAY_2P, "*u_dly64.*", 0.0, y_dly64, "MX"))
@@ -179,11 +211,25 @@ def main():
         blockages.append((x_low, band_low + halo, x_high, band_low + 2 * halo))
         blockages.append((x_low, band_high - 2 * halo, x_high, band_high - halo))
 
+    # PIN EDGE HALOS
+    # Rows are cut with the pinless halo above and below each macro, so the full halo in
+    # front of each pin edge is a placement blockage. MX puts the pins on the top edge.
+    pin_halos = []
+    if pinless_halo < halo:
+        for master, pattern, x, y, orientation in placements:
+            w, h = sizes[master]
+            if orientation == "MX":
+                pin_halos.append((x - halo, y + h, x + w + halo, y + h + halo))
+            else:
+                pin_halos.append((x - halo, y - halo, x + w + halo, y))
+
     # NORTH-WEST POCKET
     # Rows west of the north bank row and above u_ovl reach the rest of the core only around
     # the east end of u_ovl, whose pins face south. Logic placed there wired to u_ovl over
     # 1.6 mm detours, so the pocket is closed to cells.
-    pocket = (0.0, y_ovl + stack[3] + halo, bank_x[0] - halo, height)
+    pocket = None
+    if bank_x[0] > 0:
+        pocket = (0.0, y_ovl + stack[3] + halo, bank_x[0] - halo, height)
 
     # PINS
     sides = {"left": [], "right": [], "bottom": []}
@@ -194,13 +240,17 @@ def main():
                 break
         else:
             sys.exit(f"floorplan.py: port {port} has no side")
-    west_low = y_dly64 + stack[2] + halo
-    west_high = y_ovl - halo
+    west_low = y_dly64 + stack[2] + pin_clearance
+    west_high = y_ovl - pin_clearance
     east_span = 3.0 * len(sides["right"])
     east_low = height / 2 - east_span / 2
     east_high = height / 2 + east_span / 2
-    south_low = 2 * halo
-    south_high = bank_x[0] - halo
+    if pins_in_gap:
+        south_low = bank_x[0] + bank_width + pin_clearance / 2
+        south_high = bank_x[1] - pin_clearance / 2
+    else:
+        south_low = 2 * halo
+        south_high = bank_x[0] - halo
     regions = {
         "left": (west_low, west_high),
         "right": (east_low, east_high),
@@ -220,14 +270,22 @@ def main():
         out.write("# MACROS\n")
         for master, pattern, x, y, orientation in placements:
             out.write(f"place_by_query {master} {pattern} {fmt(margin_x + x)} {fmt(margin_y + y)} {orientation}\n")
+        if pin_halos:
+            out.write("\n# PIN EDGE HALOS\n")
+            for x_low, y_low, x_high, y_high in pin_halos:
+                x_low, x_high = max(x_low, 0.0), min(x_high, width)
+                y_low, y_high = max(y_low, 0.0), min(y_high, height)
+                out.write(f"create_blockage -region {{{fmt(margin_x + x_low)} {fmt(margin_y + y_low)} "
+                          f"{fmt(margin_x + x_high)} {fmt(margin_y + y_high)}}}\n")
         out.write("\n# CHANNEL MOUTHS\n")
         for x_low, y_low, x_high, y_high in blockages:
             out.write(f"create_blockage -soft -region {{{fmt(margin_x + x_low)} {fmt(margin_y + y_low)} "
                       f"{fmt(margin_x + x_high)} {fmt(margin_y + y_high)}}}\n")
-        out.write("\n# NORTH-WEST POCKET\n")
-        x_low, y_low, x_high, y_high = pocket
-        out.write(f"create_blockage -region {{{fmt(margin_x + x_low)} {fmt(margin_y + y_low)} "
-                  f"{fmt(margin_x + x_high)} {fmt(margin_y + y_high)}}}\n")
+        if pocket:
+            out.write("\n# NORTH-WEST POCKET\n")
+            x_low, y_low, x_high, y_high = pocket
+            out.write(f"create_blockage -region {{{fmt(margin_x + x_low)} {fmt(margin_y + y_low)} "
+                      f"{fmt(margin_x + x_high)} {fmt(margin_y + y_high)}}}\n")
         out.write("\n# PINS\n")
         for side in ("left", "right", "bottom"):
             low, high = regions[side]
@@ -235,7 +293,8 @@ def main():
             names = " ".join(sides[side])
             out.write(f"set_io_pin_constraint -region {side}:{fmt(margin + low)}-{fmt(margin + high)} "
                       f"-group -order -pin_names {{{names}}}\n")
-    print(f"floorplan.py: core {width:.2f} x {height:.2f} um, channel {channel:.1f} um, "
+    print(f"floorplan.py: core {width:.2f} x {height:.2f} um, channels {channels[0]:.1f} and {channels[1]:.1f} um, "
+          f"banks at x {', '.join(f'{x:.2f}' for x in bank_x)}, south pins {south_low:.1f} to {south_high:.1f} um, "
           f"cells {cell_area / 1e6:.3f} mm2 ({sized_area / 1e6:.3f} placed), macros {macro_area / 1e6:.3f} mm2, "
           f"utilization {100 * used / (width * height):.1f}%")
 

@@ -96,6 +96,12 @@ proc read_bank {flop} {
   return ""
 }
 
+# Bank read registers and the readout port flops are clocked off balance (scheduled skew), so
+# no chain starts or ends on one, where the late clock would fall on a scan port's path.
+proc late_clocked {flop} {
+  return [expr {[read_bank $flop] ne "" || [string match {u_readout.rd_*} [$flop getName]]}]
+}
+
 # A first synchronizer stage takes its D from another domain, or a constant while its reset comes from a port.
 proc first_stage {flop domain} {
   set d_net [[$flop findITerm D] getNet]
@@ -190,7 +196,7 @@ foreach {domain count} [list clk $::env(SCAN_CHAINS_CLK) ring_clk $::env(SCAN_CH
 
 # ENDS
 # A chain starts at the flop nearer to its scan-in port, and never ends on a first synchronizer
-# stage. Neither end is a read register, whose late clock would fall on a port path.
+# stage, nor a flop with a late clock.
 set stitched {}
 set number 0
 foreach chain $chains {
@@ -203,7 +209,7 @@ foreach chain $chains {
   }
   set end [expr {[llength $members] - 1}]
   set swap $end
-  while {$swap >= 0 && ([first_stage [lindex $members $swap] $domain] || [read_bank [lindex $members $swap]] ne "")} {
+  while {$swap >= 0 && ([first_stage [lindex $members $swap] $domain] || [late_clocked [lindex $members $swap]])} {
     incr swap -1
   }
   if {$swap < 0} {
@@ -215,7 +221,7 @@ foreach chain $chains {
     lset members $swap $tail
   }
   set swap 0
-  while {$swap < $end && [read_bank [lindex $members $swap]] ne ""} {
+  while {$swap < $end && [late_clocked [lindex $members $swap]]} {
     incr swap
   }
   if {$swap != 0} {
@@ -250,9 +256,14 @@ foreach chain $stitched {
   set out_net [$out_bterm getNet]
   set driver [expr {$out_net eq "NULL" ? "" : [driver_of $out_net]}]
   if {$driver ne "" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
-    set buffer_input [lindex [input_pins [$driver getInst]] 0]
+    # The port buffers are frozen once placed, so the buffer is freed for its new input.
+    set buffer [$driver getInst]
+    set buffer_input [lindex [input_pins $buffer] 0]
     set constant [$buffer_input getNet]
+    set frozen [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
     $buffer_input connect $previous
+    $buffer setDoNotTouch $frozen
   } else {
     set constant $out_net
     $out_bterm disconnect

@@ -2,7 +2,7 @@ include flow/config.mk
 
 LAYOUT_STAGES := floorplan scan_swap pdn place scan_stitch repair spares cts groute droute eco fill final
 
-RESULTS ?= build/psm
+RESULTS ?= build/$(LAYOUT_NAME)
 TECH_FILE ?= build/psm/tech/tech.tcl
 NETLIST_FILE ?= $(or $(SYNTH_NETLIST),$(RESULTS)/synth/psm.v)
 export FLOW_DIR := $(CURDIR)/flow
@@ -15,20 +15,20 @@ export SHIFT_SDC_FILE = $(abspath constraints/psm_shift$(LAYOUT_GRADE).sdc)
 # A stage runs again only when the content of its inputs changes: the scripts, the
 # previous stage's database, the technology set-up and the settings it reads.
 COMMON_FILES := flow/common.tcl $(TECH_FILE) $(wildcard constraints/*.sdc)
-COMMON_VARS := LAYOUT_THREADS
+COMMON_VARS := LAYOUT_THREADS SCHEDULE_READ_CLOCK_LATENCY SCHEDULE_PORT_GATE_LATENCY SKEW_MIN SKEW_MAX
 
 floorplan_FILES := flow/floorplan.py flow/floorplan.tcl $(NETLIST_FILE)
-floorplan_VARS := CORE_UTILIZATION PLACED_CELL_AREA CORE_ASPECT_RATIO CORE_MARGIN MACRO_HALO SITE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_CELL_MAP
+floorplan_VARS := DIE_MAX PIN_CLEARANCE CORE_UTILIZATION PLACED_CELL_AREA CORE_ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_HALO_PINLESS SITE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_CELL_MAP
 scan_swap_FILES := flow/scan_swap.tcl
 scan_swap_VARS := SCAN_CELL_MAP
 pdn_FILES := flow/pdn.tcl
 pdn_VARS := PDN_RAIL_WIDTH PDN_TOP_WIDTH PDN_TOP_PITCH PDN_TOP_OFFSET PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_MACRO_M5_WIDTH PDN_MACRO_M5_PITCH PDN_FEED_RAIL_ENDS
 place_FILES := flow/place.tcl
-place_VARS := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+place_VARS := PLACE_DENSITY PORT_BUFFER_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 scan_stitch_FILES := flow/scan_stitch.tcl
 scan_stitch_VARS := SCAN_CELL_MAP SCAN_CHAINS_CLK SCAN_CHAINS_RING_CLK SCAN_STRIP
 repair_FILES := flow/repair.tcl
-repair_VARS := PORT_BUFFER_CELL REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN TIE_MAX_FANOUT TIE_GROUP_SPAN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+repair_VARS := REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN TIE_MAX_FANOUT TIE_GROUP_SPAN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 spares_FILES := flow/spares.tcl
 spares_VARS := SPARE_PREFIX SPARE_PITCH SPARE_CELLS TIE_MAX_FANOUT
 cts_FILES := flow/cts.tcl
@@ -94,8 +94,11 @@ doc/layout.png: $(RESULTS)/final/psm.odb flow/picture.tcl
 
 # TARGET CHECK
 .PHONY: check-targets
+TARGET_OPTIONS = --tech $(TECH_FILE) --settings flow/config.mk $(if $(PRODUCT),flow/$(PRODUCT).mk) \
+  --product $(or $(PRODUCT),block)
+
 check-targets: $(RESULTS)/repair/psm.odb
-	python3 flow/check_targets.py --def $(RESULTS)/repair/psm.def --tech $(TECH_FILE)
+	python3 flow/check_targets.py --def $(RESULTS)/repair/psm.def $(TARGET_OPTIONS)
 
 # PLACED DESIGN CHECK
 # Run in CI on the legalized placement: constraints that match nothing, unconstrained
@@ -124,6 +127,18 @@ check-targets-bad: $(TECH_FILE)
 	  > $(RESULTS)/check_targets_bad.log 2>&1; then \
 	  echo "FAIL target check passed tests/cases/targets_bad_floorplan.def"; exit 1; \
 	else echo "PASS target check refuses tests/cases/targets_bad_floorplan.def"; fi
+
+# The derivative's placed design with its die made 10 um taller must fail the slot.
+.PHONY: check-slot-bad
+check-slot-bad: $(RESULTS)/repair/psm.odb
+	@awk '/^DIEAREA/ { $$8 = $$8 + 10 * 1000 } { print }' $(RESULTS)/repair/psm.def > $(RESULTS)/repair/slot_tall.def
+	@grep -h "^DIEAREA" $(RESULTS)/repair/psm.def $(RESULTS)/repair/slot_tall.def
+	@if python3 flow/check_targets.py --def $(RESULTS)/repair/slot_tall.def $(TARGET_OPTIONS) --product compact \
+	  > $(RESULTS)/check_slot_bad.log 2>&1; then \
+	  echo "FAIL target check passed a die 10 um taller than the placed one"; exit 1; \
+	elif grep -q "^FAIL  die .* inside the slot" $(RESULTS)/check_slot_bad.log; then \
+	  grep -h "^FAIL  die" $(RESULTS)/check_slot_bad.log; echo "PASS target check refuses a die 10 um too tall for the slot"; \
+	else echo "FAIL target check failed the tall die for another reason"; cat $(RESULTS)/check_slot_bad.log; exit 1; fi
 
 # NETLIST OF THE PLACED DESIGN
 .PHONY: placed-netlist

@@ -1,8 +1,9 @@
 # HAND-OFF VIEWS
 VIEWS_DIR := $(RESULTS)/views
-VIEWS_WORK := build/views
+VIEWS_WORK := build/views$(if $(PRODUCT),-$(PRODUCT))
 VIEWS_INPUT := $(RESULTS)/final/psm.odb
-VIEW_MODES := func shift func_122mhz shift_122mhz
+VIEW_MODES ?= func shift func_122mhz shift_122mhz
+VIEW_MODEL_MODE ?= func
 RC_CORNERS := rcmin rcnom rcmax
 
 # Each timing corner is paired with its RC corner: slow with maximum, fast with minimum.
@@ -62,7 +63,7 @@ MODEL_SDC := $(patsubst constraints/%,$(VIEWS_WORK)/constraints/%,$(wildcard con
 define MODEL_RULE
 $(VIEWS_DIR)/psm_$($(1)_CORNER).lib: flow/views_model.tcl flow/views.mk $(VIEWS_DIR)/psm_$($(1)_RC).spef $(MODEL_SDC)
 	$(VIEWS_ENV) VIEW_CORNER=$(1) VIEW_SPEF=$(abspath $(VIEWS_DIR)/psm_$($(1)_RC).spef) \
-	  VIEW_SDC=$(abspath $(VIEWS_WORK)/constraints/psm_func.sdc) \
+	  VIEW_SDC=$(abspath $(VIEWS_WORK)/constraints/psm_$(VIEW_MODEL_MODE).sdc) \
 	  $(LAYOUT_TOOL) $(CURDIR)/flow/views_model.tcl > $(VIEWS_WORK)/model_$(1).log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/model_$(1).log; exit 1; }
 	$$(call restamp,$$@,/*, */)
@@ -81,8 +82,9 @@ $(VIEWS_DIR)/psm_%.sdc: flow/views_sdc.tcl flow/views.mk constraints/psm_%.sdc $
 # The text views that chip integration reads are kept in views/. The sign-off run compares
 # them with a fresh build ([[rebuilt]] in signoff/psm.toml).
 COMMITTED_VIEWS := psm.lef $(notdir $(MODEL_VIEWS) $(SDC_VIEWS))
+COMMITTED_VIEWS_DIR := views$(if $(PRODUCT),/$(LAYOUT_NAME))
 
 .PHONY: views-commit
 views-commit: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(COMMITTED_VIEWS_DIR)
+	cp $^ $(COMMITTED_VIEWS_DIR)/

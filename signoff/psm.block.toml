@@ -72,15 +72,16 @@ plusargs = ["+test=trig_ack", "+test=trig_ack_idle", "+test=trig_rearm", "+test=
 
 # HAND-OFF VIEWS
 # The views are written from the release layout (make views) and copied to views/ by
-# make views-commit: the abstract, the Liberty at three corners and the SDC of both grades.
+# make views-commit: the abstract, the Liberty at three corners and the SDC of each grade that the
+# product is sold at, in views/ for the release 2.0 block and views/psm-compact for the derivative.
 [[rebuilt]]
-committed = "views/psm.lef"
+committed = "$views/psm.lef"
 built = "$results/views/psm.lef"
 
 [[rebuilt]]
-committed = "views/psm_*.lib"
+committed = "$views/psm_*.lib"
 built = "$results/views/psm_*.lib"
 
 [[rebuilt]]
-committed = "views/psm_*.sdc"
+committed = "$views/psm_*.sdc"
 built = "$results/views/psm_*.sdc"

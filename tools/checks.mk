@@ -3,7 +3,7 @@ POPPY ?= poppy
 LAYPNR ?= laypnr
 CHECK_THREADS ?= 2
 CHECK_SEED ?= 1
-CHECKS_BUILD := build/checks
+CHECKS_BUILD := build/checks$(if $(PRODUCT),-$(PRODUCT))
 CHECK_RUN := python3 checks/run_check.py
 CASES := tests/cases/checks
 
@@ -37,8 +37,8 @@ check-xprop-bad:
 	  -- $(call xprop_command,$(SIMULATE),$(subst rtl/psm_reset_sync.sv,$(CASES)/reset_sync_unreset.sv,$(XPROP_RTL)))
 
 # SCAN SHIFT
-SCAN_NETLIST ?= $(BUILD)/final/$(TOP).v
-SCAN_CHAIN_FILE ?= $(BUILD)/scan_stitch/chains.txt
+SCAN_NETLIST ?= $(RESULTS)/final/$(TOP).v
+SCAN_CHAIN_FILE ?= $(RESULTS)/scan_stitch/chains.txt
 scan_command = sh -c 'python3 checks/scan_chains.py $(1) $(if $(2),--chain-file $(2)) --testbench $(3) && \
   $(GATE_SIMULATE) --top psm_scan_tb $(1) $(SRAM_MODELS) $(CELL_MODELS) $(3)'
 
@@ -63,7 +63,7 @@ check-scan-bad-unchained:
 	  -- $(call scan_command,$(CASES)/scan_unchained_flop.v,,$(CHECKS_BUILD)/scan/unchained_tb.sv)
 
 # FLOW RESULTS
-FLOW_RESULTS_OPTIONS = --results $(BUILD) --tech $(TECH_DIR)/tech.tcl --sdc $(FUNC_SDC) --threads $(CHECK_THREADS) \
+FLOW_RESULTS_OPTIONS = --results $(RESULTS) --tech $(TECH_DIR)/tech.tcl --sdc $(FUNC_SDC) --threads $(CHECK_THREADS) \
   --tool "$(LAYPNR) -exit" $(FLOW_RESULTS_LISTED_MISSES:%=--listed-miss %)
 
 check-flow-results:
@@ -82,7 +82,7 @@ check-flow-results-bad-listed:
 	  -- python3 checks/flow_results.py $(FLOW_RESULTS_OPTIONS) --listed-miss eco --out $(CHECKS_BUILD)/flow_bad_listed
 
 # CLOCK TARGETS
-CLOCK_TARGETS_OPTIONS = --results $(BUILD) --tech $(TECH_DIR)/tech.tcl --sdc $(FUNC_SDC) --threads $(CHECK_THREADS) \
+CLOCK_TARGETS_OPTIONS = --results $(RESULTS) --tech $(TECH_DIR)/tech.tcl --sdc $(FUNC_SDC) --threads $(CHECK_THREADS) \
   --tool "$(LAYPNR) -exit"
 
 check-clock-targets:

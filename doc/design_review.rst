@@ -15,7 +15,8 @@ from the power breakdown of release 1.1.1 (runs/power.rst) and the power
 recovery of release 1.2. Rows 29 to 36 come from the review of the plan for the
 122.88 MHz speed grade, made before its RTL and clock tree changes, and row
 37 from the sign-off clocks check on the first trial layout with the
-scheduled skew.
+scheduled skew. Rows 38 to 43 come from a second review of the clock
+schedule, and rows 44 to 50 from the review of the derivative's plan.
 
 The last column names the testbench runs listed in the plan's verification
 section, or the check that covers the row.
@@ -455,6 +456,66 @@ section, or the check that covers the row.
      - note
      - Listed; the windows are enforced by the clock-target check.
      - ``make check-scan``, ``make check-clock-targets``
+   * - 44
+     - The derivative's wire table put the farthest bank read registers
+       1,216 um from the merge in the slot, against 1,642 um in release 2.0.
+       The bank row does not shrink (2,279 um against 2,216 um), so with
+       the plan's own mapping the farthest bank is 1,922 um away (1,262 um
+       at the best point) and the readout 1,829 um. The window's top rested
+       on the merge coming nearer, and that stage kept only about 0.68 ns.
+     - serious
+     - The table and the text give the longer wires. The window stays at
+       0.80 to 1.15 ns and is read on the slot's tree, with ``SKEW_MAX``
+       narrowed if the stage into the merge misses.
+     - slot tree stage (scheduled-skew lines), ``make check-clock-targets``
+       on the derivative, sign-off timing of psm-compact
+   * - 45
+     - The halo change is in the shared floorplan script, so it moves the
+       release 2.0 block's FFT macros too (die y 782.46, 865.62, 1,160.46
+       against 756.00, 903.42, 1,168.02), while the plan neither relabelled
+       the stack table nor planned a new sign-off of that block.
+     - serious
+     - The column is the release 2.0 block with the new halos, and the
+       plan says that block is laid out again and signed off again at both
+       grades.
+     - ``make signoff`` (psm, psm-122mhz, psm-fill)
+   * - 46
+     - The exit of bank 0's and bank 3's strips was counted at 50 nets or
+       fewer on an 83.35 um cut. The cut is 90.91 um, and the read data,
+       address, enable and write buses make about 85 to 120 nets, against
+       about 330 tracks.
+     - low
+     - The channel table and its text give the load and capacity.
+     - global route of the derivative (overflow report)
+   * - 47
+     - ``u_dly128`` and ``u_dly64`` stand 18.80 um apart, not the 20 um that
+       the plan's sum counts, and nothing checks the spacing of macros.
+     - note
+     - The plan gives 18.80 um. The two pinless halos overlap by 1.2 um
+       and no row is lost.
+     - ``make check-targets`` (halos against cells)
+   * - 48
+     - The pin-edge halos were placement blockages over rows, so Metal1
+       rails and their via stacks to TopMetal1 stood in front of the banks'
+       Metal2 pins, where release 2.0 had no row.
+     - low
+     - The floorplan stage cuts the rows over each pin-edge halo
+       (``cut_rows_in`` in the floorplan script) and keeps the parts beside
+       it.
+     - sign-off routing, DRC and LVS on both layouts
+   * - 49
+     - The slot's IR drop at 84 mW was scaled by current alone (0.178%).
+       The slot has 62 TopMetal1 straps instead of 75 and denser rows.
+     - low
+     - The plan expects 0.25 to 0.3%, inside the 3% limit.
+     - sign-off IR check of psm-compact, ``make ir-feed-compact``
+   * - 50
+     - The target check fails on a final DEF, where the 64 spare flops have
+       no scan.
+     - note
+     - Left as it is. The check runs on the placed design, before the
+       spares, on both products.
+     - ``make check-targets`` in CI
 
 Recomputed and found to hold: the overlap buffer's slot mapping and start
 window, the decimation-in-time order, the window's wrap and output order,
@@ -483,3 +544,14 @@ data, 0.105 ns on scan at fast), the outputs (+0.548 ns), the port flops
 0.22 to 0.23 ns after sign-off's mean at slow, and shift hold at the read
 registers' first scan inputs (0.072 ns at fast). It ran no simulation and
 no sign-off.
+
+A third review took the derivative's plan (Derivative for the 61.44 Msps
+chip, rows 44 to 50). It recomputed from the kit's LEF, Liberty, GDS and DRC
+deck and from release 2.0's signed-off DEF: the outline on the grid
+(2,299.68 x 1,837.08 um, 4,224,696 um2, 64.1%), the pin densities (0.24,
+0.33 and 0.34 pins a um on the west, east and south), the south pins clear
+of banks 0 and 1, the TopMetal1 straps and the ``VSS`` edge strap, and the
+bank read's clock-to-output (7.41 to 7.71 ns at slow, 1.92 ps/fF). It found
+no keep-out for an SRAM's pinless edge in the LEFs or the deck. It ran no
+layout stage, timing of the slot or sign-off, and did not check the clock
+tree with the pin in the west gap, the spare grid or the cell count.

@@ -1072,15 +1072,18 @@ south edges of ``u_dly256`` and ``u_dly64``, the north edges of
 ``u_dly128`` and ``u_ovl``) take 10 um (``MACRO_HALO_PINLESS``). The
 floorplan script cuts rows with the smaller halo above and below every
 macro and puts a placement blockage over the 40 um in front of each pin
-edge. Each bank row keeps a strip of at least 10 rows at its pins where the
-stack covers it, and the two channels between the stack's pin edges share
-the rest equally on rows. The stack then needs 558.07 um of macros,
-2 x (40 + 37.8 + 10) um of strips, 2 x 10 um between ``u_dly128`` and
-``u_dly64`` and two channels of at least 2 x 40 um + 10 rows = 117.8 um, or
-989.27 um of the band. As placed by the script (core y of the lower edges):
+edge. The rows in front of a pin edge are cut over the full 40 um, so no
+rail or via stack stands before the pins. Each bank row keeps a strip of at
+least 10 rows at its pins where the stack covers it, and the two channels
+between the stack's pin edges share the rest equally on rows. The stack
+then needs 558.07 um of macros, 2 x (40 + 37.8 + 10) um of strips, 2 x 10
+um between ``u_dly128`` and ``u_dly64`` and two channels of at least 2 x 40
+um + 10 rows = 117.8 um, or 989.27 um of the band. As placed by the script
+(core y of the lower edges):
 
 ==============================  ======================  ======================
-Stack                           Release 2.0             Slot
+Stack                           Release 2.0 block       Slot
+                                (new halos)
 ==============================  ======================  ======================
 ``u_dly256``, ``u_dly128``      476.28, 771.12          476.28, 756.00
 ``u_dly64``, ``u_ovl``          854.28, 1,149.12        839.16, 1,118.88
@@ -1090,8 +1093,13 @@ channel 1, channel 2            157.87, 157.87 um       142.76, 142.72 um
 ``u_dly128`` to ``u_dly64``     18.80 um                18.80 um
 ==============================  ======================  ======================
 
-Release 2.0 had channels of 138.97 and 127.63 um and no strip, with
-``u_dly256`` 83.35 um above bank 0. Banks 0 and 3 now keep their read
+``u_dly128`` and ``u_dly64`` stand 18.80 um apart after the snap to rows,
+so their 10 um halos overlap by 1.2 um, which costs no row. Release 2.0
+had its FFT macros at die y 756.00, 903.42 and 1,168.02 (``u_dly128``,
+``u_dly64``, ``u_ovl``), channels of 138.97 and 127.63 um and no strip,
+with ``u_dly256`` 83.35 um above bank 0. The halo change is in the shared
+floorplan script, so the release 2.0 block is laid out again on the new
+floorplan and signed off again at both grades. Banks 0 and 3 now keep their read
 registers and ties at their pins, and both channels have more rows than in
 release 2.0. We did not check whether the kit asks for more than 10 um
 beside an SRAM's pinless edge, so the first layout of each product must
@@ -1113,8 +1121,8 @@ Cut                                              Nets (2.0)   Tracks 2.0  Nets, 
 east bank gaps, south and north (79.63 um)       2, 0         241         2, 0             241
 rows west of bank 0 into the band (509 um)       206          1,538       none
 west bank gap, south (142.99 um)                 none                     about 50         432
-bank 0 to ``u_dly256``, at x 742.83 (83.35 um)   145          313         50 or fewer      313
-``u_ovl`` to bank 3, at x 725.49 (82.82 um)      30           311         50 or fewer      311
+bank 0 strip's exit, at x 742.83                 145          313         85 to 120        330
+``u_ovl`` to bank 3, at x 725.49                 30           311         85 to 120        330
 FFT channel 1 at x 824.48                        140          522         140              451
 FFT channel 2 at x 824.48                        16           479         16               451
 80 um strip at the bank pin edges (per cut)      58 to 75     300         58 to 75         300
@@ -1124,8 +1132,10 @@ Each bank has 122 pins on signal nets and 258 on its 40 tie nets. Without
 the strips, all 162 nets of bank 0 and of bank 3 would leave along the gap
 to its east end, with their ties up to 700 um from the pins, far beyond
 ``TIE_GROUP_SPAN``. With them, the ties and read registers stand at the
-pins, and the gap carries about the 32 read data and the address, enable
-and write buses that release 2.0 ran there (est.). The west gap carries the 42
+pins, and the strip's exit, 90.91 um tall in the slot, carries the 32 read
+data, the address, enable and write buses, about 85 to 120 nets against
+about 330 tracks after the global-route adjustments and the straps (est.).
+The west gap carries the 42
 south pins, the clock trunks and any ring logic placed in its 63 um of
 rows. The buses along the bank edges keep their counts, since the bank row
 is as long as before.
@@ -1167,15 +1177,19 @@ Path                                             Release 2.0 (um)     Slot (um, 
 ===============================================  ===================  ==================
 ``A_DOUT`` to read register, banks 1, 2, 4, 5    mean 46, max 56      unchanged
 ``A_DOUT`` to read register, banks 0 and 3       max 172 and 219      about 50
-farthest read registers to ``s3_data``           1,642 (1,246 at      1,216
-                                                 the best point)
+farthest read registers to ``s3_data``           1,642 (1,246 at      1,922 (1,262 at
+                                                 the best point)      the best point)
 FFT output through window and magnitude to U0    1,712                1,154
-farthest read registers to ``rdo_rdata``         1,567                1,448
+farthest read registers to ``rdo_rdata``         1,567                1,829
 ``rdo_rdata`` to the port flops and east pins    834                  629
 ===============================================  ===================  ==================
 
-The band is 486 um narrower, so every path through it shortens. Without
-the strips the reads of banks 0 and 3 would have grown to 706 um, which at
+The band is 486 um narrower, so the FFT's path to the histogram and the
+readout's path to its pins shorten. The bank row does not: three banks and
+their gaps take 2,279 um, against 2,216 um in release 2.0, with bank 0
+moved 549 um west and the rest 486 um. Paths from a bank to the merge or to
+the readout therefore grow by up to a fifth (est.). Without the strips the
+reads of banks 0 and 3 would have grown to 706 um, which at
 1.92 ps/fF on ``A_DOUT`` (1024x32 slow Liberty) and 0.173 fF/um, with the
 wire's own delay, adds about 0.3 ns (est.).
 
@@ -1202,8 +1216,13 @@ The levels of the tree set its delay, so we expect the same insertion
 delay, 1.65 to 1.90 ns at slow (est.). The scheduled-skew windows follow
 from the new wires:
 
-* Banks 1, 2, 4 and 5 keep 0.80 to 1.15 ns after ``A_CLK``, since their
-  read wires stay local and the merge comes nearer.
+* The read of every bank stays local, so its window keeps 0.80 ns as the
+  earliest point. The next stage, from the read registers to the merge,
+  kept about 0.68 ns at the top of the window (1.15 ns) in release 2.0, and
+  its wire grows by up to a fifth in the slot. We keep 0.80 to 1.15 ns and
+  read each bank's stage after the tree (the tree stage's scheduled-skew
+  lines, ``make check-clock-targets`` and sign-off timing), and narrow
+  ``SKEW_MAX`` if that stage misses.
 * The ``A_CLK`` and port windows rest on slack and sign-off's port bound,
   not on wire, and stay.
 * Banks 0 and 3 keep the same window, since their strips hold the read
@@ -1234,10 +1253,10 @@ from y 11.12 to about 1,826.0.
 
 Release 2.0 dropped 0.138% at 65.23 mW over the pins, worst on ``VSS`` in
 FFT channel 1 (x 265, y 650) among dense cells. At a fixed grid the drop
-scales with current, so 84 mW gives 0.178% over the pins and 0.180% at the
-chip's feed (est.). Channel 1 loses 31% of its rows, and if it fills to
-77% instead of 72%, the drop is about 0.19% (est.), a fifth of the block's
-1% share.
+scales with current, so 84 mW alone gives 0.178% over the pins. The slot
+carries it on 62 TopMetal1 straps instead of 75, about 1.21 times the
+current a strap, over rows filled to 40% instead of 27.5%, so we expect
+0.25 to 0.3% (est.), well inside the 3% limit.
 
 Spare cells
 ~~~~~~~~~~~

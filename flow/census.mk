@@ -1,7 +1,7 @@
 # CELL CENSUS
 # The census reads the stage databases as they stand and never rebuilds a stage. A post-route
 # ECO stage is counted after droute whenever its database exists.
-CENSUS_DIR ?= build/census
+CENSUS_DIR ?= build/census$(if $(PRODUCT),-$(PRODUCT))
 CENSUS_RESULTS ?= $(RESULTS)
 CENSUS_SIGNOFF_REPORT ?= build/signoff/$(TOP)-fill/report.json
 CENSUS_ECO := $(if $(wildcard $(CENSUS_RESULTS)/eco/psm.odb),eco)

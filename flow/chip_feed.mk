@@ -7,9 +7,11 @@ CHIP_STRAP_WIDTH := 15
 CHIP_STRAP_PITCH := 100
 CHIP_STRAP_OFFSET := 25
 
-.PHONY: chip-feed chip-feed-check ir-feed ir-feed-122mhz
+COMPACT_FEED_DEF := build/psm-compact/final/psm.def
 
-chip-feed: signoff/feed/chip.toml
+.PHONY: chip-feed chip-feed-check ir-feed ir-feed-122mhz ir-feed-compact
+
+chip-feed: signoff/feed/chip.toml signoff/feed/chip-compact.toml
 
 signoff/feed/chip.toml: flow/chip_feed.py flow/chip_feed.mk $(CHIP_FEED_DEF)
 	python3 flow/chip_feed.py --def $(CHIP_FEED_DEF) --width $(CHIP_STRAP_WIDTH) \
@@ -17,6 +19,11 @@ signoff/feed/chip.toml: flow/chip_feed.py flow/chip_feed.mk $(CHIP_FEED_DEF)
 
 chip-feed-check:
 	python3 flow/chip_feed.py --def $(CHIP_FEED_DEF) --check signoff/feed/chip.toml
+
+# The derivative's slot is fed by the same strap pattern of the chip.
+signoff/feed/chip-compact.toml: flow/chip_feed.py flow/chip_feed.mk $(COMPACT_FEED_DEF)
+	python3 flow/chip_feed.py --def $(COMPACT_FEED_DEF) --width $(CHIP_STRAP_WIDTH) \
+	  --pitch $(CHIP_STRAP_PITCH) --offset $(CHIP_STRAP_OFFSET) --out $@
 
 # IR DROP AT THE CHIP FEED
 ir-feed: signoff/feed/chip.toml
@@ -26,12 +33,16 @@ ir-feed: signoff/feed/chip.toml
 ir-feed-122mhz: signoff/feed/chip.toml
 	signoff run signoff/psm-122mhz.toml -D feed=chip --only power,ir -j $(SIGNOFF_CORES) --out build/irfeed/chip_122mhz
 
+# The derivative's drop at the chip feed, at 122.88 MHz.
+ir-feed-compact: signoff/feed/chip-compact.toml
+	signoff run signoff/psm-compact.toml -D feed=chip-compact --only power,ir -j $(SIGNOFF_CORES) --out build/irfeed/chip_compact
+
 # TOPMETAL2
 # The kit's TopMetal2 density rule cannot be met inside the block, whose TopMetal2 is the
 # chip's. This check holds the block to no TopMetal2 shape and the assumed chip straps to
 # the rule's 25 to 70% over the block.
 TOP_METAL2_GDS = $(RESULTS)/final/psm.gds
-top_metal2_check = python3 checks/run_check.py $(1) --log build/checks/top_metal2/$(1).log --timeout 300 \
+top_metal2_check = python3 checks/run_check.py $(1) --log $(CHECKS_BUILD)/top_metal2/$(1).log --timeout 300 \
   --require $(TOP_METAL2_GDS) $(3) -- python3 checks/top_metal2.py --gds $(TOP_METAL2_GDS) \
   --pitch $(CHIP_STRAP_PITCH) --offset $(CHIP_STRAP_OFFSET) --width $(2)
 

@@ -212,8 +212,8 @@ def main():
         blockages.append((x_low, band_high - 2 * halo, x_high, band_high - halo))
 
     # PIN EDGE HALOS
-    # Rows are cut with the pinless halo above and below each macro, so the full halo in
-    # front of each pin edge is a placement blockage. MX puts the pins on the top edge.
+    # Rows are cut with the pinless halo above and below each macro, and again over the full
+    # halo in front of each pin edge, once the rows exist. MX puts the pins on the top edge.
     pin_halos = []
     if pinless_halo < halo:
         for master, pattern, x, y, orientation in placements:
@@ -275,8 +275,8 @@ def main():
             for x_low, y_low, x_high, y_high in pin_halos:
                 x_low, x_high = max(x_low, 0.0), min(x_high, width)
                 y_low, y_high = max(y_low, 0.0), min(y_high, height)
-                out.write(f"create_blockage -region {{{fmt(margin_x + x_low)} {fmt(margin_y + y_low)} "
-                          f"{fmt(margin_x + x_high)} {fmt(margin_y + y_high)}}}\n")
+                out.write(f"cut_rows_in {fmt(margin_x + x_low)} {fmt(margin_y + y_low)} "
+                          f"{fmt(margin_x + x_high)} {fmt(margin_y + y_high)}\n")
         out.write("\n# CHANNEL MOUTHS\n")
         for x_low, y_low, x_high, y_high in blockages:
             out.write(f"create_blockage -soft -region {{{fmt(margin_x + x_low)} {fmt(margin_y + y_low)} "

@@ -64,8 +64,37 @@ foreach bterm [$block getBTerms] {
   $flop setPlacementStatus PLACED
   incr port_flops
 }
-detailed_placement
 puts "readout port flops placed at their port buffers: $port_flops"
+
+# BANK READ REGISTERS
+# The bank read has no logic and little slack after the macro's clock-to-output, so each read
+# register is placed at the A_DOUT pin that drives it, and the legaliser finds it a row in the
+# strip in front of the bank. The placer had pulled some of bank 3's registers 300 um away,
+# below u_ovl, toward the merge.
+set read_registers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_hist\.g_read\\?\[[0-9]\\?\]\.word} [$inst getName]]} continue
+  set data [[$inst findITerm D] getNet]
+  set source ""
+  foreach term [$data getITerms] {
+    if {[$term isOutputSignal] && [[[$term getInst] getMaster] isBlock]} { set source $term }
+  }
+  if {$source eq ""} {
+    error "bank read register [$inst getName] is not driven by a macro output"
+  }
+  lassign [$source getAvgXY] found x y
+  if {!$found} {
+    error "no location for [[$source getInst] getName]/[[$source getMTerm] getName]"
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr read_registers
+}
+if {$read_registers != 192} {
+  error "$read_registers bank read registers, expected 192"
+}
+detailed_placement
+puts "bank read registers placed at their A_DOUT pins: $read_registers"
 # Timing repair would size or remove these buffers, so they are frozen once placed.
 set_dont_touch [get_cells $port_buffers]
 puts "port buffers: [llength $port_buffers]"

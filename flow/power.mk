@@ -4,7 +4,7 @@
 # holds the corrected block power to the release target at the typical corner.
 POWER_RUN ?= $(SIGNOFF_OUT)
 POWER_LIMIT_MW ?= 70
-POWER_BAD_DIR ?= $(BUILD)/power-bad
+POWER_BAD_DIR ?= $(RESULTS)/power-bad
 
 sram_power = python3 flow/sram_power.py --run $(1) --limit-mw $(POWER_LIMIT_MW)
 

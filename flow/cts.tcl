@@ -51,8 +51,8 @@ proc delay_read_clock {bank cell name} {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Each read port's A_CLK hangs on a leaf buffer of its own. That buffer is taken out and the
-# pin joins the net that fed it, so the SRAM's read starts one tree level earlier. Its read
+# Each read port's A_CLK leaves its leaf buffer for the net that feeds that buffer, so the
+# SRAM's read starts one tree level earlier. A leaf buffer left with no load is taken out. The read
 # inputs had over 3 ns of setup slack and gain hold.
 proc advance_read_clock {inst} {
   set block [ord::get_db_block]
@@ -63,14 +63,16 @@ proc advance_read_clock {inst} {
   foreach term [$leaf getITerms] {
     if {[$term isOutputSignal]} { set driver [$term getInst] } else { incr loads }
   }
-  if {$driver eq "" || $loads != 1} {
-    error "advance_read_clock: $inst/A_CLK is not alone on a leaf buffer"
+  if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+    error "advance_read_clock: $inst/A_CLK is not driven by a tree buffer"
   }
   set input [[$driver findITerm A] getNet]
   $pin disconnect
   $pin connect $input
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $leaf
+  if {$loads == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+  }
 }
 set advanced_reads {u_hist.u_bank0.g_1024.u_sram u_hist.u_bank1.g_1024.u_sram u_hist.u_bank2.g_1024.u_sram
   u_hist.u_bank3.g_1024.u_sram u_hist.u_bank4.g_1024.u_sram u_hist.u_bank5.g_1024.u_sram u_ingest.u_ovl.g_512.u_sram}

@@ -56,36 +56,41 @@ include tests/collision/collision.mk
 SIGNOFF_CORES ?= 4
 # The stage margin that the layout at 122.88 MHz misses (runs/speed-grade.rst, Stage margins): the
 # flow results check reports it and fails if it is met again.
-FLOW_RESULTS_LISTED_MISSES := place
+FLOW_RESULTS_LISTED_MISSES ?= place
 
 early: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) -j $(SIGNOFF_CORES)
 
 # PICTURE
-picture: doc/layout.png
+picture: $(LAYOUT_PICTURE)
 
 # SIGN-OFF
-# One layout is signed off at both speed grades. The working run takes every check at
-# 102.4 MHz and the kit's density rules on the filled GDS (psm-fill), and may leave only the
-# chip's TopMetal2 rule open. The release runs hold the block to the release bars at each
-# grade, where nothing may be open. The three run side by side, and the own checks then cover
-# what the command does not measure.
-SIGNOFF_THREADS ?= 5
+# Two products are signed off. The release 2.0 block is one layout at both speed grades: its
+# working run takes every check at 102.4 MHz and the kit's density rules on the filled GDS
+# (psm-fill), and may leave only the chip's TopMetal2 rule open, while the release runs hold it
+# to the release bars at each grade. The derivative in the 61.44 Msps chip's slot has a working
+# run with the density rules (psm-compact-fill) and a release run at 122.88 MHz. The five run
+# side by side, and the own checks then cover what the command does not measure, on each layout.
+SIGNOFF_THREADS ?= 3
 SIGNOFF_CONFIG := signoff/$(TOP)-fill.toml
 SIGNOFF_OUT := build/signoff/$(TOP)-fill
 RELEASE_OUT := build/signoff/$(TOP)-release
 FAST_CONFIG := signoff/$(TOP)-122mhz.toml
 FAST_RELEASE_OUT := build/signoff/$(TOP)-122mhz-release
+COMPACT_CONFIG := signoff/$(TOP)-compact.toml
+COMPACT_FILL_CONFIG := signoff/$(TOP)-compact-fill.toml
+COMPACT_OUT := build/signoff/$(TOP)-compact-fill
+COMPACT_RELEASE_OUT := build/signoff/$(TOP)-compact-release
 SIGNOFF_HOLD_MARGIN := 0.05
 
 # RECORD
 # A release run compares its figures with its configuration's rows of runs/signoff.csv and
-# cannot write them itself. SIGNOFF_RECORD=--record renews the rows of psm and psm-122mhz
-# from working runs of the checks that give figures, before the release runs, and those of
-# psm-fill from its own run.
+# cannot write them itself. SIGNOFF_RECORD=--record renews the rows of psm, psm-122mhz and
+# psm-compact from working runs of the checks that give figures, before the release runs, and
+# those of the two fill configurations from their own runs.
 SIGNOFF_RECORD ?=
 RECORD_CHECKS := bench,size,placement,routing,slack,power,exceptions,constrained
-RECORD_THREADS ?= 7
+RECORD_THREADS ?= 5
 
 # $(call signoff_log,command,folder): the run's log lies beside its folder.
 signoff_log = $(1) --out $(2) > $(2).log 2>&1; status=$$?; grep -h "^SIGNOFF" $(2).log; exit $$status
@@ -97,6 +102,10 @@ signoff-record:
 signoff-record-122mhz:
 	@mkdir -p build/signoff
 	@$(call signoff_log,signoff run $(FAST_CONFIG) --record --only $(RECORD_CHECKS) -j $(RECORD_THREADS),build/signoff/$(TOP)-122mhz-record)
+
+signoff-record-compact:
+	@mkdir -p build/signoff
+	@$(call signoff_log,signoff run $(COMPACT_CONFIG) --record --only $(RECORD_CHECKS) -j $(RECORD_THREADS),build/signoff/$(TOP)-compact-record)
 
 signoff-working:
 	@mkdir -p build/signoff
@@ -110,24 +119,50 @@ signoff-release-122mhz:
 	@mkdir -p build/signoff
 	@$(call signoff_log,signoff run $(FAST_CONFIG) --release -j $(SIGNOFF_THREADS),$(FAST_RELEASE_OUT))
 
+signoff-working-compact:
+	@mkdir -p build/signoff
+	@$(call signoff_log,signoff run $(COMPACT_FILL_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD),$(COMPACT_OUT))
+
+signoff-release-compact:
+	@mkdir -p build/signoff
+	@$(call signoff_log,signoff run $(COMPACT_CONFIG) --release -j $(SIGNOFF_THREADS),$(COMPACT_RELEASE_OUT))
+
+SIGNOFF_RUNS := signoff-working signoff-release signoff-release-122mhz signoff-working-compact signoff-release-compact
+RECORD_RUNS := signoff-record signoff-record-122mhz signoff-record-compact
+
+# Own checks that read a layout, for the product that PRODUCT names.
+LAYOUT_OWN_CHECKS := check-scan check-flow-results check-flow-results-bad check-flow-results-bad-listed \
+  check-clock-targets check-clock-targets-bad check-clock-targets-bad-group check-views check-views-bad \
+  check-targets check-placed check-placed-bad
+LAYOUT_SUPPLY_CHECKS := check-top-metal2 check-top-metal2-bad top-metal1-budget check-rail-stubs check-rail-stubs-bad \
+  check-spares check-spares-bad
+COMPACT_MAKE = $(MAKE) PRODUCT=compact SIGNOFF_OUT=$(COMPACT_OUT) FAST_RELEASE_OUT=$(COMPACT_RELEASE_OUT)
+
 signoff: synth layout views
+	$(MAKE) layout views PRODUCT=compact
 	status=0; \
-	$(if $(filter --record,$(SIGNOFF_RECORD)),$(MAKE) -j 2 --output-sync=target signoff-record signoff-record-122mhz || status=1;) \
-	$(MAKE) -j 3 --output-sync=target signoff-working signoff-release signoff-release-122mhz || status=1; \
-	$(MAKE) -k checks check-cases mutant-proofs mutant-proofs-bad || status=1; \
+	$(if $(filter --record,$(SIGNOFF_RECORD)),$(MAKE) -j 3 --output-sync=target $(RECORD_RUNS) || status=1;) \
+	$(MAKE) -j 5 --output-sync=target $(SIGNOFF_RUNS) || status=1; \
+	$(MAKE) -k checks check-cases mutant-proofs mutant-proofs-bad check-targets-bad || status=1; \
 	$(MAKE) -k fft-unit fft-unit-bad unit-benches unit-mutants trigger-tests trigger-tests-bad || status=1; \
+	$(MAKE) -k collision-tests collision-tests-bad || status=1; \
+	$(MAKE) -k check-targets check-placed check-placed-bad || status=1; \
 	$(MAKE) -k eco-hold-gap worst-paths worst-paths-122mhz integration-figures || status=1; \
 	$(MAKE) census census-bad CENSUS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
-	$(MAKE) -k ir-feed ir-feed-122mhz check-top-metal2 check-top-metal2-bad top-metal1-budget || status=1; \
-	$(MAKE) -k check-power check-power-bad check-rail-stubs check-rail-stubs-bad || status=1; \
+	$(MAKE) -k ir-feed ir-feed-122mhz $(LAYOUT_SUPPLY_CHECKS) || status=1; \
+	$(MAKE) -k check-power check-power-bad || status=1; \
 	$(MAKE) check-power POWER_RUN=$(FAST_RELEASE_OUT) POWER_LIMIT_MW=84 || status=1; \
-	$(MAKE) -k check-spares check-spares-bad || status=1; \
+	$(COMPACT_MAKE) -k $(LAYOUT_OWN_CHECKS) check-slot-bad || status=1; \
+	$(COMPACT_MAKE) -k eco-hold-gap worst-paths-122mhz integration-figures ir-feed-compact || status=1; \
+	$(COMPACT_MAKE) census census-bad CENSUS_SIGNOFF_REPORT=$(COMPACT_OUT)/report.json || status=1; \
+	$(COMPACT_MAKE) -k $(LAYOUT_SUPPLY_CHECKS) || status=1; \
+	$(COMPACT_MAKE) -k check-power check-power-bad POWER_RUN=$(COMPACT_RELEASE_OUT) POWER_LIMIT_MW=84 || status=1; \
 	exit $$status
 
 # The post-route repair stage's fast hold against sign-off's on the same endpoints, and the
 # hold that sign-off keeps in both modes against the margin that the stage is set for.
 eco-hold-gap:
-	python3 flow/eco_gap.py --stage $(BUILD)/eco --signoff $(SIGNOFF_OUT) --margin $(SIGNOFF_HOLD_MARGIN)
+	python3 flow/eco_gap.py --stage $(RESULTS)/eco --signoff $(SIGNOFF_OUT) --margin $(SIGNOFF_HOLD_MARGIN)
 
 # Outline, pins, supply straps and clock insertion delays of the hand-off views, for the
 # integration notes.
@@ -156,5 +191,5 @@ model:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: all tech synth early picture signoff signoff-record signoff-record-122mhz signoff-working signoff-release signoff-release-122mhz eco-hold-gap \
+.PHONY: all tech synth early picture signoff $(RECORD_RUNS) $(SIGNOFF_RUNS) eco-hold-gap \
   worst-paths worst-paths-122mhz integration-figures check model clean

@@ -27,11 +27,14 @@ step() {
 }
 
 # FUNCTION
-step "sign-off configurations" sh -c 'for config in psm psm-122mhz psm-fill; do signoff validate signoff/$config.toml || exit 1; done'
+step "sign-off configurations" sh -c 'for config in psm psm-122mhz psm-fill psm-compact psm-compact-fill; do signoff validate signoff/$config.toml || exit 1; done'
 step "sign-off function checks at 102.4 MHz" signoff run signoff/psm.toml $cores \
   --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci_function
 step "sign-off function checks at 122.88 MHz" signoff run signoff/psm-122mhz.toml $cores \
   --only "${CI_FUNCTION_CHECKS_122MHZ:-lock,design,bench}" --out build/signoff/ci_function_122mhz
+
+step "lock of the derivative's configurations" sh -c 'for config in psm-compact psm-compact-fill; do \
+  signoff run signoff/$config.toml --only lock --out build/signoff/ci_lock_$config || exit 1; done'
 
 # HELD TRIGGER
 step "tests of the held trigger at both grades" make trigger-tests
@@ -57,14 +60,30 @@ step "rail stub check on a bad input" make check-rail-stubs-bad
 step "floorplan and scan targets" make check-targets
 step "floorplan target check on a bad input" make check-targets-bad
 
+# DERIVATIVE THROUGH PLACEMENT
+step "derivative: layout through placement" make repair PRODUCT=compact
+step "derivative: placed design checks" make check-placed PRODUCT=compact
+step "derivative: placed design check on a bad input" make check-placed-bad PRODUCT=compact
+step "derivative: rail stubs of the grid" make check-rail-stubs PRODUCT=compact
+step "derivative: floorplan and scan targets in the slot" make check-targets PRODUCT=compact
+step "derivative: slot check on a die 10 um too tall" make check-slot-bad PRODUCT=compact
+
 # EQUIVALENCE AND EARLY SIGN-OFF
 step "placed netlist" make placed-netlist
 step "equivalence of the placed netlist" make equivalence EQUIV_NETLIST=build/psm/repair/psm.v
 step "equivalence on a bad placed netlist" make equivalence-bad EQUIV_NETLIST=build/psm/repair/psm.v
+step "derivative: placed netlist" make placed-netlist PRODUCT=compact
+step "derivative: equivalence of its placed netlist" make equivalence EQUIV_NETLIST=build/psm-compact/repair/psm.v
 step "early sign-off on the placed design at 102.4 MHz" signoff run signoff/psm.toml $cores \
   --early build/psm/repair/psm.def --out build/signoff/ci_early
 step "early sign-off on the placed design at 122.88 MHz" signoff run signoff/psm-122mhz.toml $cores \
   --early build/psm/repair/psm.def --out build/signoff/ci_early_122mhz
+step "early sign-off of the density configuration" signoff run signoff/psm-fill.toml $cores \
+  --early build/psm/repair/psm.def --out build/signoff/ci_early_fill
+step "derivative: early sign-off on its placed design" signoff run signoff/psm-compact.toml $cores \
+  --early build/psm-compact/repair/psm.def --out build/signoff/ci_early_compact
+step "derivative: early sign-off of its density configuration" signoff run signoff/psm-compact-fill.toml $cores \
+  --early build/psm-compact/repair/psm.def --out build/signoff/ci_early_compact_fill
 
 # ROUTED BLOCK AND VIEWS
 step "layout to GDS with the post-route repair stage" make layout

@@ -88,7 +88,9 @@ doc/floorplan.png: $(RESULTS)/repair/psm.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$(RESULTS)/repair/psm.def PICTURE=$(CURDIR)/$@ \
 	  openroad -no_init -exit flow/picture.tcl > $(RESULTS)/repair/picture.log 2>&1
 
-doc/layout.png: $(RESULTS)/final/psm.odb flow/picture.tcl
+LAYOUT_PICTURE := doc/layout$(if $(PRODUCT),-$(PRODUCT)).png
+
+$(LAYOUT_PICTURE): $(RESULTS)/final/psm.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$(RESULTS)/final/psm.def PICTURE=$(CURDIR)/$@ \
 	  openroad -no_init -exit flow/picture.tcl > $(RESULTS)/final/picture.log 2>&1
 

@@ -72,3 +72,9 @@ sm-b5 psm-122mhz --only slack,2026-12-24,9ea3f7f+,sign-off,0.411,0.000,0.072,,,
 record-2.0 psm --record --only,2026-12-24,73f297c,sign-off,1.990,0.000,0.072,0,,630740
 record-2.0 psm-122mhz --record,2026-12-25,73f297c,sign-off,0.411,0.000,0.072,0,0,630740
 record-2.0 psm-fill --record,2026-12-25,73f297c,sign-off,1.990,0.000,0.072,0,1,630740
+base-1 psm-122mhz --only slack,2026-12-25,24f31e1+,sign-off,0.452,0.000,0.076,,,
+base-2 psm-122mhz --only slack,2026-12-25,6b4dc20+,sign-off,0.410,0.000,0.078,,,
+base-4 tree stage,2026-12-25,bc4a45b+,cts,0.23,0.00,0.00,,,
+base-5 psm-122mhz --only slack,2026-12-25,7f58483,sign-off,0.401,0.000,0.078,,,
+compact-1 global route,2026-12-25,7f58483+,groute,0.52,0.00,-0.03,0,,
+compact-1 psm-compact --only slack,2026-12-25,7f58483+,sign-off,0.495,0.000,0.079,,0,

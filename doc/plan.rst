@@ -745,6 +745,12 @@ registers (speed grade of 122.88 MHz, bank read and readout ready); both are
 left out of the skew of ``clk`` above. ``N`` stands for the bank, and
 ``mean`` for the mean arrival of the other ``clk`` registers.
 
+Before the tree the clocks are ideal, so the placement and repair stages
+set these windows as clock latencies (``A_CLK`` at -0.17 ns, the read
+registers at ``A_CLK`` + 0.80 ns early and + 1.15 ns late, the port gate's
+clock pin at +0.32 ns), and time the paths that the tree then builds. The
+read registers are placed at the ``A_DOUT`` pins that drive them.
+
 ========  ================================  ========================================  ======  ===========
 Group     Sinks                             Reference                                 Corner  Window (ps)
 ========  ================================  ========================================  ======  ===========
@@ -864,9 +870,14 @@ tree ended at +0.16 ns and global route at +0.19 ns, under their margins of
 0.407 and 0.244 ns (runs/speed-grade.rst, Stage margins). The bank read and
 the next stage into ``u_hist.u_pipe.s3_data`` share the time that the skew
 moves, so the flow gives the loop more of it from the other end: each bank's
-``A_CLK``, and the overlap buffer's, sits alone on a leaf buffer of the tree,
-and the flow takes that buffer out and joins the pin to the net that fed it.
-The read then starts 0.13 to 0.19 ns before ``B_CLK``. The read inputs of the
+``A_CLK``, and the overlap buffer's, leaves its leaf buffer for the net that
+fed it, and a leaf buffer left with no load is taken out. Where the pin's
+slew at slow is then over the tree's aim of 0.12 ns, a clone of that net's
+driver beside the driver takes the pin alone, so that the pin keeps its
+level. In release 2.0 two banks' pins had shared one net at 0.21 ns. The
+stage sizes up or clones any leaf driver over the aim and stops if a
+register, clock gate or macro clock pin is still over it. The read then
+starts 0.13 to 0.27 ns before ``B_CLK``. The read inputs of the
 banks had 3.16 ns of setup slack or more before the move and 3.13 ns after
 it (the overlap buffer's 6.41 ns), and gain hold; the macros' Liberty has no check between ``A_CLK`` and ``B_CLK``.
 The read registers' delay cell stays, and up to two trim buffers follow it
@@ -876,7 +887,10 @@ The datasheet of the macros gives the two ports no conflict handling. The
 histogram reads and writes one word on one edge only for two updates three
 cycles apart, where the merge forwards the older result and drops the read
 (update loop, above), and the overlap buffer never does; the schedule keeps
-each access on the edge it had.
+each access on the edge it had. Every case of the testbench, run on a model
+of the two-port macros that reads X on such an access, gives the outputs of
+the kit's model, and the merge without its forward fails every case
+(``make collision-tests``, runs/collision.rst).
 
 The windows of the clock-tree target (Clock tree targets, Scheduled skew)
 follow from the release layout's figures at slow, with sign-off's

@@ -52,6 +52,46 @@ repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -hold_args -hold_misse
 check_placement -verbose
 check_antennas -report_file $out/antenna.rpt
 
+# EXTRACTED OPENS
+# Read back from the DEF that sign-off takes, the extractor can leave a routed net's resistor
+# network in two pieces, as it did with a spare group's tie net on the release 2.0 floorplan,
+# and sign-off's parasitics check then fails the net. The DEF is extracted by OpenROAD in a
+# session of its own, as sign-off does (the stage's own extractor joined that net), and such nets
+# lose their wires and are routed again.
+proc extracted_opens {round} {
+  set def $::env(STAGE_OUTPUT)/opens_$round.def
+  set spef $::env(STAGE_OUTPUT)/opens_$round.spef
+  write_def $def
+  exec env OPENS_DEF=$def OPENS_SPEF=$spef openroad -no_init -exit $::env(FLOW_DIR)/def_opens.tcl \
+    > $::env(STAGE_OUTPUT)/opens_$round.log 2>@1
+  set names [split [string trim [exec python3 $::env(FLOW_DIR)/spef_opens.py $spef 2>@ stdout]] \n]
+  file delete $def $spef
+  return [lsearch -all -inline -not -glob $names spef_opens.py:*]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set opens [extracted_opens $round]
+  puts "extracted opens, round $round: [llength $opens] nets [join $opens { }]"
+  if {[llength $opens] == 0} break
+  # The router draws the same wire again, so the net is routed at double spacing.
+  if {$round == 1} {
+    create_ndr -name extracted_opens -spacing {*2}
+  }
+  global_route -start_incremental
+  foreach name $opens {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "extracted opens: no net $name" }
+    odb::dbWire_destroy [$net getWire]
+    assign_ndr -ndr extracted_opens -net [$net getName]
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+}
+if {[llength $opens] > 0} {
+  error "[llength $opens] nets stay open in their extracted network"
+}
+
 # REPORTS
 report_design_area
 write_stage_endpoints after min rcmin

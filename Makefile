@@ -69,9 +69,10 @@ picture: $(LAYOUT_PICTURE)
 # working run takes every check at 102.4 MHz and the kit's density rules on the filled GDS
 # (psm-fill), and may leave only the chip's TopMetal2 rule open, while the release runs hold it
 # to the release bars at each grade. The derivative in the 61.44 Msps chip's slot has a working
-# run with the density rules (psm-compact-fill) and a release run at 122.88 MHz. The five run
-# side by side, and the own checks then cover what the command does not measure, on each layout.
-SIGNOFF_THREADS ?= 3
+# run with the density rules (psm-compact-fill) and a release run at 122.88 MHz. A run holds
+# about 9 GB, so three run side by side, the two with the density rules first, and the own checks
+# then cover what the command does not measure, on each layout.
+SIGNOFF_THREADS ?= 5
 SIGNOFF_CONFIG := signoff/$(TOP)-fill.toml
 SIGNOFF_OUT := build/signoff/$(TOP)-fill
 RELEASE_OUT := build/signoff/$(TOP)-release
@@ -127,7 +128,7 @@ signoff-release-compact:
 	@mkdir -p build/signoff
 	@$(call signoff_log,signoff run $(COMPACT_CONFIG) --release -j $(SIGNOFF_THREADS),$(COMPACT_RELEASE_OUT))
 
-SIGNOFF_RUNS := signoff-working signoff-release signoff-release-122mhz signoff-working-compact signoff-release-compact
+SIGNOFF_RUNS := signoff-working signoff-working-compact signoff-release signoff-release-122mhz signoff-release-compact
 RECORD_RUNS := signoff-record signoff-record-122mhz signoff-record-compact
 
 # Own checks that read a layout, for the product that PRODUCT names.
@@ -142,7 +143,7 @@ signoff: synth layout views
 	$(MAKE) layout views PRODUCT=compact
 	status=0; \
 	$(if $(filter --record,$(SIGNOFF_RECORD)),$(MAKE) -j 3 --output-sync=target $(RECORD_RUNS) || status=1;) \
-	$(MAKE) -j 5 --output-sync=target $(SIGNOFF_RUNS) || status=1; \
+	$(MAKE) -j 3 --output-sync=target $(SIGNOFF_RUNS) || status=1; \
 	$(MAKE) -k checks check-cases mutant-proofs mutant-proofs-bad check-targets-bad || status=1; \
 	$(MAKE) -k fft-unit fft-unit-bad unit-benches unit-mutants trigger-tests trigger-tests-bad || status=1; \
 	$(MAKE) -k collision-tests collision-tests-bad || status=1; \

@@ -25,6 +25,7 @@ class FillLayer:
     target: float                # density that a tile is filled up to
     spacing: float = 0.42        # smallest space between fill shapes
     cells: str = "none"          # cell outlines kept free: "all", "logic" (not filler cells) or "none"
+    over_macros: bool = False    # fill may lie over the macros, whose layout holds none of the layer
 
     @property
     def pitch(self):
@@ -43,6 +44,9 @@ def metal(name, number, target, cells="none"):
 
 # Targets hold Metal2 to Metal5 well under 60 % globally and 75 % in any window.
 # Metal5 aims higher because the memories hold none of it, and TopMetal1 takes all it can get.
+# The memories hold no TopMetal1, so its fill also lies over them between the straps: in the
+# derivative's slot the macros cover 47% of the die, and TopMetal1 beside them reached 24.3%,
+# under the kit's global minimum of 25%.
 LAYERS = [
     FillLayer("Activ", 1,
               counted=[(1, 0), (1, 20), (1, FILL_DATATYPE)],
@@ -64,7 +68,7 @@ LAYERS = [
               blockers=[([(126, 0), (126, 2), (126, FILL_DATATYPE)], 3.1),
                         ([TRANS], 5.0),
                         ([(126, 23), (126, 24), (160, 0)], 0.0)],
-              cell=9.4, gap=3.2, width=5.0, target=1.0, spacing=3.0),
+              cell=9.4, gap=3.2, width=5.0, target=1.0, spacing=3.0, over_macros=True),
 ]
 
 # ARGUMENTS
@@ -113,7 +117,8 @@ for instance in top.each_inst():
         macros.insert(cell.bbox().transformed(instance.trans))
 macros.merge()
 macro_keepout = macros.sized(units(args.macro_band))
-usable = db.Region(die.enlarged(-units(args.edge), -units(args.edge))) - macro_keepout
+inside = db.Region(die.enlarged(-units(args.edge), -units(args.edge)))
+usable = inside - macro_keepout
 
 # Rows and the die margin around them, to tell where Activ fill lands.
 outlines = db.RecursiveShapeIterator(layout, top, layout.find_layer(*CELL_OUTLINE))
@@ -141,7 +146,7 @@ def cell_outlines(box, fillers):
 
 
 def free_area(fill, box):
-    free = db.Region(box) & usable
+    free = db.Region(box) & (inside if fill.over_macros else usable)
     if fill.cells != "none" and not free.is_empty():
         free -= cell_outlines(box.enlarged(units(1.0), units(1.0)), fill.cells == "all").sized(units(0.5))
     if free.is_empty():

@@ -71,9 +71,9 @@ check-views-models-bad:
 check-views-constraints-bad:
 	@$(VIEWS_CHECK_RUN) $@ --log $(VIEWS_BAD)/constraints.log --timeout 300 \
 	  --expect-fail "port 'psm_missing_port' not found" \
-	  -- sh -c 'python3 checks/views_bad.py sdc --port psm_missing_port $(VIEWS_DIR)/psm_func.sdc \
-	  $(VIEWS_BAD)/psm_func.sdc && python3 checks/views_constraints.py $(VIEWS_BAD)/psm_func.sdc $(CONSTRAINT_OPTIONS) \
-	  --out $(VIEWS_BAD)/constraints'
+	  -- sh -c 'python3 checks/views_bad.py sdc --port psm_missing_port $(VIEWS_DIR)/psm_$(VIEW_MODEL_MODE).sdc \
+	  $(VIEWS_BAD)/psm_$(VIEW_MODEL_MODE).sdc && python3 checks/views_constraints.py $(VIEWS_BAD)/psm_$(VIEW_MODEL_MODE).sdc \
+	  $(CONSTRAINT_OPTIONS) --out $(VIEWS_BAD)/constraints'
 
 check-views-rebuild-bad:
 	@$(VIEWS_CHECK_RUN) $@ --log $(VIEWS_BAD)/rebuild.log --timeout 300 --expect-fail "figure .* against .* at line" \

@@ -3,8 +3,8 @@ import sys
 
 import klayout.db as db
 
-# Where the block's TopMetal1 area goes: supply straps, fill, and the area that no fill may
-# take (the macros with their band, the straps' clearance). The clearances are those of
+# Where the block's TopMetal1 area goes: supply straps, the straps' clearance that no fill may
+# take, and the fill over the macros and beside them. The clearances are those of
 # density_fill.py.
 TOP_METAL1 = (126, 0)
 TOP_METAL1_PIN = (126, 2)
@@ -63,16 +63,19 @@ fill = region(FILL)
 if straps.is_empty() or fill.is_empty():
     sys.exit("top_metal1_budget.py: no TopMetal1 straps or no TopMetal1 fill in the GDS")
 
-macro_keepout = macros.sized(int(round(args.macro_band / dbu))) & db.Region(die)
-clearance = (straps.sized(int(round(STRAP_CLEARANCE / dbu))) - straps - macro_keepout) & db.Region(die)
-open_area = db.Region(die) - macro_keepout - straps.sized(int(round(STRAP_CLEARANCE / dbu)))
+macro_band = macros.sized(int(round(args.macro_band / dbu))) & db.Region(die)
+kept = straps.sized(int(round(STRAP_CLEARANCE / dbu)))
+clearance = (kept - straps) & db.Region(die)
+over_macros = macro_band - kept
+beside = db.Region(die) - macro_band - kept
+open_area = over_macros + beside
 
 rows = [
     ("die", die_area, None),
     ("supply straps", um2(straps.area()), um2(straps.area())),
-    ("macros and their band, no fill", um2(macro_keepout.area()), um2((straps & macro_keepout).area())),
     ("strap clearance, no fill", um2(clearance.area()), 0.0),
-    ("open to fill", um2(open_area.area()), um2(fill.area())),
+    ("over the macros and their band", um2(over_macros.area()), um2((fill & over_macros).area())),
+    ("beside the macros", um2(beside.area()), um2((fill & beside).area())),
 ]
 print(f"TopMetal1 budget of {args.gds}")
 print(f"{'area':34s} {'um2':>12s} {'% of die':>9s} {'TopMetal1 um2':>14s} {'% of die':>9s}")

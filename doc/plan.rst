@@ -761,7 +761,7 @@ port      ``u_readout.rd_*/CLK``            ``mean``                            
 banks     ``u_hist.u_bank*.u_sram/A_CLK``   ``mean``                                  slow    -450 to 0
 banks     ``u_hist.u_bank*.u_sram/A_CLK``   ``mean``                                  fast    -250 to 0
 overlap   ``u_ingest.u_ovl.*/A_CLK``        ``mean``                                  slow    -450 to 0
-overlap   ``u_ingest.u_ovl.*/A_CLK``        ``mean``                                  fast    -250 to 0
+overlap   ``u_ingest.u_ovl.*/A_CLK``        ``mean``                                  fast    -250 to 50
 ========  ================================  ========================================  ======  ===========
 
 Speed grade of 122.88 MHz
@@ -906,6 +906,11 @@ parasitics:
   bank's first scan input (0.072 ns), which sign-off times.
 * ``A_CLK`` pins, 0 to 0.45 ns before the mean arrival at slow and 0 to
   0.25 ns at fast. The read inputs keep 3.1 ns of setup at the lower bound.
+  The overlap buffer's pin may come up to 50 ps after the mean at fast. At
+  that corner the advance serves nothing, since the read has over 5 ns of
+  setup, and in release 2.1 the tree's estimate put the pin 12 ps after the
+  mean where routing put it 28 ps before (the tree stage's clock-net slew
+  repair moves the mean at fast). Hold at its read inputs is sign-off's.
 * Port flops, 0 to 0.45 ns after the mean arrival at both corners. Sign-off
   allows 0.5 ns to a register on a port path, counted from its own mean,
   which the check's mean (the other ``clk`` registers, macros included)

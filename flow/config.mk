@@ -97,6 +97,9 @@ export SKEW_TRIM_CELL = sg13g2_buf_2
 export SKEW_MIN = 0.80
 export SKEW_MAX = 1.15
 export SKEW_READ_EXTRA = 0.05
+# Read ports that hang one more level up (none: the overlap buffer's A_CLK went from +18 ps
+# after the mean at fast to 0.65 ns before it at slow, past the window's 0.45 ns).
+export SCHEDULE_HIGHER =
 export PORT_GATE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1
 
 # GLOBAL ROUTE

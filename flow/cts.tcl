@@ -96,42 +96,6 @@ foreach cell $::env(PORT_GATE_CELLS) {
 detailed_placement
 estimate_parasitics -placement
 
-# A bank whose read registers keep less than the tree's margin and SKEW_READ_EXTRA gets the
-# trim cell. The read path is the macro's output and a wire, which repair hardly moves; the
-# next stage has logic, and the repair below takes it back to the margin.
-proc worst_slack_at {pins} {
-  return [lindex [lsort -real [lmap pin $pins {get_property $pin slack_max}]] 0]
-}
-set read_target [expr {$setup_margin_ns(cts) + $::env(SKEW_READ_EXTRA)}]
-foreach round {1 2} {
-  foreach bank $banks {
-    set slack [worst_slack_at [get_pins "u_hist.g_read\\\[$bank\\\].word*/D"]]
-    if {$slack < $read_target} {
-      delay_read_clock $bank $::env(SKEW_TRIM_CELL) skew_trim${round}_bank$bank
-    }
-    puts [format "scheduled skew bank %d: read slack %.3f ns before trim round %d, target %.3f ns" $bank $slack $round $read_target]
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-# The port budgets count from the mean arrival of the tree as it now stands.
-read_modes
-estimate_parasitics -placement
-foreach bank $banks {
-  lassign [bank_skew $bank] early late count
-  puts [format "scheduled skew bank %d: %d read registers %.3f to %.3f ns after A_CLK (target %.2f to %.2f)" \
-    $bank $count $early $late $skew_min $skew_max]
-}
-puts [format "scheduled skew port gate: CLK at %.3f ns" [get_property [get_pins u_readout.u_gate_port.u_icg/CLK] arrival_max_rise]]
-foreach bank $banks {
-  puts [format "scheduled skew bank %d: read slack %.3f ns" $bank [worst_slack_at [get_pins "u_hist.g_read\\\[$bank\\\].word*/D"]]]
-}
-foreach inst $advanced_reads {
-  puts [format "advanced read clock %s: A_CLK at %.3f ns, B_CLK at %.3f ns" $inst \
-    [get_property [get_pins $inst/A_CLK] arrival_max_rise] [get_property [get_pins $inst/B_CLK] arrival_max_rise]]
-}
-report_clock_skew
-
 # CLOCK NET SLEW
 # The tree builder meets its slew aim on its own wire estimates. On the placement estimates
 # some leaf nets of the clock gates, which span up to 1 mm, and the nets that the schedule
@@ -186,7 +150,8 @@ proc clock_nets_over {aim} {
 }
 
 # A clone of a net's driver takes the given loads, and keeps their level of the tree. It
-# stands beside the driver (at) or amid its loads.
+# stands beside the driver (at) or halfway to its loads, which shares the wire between the net
+# above and its own.
 proc clone_driver_for {net_name terms at} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
@@ -210,11 +175,10 @@ proc clone_driver_for {net_name terms at} {
     $term disconnect
     $term connect $clone_net
   }
-  if {$at eq "driver"} {
-    lassign [$driver getLocation] x y
-  } else {
-    set x [expr {$sum_x / [llength $terms]}]
-    set y [expr {$sum_y / [llength $terms]}]
+  lassign [$driver getLocation] x y
+  if {$at ne "driver"} {
+    set x [expr {($x + $sum_x / [llength $terms]) / 2}]
+    set y [expr {($y + $sum_y / [llength $terms]) / 2}]
   }
   $clone setLocation $x $y
   $clone setPlacementStatus PLACED
@@ -240,51 +204,104 @@ proc clone_driver {net_name} {
 
 set ::clones 0
 set slew_aim $::env(CTS_MAX_SLEW)
-set largest [lindex $cts_buffers end]
 
 # EARLY READ CLOCKS
 # An advanced A_CLK shares the net one level up with other leaf buffers, and two banks' pins
-# may share one net. Each pin whose slew is over the aim gets a clone of that net's driver of
-# its own, beside the driver, so that the net above gains no wire.
+# may share one net (0.21 ns of slew in release 2.0). Each pin that shares its net gets a clone
+# of that net's driver of its own, beside the driver, so that the pin keeps its level whatever
+# the net's other loads become. The clone is the largest tree buffer: as large as the driver,
+# it put the overlap buffer's A_CLK 7 ps after the mean arrival at the fast corner.
+# SCHEDULE_HIGHER names read ports that hang one more level up.
 foreach inst $advanced_reads {
   set pin [get_pins $inst/A_CLK]
-  set slew [get_property $pin slew_max]
-  if {$slew > $slew_aim} {
-    set net [get_full_name [get_nets -of_objects $pin]]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  set loads [llength [get_pins -of_objects [get_nets $net] -filter "direction==input"]]
+  if {$inst in $::env(SCHEDULE_HIGHER)} {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction==output"]]
+    set net [get_full_name [get_nets -of_objects [get_pins [get_full_name $driver]/A]]]
+    set loads 2
+  }
+  if {$loads > 1} {
     set term [[[ord::get_db_block] findInst $inst] findITerm A_CLK]
     set clone [clone_driver_for $net [list $term] driver]
-    puts [format "early read clock %s: %.3f ns on %s, given %s" $inst $slew $net $clone]
+    replace_cell [get_cells $clone] [lindex $cts_buffers end]
+    puts [format "early read clock %s: %.3f ns on %s with %d loads, given %s" $inst \
+      [get_property $pin slew_max] $net $loads $clone]
   }
 }
 detailed_placement
 estimate_parasitics -placement
-for {set round 1} {$round <= 6} {incr round} {
-  set over [clock_nets_over $slew_aim]
-  puts [format "clock net slew round %d: %d nets over %.3f ns" $round [llength $over] $slew_aim]
-  if {[llength $over] == 0} break
-  foreach entry $over {
-    lassign $entry name slew
-    set output [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
-    if {$output eq ""} {
-      puts [format "clock net %s: %.3f ns, driven by a port, left" $name $slew]
-      continue
+# Leaf drivers over the aim are sized up, or cloned once they are the largest.
+proc repair_clock_slew {aim} {
+  for {set round 1} {$round <= 6} {incr round} {
+    set over [clock_nets_over $aim]
+    puts [format "clock net slew round %d: %d nets over %.3f ns" $round [llength $over] $aim]
+    if {[llength $over] == 0} break
+    foreach entry $over {
+      lassign $entry name slew
+      set output [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
+      if {$output eq ""} {
+        puts [format "clock net %s: %.3f ns, driven by a port, left" $name $slew]
+        continue
+      }
+      set driver [get_cells -of_objects $output]
+      set master [get_property $driver ref_name]
+      set index [lsearch $::cts_buffers $master]
+      if {$index >= 0 && $master ne [lindex $::cts_buffers end]} {
+        replace_cell $driver [lindex $::cts_buffers [expr {$index + 1}]]
+        puts [format "clock net %s: %.3f ns, %s sized to %s" $name $slew $master [lindex $::cts_buffers [expr {$index + 1}]]]
+      } elseif {$index >= 0} {
+        clone_driver $name
+        puts [format "clock net %s: %.3f ns, %s cloned" $name $slew $master]
+      } else {
+        puts [format "clock net %s: %.3f ns, driven by %s, left" $name $slew $master]
+      }
     }
-    set driver [get_cells -of_objects $output]
-    set master [get_property $driver ref_name]
-    set index [lsearch $cts_buffers $master]
-    if {$index >= 0 && $master ne $largest} {
-      replace_cell $driver [lindex $cts_buffers [expr {$index + 1}]]
-      puts [format "clock net %s: %.3f ns, %s sized to %s" $name $slew $master [lindex $cts_buffers [expr {$index + 1}]]]
-    } elseif {$index >= 0} {
-      clone_driver $name
-      puts [format "clock net %s: %.3f ns, %s cloned" $name $slew $master]
-    } else {
-      puts [format "clock net %s: %.3f ns, driven by %s, left" $name $slew $master]
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+repair_clock_slew $slew_aim
+
+# A bank whose read registers keep less than the tree's margin and SKEW_READ_EXTRA gets the
+# trim cell. The read path is the macro's output and a wire, which repair hardly moves; the
+# next stage has logic, and the repair below takes it back to the margin.
+proc worst_slack_at {pins} {
+  return [lindex [lsort -real [lmap pin $pins {get_property $pin slack_max}]] 0]
+}
+set read_target [expr {$setup_margin_ns(cts) + $::env(SKEW_READ_EXTRA)}]
+foreach round {1 2} {
+  foreach bank $banks {
+    set slack [worst_slack_at [get_pins "u_hist.g_read\\\[$bank\\\].word*/D"]]
+    if {$slack < $read_target} {
+      delay_read_clock $bank $::env(SKEW_TRIM_CELL) skew_trim${round}_bank$bank
     }
+    puts [format "scheduled skew bank %d: read slack %.3f ns before trim round %d, target %.3f ns" $bank $slack $round $read_target]
   }
   detailed_placement
   estimate_parasitics -placement
 }
+# The trims drive clock nets of their own.
+repair_clock_slew $slew_aim
+
+# The port budgets count from the mean arrival of the tree as it now stands.
+read_modes
+estimate_parasitics -placement
+foreach bank $banks {
+  lassign [bank_skew $bank] early late count
+  puts [format "scheduled skew bank %d: %d read registers %.3f to %.3f ns after A_CLK (target %.2f to %.2f)" \
+    $bank $count $early $late $skew_min $skew_max]
+}
+puts [format "scheduled skew port gate: CLK at %.3f ns" [get_property [get_pins u_readout.u_gate_port.u_icg/CLK] arrival_max_rise]]
+foreach bank $banks {
+  puts [format "scheduled skew bank %d: read slack %.3f ns" $bank [worst_slack_at [get_pins "u_hist.g_read\\\[$bank\\\].word*/D"]]]
+}
+foreach inst $advanced_reads {
+  puts [format "advanced read clock %s: A_CLK at %.3f ns, B_CLK at %.3f ns" $inst \
+    [get_property [get_pins $inst/A_CLK] arrival_max_rise] [get_property [get_pins $inst/B_CLK] arrival_max_rise]]
+}
+report_clock_skew
+
 set over [clock_nets_over $slew_aim]
 foreach entry $over {
   puts [format "clock net over the slew aim: %s %.3f ns" {*}$entry]

@@ -86,9 +86,8 @@ SIGNOFF_HOLD_MARGIN := 0.05
 
 # RECORD
 # A release run compares its figures with its configuration's rows of runs/signoff.csv and
-# cannot write them itself. SIGNOFF_RECORD=--record renews the rows of psm, psm-122mhz and
-# psm-compact from working runs of the checks that give figures, before the release runs, and
-# those of the two fill configurations from their own runs.
+# cannot write them itself. SIGNOFF_RECORD=--record renews the rows of every configuration
+# from runs of the checks that give figures, before the sign-off runs.
 SIGNOFF_RECORD ?=
 RECORD_CHECKS := bench,size,placement,routing,slack,power,exceptions,constrained
 RECORD_THREADS ?= 5
@@ -108,9 +107,17 @@ signoff-record-compact:
 	@mkdir -p build/signoff
 	@$(call signoff_log,signoff run $(COMPACT_CONFIG) --record --only $(RECORD_CHECKS) -j $(RECORD_THREADS),build/signoff/$(TOP)-compact-record)
 
+signoff-record-fill:
+	@mkdir -p build/signoff
+	@$(call signoff_log,signoff run $(SIGNOFF_CONFIG) --record --only $(RECORD_CHECKS) -j $(RECORD_THREADS),build/signoff/$(TOP)-fill-record)
+
+signoff-record-compact-fill:
+	@mkdir -p build/signoff
+	@$(call signoff_log,signoff run $(COMPACT_FILL_CONFIG) --record --only $(RECORD_CHECKS) -j $(RECORD_THREADS),build/signoff/$(TOP)-compact-fill-record)
+
 signoff-working:
 	@mkdir -p build/signoff
-	@$(call signoff_log,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD),$(SIGNOFF_OUT))
+	@$(call signoff_log,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS),$(SIGNOFF_OUT))
 
 signoff-release:
 	@mkdir -p build/signoff
@@ -122,14 +129,14 @@ signoff-release-122mhz:
 
 signoff-working-compact:
 	@mkdir -p build/signoff
-	@$(call signoff_log,signoff run $(COMPACT_FILL_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD),$(COMPACT_OUT))
+	@$(call signoff_log,signoff run $(COMPACT_FILL_CONFIG) -j $(SIGNOFF_THREADS),$(COMPACT_OUT))
 
 signoff-release-compact:
 	@mkdir -p build/signoff
 	@$(call signoff_log,signoff run $(COMPACT_CONFIG) --release -j $(SIGNOFF_THREADS),$(COMPACT_RELEASE_OUT))
 
 SIGNOFF_RUNS := signoff-working signoff-working-compact signoff-release signoff-release-122mhz signoff-release-compact
-RECORD_RUNS := signoff-record signoff-record-122mhz signoff-record-compact
+RECORD_RUNS := signoff-record signoff-record-122mhz signoff-record-compact signoff-record-fill signoff-record-compact-fill
 
 # Own checks that read a layout, for the product that PRODUCT names.
 LAYOUT_OWN_CHECKS := check-scan check-flow-results check-flow-results-bad check-flow-results-bad-listed \

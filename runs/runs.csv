@@ -78,3 +78,8 @@ base-4 tree stage,2026-12-25,bc4a45b+,cts,0.23,0.00,0.00,,,
 base-5 psm-122mhz --only slack,2026-12-25,7f58483,sign-off,0.401,0.000,0.078,,,
 compact-1 global route,2026-12-25,7f58483+,groute,0.52,0.00,-0.03,0,,
 compact-1 psm-compact --only slack,2026-12-25,7f58483+,sign-off,0.495,0.000,0.079,,0,
+record-2.1 psm --record --only,2026-12-25,59ff978,sign-off,2.017,0.000,0.077,0,,629700
+record-2.1 psm-122mhz --record --only,2026-12-25,59ff978,sign-off,0.437,0.000,0.077,0,,629700
+record-2.1 psm-compact --record --only,2026-12-25,59ff978,sign-off,0.495,0.000,0.077,0,,629790
+record-2.1 psm-fill --record --only,2026-12-25,59ff978,sign-off,2.017,0.000,0.077,0,,629700
+record-2.1 psm-compact-fill --record --only,2026-12-25,59ff978,sign-off,0.495,0.000,0.077,0,,629790

@@ -2,14 +2,22 @@ Integrating the persistence spectrum monitor
 ============================================
 
 ``psm`` is delivered as a hard block on IHP SG13G2. It is laid out flat, with
-36,581 placed cells (1,024 of them spares and their ties) and ten SRAM macros, on one supply (``VDD`` and
-``VSS``). The core runs on ``clk`` at 102.4 MHz or, in the 122.88 MHz speed
-grade, at 122.88 MHz, and the register ring on ``ring_clk`` at 25 MHz. One
+36,677 placed cells (1,040 of them spares and their ties) and ten SRAM macros,
+on one supply (``VDD`` and ``VSS``). The core runs on ``clk`` at 102.4 MHz
+or, in the 122.88 MHz speed grade, at 122.88 MHz, and the register ring on
+``ring_clk`` at 25 MHz. One
 layout serves both grades: from release 2.0 it is laid out at 122.88 MHz and
 signed off at each grade (``signoff/psm.toml`` and ``signoff/psm-122mhz.toml``),
-so a chip picks its grade by its clock and its constraints alone. What the block does at its ports and registers is
-given in the interface specification. These notes give what the chip needs
-to place, power, connect and time it.
+so a chip picks its grade by its clock and its constraints alone. Release 2.1
+lays this block out again on a new floorplan and adds a smaller derivative
+for the 61.44 Msps chip's slot, built from the same netlist by the same flow
+(Derivative for the 61.44 Msps chip, below). The release 2.1 figures in these
+notes come from one ``make signoff`` on a clean checkout of commit
+``183e11c`` (the release 2.1 run), which lays out both products, runs their
+five sign-off configurations and then the own checks on each layout. What
+the block does at its ports and registers is given in the interface
+specification. These notes give what
+the chip needs to place, power, connect and time it.
 
 Views
 -----
@@ -81,12 +89,12 @@ Outline and pins
 The block is a rectangle of 2,785.92 x 1,867.32 um with its origin at the
 lower left corner. Every signal pin is a 0.2 x 0.72 um stub at the edge. The
 figures in this section come from ``make integration-figures`` on the final
-DEF and models of the release run (``runs/release-2.0.rst``).
+DEF and models of the release 2.1 run.
 
 =====  ======  =======================================================  ====  ==============================
 Side   Layer   Ports                                                    Pins  Span
 =====  ======  =======================================================  ====  ==============================
-west   Metal3  ``smp_valid``, ``smp_i[11:0]``, ``smp_q[11:0]``          25    y 1,107.12 to 1,127.28 um
+west   Metal3  ``smp_valid``, ``smp_i[11:0]``, ``smp_q[11:0]``          25    y 1,099.56 to 1,119.72 um
 east   Metal3  ``rd_valid``, ``rd_data[31:0]``, ``rd_last``,            36    y 880.32 to 909.72 um
                ``rd_ready``, ``trig_pulse``
 south  Metal2  ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,        42    x 479.04 to 518.40 um
@@ -94,13 +102,22 @@ south  Metal2  ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,        42    x 
 north          none
 =====  ======  =======================================================  ====  ==============================
 
-Pins are 0.84 um apart on Metal3 and 0.96 um apart on Metal2. Every pin
-is where release 1.3 put it (the abstracts of the two give the same pin
-shapes). Up to release 1.3 this table gave release 1.1's west span,
-y 1,101.24 to 1,121.40 um. The chip
+Pins are 0.84 um apart on Metal3 and 0.96 um apart on Metal2. The chip
 should bring the sample bus in from the west and take the readout stream and
 the trigger from the east, because their port budgets leave little time for
 wire outside the block.
+
+Release 2.1 changes the hand-off at the west edge. The 25 sample pins moved
+7.56 um down, from y 1,107.12 to 1,127.28 um in release 2.0 to
+y 1,099.56 to 1,119.72 um. The pins stand in the channel below ``u_ovl``,
+and they moved because the FFT macros moved with the new halos on their
+pinless edges (doc/plan.rst, Derivative for the 61.44 Msps chip, Macro
+arrangement). ``u_ovl`` now sits at die y 1,160.46 um against 1,168.02 um.
+A chip routed to the release 2.0 abstract must move its sample wires to the
+new pins. The east and south
+pins and the TopMetal1 straps did not move: compared with release 2.0's
+``views/psm.lef``, the new abstract has the same shapes for every pin but
+the 25 west ones.
 
 Power and the top layers
 ------------------------
@@ -111,8 +128,9 @@ centres) at a pitch of 75.6 um. The ``VDD`` straps lie between them, at
 x = 66.78 to 2,712.78 um at the same pitch, so the two nets alternate every
 37.8 um, with two more ``VDD`` straps at the core edges, x = 12.28 um and
 2,773.64 um, which feed the ends of the rails there. They run from
-y = 11.12 um to 1,856.20 um, and seven ``VSS`` straps in the east from 10.71
-to 1,856.61 um.
+y = 11.12 um to 1,856.20 um, and the seven westmost ``VSS`` straps
+(x = 28.98 to 482.58 um) from 10.71 to 1,856.61 um. Release 2.0's abstract
+has the same straps.
 
 The abstract blocks Metal1 to Metal5 over the whole block. On TopMetal1 it
 blocks everything but the straps, kept one spacing (1.64 um) away from
@@ -130,52 +148,57 @@ TopMetal1 straps, so the block meets the kit's density rules itself. The
 final stage draws fill into the block's top cell in the GDS
 (``flow/density_fill.py``), on the kit's filler datatype, clear of cells,
 the macros and a 5 um band round them, pins and wires. Metal1 fill lies
-only over filler cells, between their rails. The block's GDS then holds, by
-the fill report of the release 2.0 run:
+only over filler cells, between their rails. TopMetal1 fill also lies over
+the macros, between the straps, because the SRAMs hold none of that layer.
+The block's GDS then holds, by the fill report of the release 2.1 run's
+final stage:
 
 ==========  ============  ===========  ==================
 Layer       Without fill  With fill    Kit's global range
 ==========  ============  ===========  ==================
-Activ       29.4%         39.7%        35 to 55%
-Metal1      23.3%         39.7%        35 to 60%
-Metal2      17.6%         44.4%        35 to 60%
+Activ       29.9%         39.1%        35 to 55%
+Metal1      23.5%         39.6%        35 to 60%
+Metal2      17.6%         44.3%        35 to 60%
 Metal3      20.4%         46.1%        35 to 60%
-Metal4      19.9%         47.5%        35 to 60%
-Metal5      14.7%         45.1%        35 to 60%
-TopMetal1   5.9%          27.7%        25 to 70%
+Metal4      19.9%         47.4%        35 to 60%
+Metal5      14.6%         45.2%        35 to 60%
+TopMetal1   5.9%          42.7%        25 to 70%
 TopMetal2   0%            0%           25 to 70%
 ==========  ============  ===========  ==================
 
-Every 800 um window of the block passes the window rules too. The chip
+In the release 2.1 run, ``psm-fill`` found every window rule of the kit met
+on this GDS. The chip
 must add nothing on Metal1 to TopMetal1 over the block, its fill included.
 TopMetal2 is the chip's: its straps and its own fill over the block must
 bring TopMetal2 to the kit's 25% (rule TM2.c). The assumed grid below gives
-30% by itself.
+29.7% by itself (``make check-top-metal2``).
 
 The block is signed off at block bars by ``signoff/psm.toml``. The kit's
 density rules run in a second configuration, ``signoff/psm-fill.toml``, on
-the same filled GDS. There every rule passes but TM2.c, which stays open
-in ``signoff/pending`` as the chip's to meet, and ``make check-top-metal2``
-holds the block to no TopMetal2 shape.
+the same filled GDS. In the release 2.1 run every rule passed there but
+TM2.c (TopMetal2 at 0%), as on release 2.0's GDS, so ``psm-fill`` ended
+``SIGNOFF OPEN`` with only that rule, which stays open in ``signoff/pending``
+as the chip's to meet. ``make check-top-metal2`` holds the
+block to no TopMetal2 shape.
 
-TopMetal1 has only global rules (25 to 70%), and the block reaches 27.72%,
-2.72 points or 141,600 um2 above the minimum. ``make top-metal1-budget``
-shows what holds it there:
+TopMetal1 has only global rules (25 to 70%), and the block reaches 42.71%,
+17.71 points or about 921,000 um2 above the minimum. ``make
+top-metal1-budget`` on the release 2.1 run shows where it comes from:
 
 ===================================  ========  ==============
 Area of the die                      Share     TopMetal1
 ===================================  ========  ==============
 supply straps                        5.9%      5.9%
-macros and a 5 um band, no fill      40.0%     2.4% (straps)
-strap clearance (3.1 um), no fill    9.9%      none
-open to fill                         46.6%     21.9% (fill)
+strap clearance (3.1 um), no fill    16.6%     none
+over the macros and a 5 um band      30.9%     14.7% (fill)
+beside the macros                    46.6%     22.1% (fill)
 ===================================  ========  ==============
 
-The fill takes 46.9% of the open area, near the 56% that its pattern of
-9.4 um squares at a 12.6 um pitch allows. The SRAMs hold no TopMetal1, and
-the fill keeps clear of them. The block therefore adds a little over the
-minimum to the chip's global TopMetal1 density. The rest of the chip must
-meet 25% on its own area, and it cannot add TopMetal1 over the block.
+The fill takes 47.5% of the open area, near the 56% that its pattern of
+9.4 um squares at a 12.6 um pitch allows. The SRAMs hold no TopMetal1, so
+the fill also lies over them, and the block gives the chip's global
+TopMetal1 density well over the minimum. The chip still cannot add
+TopMetal1 over the block.
 
 IR drop
 ~~~~~~~
@@ -196,7 +219,7 @@ limit is written, so the 1.0% share is read from its figure by hand. In the
 chip, current enters the block only where the chip's TopMetal2 straps cross
 its straps. ``make ir-feed`` runs the power and IR checks again with the
 supply held only at those crossings (``-D feed=chip``, points generated by
-``make chip-feed`` from the final DEF).
+``make chip-feed`` from the final DEF into ``signoff/feed/chip.toml``).
 
 The assumed chip grid has horizontal TopMetal2 straps 15 um wide at a pitch
 of 100 um for each net, with ``VSS`` half a pitch above ``VDD``. That gives a
@@ -206,24 +229,37 @@ strap against 240 mA that the LEF allows. Each crossing takes a column of
 seven TopVia2 cuts. ``runs/ir_feed.rst`` has the derivation and a sparse
 grid for comparison.
 
-=================================  ============  ======================  ======================
-Feed                               Points        102.4 MHz (54.5 mW)     122.88 MHz (65.2 mW)
-=================================  ============  ======================  ======================
-block pins (sign-off run)          38 / 37       0.115%, 1.39 mV         0.138%, 1.66 mV
-chip TopMetal2 crossings           722 / 666     0.117%, 1.40 mV         0.140%, 1.67 mV
-=================================  ============  ======================  ======================
+==================================  ============  ======================  ======================
+Feed                                Points        102.4 MHz               122.88 MHz
+==================================  ============  ======================  ======================
+block pins, release 2.1             38 / 37       0.105%, 1.25 mV         0.125%, 1.50 mV
+chip TopMetal2 crossings, 2.1       722 / 666     0.105%, 1.26 mV         0.126%, 1.51 mV
+block pins, release 2.0             38 / 37       0.115%, 1.39 mV         0.138%, 1.66 mV
+chip TopMetal2 crossings, 2.0       722 / 666     0.117%, 1.40 mV         0.140%, 1.67 mV
+==================================  ============  ======================  ======================
 
-Each figure is the worse rail, from the release 2.0 run (``make ir-feed``
-and ``make ir-feed-122mhz`` for the chip's feed) at the sign-off power of
-the grade. That power prices the banks' and the overlap buffer's accesses
-too low, because their selects follow their enables (runs/power.rst); the
-block draws about 66.2 mW at 102.4 MHz and 79.4 mW at 122.88 MHz (66 mA at
-1.2 V). Scaled by that ratio, the drop at the chip's feed points is about 0.17% at
-122.88 MHz, 17% of the block's 1.0% share. It is higher than release 1.3's
-(0.077% at the chip's feed) at about the same power; the cause was not
-traced. A chip strap across the block drops about 1.3 mV when fed
-from both ends, inside the chip's 2.0%. The chip's own analysis must hold its
-part within 2.0% at that current.
+Each figure is the worse rail (``VSS`` on release 2.1) at the sign-off
+power of the grade, 54.36 mW and 65.10 mW in the release 2.1 run against
+54.47 and 65.23 mW on release 2.0's layout. The release 2.1 figures at the
+block pins come from the ``ir`` check of ``psm-release`` and
+``psm-122mhz-release`` (``psm-fill`` gives the same 102.4 MHz figure), and
+those at the chip's crossings from ``make ir-feed`` and ``make
+ir-feed-122mhz`` of the same run. The chip's feed adds at most 0.01 mV to
+the drop at the pins. The sign-off power prices the banks' and the overlap
+buffer's accesses too low, because their selects follow their enables
+(runs/power.rst). ``make check-power`` corrects it to 66.08 mW at
+102.4 MHz (from ``psm-fill``) and 79.23 mW at 122.88 MHz (from
+``psm-122mhz-release``), 66 mA at 1.2 V and 1.22 times the sign-off
+figure, against 66.2 and 79.4 mW on release 2.0's layout.
+
+Release 1.3 dropped 0.075% over the pins at about the same power. The rise
+is traced in runs/ir-trace.rst (IR drop rise from 0.075% to 0.115%) to FFT
+stages 8 and 9, which moved into the rows between the western macros, and
+to the large buffers of their gated clock trees, which gather current on a
+few rail via stacks. The grid is the same shape for shape. A chip strap
+across the block drops about 1.3 mV when fed from both ends, inside the
+chip's 2.0%. The chip's own analysis must hold its part within 2.0% at the
+block's current.
 
 Clocks and port budgets
 -----------------------
@@ -248,7 +284,7 @@ nanoseconds, and use ``psm_func_122mhz.sdc`` and ``psm_shift_122mhz.sdc``.
 At 122.88 MHz the block keeps 1.54 ns of the readout budget inside
 (``rd_ready`` in, ``rd_*`` out), 3.99 ns for the samples and 3.49 ns for
 ``trig_pulse``, so the chip's wires to these pins must not grow beyond the
-budgets: there is no slack inside the block to absorb them (setup +0.411 ns
+budgets: there is no slack inside the block to absorb them (setup +0.437 ns
 at sign-off).
 
 ``ring_clk`` is asynchronous to ``clk``. The block's only paths between them
@@ -284,11 +320,12 @@ Timing models
 
 One set of models serves both grades. They are written from the 102.4 MHz
 functional constraints. Written from the 122.88 MHz ones, the three models
-differ only in the ``minimum_period`` of ``clk`` (7.824 against 7.872 ns at
-slow, 48 ps less, the difference of the two setup uncertainties) and in one
-rounding of 10 fs; that was compared on the release layout with a model of
-each corner written from each file. The shipped figure is the larger, so it
-is the safe one at both grades.
+differ only in the ``minimum_period`` of ``clk`` (48 ps less at slow, the
+difference of the two setup uncertainties) and in one rounding of 10 fs.
+That was compared on the release 2.0 layout with a model of each corner
+written from each file, and was not repeated on release 2.1's. The shipped
+figure is the larger, so it is the safe one at both grades (7.878 ns at slow
+in release 2.1).
 
 Each model is written in a session with only its own corner loaded, because
 with several corners loaded the fast model takes the slow clock-to-output
@@ -312,33 +349,41 @@ Note the following when the chip is timed with the models:
   uses them beside the cells at -40 C.
 
 The chip's clock tree must balance against the block's insertion delay. The
-released models give it as below, as the clock tree paths at the smallest
-input slew, rise and fall (``make integration-figures``).
+release 2.1 models give it as below, as the clock tree paths at the smallest
+input slew, rise and fall (``make integration-figures`` on the release 2.1
+run).
+Release 2.0's figures are given for a chip balanced to them.
 
-==================  ========================  ========================
-Corner              ``clk`` (ns)              ``ring_clk`` (ns)
-==================  ========================  ========================
-slow_1p08V_125C     1.47 to 2.57              0.96 to 1.02
-typ_1p20V_25C       0.94 to 1.65              0.63 to 0.67
-fast_1p32V_m40C     0.64 to 1.13              0.43 to 0.47
-==================  ========================  ========================
+==================  ==============  ==============  ==============  ==============
+Corner              ``clk`` (ns)    ``clk``, 2.0    ``ring_clk``    ``ring_clk``,
+                                                    (ns)            2.0
+==================  ==============  ==============  ==============  ==============
+slow_1p08V_125C     1.27 to 2.39    1.47 to 2.57    0.99 to 1.06    0.96 to 1.02
+typ_1p20V_25C       0.86 to 1.56    0.94 to 1.65    0.64 to 0.70    0.63 to 0.67
+fast_1p32V_m40C     0.61 to 1.09    0.64 to 1.13    0.44 to 0.48    0.43 to 0.47
+==================  ==============  ==============  ==============  ==============
 
 From release 2.0 the ``clk`` tree is not balanced everywhere on purpose
 (doc/plan.rst, Clock tree targets, Scheduled skew). The bank read registers
 are clocked about 1 ns after their SRAM's read clock, the SRAMs' read
-clocks up to 0.3 ns before the mean arrival, and the readout port flops
-0.25 to 0.32 ns after it at slow, which is why the ``clk`` range above is
-wider than release 1.3's (1.54 to 1.80 ns at slow). The port budgets count
-from the mean arrival of the registers, as before; a chip balanced to the
-release 1.3 models must be balanced again.
+clocks up to 0.43 ns before the mean arrival, and the readout port flops
+0.27 to 0.28 ns after it at slow (``make check-clock-targets`` on the
+routed tree of the release 2.1 run), which is why the ``clk`` range above is
+wider than release 1.3's (1.54 to 1.80 ns at slow). From release 2.1 the
+read clocks are scheduled from placement on (runs/layout-2.1.rst, Placement
+against the schedule), and the earliest ``clk`` path at slow is 0.20 ns
+shorter than release 2.0's. The port budgets count from the mean arrival of
+the registers, as before. A chip balanced to the release 2.0 models must be
+balanced again.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
 ``make check-views`` holds the views to the layout, and ``make
 check-views-bad`` shows each part failing on a bad copy (a moved pin, an arc
-scaled by 2%, a constraint that names a missing port). On the release views
-all three parts pass:
+scaled by 2%, a constraint that names a missing port). In the release 2.1
+run all three parts passed on the release 2.1 views with the figures below,
+and every bad copy failed as it must.
 
 * The abstract has the final DEF's size, all 105 pins with the DEF's name,
   direction, layer and place, Metal1 to Metal5 blocked over the whole block,
@@ -347,10 +392,10 @@ all three parts pass:
   timed at each corner once with the model and once flat with ``psm.v`` and
   the paired SPEF read at the instance. Every port's setup and hold slack
   and clock-to-output agree within 10 ps. The largest differences are
-  -3.8 ps at slow, -3.1 ps at typical and -2.6 ps at fast. ``scan_en`` and
+  -5.2 ps at slow, -4.4 ps at typical and -3.8 ps at fast. ``scan_en`` and
   ``scan_mode`` are held at 0 in both, as the functional models assume.
-* Both SDC views read against ``psm.v`` with every object found and every
-  endpoint constrained.
+* All four SDC views read against ``psm.v`` with every object found and
+  every endpoint constrained.
 
 Register ring address
 ---------------------
@@ -391,18 +436,21 @@ the east edge are unchanged.
 Spare cells
 -----------
 
-The base layers hold 64 groups of spare cells, one for each 200 um square
-of the core that holds registers, at the register nearest the middle of
-that square's registers. Each group has two inverters, two NAND2, two NOR2,
+The base layers hold 65 groups of spare cells (``make check-spares`` on the
+release 2.1 run), one for each 200 um square of the core that holds
+registers, at the register nearest the middle of that square's registers. Each group has two inverters, two NAND2, two NOR2,
 an AOI21, an OAI21, a MUX2, an XOR2, a buffer and a flop with reset, with
-three tie-low and one tie-high cells on its inputs. Every register lies
-within 250 um of a complete group (222.2 um at most in release 2.0), and
-``doc/spares.png`` shows where the groups are. At 122.88 MHz a one-gate fix
-also needs the slack of the path it goes into: ``make check-spares`` lists
-the 261 registers with less than 1.0 ns of setup slack at that grade, 55 of
-them farther from a complete group than (slack - 0.3 ns) / 2.8 ps per um
-allows, and none under 0.3 ns (doc/plan.rst, Spare cells at 122.88 MHz). A
-fix near those registers keeps 102.4 MHz, where they have 1.58 ns more.
+three tie-low and one tie-high cells on its inputs. Every register must lie
+within 250 um of a complete group, and ``doc/spares.png`` shows where the
+groups are. At 122.88 MHz a one-gate fix also needs the slack of the path it
+goes into: ``make check-spares`` lists the registers with less than 1.0 ns
+of setup slack at that grade and those farther from a complete group than
+(slack - 0.3 ns) / 2.8 ps per um allows (doc/plan.rst, Spare cells at
+122.88 MHz). In the release 2.1 run it found every group complete, every
+register within 218.1 um of one, 248 registers under 1.0 ns, 48 of them out
+of reach, and none under 0.3 ns (on the release 2.0 layout 222.2 um, 261
+and 55). A fix near those registers keeps 102.4 MHz, where they have
+1.58 ns more.
 
 A later metal-only fix finds them by name: each cell is
 ``spare_gNN_KINDn`` (for example ``spare_g50_nand1``), its inputs hang on
@@ -413,40 +461,222 @@ tied low and lie in no scan chain. ``flow/eco_trigger.tcl`` at commit
 ``797ed47`` (release 1.3) is the pattern for such a fix: it takes the
 nearest group whose cells are still tied, moves their pins to the new nets,
 and routes only the touched nets again. Release 1.3 used four cells of its
-``spare_g50``; the groups of release 2.0 are placed anew and all are tied.
+``spare_g50``; the groups of release 2.1 are placed anew and all are tied.
 
 Sign-off figures
 ----------------
 
-The views in ``views/`` come from the release 2.0 layout, built from the
-same routed database as its release run (``runs/release-2.0.rst``); each
-release run's ``rebuilt`` check found them equal to a fresh build. The block
-is signed off at release bars at both grades: ``signoff/psm.toml --release``
-and ``signoff/psm-122mhz.toml --release`` ended ``SIGNOFF PASS``. The density
-rules, run once on the shared GDS by ``signoff/psm-fill.toml``, all pass but
-TM2.c, which is the chip's to meet (see Fill and density):
+The views in ``views/`` come from the final routed database of the release
+2.1 layout. In the release 2.1 run every sign-off run's ``rebuilt`` check
+found them equal to its fresh build (8 of 8, and 7 of 7 in
+``psm-122mhz-release``, which has no typical corner). The runs are
+``signoff/psm.toml --release`` (``psm-release``), ``signoff/psm-122mhz.toml
+--release`` (``psm-122mhz-release``) and the density rules on the shared
+GDS, ``signoff/psm-fill.toml`` (``psm-fill``).
+
+The first release runs on the release 2.1 layout failed the
+``parasitics`` check at all three corners on one net, the tie net
+``spare_g11_low0`` of spare group 11, which the sign-off extraction found
+open. Commit ``823daf6`` makes the post-route stage extract the routed DEF
+as sign-off does and route any open net again at double spacing. In the
+release 2.1 run that stage found the same net open in its first round and
+none in its second, and every sign-off run of the block then found parasitics
+on all 36,254 loaded nets at each of its corners. ``psm-release`` and
+``psm-122mhz-release`` ended ``SIGNOFF PASS``, so the block is signed off at
+release bars at both grades. ``psm-fill`` ended ``SIGNOFF OPEN`` on TM2.c
+alone (Fill and density). The figures below come from the release 2.1 run.
 
 ==========================================  ================  ================
 Check                                       102.4 MHz         122.88 MHz
 ==========================================  ================  ================
-setup slack, functional, slow corner        +1.990 ns         +0.411 ns
-setup slack, shift, slow corner             +8.88 ns          +7.26 ns
-hold slack, functional and shift, fast      +0.072 ns         +0.072 ns
-power at the workload, typical corner       54.5 mW           65.2 mW
-power with the SRAM selects priced as       66.2 mW           79.4 mW
+setup slack, functional, slow corner        +2.017 ns         +0.437 ns
+setup slack, shift, slow corner             +8.82 ns          +7.19 ns
+hold slack, functional, fast                +0.077 ns         +0.077 ns
+hold slack, shift, fast                     +0.081 ns         +0.081 ns
+power at the workload, typical corner       54.36 mW          65.10 mW
+power with the SRAM selects priced as       66.08 mW          79.23 mW
 wired (goal 70 and 84 mW)
-static IR drop, pins                        0.115%            0.138%
-static IR drop, chip feed                   0.117%            0.140%
+static IR drop, pins                        0.105%            0.125%
+static IR drop, chip feed                   0.105%            0.126%
+parasitics, before ``823daf6``              fails             fails
+parasitics, after ``823daf6``               pass              pass
 DRC and LVS, release runs                   clean             clean
-DRC with the density rules                  TM2.c only (TopMetal2, 0%)
-views against the layout                    all ports within 4.6 ps
+DRC with the density rules                  TM2.c only
+views against the layout                    within 5.2 ps     within 5.2 ps
 ==========================================  ================  ================
 
+The timing figures, the power and the drop come from the release runs
+(``psm-release`` and ``psm-122mhz-release``). The slowest path runs from
+``u_fft.u_twiddle4.tw_difference[2]`` to ``u_fft.u_rotator4.out_im[12]`` at
+both grades, and the least functional hold is into ``u_fft.u_dly64`` from
+``u_fft.u_stage7.point_pipe[1][2]``. Against release 2.0 the 122.88 MHz
+grade has 26 ps more setup (+0.437 against +0.411 ns), and hold is 5 ps
+higher at both grades.
+
 The chip's tree must balance to the insertion delays above. Against release
-1.3 the ``clk`` range is wider by the scheduled groups (Timing models), and
-those of ``ring_clk`` are about 0.05 ns shorter at slow, so a chip balanced
-to the release 1.3 models must be balanced again.
+2.0 the earliest ``clk`` path at slow is 0.20 ns shorter and ``ring_clk``
+0.03 to 0.04 ns longer, so a chip balanced to the release 2.0 models must be
+balanced again.
 
 Not checked: the abstract in a chip-level place and route, the models in
-shift mode, the models written from the 122.88 MHz constraints beyond the
-comparison above, and the chip's own grid, which is assumed above.
+shift mode, the models written from the 122.88 MHz constraints on the
+release 2.1 layout, and the chip's own grid, which is assumed above. The
+release 2.1 run ended with exit status 0. Nothing in it failed but TM2.c,
+which is the chip's, and the bad cases, each of which failed as it must.
+
+Derivative for the 61.44 Msps chip
+----------------------------------
+
+``psm-compact`` is the same block for the 61.44 Msps chip's slot. It is
+laid out from the release 2.0 netlist by the same flow with
+``PRODUCT=compact`` (``flow/compact.mk``) and sold at 122.88 MHz only. The
+ports, the register ring address, the resets, the trigger and the port
+budgets in nanoseconds are those of the 122.88 MHz grade above. The
+figures below come from the release 2.1 run, from ``make
+integration-figures PRODUCT=compact`` on its final DEF and models unless a
+row names another check or configuration.
+
+The block is a rectangle of 2,299.68 x 1,837.08 um (4,224,696 um2) with
+its origin at the lower left corner and its core of 2,279.52 x 1,814.40 um
+at (10.08, 11.34). It holds 36,412 placed cells, 880 of them spares and
+their ties in 55 groups. Every signal pin is a 0.2 x 0.72 um stub at the
+edge, 0.84 um apart on Metal3 and 0.96 um apart on Metal2:
+
+=====  ======  ===================================  ====  ==============================
+Side   Layer   Ports                                Pins  Span
+=====  ======  ===================================  ====  ==============================
+west   Metal3  samples                              25    y 1,074.36 to 1,094.52 um
+east   Metal3  readout and trigger                  36    y 865.20 to 894.60 um
+south  Metal2  clocks, resets, ring and scan        42    x 789.12 to 828.48 um
+north          none
+=====  ======  ===================================  ====  ==============================
+
+The ports on each side are those of the release 2.0 block. The south pins
+stand in the gap between the bank columns 0 and 1, because bank 0 is
+flush with the west core edge.
+
+The supply pins are 62 TopMetal1 straps, vertical and 2.2 um wide. The 30
+``VSS`` straps at a pitch of 75.6 um lie at x = 28.98 to 2,221.38 um and
+the 30 ``VDD`` straps between them at x = 66.78 to 2,259.18 um. One
+``VDD`` strap at x = 12.28 um and one ``VSS`` strap at x = 2,287.40 um
+feed the rail ends at the core edges. The east one is a ``VSS`` strap
+because the ``VSS`` rails would otherwise end 68.22 um past their last
+strap, over the half-pitch limit of 37.8 um. The straps run from
+y = 11.12 um to 1,825.96 um, and the ``VSS`` strap at x = 784.98 um from
+10.71 to 1,826.37 um. The abstract blocks Metal1 to Metal5 and TopMetal1
+as the release 2.0 block's does, and TopMetal2 carries nothing.
+
+What the chip must provide:
+
+* TopMetal2 straps across the block joined to the TopMetal1 straps with
+  TopVia2, bringing TopMetal2 to at least 25% over the block (TM2.c). The
+  assumed grid of the release 2.0 block (15 um straps at 100 um for each
+  net, ``VDD`` centred at y = 25 um) puts 19 ``VDD`` and 18 ``VSS`` straps
+  over the block, 30.2% of its area (``make check-top-metal2
+  PRODUCT=compact``), and gives the 589 ``VDD`` and 558 ``VSS`` feed points
+  of ``signoff/feed/chip-compact.toml`` (``make chip-feed``). The top
+  ``VDD`` strap (y = 1,825 um) overlaps the straps' ends by 8.46 um, so its
+  points sit at y = 1,821.73 um.
+* ``clk`` at 8.138021 ns at the slow corner and ``ring_clk`` at 40 ns, with
+  the port budgets of the table in Clocks and port budgets, unchanged in
+  nanoseconds, and the constraints ``views/psm-compact/psm_func_122mhz.sdc``
+  and ``views/psm-compact/psm_shift_122mhz.sdc``.
+
+``make views PRODUCT=compact`` builds the views into
+``build/psm-compact/views/`` with the file names of the table in Views, but
+only the 122.88 MHz pair of SDC files. ``make views-commit PRODUCT=compact``
+copies ``psm.lef``, the three timing models and the two SDC files into
+``views/psm-compact/``. The models are written from
+``psm_func_122mhz.sdc`` (``clk`` ``minimum_period`` 7.639 ns at slow). The
+GDS, the netlists and the SPEF files are built and not committed. In the
+release 2.1 run ``make check-views PRODUCT=compact`` passed on these views:
+the abstract matches the final DEF with its 105 pins and 62 straps, every
+port of the models is within 10 ps of flat timing (largest +3.3 ps at slow,
++2.7 ps at typical, +1.9 ps at fast), and both SDC files read with every
+endpoint constrained. ``psm-compact-fill`` and ``psm-compact-release``
+found the committed views equal to their fresh builds (``rebuilt``, 6 of 6
+and 5 of 5).
+
+==================  ========================  ========================
+Corner              ``clk`` (ns)              ``ring_clk`` (ns)
+==================  ========================  ========================
+slow_1p08V_125C     1.36 to 2.40              1.02 to 1.10
+typ_1p20V_25C       0.90 to 1.55              0.65 to 0.72
+fast_1p32V_m40C     0.63 to 1.07              0.44 to 0.49
+==================  ========================  ========================
+
+The insertion delays are the models' clock tree paths at the smallest input
+slew, as for the release 2.0 block. The scheduled groups are the same, and
+``make check-clock-targets PRODUCT=compact`` puts the readout port flops
+0.283 to 0.291 ns after the mean arrival at slow on the routed tree.
+
+=============================================  ====================  ==========================
+Figure                                         Value                 Run
+=============================================  ====================  ==========================
+setup slack, functional, slow corner           +0.495 ns             ``psm-compact-release``
+setup slack, shift, slow corner                +7.33 ns              ``psm-compact-release``
+hold slack, functional, fast                   +0.077 ns             ``psm-compact-release``
+hold slack, shift, fast                        +0.083 ns             ``psm-compact-release``
+power at the workload, typical corner          65.07 mW              ``psm-compact-release``
+static IR drop, pins, worse rail (``VSS``)     0.090%, 1.07 mV       ``psm-compact-release``
+static IR drop, ``VDD``                        0.086%, 1.03 mV       ``psm-compact-release``
+static IR drop, chip feed (``VSS``)            0.093%, 1.11 mV       ``make ir-feed-compact``
+power with the SRAM selects priced as wired    79.20 mW              ``make check-power``
+DRC without the density rules, LVS             pass                  ``psm-compact-release``
+DRC with the density rules                     TM2.c only            ``psm-compact-fill``
+=============================================  ====================  ==========================
+
+The pin figures are from the sign-off run with the block pins as the feed,
+and the chip feed row from ``make ir-feed-compact`` with the 589 and 558
+points above (``VDD`` 0.089%, 1.06 mV). The drop is well below the
+plan's estimate of 0.25 to 0.3% at 84 mW (doc/plan.rst, Derivative for the
+61.44 Msps chip, Power grid), and below the release 2.0 block's 0.125% at
+122.88 MHz in the same run. ``make check-power`` corrects the sign-off
+power from ``psm-compact-release`` to 79.20 mW, within the 84 mW goal.
+
+The fill report of the derivative's final stage gives:
+
+==========  ============  ===========  ==================
+Layer       Without fill  With fill    Kit's global range
+==========  ============  ===========  ==================
+Activ       32.0%         39.7%        35 to 55%
+Metal1      26.5%         39.3%        35 to 60%
+Metal2      21.5%         43.4%        35 to 60%
+Metal3      25.0%         45.4%        35 to 60%
+Metal4      24.4%         46.9%        35 to 60%
+Metal5      16.9%         41.1%        35 to 60%
+TopMetal1   5.9%          42.9%        25 to 70%
+TopMetal2   0%            0%           25 to 70%
+==========  ============  ===========  ==================
+
+The same macros cover 47% of the smaller die against 38% of the release 2.0
+block's. TopMetal1 still reaches 42.9%, 17.94 points or about 758,000 um2
+over the kit's 25%, because its fill also lies over them, and
+``psm-compact-fill`` found TM1.c met. ``make top-metal1-budget
+PRODUCT=compact`` finds fill on 18.2% of the die over the macros and their
+band and on 18.9% beside them, 47.8% of the open area.
+
+The derivative differs from the release 2.0 block as follows:
+
+* The die is 486.24 um narrower and 30.24 um lower, 81% of the area, and
+  the core is 63.1% used against 51.1%.
+* Only the 122.88 MHz grade is delivered. There are no 102.4 MHz SDC files,
+  and the models are written from the 122.88 MHz constraints.
+* Every pin is elsewhere (the south pins 310 um further east), and the
+  block has 62 supply straps against 75, with a ``VSS`` strap at the east
+  edge.
+* The insertion delays differ (``clk`` at slow 1.36 to 2.40 against 1.27
+  to 2.39 ns), so the chip balances to this block's models.
+* The block has 55 spare groups against 65.
+* TopMetal1 reaches 42.9% against 42.7%.
+
+``make check-spares PRODUCT=compact`` found all 55 groups complete and
+every register within 229.1 um of one. At 122.88 MHz 241 registers have
+less than 1.0 ns of setup slack, 106 of them out of reach of a one-gate
+fix, and none has less than 0.3 ns.
+
+Not checked for the derivative: the abstract in a chip-level place and
+route, the models in shift mode and the chip's own grid, as for the release
+2.0 block. ``psm-compact-release`` ended ``SIGNOFF PASS`` and
+``psm-compact-fill`` ``SIGNOFF OPEN`` on TM2.c alone, which is the chip's
+to meet.

@@ -83,3 +83,8 @@ record-2.1 psm-122mhz --record --only,2026-12-25,59ff978,sign-off,0.437,0.000,0.
 record-2.1 psm-compact --record --only,2026-12-25,59ff978,sign-off,0.495,0.000,0.077,0,,629790
 record-2.1 psm-fill --record --only,2026-12-25,59ff978,sign-off,2.017,0.000,0.077,0,,629700
 record-2.1 psm-compact-fill --record --only,2026-12-25,59ff978,sign-off,0.495,0.000,0.077,0,,629790
+release-2.1 psm --release,2026-12-25,183e11c,sign-off,2.017,0.000,0.077,0,0,629700
+release-2.1 psm-122mhz --release,2026-12-25,183e11c,sign-off,0.437,0.000,0.077,0,0,629700
+release-2.1 psm-fill,2026-12-25,183e11c,sign-off,2.017,0.000,0.077,0,1,629700
+release-2.1 psm-compact --release,2026-12-25,183e11c,sign-off,0.495,0.000,0.077,0,0,629795
+release-2.1 psm-compact-fill,2026-12-25,183e11c,sign-off,0.495,0.000,0.077,0,1,629795

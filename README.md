@@ -8,12 +8,15 @@ frequency domain. Each bin is mapped to one of 48 amplitude rows, and an
 once per spectrum and decayed over time. Four density masks freeze the
 histogram and pulse a trigger, and the frozen snapshot streams out on a
 32-bit valid/ready port. Settings arrive over the chip's register ring. The
-block is flat, with 36,581 placed cells (1,024 of them spare cells and their
-ties) and ten SRAM macros. One layout serves two speed grades: the
-specification's core clock of 102.4 MHz, and 122.88 MHz for a 61.44 Msps
-front end.
+block is flat, with about 36,700 placed cells (spare cells and their ties
+included) and ten SRAM macros. It comes as two products from one netlist: the
+block of release 2.0, whose one layout serves the specification's core clock
+of 102.4 MHz and 122.88 MHz for a 61.44 Msps front end, and a derivative at
+122.88 MHz in the smaller slot of the 61.44 Msps chip.
 
-![Routed block](doc/layout.png)
+| Release 2.0 block (2,785.92 x 1,867.32 um) | Derivative (2,299.68 x 1,837.08 um) |
+|---|---|
+| ![Routed block](doc/layout.png) | ![Routed derivative](doc/layout-compact.png) |
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst) (ports, registers, behaviour),
@@ -24,150 +27,131 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 2.0 is commit `368320a`.** From a clean checkout of that commit
-with an empty build folder, one `make signoff` rebuilt synthesis, the layout
-closed at 122.88 MHz with its spare cells, fill and views, ran the sign-off
-command three times side by side, then the own checks, benches and proofs
-([runs/release-2.0.rst](runs/release-2.0.rst)). It took 56 min 41 s and ended
+**Release 2.1 is commit `183e11c`.** It holds two products, built from the same
+RTL and the same synthesized netlist by one flow:
+
+- the release 2.0 block (die 2,785.92 x 1,867.32 um), laid out again and signed
+  off at 102.4 MHz (`signoff/psm.toml`) and 122.88 MHz (`signoff/psm-122mhz.toml`),
+  with `signoff/psm-fill.toml` for the kit's density rules;
+- the derivative for the 61.44 Msps chip's slot (`PRODUCT=compact`, die
+  2,299.68 x 1,837.08 um, 122.88 MHz only), signed off by
+  `signoff/psm-compact.toml`, with `signoff/psm-compact-fill.toml` for density.
+
+From a clean checkout of that commit with an empty build folder, one
+`make signoff` rebuilt synthesis, both layouts with their fill and views, ran
+the sign-off command five times (three side by side), then every own check,
+bench, proof and bad input on each layout
+([runs/release-2.1.rst](runs/release-2.1.rst)). It took 92 min 16 s and ended
 with status 0:
 
 | Configuration | Verdict |
 |---|---|
-| 102.4 MHz, `signoff/psm.toml --release` | `SIGNOFF PASS`, 31 passed |
-| 122.88 MHz, `signoff/psm-122mhz.toml --release` | `SIGNOFF PASS`, 31 passed |
-| density rules on the shared GDS, `signoff/psm-fill.toml` | `SIGNOFF OPEN`, 30 passed, TM2.c only |
+| release 2.0 block, 102.4 MHz, `signoff/psm.toml --release` | `SIGNOFF PASS`, 31 passed |
+| release 2.0 block, 122.88 MHz, `signoff/psm-122mhz.toml --release` | `SIGNOFF PASS`, 31 passed |
+| release 2.0 block, density rules, `signoff/psm-fill.toml` | `SIGNOFF OPEN`, 30 passed, TM2.c only |
+| derivative, 122.88 MHz, `signoff/psm-compact.toml --release` | `SIGNOFF PASS`, 31 passed |
+| derivative, density rules, `signoff/psm-compact-fill.toml` | `SIGNOFF OPEN`, 30 passed, TM2.c only |
 
-The `runs/signoff.csv` rows of the three configurations were recorded on the
-same layout before that call (commit `368320a`). Release 2.0 changes release
-1.3 as follows:
+The `runs/signoff.csv` rows of all five configurations were recorded on the
+same layouts before that call (commit `59ff978`). Release 2.1 changes release
+2.0 as follows:
 
-- The 122.88 MHz speed grade (doc/plan.rst, Speed grade of 122.88 MHz). The
-  constraints of the two grades share their files by clock and interface and
-  differ only in the period (`constraints/psm_*_122mhz.sdc`), and synthesis
-  and layout use the faster one. The SRAMs' read clocks are moved one tree
-  level up, the bank read registers are clocked about 1 ns after their
-  bank's read clock, the readout port flops have a clock gate of their own
-  whose clock pin waits 0.32 ns, and the port flops sit at their port
-  buffers ([runs/speed-grade.rst](runs/speed-grade.rst)).
-- The held trigger of release 1.3 is in the RTL and the bench, and every
-  layer is laid out again. The metal-only ECO of release 1.3 and its
-  machinery (`eco/`, `signoff/psm-eco*.toml`, `flow/eco_trigger.*`) stay at
-  commit `797ed47`. The spare cells stay in the base layers.
-- The flow picks the register that the port budgets count from once the
-  stage's wires are known; before, it was picked without wires, which was
-  the 27 ps hold gap at the input ports and the "half" trunk delay of
-  release 1.3 ([runs/layout.rst](runs/layout.rst), Port reference pick).
-- A new mutant draw; survivors 3 and 16 are proved equivalent at the ports,
-  and unit benches kill 20, 90, 107 and 108 (the masks bench also kills
-  release 1.3's 19, `mask3_gate`).
+- The derivative: the core is the largest on the grid inside the slot, the
+  west bank column moves to the west edge and the south pins into the widened
+  west bank gap, and the FFT macros' pinless edges take a 10 um halo, so that
+  the bank rows keep a strip of rows at their pins (doc/plan.rst, Derivative
+  for the 61.44 Msps chip; review rows 44 to 50).
+- The placement and repair stages time the tree's schedule on ideal clocks, the
+  bank read registers are placed at their `A_DOUT` pins, and the placement
+  stage's worst slack at 122.88 MHz went from -0.33 to +0.55 ns
+  ([runs/layout-2.1.rst](runs/layout-2.1.rst)).
+- Each advanced `A_CLK` has a clock buffer of its own, the tree stage repairs
+  leaf slew and stops on any clock pin over its aim of 0.12 ns (release 2.0:
+  0.21 ns at banks 4 and 5).
+- Scan is stitched after the port flops are placed, and no chain ends on a
+  late-clocked flop (longest port-flop link 635 um in release 2.0, 560 and
+  319 um now).
+- The same-word SRAM runs ([runs/collision.rst](runs/collision.rst)) show the
+  outputs unchanged with a macro model that reads X when a read meets a write
+  of its word, and the merge without its forward fails every case.
+- The IR drop's rise between releases 1.3 and 2.0 is traced to where FFT
+  stages 8 and 9 and their clock buffers were placed, with the grid unchanged
+  ([runs/ir-trace.rst](runs/ir-trace.rst)).
+- The post-route stage extracts the routed DEF as sign-off does and routes
+  again any net whose extracted network is open (one spare tie net failed
+  sign-off's parasitics check on the first release run).
+- TopMetal1 fill also lies over the macros (the derivative had 24.3%, under
+  the kit's 25%).
+- The release 2.0 block's west sample pins moved 7.56 um south with the FFT
+  macros (doc/integration.rst); its other pins and straps are where release 2.0
+  put them.
 
-Release 1.3 is commit `797ed47` ([runs/release-1.3.rst](runs/release-1.3.rst)),
-with the metal-only trigger ECO. Release 1.2 is commit `97873b4`
-([runs/release-1.2.rst](runs/release-1.2.rst)), the power recovery of
-release 1.1.1. Release 1.1.1 is commit `4f21793`
-([runs/release-1.1.1.rst](runs/release-1.1.1.rst)), release 1.1 is `2fb6d9a`
-([runs/release-1.1.rst](runs/release-1.1.rst)) and release 1.0 is `114b589`
-([runs/release-1.0.rst](runs/release-1.0.rst)). Their commits are unchanged,
-and each builds on its own; none was rebuilt in this release's session. The
-RTL was frozen at `d90a905`, changed at `7a58630` (review row 16), for power
-in release 1.2 (review rows 19 to 25), and in release 2.0 for the held
-trigger (`8dc15c1`) and the readout port gate (`fd9c840`, review rows 29
-and 30). The records are [runs/layout.rst](runs/layout.rst),
-[runs/speed-grade.rst](runs/speed-grade.rst), [runs/views.rst](runs/views.rst),
-[runs/ir_feed.rst](runs/ir_feed.rst),
-[runs/verification.rst](runs/verification.rst), the earlier release and
-`runs/signoff-*.rst` records, and [runs/runs.csv](runs/runs.csv) with every
-run.
+Release 2.0 is commit `368320a` ([runs/release-2.0.rst](runs/release-2.0.rst)),
+release 1.3 is `797ed47` ([runs/release-1.3.rst](runs/release-1.3.rst)), with
+the metal-only trigger ECO, release 1.2 is `97873b4`, release 1.1.1 `4f21793`,
+release 1.1 `2fb6d9a` and release 1.0 `114b589`, each with its record in
+`runs/`. Their commits are unchanged and each builds on its own; none was
+rebuilt in this release's session. The RTL is that of release 2.0.
 
 Open points, each written up in its record:
 
-- The placement stage misses its setup margin at 122.88 MHz (-0.33 ns
-  against 0.651 ns, with ideal clocks): the bank reads before their skew is
-  built, the overlap buffer's read and the rotators. The tree (+0.43 of
-  0.407 ns), global route (+0.43 of 0.244 ns) and later stages meet theirs.
-  `make check-flow-results` reports it as a listed miss and fails if it is
-  met (runs/speed-grade.rst, Stage margins).
-- The 122.88 MHz grade has +0.41 ns of setup at sign-off, on the rotators'
-  multipliers and the SRAM reads; a metal-only fix can reach 55 of the 261
-  registers under 1.0 ns only through a nearer spare group than the grid
-  gives (`make check-spares`).
-- Banks 4 and 5 share a tree buffer for their read clocks, whose slew is
-  0.21 ns at slow and 0.13 ns at typical, over the tree's leaf aim; sign-off
-  passes it (design review row 39).
-- The SRAMs' read and write ports are clocked up to 0.18 ns apart on
-  purpose; the macros' datasheet gives the ports no conflict handling, and
-  the one same-edge access of the histogram is dropped by the merge's
-  forward (review row 38). No simulation with a model that spoils such an
-  access was run.
-- TM2.c: the chip's TopMetal2 straps and fill must bring the layer to 25%
-  over the block (the assumed chip grid gives 29.7%).
-- The sign-off power figures (54.47 and 65.23 mW) understate the SRAM
-  accesses; the corrected figures (66.19 and 79.35 mW) rest on
-  `flow/sram_power.py` and the macro's Liberty. The IR drop is computed at
-  the sign-off power.
-- The six tests of the held trigger run as a second bench, which the
-  sign-off bench check does not count, and in `make trigger-tests` at both
-  grades. At the ports the bench cannot see the cycle in which an ack is
-  handled; the exact cycles rest on the trigger and masks unit benches.
-- The sign-off command passes its mutant bars with 27 of 30 and 17 of 20.
-- The sweep unit bench holds the sweeper to its exact pace, which the
-  interface leaves open.
-- The throughput figure is exact but shows no margin: with the regular strobe
-  a frame enters every 512 cycles, so it reads 512 while no frame is lost.
-- The block is 36,581 placed cells against the planned 32,000 (the FFT is
-  over its estimate; doc/plan.rst), within the 38,000 goal of both grades.
-- The router's noise cures on reset nets and SRAM inputs were kept, though
-  no sign-off check asks for them (runs/layout.rst).
-- The chip feed grid for the IR figure is assumed, not the chip's.
-- TopMetal1 is 2.72 points above its 25% minimum; no fill goes over the
-  macros (doc/integration.rst).
+- The placement stage misses its setup margin at 122.88 MHz on both products
+  (+0.55 and +0.54 ns against 0.651 ns): the bank reads, timed at the
+  schedule's earliest read-register clock (`A_CLK` + 0.80 ns), keep only what
+  the macro's clock-to-output leaves, and the tree's trims aim them at
+  0.457 ns. `make check-flow-results` reports it as a listed miss and fails if
+  it is met (runs/layout-2.1.rst).
+- The clock trunk above the leaves reaches 0.26 to 0.27 ns of slew at a buffer
+  input on the tree stage's estimates; the stage stops only on clock pins.
+- The read clocks now lead the write clocks by up to 0.27 ns; the same-word
+  runs cover any such access, but the model ignores the offset itself.
+- The overlap buffer's `A_CLK` window at the fast corner was widened to 50 ps
+  after the mean (doc/plan.rst, Speed grade of 122.88 MHz); at that corner the
+  advance serves nothing.
+- TM2.c on both products: the chip's TopMetal2 straps and fill must bring the
+  layer to 25% over the block.
+- The sign-off power figures understate the SRAM accesses; the corrected
+  figures rest on `flow/sram_power.py` and the macro's Liberty.
+- The sweeper's forward is barely exercised by the same-word runs (10 of
+  136,730 collisions); disabling its match alone still passes `workload`.
+- The sign-off command passes its mutant bars with 27 of 30 and 17 of 20;
+  the held trigger's six tests run as a second bench; the throughput figure is
+  exact (512) and shows no margin.
+- The chip feed grid for the IR figures is assumed, not the chip's.
 
 ## Targets and results
 
-All figures come from the release 2.0 run (`make signoff` on commit
-`368320a`, sign-off folders `build/signoff/psm-fill`, `psm-release` and
-`psm-122mhz-release`), where a row names an own check it ran in the same
-call. Where the grades differ, both are given.
+Figures come from the release 2.1 run (`make signoff` on commit `183e11c`),
+from the sign-off folders `psm-release`, `psm-122mhz-release` and
+`psm-compact-release` and from the own checks of the same call.
 
-| Target (specification) | Measured | Source |
-|---|---|---|
-| `clk` 102.4 MHz at slow (1.08 V, 125 C) with 5% OCV, 3% setup uncertainty | setup slack +1.990 ns (func), +8.88 ns (shift) | slack |
-| `clk` 122.88 MHz at slow with 5% OCV, 3% setup uncertainty (0.245 ns) | setup slack +0.411 ns (func), +7.26 ns (shift) | slack (psm-122mhz) |
-| hold at every corner, 50 ps uncertainty, 0.05 ns kept at sign-off | +0.072 ns (func and shift, fast), both grades | slack; own eco-hold-gap |
-| `ring_clk` 25 MHz asynchronous; modes `func` and `shift` | both timed; crossing bits with listed schemes, bound one `clk` period | slack, crossings |
-| port budgets: samples 3.9 ns, trigger 4.4 ns, ring 20 ns, readout 6.35 ns, both grades | SDC checked against the limits | sdc, clocks |
-| full scan and clock gating | 9 chains (8 on `clk`, 1 on `ring_clk`) shift their full length; 90 clock gates; 64 spare flops off the chains | own check-scan |
-| placed cells at most 38,000 (limit 64,000), spares included | 36,581 placed (30,563 synthesized), 1,024 of them spares and ties | placement, size, goals; own census |
-| spares: every register within the plan's 250 um of a complete group | 222.2 um, 64 groups complete; 261 registers under 1.0 ns at 122.88 MHz, none under 0.3 ns | own check-spares |
-| power on the workload, typical corner, at most 70 mW (102.4 MHz) and 84 mW (122.88 MHz) | 54.47 and 65.23 mW by the sign-off check; 66.19 and 79.35 mW with the SRAM selects priced as wired | power, goals; own check-power at each grade |
-| outline fixed at RTL freeze, die 2,785.92 x 1,867.32 um within 0.5% | die 2,785.92 x 1,867.32 um, core 2,765.76 x 1,844.64 um | placement, goals; own check-targets |
-| pin sides: samples west, readout and trigger east, ring, clocks, reset, scan south | held, every pin where release 1.3 put it | own check-targets |
-| signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held | routing; own check-views, check-top-metal2 |
-| static IR drop 3% per rail (block share 1%), at the grade's power | 0.115% and 0.138% fed over the pins; 0.117% and 0.140% fed at the chip's TopMetal2 crossings | ir; own ir-feed, ir-feed-122mhz |
-| no rail stub fed from one end over half a strap pitch | longest 11.34 um on `VDD`, 36.30 um on `VSS`, limit 37.8 um | own check-rail-stubs |
-| one spectrum per 512 cycles | 512 cycles at both grades | goals (bench) |
-| estimated signal-net capacitance within 5% of extraction (at 122.88 MHz) | -1.29% | own check-flow-results |
-| global-route slack of the 200 worst endpoints within 3% of 8.138 ns (0.244 ns) | largest gap -0.085 ns | own check-flow-results |
-| each stage meets its own setup margin (8, 5 and 3% of 8.138 ns) | placement -0.330 of 0.651 ns (listed miss), tree +0.430 of 0.407, global route +0.430 of 0.244, post-route +0.310 of 0, extracted +0.431 of 0 | own check-flow-results |
-| clock skew and insertion delay (plan: `clk` slow skew 400 ps, insertion at most 3 ns), scheduled skew by group | skew 255 ps routed at slow outside the scheduled groups; bank reads 0.90 to 1.03 ns after their `A_CLK`, port flops 0.25 to 0.32 ns after the mean | own check-clock-targets |
-| timing models and abstract match the layout | every port within 10 ps (largest 4.6 ps, slow); abstract equals the DEF | own check-views |
-| committed views equal a fresh build | 8 of 8 | rebuilt |
-| DRC and LVS, no waiver | release runs: no marker, LVS clean; with the density rules: TM2.c only (pending) | drc, lvs |
-| coverage 90% of lines and branches | 100%, 99.6% | coverage |
-| mutants 85% of 30 and 70% of 20 | 27 of 30; 17 of 20; survivors killed by unit benches or proved | mutants; own unit-mutants, mutant-proofs |
+| Target (specification) | Release 2.0 block | Derivative | Source |
+|---|---|---|---|
+| die | 2,785.92 x 1,867.32 um (fixed at RTL freeze) | 2,299.68 x 1,837.08 um, 4,224,696 um2, inside the slot of 2,300 x 1,840 um | placement, goals; own check-targets, check-slot-bad |
+| `clk` 102.4 MHz, slow corner, 5% OCV | setup +2.017 ns (func), +8.82 ns (shift) | not sold | slack |
+| `clk` 122.88 MHz, slow corner, 5% OCV | setup +0.437 ns (func), +7.19 ns (shift) | setup +0.495 ns (func), +7.33 ns (shift) | slack |
+| hold at every corner, 0.05 ns kept at sign-off | +0.077 ns (func), +0.081 ns (shift) | +0.077 ns (func), +0.083 ns (shift) | slack |
+| port budgets in ns, both modes, ring and shift clocks at 25 MHz | held | held | sdc, clocks |
+| placed cells at most 38,000, spares included | 36,677 | 36,412 | placement, goals |
+| power at 122.88 MHz at most 84 mW (102.4 MHz: 70 mW) | 65.10 mW (54.36 mW at 102.4 MHz) | 65.07 mW | power, goals; own check-power |
+| static IR drop at most 3% per rail, pins feed | 0.125% at 122.88 MHz (0.105% at 102.4 MHz) | 0.090% | ir |
+| signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held | held | routing; own check-top-metal2 |
+| DRC and LVS, no waiver | clean; density rules: TM2.c only | clean; density rules: TM2.c only | drc, lvs |
+| committed views equal a fresh build | held (`views/`) | held (`views/psm-compact/`) | rebuilt; own check-views |
 
 ## Building and testing
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, run by CI: the three sign-off configurations validated, the function checks of the sign-off command at 102.4 MHz (lock, design, bench, mutants, coverage) and at 122.88 MHz (lock, design, bench), the tests of the held trigger at both grades and on release 1.2's pulse, the unit benches and their mutants, the mutant proofs with their bad inputs, synthesis, the flow through legalized placement with its own checks and the rail stub check, equivalence of the placed netlist with the RTL (through the synthesized netlist) and on a bad netlist, the early sign-off of both grades on the placed DEF, and the flow on to the filled GDS with the flow results (and a met margin listed as missed, which must fail), the TopMetal2 check, the spare check, the views, their check and the cell census |
+| `make check` | the test command, run by CI: the five sign-off configurations validated and the derivative's locked, the function checks of the sign-off command at 102.4 MHz (lock, design, bench, mutants, coverage) and at 122.88 MHz (lock, design, bench), the tests of the held trigger, the unit benches and their mutants, the mutant proofs with their bad inputs, synthesis, the flow through legalized placement for both products with their own checks (the derivative's slot check on a die 10 um too tall must fail), equivalence of both placed netlists with the RTL and a bad netlist, the early sign-off of all five configurations, and the release 2.0 block on to the filled GDS with the flow results, the TopMetal2 check, the spare check, the views, their check and the cell census |
 | `make synth` | technology set-up and synthesis into `build/psm/synth/`, at the grade of `LAYOUT_GRADE` in `flow/config.mk` (122.88 MHz) |
-| `make layout` | floorplan to routed block, post-route repair, filler cells, GDS and metal and active fill, one database a stage under `build/psm/<stage>/` |
-| `make views` | hand-off views in `build/psm/views/`: GDS, abstract LEF, Liberty at three corners, netlists, SPEF, the SDC of both grades; `make views-commit` copies the text views to `views/` |
-| `make signoff` | everything from a clean checkout to GDS and views, the sign-off command as a working run with the density rules (`signoff/psm-fill.toml`) and as release runs at both grades (`signoff/psm.toml`, `signoff/psm-122mhz.toml`, `--release`), the three side by side, then the own checks with their bad inputs, the mutant proofs, the unit benches, the tests of the held trigger, the post-route hold gap, the worst paths of both grades, the integration figures, the census, the IR drop at the chip feed at both grades' power, the TopMetal2 check, the TopMetal1 budget, the corrected power at 70 and 84 mW, the rail stubs and the spare check; it fails unless both release runs pass and the working run leaves only TM2.c open (`SIGNOFF_RECORD=--record` first renews the rows of all three in `runs/signoff.csv`) |
+| `make layout` | floorplan to routed block, post-route repair, filler cells, GDS and metal and active fill, one database a stage under `build/psm/<stage>/`; `PRODUCT=compact` builds the derivative under `build/psm-compact/` with the floorplan inputs of `flow/compact.mk` |
+| `make views` | hand-off views in `build/psm/views/`: GDS, abstract LEF, Liberty at three corners, netlists, SPEF, the SDC of each grade; `make views-commit` copies the text views to `views/` (`views/psm-compact/` with `PRODUCT=compact`) |
+| `make signoff` | everything from a clean checkout to GDS and views of both products, the sign-off command as working runs with the density rules (`signoff/psm-fill.toml`, `signoff/psm-compact-fill.toml`) and as release runs (`signoff/psm.toml`, `signoff/psm-122mhz.toml`, `signoff/psm-compact.toml`, `--release`), three side by side, then on each layout the own checks with their bad inputs, the post-route hold gap, the worst paths, the integration figures, the census, the IR drop at the chip feed, the TopMetal2 check, the TopMetal1 budget, the corrected power, the rail stubs and the spare check, and the mutant proofs, unit benches, tests of the held trigger and same-word SRAM runs once (`SIGNOFF_RECORD=--record` first renews the rows of all five in `runs/signoff.csv`) |
 | `make checks` | the own checks: four-state simulation, scan shift through every chain, flow correlation results and stage margins, clock targets with the scheduled skew, views against the layout |
 | `make census` | placed cells by kind and synthesized cells by unit |
 | `make trigger-tests` | the six tests of the held trigger at 9.765625 and 8.138021 ns and the trigger unit bench (`trigger-tests-bad` must fail all of them on release 1.2's pulse) |
+| `make collision-tests` | every bench case at both periods on a model of the two-port SRAMs that reads X when a read meets a write of its word, with outputs compared to the kit's model (`collision-tests-bad` must fail on the merge without its forward) |
 | `make check-spares` | spares by kind and group, the largest register-to-group distance against the plan, and the registers with too little slack at 122.88 MHz for a one-gate fix from their nearest group (`check-spares-bad` drops a group near the east edge and must fail); `doc/spares.png` |
 | `make mutant-proofs` | proofs from reset that the surviving mutants 3 and 16 change nothing at the ports, with the FFT boxed (`make mutant-proofs-bad` must find a difference at the readout scope and at the block ports) |
 | `make fft-unit`, `make unit-benches`, `make unit-mutants` | unit benches of the register-file FFT stage, the masks, the sweeper, the ring and the readout, and the check that each kills its mutant |

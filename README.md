@@ -170,7 +170,7 @@ files.
 The project needs the `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst) with their versions, OpenROAD and KLayout
-for pictures, the GDS merge and the fill, Verilator, Python 3 with NumPy, and the IHP
+for pictures, the GDS merge, the fill and the post-route stage's extraction of the routed DEF (sign-off's extractor, which the router's own does not match on split networks), Verilator, Python 3 with NumPy, and the IHP
 SG13G2 kit in `$PDK_ROOT`. Everything that names one of the four design tools
 is kept in `tools/`.
 

@@ -59,7 +59,9 @@ Worst setup paths at 122.88 MHz, slow corner::
 A CI run (``.ci/run``) on a clean clone of the same commit with an empty
 ``HOME`` passed 48 of 48 steps in 23 min 10 s, while this call held the other
 cores; the flow through placement of both products and the early sign-off of
-all five configurations were among them.
+all five configurations were among them. After the record and its documents were committed, CI
+on a clean clone of ``7231a74`` (documents only since ``183e11c``), with the
+machine otherwise idle, passed 48 of 48 in 13 min 10 s.
 
 Release 2.0 against 2.1
 -----------------------

@@ -35,6 +35,7 @@ include tools/mutants.mk
 include tools/checks.mk
 include tests/unit/fft/fft.mk
 include tests/unit/units.mk
+include tests/unit/forward/forward.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -153,7 +154,7 @@ signoff: synth layout views
 	$(MAKE) -j 3 --output-sync=target $(SIGNOFF_RUNS) || status=1; \
 	$(MAKE) -k checks check-cases mutant-proofs mutant-proofs-bad check-targets-bad || status=1; \
 	$(MAKE) -k fft-unit fft-unit-bad unit-benches unit-mutants trigger-tests trigger-tests-bad || status=1; \
-	$(MAKE) -k collision-tests collision-tests-bad || status=1; \
+	$(MAKE) -k collision-tests collision-tests-bad forward-tests forward-tests-bad || status=1; \
 	$(MAKE) -k check-targets check-placed check-placed-bad || status=1; \
 	$(MAKE) -k eco-hold-gap worst-paths worst-paths-122mhz integration-figures || status=1; \
 	$(MAKE) census census-bad CENSUS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \

@@ -45,6 +45,8 @@ step "FFT stage register-file delay lines" make fft-unit
 step "FFT stage bench on a bad reference" make fft-unit-bad
 step "unit benches" make unit-benches
 step "unit benches kill mutants 20, 90, 107, 108 and mask3_gate" make unit-mutants
+step "sweeper forward bench on the same-word SRAM model" make forward-tests
+step "sweeper forward bench on its two bad copies" make forward-tests-bad
 
 # MUTANT PROOFS
 step "proofs of the surviving mutants" make mutant-proofs

@@ -83,7 +83,7 @@ check-flow-results-bad-listed:
 
 # CLOCK TARGETS
 CLOCK_TARGETS_OPTIONS = --results $(RESULTS) --tech $(TECH_DIR)/tech.tcl --sdc $(FUNC_SDC) --threads $(CHECK_THREADS) \
-  --tool "$(LAYPNR) -exit"
+  --tool "$(LAYPNR) -exit" $(CLOCK_SKEW_AIM:%=--skew-aim %)
 
 check-clock-targets:
 	@$(CHECK_RUN) $@ --log $(CHECKS_BUILD)/clock/check.log --timeout 1200 \
@@ -95,6 +95,10 @@ check-clock-targets-bad:
 	  -- python3 checks/clock_targets.py $(CLOCK_TARGETS_OPTIONS) --out $(CHECKS_BUILD)/clock_bad \
 	  --plan $(CASES)/clock_targets_tight.rst
 
+check-clock-targets-bad-aim:
+	@$(CHECK_RUN) $@ --log $(CHECKS_BUILD)/clock_bad_aim/check.log --timeout 1200 --expect-fail "clk routed slow skew [0-9]+ ps over the aim of 50 ps" \
+	  -- python3 checks/clock_targets.py $(CLOCK_TARGETS_OPTIONS) --out $(CHECKS_BUILD)/clock_bad_aim --skew-aim clk:slow:0.050
+
 check-clock-targets-bad-group:
 	@$(CHECK_RUN) $@ --log $(CHECKS_BUILD)/clock_bad_group/check.log --timeout 1200 --expect-fail "port .* outside 0 to 100 ps" \
 	  --require $(CASES)/clock_targets_port.rst \
@@ -105,7 +109,7 @@ check-clock-targets-bad-group:
 # Use make -k to run every check past the first failure.
 CHECKS := check-xprop check-xprop-gates check-scan check-flow-results check-clock-targets check-views
 CHECK_CASES := check-xprop-bad check-scan-bad check-scan-bad-trace check-scan-bad-unchained check-flow-results-bad check-flow-results-bad-listed check-clock-targets-bad \
-  check-clock-targets-bad-group check-views-bad
+  check-clock-targets-bad-group check-clock-targets-bad-aim check-views-bad
 
 checks: $(CHECKS)
 

@@ -16,7 +16,9 @@ recovery of release 1.2. Rows 29 to 36 come from the review of the plan for the
 122.88 MHz speed grade, made before its RTL and clock tree changes, and row
 37 from the sign-off clocks check on the first trial layout with the
 scheduled skew. Rows 38 to 43 come from a second review of the clock
-schedule, and rows 44 to 50 from the review of the derivative's plan.
+schedule, rows 44 to 50 from the review of the derivative's plan, and rows
+51 to 59 from the review of the read clock group, trunk slew and balance of
+release 2.2.
 
 The last column names the testbench runs listed in the plan's verification
 section, or the check that covers the row.
@@ -516,6 +518,99 @@ section, or the check that covers the row.
      - Left as it is. The check runs on the placed design, before the
        spares, on both products.
      - ``make check-targets`` in CI
+   * - 51
+     - The write-to-read bound used 7.41 to 7.57 ns as the read access "over
+       the table". The slow Liberty's ``cell_rise`` runs to 7.714 ns, which
+       gives 0.424 ns, under the planned offset of about 0.48 ns and the
+       fixed stop of 0.52 ns. Bank 2's ``B_CLK`` is the latest ``clk`` sink
+       (0.135 ns after the mean), so the offset reaches 0.535 ns at the
+       tolerance's edge.
+     - serious
+     - The bound is taken at the layout's loads and slews without the
+       derate (7.452 to 7.459 ns, 0.68 ns), and the tree stage reads each
+       macro's own arc and stops where ``B_CLK`` - ``A_CLK`` exceeds the
+       period less the arc and 0.05 ns.
+     - tree stage on both products (read clock group lines)
+   * - 52
+     - Routing moved ``A_CLK`` up to 70 ps earlier against the mean, so a
+       group built at 0.40 ns routes at about 0.47 ns, outside the 0.45 ns
+       window. The advance does not help the bank read at placement either,
+       which depends only on the read registers' early edge; it pays for
+       the overlap buffer's read, which needs at least 0.23 ns.
+     - serious
+     - The advance is 0.30 ns within 0.05 ns, derived from those bounds,
+       and the stage stops outside the tolerance. The text says that the
+       bank read is bought by the early edge of 0.95 ns.
+     - repair-stage timing of both products (placement margin),
+       ``make check-clock-targets`` routed, on both products
+   * - 53
+     - Five clock nets on the block and three on the derivative over
+       0.18 ns have one load and a driver with no larger size (both clocks'
+       root nets, the read delay cells' outputs, two clock gate outputs).
+       Neither sizing nor a split applies, so the stop would fire on both
+       products.
+     - serious
+     - A net with one load gets a repeater, beside a weak driver or halfway
+       behind a ``buf_16``. The balance evens out the level it adds.
+     - tree stage on both products (clock net slew lines, stops), the bad
+       case ``make check-trunk-bad``
+   * - 54
+     - Balancing on the tree stage's estimates cannot reach 255 ps routed
+       on the block: sinks moved from the tree stage to routing by -0.120
+       to +0.051 ns, most at macro clock pins, and a replay of a ±0.10 ns
+       balance routes at 0.303 ns (0.276 ns at ±0.06 ns). No check reads
+       the 255 ps aim.
+     - serious
+     - The global-route stage balances again on global routing's
+       estimates (off by -0.058 to +0.028 ns) and stops over 0.225 ns. The
+       routed skew of both products is read by the clock-target check and
+       set against the aim in the release record.
+     - global-route stage on both products (skew stop),
+       ``make check-clock-targets`` routed
+   * - 55
+     - A smaller driver on an early eight-sink leaf breaks the 0.12 ns
+       sink aim, and a larger driver on the late end (bank 2's ``B_CLK`` on
+       a ``buf_2``) gains about 5 ps.
+     - minor
+     - Early leaves get a buffer on the driver's input; a late leaf whose
+       driver is the largest gets a larger driver of the net above. The
+       slew repair and stop follow the balance.
+     - tree stage stops
+   * - 56
+     - The trims only add delay. A bank at 0.949 ns with one trim and the
+       largest spread and routing drift routes 12 ps under the 1.15 ns
+       edge. The plan did not say whether 0.95 ns is with or without
+       derates, and later repairs moved the read branches after the trims.
+     - minor
+     - 0.95 ns is without derates. The stage orders the tree, the slew and
+       trunk repairs, the balance, the group's tolerance, the trims, and
+       stops if a bank leaves the window. No smaller delay cell is taken
+       back.
+     - tree stage, ``make check-clock-targets`` routed
+   * - 57
+     - Hold gets worse at the write inputs of a bank whose early ``B_CLK``
+       leaf the balance delays (0.116 ns at fast on block bank 4) and at
+       each bank's first scan input (up to about 0.07 ns at fast).
+     - minor
+     - The plan names both ends. The hold repairs pad them.
+     - sign-off hold (func and shift, fast) on both products
+   * - 58
+     - The plan did not say how the branch to the latency target is
+       built.
+     - minor
+     - The tree stage builds the branch with OpenROAD commands: each pin
+       gets a driver of its own, which grows or shrinks, takes its input
+       one level further up while the pin is late, or gets a buffer ahead
+       of the pin while it is early. The stage stops if a pin stays outside
+       the tolerance.
+     - tree stage (read clock group lines)
+   * - 59
+     - Several figures were off: the 2.1 trunk slew, sign-off's 0.301 ns
+       skew against the flow's 0.325 ns, the derivative's skews, bank 2's
+       place on the derivative, the derivative's write-to-read offsets.
+     - note
+     - Corrected in the plan, with both products.
+     - none
 
 Recomputed and found to hold: the overlap buffer's slot mapping and start
 window, the decimation-in-time order, the window's wrap and output order,
@@ -555,3 +650,16 @@ bank read's clock-to-output (7.41 to 7.71 ns at slow, 1.92 ps/fF). It found
 no keep-out for an SRAM's pinless edge in the LEFs or the deck. It ran no
 layout stage, timing of the slot or sign-off, and did not check the clock
 tree with the pin in the west gap, the spare grid or the cell count.
+
+A fourth review took the read clock group, the trunk's slew aim and the
+balance (rows 51 to 59), before any layout run of release 2.2. It recomputed
+from the kit's Liberty and datasheet, the RTL, and read-only timing queries
+of the release 2.1 tree-stage and routed databases with the flow's
+extraction and sign-off's parasitics: the buffer delays behind the trunk
+aim, eight or nine cells on most ``clk`` paths, the first unforwarded read
+one edge after the write for the banks and the overlap buffer, the read arc
+at fast (2.72 to 2.84 ns), the placement probe table, input-side setup
+(2.59 ns or more at a 0.40 ns advance), hold at the read inputs, and the
+fast windows. It ran no layout stage, sign-off or simulation, and did not
+read global routing's parasitics, shift-mode hold, the typical corner, the
+102.4 MHz grade or clock power.

@@ -764,6 +764,65 @@ overlap   ``u_ingest.u_ovl.*/A_CLK``        ``mean``                            
 overlap   ``u_ingest.u_ovl.*/A_CLK``        ``mean``                                  fast    -250 to 50
 ========  ================================  ========================================  ======  ===========
 
+Clock trunk and balance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage holds every clock sink to 0.12 ns at slow, but it only
+reported the trunk above the leaves, which reached 0.260 ns (block) and
+0.254 ns (derivative) at buffer inputs in release 2.1. Part of the cause is
+the stage's own leaf repair: a leaf driver over the aim gets a clone on the
+same input net, so the net above gains a load and a longer wire for every
+clone. The rest are nets with one load whose driver cannot grow: the root
+nets of both clocks (0.217 and 0.201 ns), the bank read delay cells'
+outputs into their subtrees (up to 0.212 ns) and two clock gate outputs
+(0.184 and 0.181 ns).
+
+We hold the trunk to 0.18 ns at slow, at every clock buffer, delay cell and
+clock gate input of both clocks. The tree's cells are ``sg13g2_buf_2`` to
+``buf_16``. By the slow Liberty, a ``buf_16`` driving 0.1 pF takes 0.168 ns
+at an input slew of 0.12 ns, 0.193 ns at 0.18 ns and 0.223 ns at 0.27 ns,
+and ``buf_8`` behaves alike (0.198, 0.224, 0.256 ns). Most ``clk`` sinks
+sit behind eight or nine cells, about 0.23 ns a level of the 2.0 ns
+insertion delay at slow, and 0.18 ns holds the cost of a slow edge to about
+25 ps a level, a tenth of it, where 0.27 ns cost 55 ps. The repair works at
+the cause. A net over the aim gets a larger driver, and one that already
+has the largest is split between its driver and a clone placed halfway to
+the loads that it takes, which adds no level. A net with one load gets a
+repeater, beside a delay cell or clock gate, whose output is weak, and
+halfway to the load behind a ``buf_16``. A repeater adds a level to the
+branch below it, which the balance evens out. The stage stops on any clock
+net still over the aim, as it does for sinks, and a bad case with an aim
+below what any net reaches must stop it.
+
+The skew of ``clk`` outside the scheduled groups rose from 255 ps
+(release 2.0) to 325 ps routed at slow on the block (301 ps with sign-off's
+parasitics, 332 ps at the tree stage), and the derivative went from 173 ps
+at the tree stage to 268 ps routed. The early end at the tree stage is the
+clock gates' leaves of ``u_masks`` (1.785 ns against a mean of 1.981 ns),
+the late end bank 2's ``B_CLK``, left alone on a leaf when its ``A_CLK``
+moved away. The tree stage's wire estimates do not predict the routed
+tree well enough to balance on. Against the mean, each sink moved from the
+tree stage to routing by -0.120 to +0.051 ns (standard deviation 38 ps) on
+the block, most at the macro clock pins, while global routing's estimates
+were off by -0.058 to +0.028 ns (13 ps).
+
+The leaves are therefore balanced twice, without the derates. After the
+slew repairs the tree stage evens out leaves more than 0.10 ns from the
+mean, and after the first global route the global-route stage evens out
+those more than 0.08 ns from it on global routing's estimates, routing
+globally again after each round. An early leaf gets a buffer on its
+driver's input, so that its own slew stays, and a late one a larger
+driver, or a larger driver of the net above where its own is the largest.
+Scheduled sinks (read registers, read ports, port flops) are left out. The
+global-route stage stops if the skew outside the groups is over 0.225 ns,
+which leaves 30 ps for detailed routing against the 255 ps aim (global
+route read 0.296 ns where routing gave 0.325 ns in release 2.1), and the
+tree stage only if its balance left over 0.28 ns. The routed skew of both
+products is read by ``make check-clock-targets``, whose target table
+stays as it is, and the release record sets it against the aim.
+Insertion delay, clock buffer count and clock power are recorded before and
+after (runs/release-2.2.rst).
+
 Speed grade of 122.88 MHz
 -------------------------
 
@@ -949,6 +1008,102 @@ wires. Each stage now gives the timer its wires before it reads the
 constraints, so the pick lands within 7 ps of the mean and the clock
 arrivals that the port budgets count from are those of the wired tree
 (runs/layout.rst, Port reference pick).
+
+Read clock group
+~~~~~~~~~~~~~~~~
+
+The placement stage misses its own margin of 0.651 ns on both products
+(+0.546 ns on the release 2.0 block and +0.536 ns on the derivative, release
+2.1). Placement times the bank read from ``A_CLK`` to the window's early
+edge, ``A_CLK`` + 0.80 ns, so the read keeps only what the macro's
+clock-to-output leaves after that edge, whatever the advance. The next
+stage, into ``u_hist.u_pipe.s3``, is timed from the late edge of 1.15 ns.
+Below the bank read comes the overlap buffer's read into
+``u_ingest.point_data`` (+0.594 and +0.590 ns), with its ``A_CLK`` 0.17 ns
+before the mean, the one-level move of release 2.1.
+
+The fix has two parts. Placement times the read registers from
+``A_CLK`` + 0.95 ns, the edge that the tree stage then holds with its trims,
+and every read port's ``A_CLK`` moves further ahead as one sink group, which
+pays for the overlap buffer's read and gives the next stage the time that
+the later early edge would take from it. The six banks' and the overlap
+buffer's ``A_CLK`` pins get a latency target of 0.30 ns before the mean
+arrival at slow, within 0.05 ns, in place of the one-level move and the
+driver clones of release 2.1. The tree stage builds their branch after the
+register tree. Each pin gets a driver of its own, a copy of its leaf's
+driver halfway to the pin. While the pin is late, that driver grows, and
+once it is the largest it takes its input one level further up the tree
+and starts again from the smallest size. While the pin is early, the
+driver shrinks, and once it is the smallest a buffer goes ahead of the
+pin. The stage stops if a pin is still outside the tolerance. Placement and repair time ``A_CLK`` at -0.30 ns and the read
+registers at ``A_CLK`` + 0.95 ns early and + 1.15 ns late. The clock-target
+windows stay as they are (``A_CLK`` 0 to 0.45 ns before the mean at slow
+and 0 to 0.25 ns at fast, read registers 0.80 to 1.15 ns after ``A_CLK``).
+
+The size of the advance follows from its bounds, taken at 122.88 MHz on the
+release 2.1 layouts from timing probes of the repair stage's database and
+of the signed-off DEFs with sign-off's parasitics. Arrivals are without the
+derates, as the clock-target check measures them.
+
+* Lower bound, the overlap buffer's read: 0.594 + (a - 0.17) ns must reach
+  0.651 ns, so a is at least 0.23 ns, and a group built at a - 0.05 ns must
+  still reach it, so a is at least 0.28 ns.
+* Upper bound, the window: routing moved ``A_CLK`` up to 70 ps earlier
+  against the mean in release 2.1 (block bank 2, -0.152 to -0.222 ns), so a
+  group built at a + 0.05 ns must stay inside 0.45 ns less 0.07 ns, and a is
+  at most 0.33 ns.
+* Input-side setup at slow. The read inputs (``A_ADDR``, ``A_MEN``,
+  ``A_REN``) had 3.126 ns at worst on the block and 2.661 ns on the
+  derivative (bank 2 on both), the overlap buffer 6.29 ns. An advance costs
+  them one for one, and bank 2 sat 0.22 ns (block) and 0.33 ns
+  (derivative) before the mean, so every read input keeps over 2.9 ns.
+* Hold at the macros' inputs at fast. The read inputs had 0.105 ns at worst
+  on the block and 0.083 ns on the derivative (bank 1 ``A_ADDR``), the
+  overlap buffer 0.091 ns (``A_REN``). An earlier ``A_CLK`` is an earlier
+  capture edge for them, so hold only gains. Hold does get worse at two
+  other ends. The balance below may delay a bank's early ``B_CLK`` leaf,
+  which takes hold from its write inputs (0.116 ns at worst at fast on the
+  block's bank 4). The read registers sit 0.65 to 0.85 ns after the mean
+  at slow, against 0.52 to 0.69 ns on the 2.1 routed block, which takes up
+  to about 0.07 ns at fast from each bank's first scan input (0.115 to
+  0.208 ns in ``func``, 0.072 ns in ``shift``). The hold repairs pad both,
+  and sign-off's hold at those ends is the check.
+* Separation of a write and the next unforwarded read. A write lands on
+  ``B_CLK`` at the end of U3. An update or sweep issued three cycles after
+  another of the same word reads on that edge and takes the merge's forward
+  (update loop), so the first read of that word that goes to the SRAM
+  comes one edge after the write, on ``A_CLK``. The overlap buffer's read of
+  a point waits for its sample's write (overlap buffer and frame order),
+  so at worst it is the same case. That read starts T less the offset of
+  ``A_CLK`` before ``B_CLK`` after the write. The datasheet of
+  RM_IHPSG13_2P_1024x32_c2_bm_bist says only that the two ports work
+  independently with no conflict handling, and its Liberty has no check
+  between ``A_CLK`` and ``B_CLK`` and no minimum period, only a pulse width
+  of 0.4 ns. We take the macro's own read access as the time that a write
+  needs before the other port may read its word. The arc runs from 7.298
+  to 7.714 ns over the slow table. At the loads and slews of the layout it
+  is 7.452 to 7.459 ns, which leaves 0.68 ns for ``A_CLK`` ahead of
+  ``B_CLK`` of the same macro at 8.138 ns (5.3 ns at fast). The derate is
+  left out, because both edges belong to one macro on one die and the
+  clock arrivals are taken without it too. The tree stage therefore reads
+  each macro's own arc from the timer and stops where ``B_CLK`` - ``A_CLK``
+  exceeds the period less that arc and 0.05 ns. In release 2.1 the offset
+  was 0.22 to 0.29 ns on the block and 0.14 to 0.19 ns on the derivative.
+  With the group at 0.35 ns and bank 2's ``B_CLK`` the latest sink (0.135 ns
+  after the mean on the block's tree) it reaches about 0.49 ns.
+
+We take a = 0.30 ns. The probe of the repair stage's database with these
+latencies (release 2.1 placement, before any new placement or repair)
+gives:
+
+=================================  =================  =================
+Path at placement (ns)             Block, 2.1 / plan  Derivative
+=================================  =================  =================
+bank read                          0.546 / 0.696      0.536 / 0.686
+overlap buffer read                0.594 / 0.724      0.590 / 0.720
+next stage, into ``u_pipe.s3``     0.930 / 1.060      0.953 / 1.083
+bank read inputs                   3.381 / 3.251      3.362 / 3.232
+=================================  =================  =================
 
 Readout ready
 ~~~~~~~~~~~~~

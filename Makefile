@@ -55,9 +55,9 @@ include tests/collision/collision.mk
 
 # CHECKS
 SIGNOFF_CORES ?= 4
-# The stage margin that the layout at 122.88 MHz misses (runs/speed-grade.rst, Stage margins): the
-# flow results check reports it and fails if it is met again.
-FLOW_RESULTS_LISTED_MISSES ?= place
+# Stage margins that the layout at 122.88 MHz misses, which the flow results check reports and
+# fails if met again. Release 2.2 meets every one (doc/plan.rst, Read clock group).
+FLOW_RESULTS_LISTED_MISSES ?=
 
 early: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) -j $(SIGNOFF_CORES)
@@ -141,7 +141,7 @@ RECORD_RUNS := signoff-record signoff-record-122mhz signoff-record-compact signo
 
 # Own checks that read a layout, for the product that PRODUCT names.
 LAYOUT_OWN_CHECKS := check-scan check-flow-results check-flow-results-bad check-flow-results-bad-listed \
-  check-clock-targets check-clock-targets-bad check-clock-targets-bad-group check-views check-views-bad \
+  check-clock-targets check-clock-targets-bad check-clock-targets-bad-group check-clock-targets-bad-aim check-trunk-bad check-views check-views-bad \
   check-targets check-placed check-placed-bad
 LAYOUT_SUPPLY_CHECKS := check-top-metal2 check-top-metal2-bad top-metal1-budget check-rail-stubs check-rail-stubs-bad \
   check-spares check-spares-bad
@@ -152,7 +152,7 @@ signoff: synth layout views
 	status=0; \
 	$(if $(filter --record,$(SIGNOFF_RECORD)),$(MAKE) -j 3 --output-sync=target $(RECORD_RUNS) || status=1;) \
 	$(MAKE) -j 3 --output-sync=target $(SIGNOFF_RUNS) || status=1; \
-	$(MAKE) -k checks check-cases mutant-proofs mutant-proofs-bad check-targets-bad || status=1; \
+	$(MAKE) -k checks check-cases check-trunk-bad mutant-proofs mutant-proofs-bad check-targets-bad || status=1; \
 	$(MAKE) -k fft-unit fft-unit-bad unit-benches unit-mutants trigger-tests trigger-tests-bad || status=1; \
 	$(MAKE) -k collision-tests collision-tests-bad forward-tests forward-tests-bad || status=1; \
 	$(MAKE) -k check-targets check-placed check-placed-bad || status=1; \

@@ -110,7 +110,21 @@ def main():
     parser.add_argument("--sdc", default="constraints/psm_func.sdc")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=float, default=600)
+    parser.add_argument("--skew-aim", action="append", default=[], metavar="CLOCK:CORNER:NS",
+                        help="skew outside the scheduled groups that the routed block must keep to, beside the "
+                        "plan's targets")
     arguments = parser.parse_args()
+
+    aims = {}
+    for aim in arguments.skew_aim:
+        fields = aim.split(":")
+        try:
+            if len(fields) != 3 or fields[0] not in CLOCKS or fields[1] not in CORNERS:
+                raise ValueError
+            aims[(fields[0], fields[1])] = float(fields[2])
+        except ValueError:
+            print(f"RESULT FAIL unreadable skew aim {aim!r}, expected CLOCK:CORNER:NS")
+            return 1
 
     results = Path(arguments.results)
     out = Path(arguments.out)
@@ -197,6 +211,15 @@ def main():
                 if low < delay_low or high > delay_high:
                     failures.append(f"{clock} {stage} {corner} insertion delay {1000 * low:.0f} to {1000 * high:.0f} ps "
                                     f"outside {1000 * delay_low:.0f} to {1000 * delay_high:.0f} ps")
+    for (clock, corner), aim in sorted(aims.items()):
+        key = (clock, "routed", corner)
+        if key not in measured:
+            failures.append(f"{clock} was not measured routed at {corner} for its skew aim")
+            continue
+        skew = measured[key][4]
+        print(f"{clock:9s} routed      {corner:6s} skew {skew:.3f} ns, aim {aim:.3f} ns")
+        if skew > aim:
+            failures.append(f"{clock} routed {corner} skew {1000 * skew:.0f} ps over the aim of {1000 * aim:.0f} ps")
     print()
     print(f"{'group':9s} {'stage':11s} {'corner':6s} {'sinks':>5s} {'after reference':>15s}  window")
     for (group, corner), (sinks_pattern, reference, low, high) in sorted(scheduled.items()):

@@ -22,10 +22,10 @@ proc read_modes {} {
 }
 
 # Before the tree the clocks are ideal, so the stages time the skew that the tree will schedule
-# (doc/plan.rst, Scheduled skew): the SRAM read clocks one level early, the bank read registers
-# within the window after them, and the readout port gate behind its delay cells. Without it
-# placement and its repair saw the bank reads 0.33 ns short and worked on paths that the tree
-# then closed.
+# (doc/plan.rst, Scheduled skew and Read clock group): the read clock group early, the bank
+# read registers within the window after it, and the readout port gate behind its delay cells.
+# Without it placement and its repair saw the bank reads 0.33 ns short and worked on paths
+# that the tree then closed.
 proc schedule_ideal_clocks {} {
   set current [sta::cmd_mode_name]
   foreach mode {func shift} {
@@ -36,7 +36,7 @@ proc schedule_ideal_clocks {} {
 }
 
 proc schedule_mode_clocks {} {
-  set read_clock $::env(SCHEDULE_READ_CLOCK_LATENCY)
+  set read_clock [expr {-$::env(READ_GROUP_ADVANCE)}]
   foreach pin [get_pins -quiet {u_hist.u_bank*.g_1024.u_sram/A_CLK u_ingest.u_ovl.g_512.u_sram/A_CLK}] {
     set_clock_latency $read_clock $pin
   }
@@ -44,8 +44,8 @@ proc schedule_mode_clocks {} {
   if {[llength $read_registers] != 192} {
     error "schedule_ideal_clocks: [llength $read_registers] bank read registers, expected 192"
   }
-  set_clock_latency -min [expr {$read_clock + $::env(SKEW_MIN)}] $read_registers
-  set_clock_latency -max [expr {$read_clock + $::env(SKEW_MAX)}] $read_registers
+  set_clock_latency -min [expr {$read_clock + $::env(SCHEDULE_READ_MIN)}] $read_registers
+  set_clock_latency -max [expr {$read_clock + $::env(SCHEDULE_READ_MAX)}] $read_registers
   set_clock_latency $::env(SCHEDULE_PORT_GATE_LATENCY) [get_pins u_readout.u_gate_port.u_icg/CLK]
 }
 
@@ -187,4 +187,126 @@ proc share_tie_cells {masters max_fanout span_um} {
   }
   set_dont_touch [get_nets $shared_nets]
   puts "tie cells: [llength $groups] kept, $removed removed"
+}
+
+# CLOCK NETWORK
+# The clock network, from the clock ports through buffers, delay cells and clock gates.
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port {clk ring_clk} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  set names [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $names [$net getName]]} continue
+    dict set names [$net getName] 1
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set pin [[$term getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} continue
+      if {$pin eq "CLK" && [$inst findITerm GCLK] ne "NULL"} {
+        set output [$inst findITerm GCLK]
+      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+      } else {
+        continue
+      }
+      if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
+  return [dict keys $names]
+}
+
+# The read clock group: the six banks' and the overlap buffer's read ports (doc/plan.rst,
+# Read clock group).
+set read_ports {u_hist.u_bank0.g_1024.u_sram u_hist.u_bank1.g_1024.u_sram u_hist.u_bank2.g_1024.u_sram
+  u_hist.u_bank3.g_1024.u_sram u_hist.u_bank4.g_1024.u_sram u_hist.u_bank5.g_1024.u_sram u_ingest.u_ovl.g_512.u_sram}
+set read_clock_names [lmap inst $read_ports {string cat $inst /A_CLK}]
+
+# The clk sinks outside the scheduled groups, by the net that drives them: name, arrival.
+proc leaf_nets {} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_hist.g_read* $name] || [string match u_readout.rd_* $name]} continue
+    if {[lsearch -exact $::read_clock_names $name] >= 0} continue
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+  }
+  return $leaves
+}
+
+# Their mean arrival and spread, as the clock-target check counts them.
+proc clock_mean {} {
+  set arrivals [concat {*}[dict values [leaf_nets]]]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc clock_spread {} {
+  set arrivals [concat {*}[dict values [leaf_nets]]]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+# Leaves more than the window from the mean are evened out: an early leaf gets a buffer on the
+# input of its driver, and a late one a larger driver, or a larger driver of the net above
+# once its own is the largest. The caller takes the derates off first and gives the timer its
+# wires after each round.
+proc balance_clock_leaves {window cell prefix parasitics} {
+  set added 0
+  foreach round {1 2 3} {
+    set mean [clock_mean]
+    set early 0
+    set late 0
+    dict for {net arrivals} [leaf_nets] {
+      set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set output [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
+      if {$output eq ""} continue
+      set driver [get_cells -of_objects $output]
+      set master [get_property $driver ref_name]
+      if {$average < $mean - $window} {
+        set input [expr {[lsearch $::cts_buffers $master] >= 0 ? "A" : "CLK"}]
+        incr added
+        insert_buffer -load_pins [get_pins [get_full_name $driver]/$input] -buffer_cell $cell \
+          -buffer_name ${prefix}$added -net_name ${prefix}${added}_clk
+        incr early
+      } elseif {$average > $mean + $window} {
+        set index [lsearch $::cts_buffers $master]
+        if {$index < 0} continue
+        if {$master eq [lindex $::cts_buffers end] && [get_pins -quiet [get_full_name $driver]/A] ne ""} {
+          set above [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [get_full_name $driver]/A]] -filter "direction==output"]
+          if {$above eq ""} continue
+          set driver [get_cells -of_objects $above]
+          set master [get_property $driver ref_name]
+          set index [lsearch $::cts_buffers $master]
+        }
+        if {$index >= 0 && $master ne [lindex $::cts_buffers end]} {
+          replace_cell $driver [lindex $::cts_buffers [expr {$index + 1}]]
+          incr late
+        } else {
+          puts [format "clock balance: leaf %s %.3f ns after the mean, left" $net [expr {$average - $mean}]]
+        }
+      }
+    }
+    detailed_placement
+    uplevel #0 $parasitics
+    puts [format "clock balance round %d: %d early leaves delayed, %d late drivers sized up, skew outside the groups %.3f ns" \
+      $round $early $late [clock_spread]]
+    if {$early + $late == 0} break
+  }
+  return $added
+}
+
+# The derates of both modes are taken off for figures of the clock tree itself; read_modes
+# brings them back.
+proc without_derates {} {
+  set current [sta::cmd_mode_name]
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_timing_derate
+  }
+  set_mode $current
 }

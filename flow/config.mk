@@ -53,10 +53,12 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-# Ideal clocks before the tree carry the scheduled skew: the SRAM read clocks one tree level
-# (about 0.17 ns) early, the bank read registers SKEW_MIN to SKEW_MAX after them, and the
-# readout port gate behind PORT_GATE_CELLS (about 0.32 ns at slow).
-export SCHEDULE_READ_CLOCK_LATENCY = -0.17
+# Ideal clocks before the tree carry the scheduled skew: the read clock group (the SRAM read
+# clocks) READ_GROUP_ADVANCE early, the bank read registers SCHEDULE_READ_MIN to
+# SCHEDULE_READ_MAX after them, and the readout port gate behind PORT_GATE_CELLS (about
+# 0.32 ns at slow).
+export SCHEDULE_READ_MIN = 0.95
+export SCHEDULE_READ_MAX = 1.15
 export SCHEDULE_PORT_GATE_LATENCY = 0.32
 
 # REPAIR
@@ -86,20 +88,43 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_MAX_SKEW = 0.15
 export CTS_MAX_SLEW = 0.12
-# Scheduled skew (doc/plan.rst, speed grade of 122.88 MHz). Each bank's read registers follow
-# a delay cell (0.58 to 0.71 ns at slow) and as many as two trim cells (about 0.1 ns each),
-# until their read keeps the tree's margin and SKEW_READ_EXTRA; the banks' A_CLK pins move up
-# one level, about 0.17 ns. SKEW_MIN and SKEW_MAX are the plan's window after A_CLK at slow,
-# which the stage reports. The port gate's clock pin waits behind PORT_GATE_CELLS, about
-# 0.32 ns at slow, which balanced rd_ready against the readout outputs.
+# The trunk's buffers, delay cells and clock gates are held to 0.18 ns at slow, where a clock
+# buffer's delay is about 25 ps over its delay at the sinks' aim (doc/plan.rst, Clock trunk
+# and balance); a net with one load gets CTS_REPEATER_CELL. Leaves more than
+# CTS_BALANCE_WINDOW from the mean are evened out with CTS_BALANCE_CELL, and again after global
+# routing within GRT_BALANCE_WINDOW. Global route stops at a skew over GRT_SKEW_STOP outside the
+# scheduled groups, which leaves 30 ps of the 255 ps aim for detailed routing; the tree stage
+# stops only where its balance failed.
+export CTS_TRUNK_SLEW = 0.18
+export CTS_REPEATER_CELL = sg13g2_buf_4
+export CTS_BALANCE_WINDOW = 0.10
+export CTS_BALANCE_CELL = sg13g2_buf_1
+export CTS_SKEW_STOP = 0.280
+export GRT_BALANCE_WINDOW = 0.08
+export GRT_SKEW_STOP = 0.225
+# The routed block's skew outside the scheduled groups, which the clock-target check holds
+# beside the plan's targets.
+export CLOCK_SKEW_AIM = clk:slow:0.255
+# Scheduled skew (doc/plan.rst, speed grade of 122.88 MHz, read clock group). The six banks'
+# and the overlap buffer's A_CLK pins are a sink group that the tree builds READ_GROUP_ADVANCE
+# before the mean at slow, within READ_GROUP_TOLERANCE; a pin outside it moves one level up or
+# gets READ_GROUP_DELAY_CELL. No A_CLK may lead its own B_CLK by more than the period less the
+# macro's read access and READ_WRITE_MARGIN, so that a write is done before the next read of its
+# word on the other port. Each bank's read registers follow a delay cell (0.58 to 0.71 ns at
+# slow) and as many as two trim cells (about 0.1 ns each), until their read keeps the tree's
+# margin and SKEW_READ_EXTRA and they sit SCHEDULE_READ_MIN after A_CLK. SKEW_MIN and SKEW_MAX
+# are the plan's window after A_CLK at slow, which the stage reports. The port gate's clock pin
+# waits behind PORT_GATE_CELLS, about 0.32 ns at slow, which balanced rd_ready against the
+# readout outputs.
+export READ_GROUP_ADVANCE = 0.30
+export READ_GROUP_TOLERANCE = 0.05
+export READ_GROUP_DELAY_CELL = sg13g2_buf_2
+export READ_WRITE_MARGIN = 0.05
 export SKEW_CELL = sg13g2_dlygate4sd3_1
 export SKEW_TRIM_CELL = sg13g2_buf_2
 export SKEW_MIN = 0.80
 export SKEW_MAX = 1.15
 export SKEW_READ_EXTRA = 0.05
-# Read ports that hang one more level up (none: the overlap buffer's A_CLK went from +18 ps
-# after the mean at fast to 0.65 ns before it at slow, past the window's 0.45 ns).
-export SCHEDULE_HIGHER =
 export PORT_GATE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1
 
 # GLOBAL ROUTE

@@ -15,7 +15,7 @@ export SHIFT_SDC_FILE = $(abspath constraints/psm_shift$(LAYOUT_GRADE).sdc)
 # A stage runs again only when the content of its inputs changes: the scripts, the
 # previous stage's database, the technology set-up and the settings it reads.
 COMMON_FILES := flow/common.tcl $(TECH_FILE) $(wildcard constraints/*.sdc)
-COMMON_VARS := LAYOUT_THREADS SCHEDULE_READ_CLOCK_LATENCY SCHEDULE_PORT_GATE_LATENCY SKEW_MIN SKEW_MAX
+COMMON_VARS := LAYOUT_THREADS READ_GROUP_ADVANCE SCHEDULE_READ_MIN SCHEDULE_READ_MAX SCHEDULE_PORT_GATE_LATENCY
 
 floorplan_FILES := flow/floorplan.py flow/floorplan.tcl $(NETLIST_FILE)
 floorplan_VARS := DIE_MAX PIN_CLEARANCE CORE_UTILIZATION PLACED_CELL_AREA CORE_ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_HALO_PINLESS SITE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_CELL_MAP
@@ -32,9 +32,9 @@ repair_VARS := REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN TIE_MAX_FANOUT TIE_GROUP_SPA
 spares_FILES := flow/spares.tcl
 spares_VARS := SPARE_PREFIX SPARE_PITCH SPARE_CELLS TIE_MAX_FANOUT
 cts_FILES := flow/cts.tcl
-cts_VARS := SCHEDULE_HIGHER CTS_HOLD_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SLEW SKEW_CELL SKEW_TRIM_CELL SKEW_MIN SKEW_MAX SKEW_READ_EXTRA PORT_GATE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+cts_VARS := READ_GROUP_TOLERANCE READ_GROUP_DELAY_CELL READ_WRITE_MARGIN CTS_TRUNK_SLEW CTS_REPEATER_CELL CTS_BALANCE_WINDOW CTS_BALANCE_CELL CTS_SKEW_STOP CTS_HOLD_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SLEW SKEW_CELL SKEW_TRIM_CELL SKEW_MIN SKEW_MAX SKEW_READ_EXTRA PORT_GATE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 groute_FILES := flow/groute.tcl
-groute_VARS := REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_METAL4 GRT_ADJUST_METAL5 MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+groute_VARS := CTS_BALANCE_CELL GRT_BALANCE_WINDOW GRT_SKEW_STOP REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_METAL4 GRT_ADJUST_METAL5 MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 droute_FILES := flow/droute.tcl
 droute_VARS := GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_METAL4 GRT_ADJUST_METAL5 MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 eco_FILES := flow/eco.tcl flow/def_opens.tcl flow/spef_opens.py
@@ -149,3 +149,19 @@ placed-netlist: $(RESULTS)/repair/psm.v
 $(RESULTS)/repair/psm.v: $(RESULTS)/repair/psm.odb flow/write_netlist.tcl
 	STAGE_INPUT=$(CURDIR)/$< NETLIST_OUT=$(CURDIR)/$@ $(LAYOUT_TOOL) $(CURDIR)/flow/write_netlist.tcl \
 	  > $(RESULTS)/repair/write_netlist.log 2>&1
+
+# TRUNK SLEW STOP
+# The tree stage on its own input with a trunk aim below anything the tree reaches must stop
+# on the trunk, however the repair goes.
+CTS_TRUNK_BAD := $(RESULTS)/cts_trunk_bad
+CTS_TRUNK_BAD_AIM := 0.02
+
+.PHONY: check-trunk-bad
+check-trunk-bad: $(RESULTS)/spares/psm.odb
+	@mkdir -p $(CTS_TRUNK_BAD)
+	@if STAGE_INPUT=$(CURDIR)/$(RESULTS)/spares/psm.odb STAGE_OUTPUT=$(CURDIR)/$(CTS_TRUNK_BAD) \
+	  CTS_TRUNK_SLEW=$(CTS_TRUNK_BAD_AIM) $(LAYOUT_TOOL) $(CURDIR)/flow/cts.tcl > $(CTS_TRUNK_BAD)/cts.log 2>&1; then \
+	  echo "FAIL the tree stage passed a trunk aim of $(CTS_TRUNK_BAD_AIM) ns"; exit 1; \
+	elif grep -q "^clock tree stop: [0-9]* clock nets over the trunk slew aim of $(CTS_TRUNK_BAD_AIM) ns" $(CTS_TRUNK_BAD)/cts.log; then \
+	  grep -h "^clock tree stop" $(CTS_TRUNK_BAD)/cts.log; echo "PASS the tree stage stops on a trunk aim of $(CTS_TRUNK_BAD_AIM) ns"; \
+	else echo "FAIL the tree stage failed for another reason"; tail -20 $(CTS_TRUNK_BAD)/cts.log; exit 1; fi

@@ -314,6 +314,7 @@ constraints, which the layout is closed for, and 9.765625 ns at 102.4 MHz).
 
 In operation ``scan_mode`` and ``scan_en`` must be tied low, and ``scan_in``
 should be tied to a constant. ``scan_out`` may be left open.
+What scan reaches at the SRAM macros is given in SRAM test, below.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -419,6 +420,393 @@ does at the ports is given in the interface specification.
 
 In scan mode the synchronizers are bypassed, and the tester drives the
 block's reset flops from the ports.
+
+SRAM test
+---------
+
+The ten SRAM macros take 1.9787 mm2, 38% of the release 2.0 block and 47%
+of the derivative, which has the same instances. All are kit macros with
+built-in test ports (the ``_bm_bist`` kinds), and the wrappers
+``psm_sram_2p`` and ``psm_sram_1p`` tie those ports inactive. The block has
+no memory BIST. A tester reaches the macros only through the scan of the
+logic around them and through the function itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 14 12 14
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Clock
+     - In use
+   * - ``u_hist.u_bank0.g_1024.u_sram`` to ``u_hist.u_bank5.g_1024.u_sram``
+       (histogram banks 0 to 5)
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 685.49 x 385.37
+     - ``clk``
+     - 1024 words, bits 31:0
+   * - ``u_ingest.u_ovl.g_512.u_sram`` (overlap buffer)
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - ``clk``
+     - 512 words, bits 23:0
+   * - ``u_fft.u_dly256.g_256.u_sram`` (stage 9 delay line)
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - gated, stage 9
+     - 256 words, bits 25:0
+   * - ``u_fft.u_dly128.u_sram`` (stage 8 delay line)
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - gated, stage 8
+     - 64 words, bits 57:32 and 25:0
+   * - ``u_fft.u_dly64.g_256.u_sram`` (stage 7 delay line)
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - gated, stage 7
+     - words 0 to 63, bits 25:0
+
+The two-port macros read on port A and write on port B only. The
+single-port macro reads and writes on its one port and never writes
+through.
+
+Scan around the macros
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every flop is a scan flop. Layout stitches them into eight chains on
+``clk`` (``scan_in[7:0]``) and one of about 540 flops on ``ring_clk``
+(``scan_in[8]``), and in the release 2.1 run ``make check-scan`` shifted all
+nine through their full length on both products. Both clocks shift at
+40 ns, and there is no at-speed capture. The RTL ties ``scan_out`` low, so
+patterns must be generated on the routed netlist ``psm.v``, with the macros
+as black boxes.
+
+In ``scan_mode`` the wrappers hold the memory enable of every port of every
+macro low, and the two-port read and write selects follow it. No shift or
+capture cycle then reads or writes a macro, and the contents survive a scan
+test. ``scan_en`` alone does not protect them, because it opens every clock
+gate and the FFT macros are enabled on every edge of their stage clocks.
+The tester must keep ``scan_mode`` high through every pattern, as the shift
+constraints assume, and reset the block afterwards. That reset also clears
+the banks.
+
+The chains reach the flops on each side of a macro and stop there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 28 26
+
+   * - Macros
+     - Flops that drive the pins
+     - Logic between them and the pins
+     - Flops at ``A_DOUT``
+   * - banks
+     - the U0 and U3 registers of both lanes of ``u_hist.u_pipe`` (keys,
+       valid bits and merged words), the clear engine's counter and state
+     - the bank port select of ``psm_hist`` (each bank's read address and
+       enable, and the choice of clear, update or sweep write), the enable
+       gates of the wrapper
+     - ``u_hist.g_read[N].word``, 32 a bank, behind the clock gate
+       ``u_hist.g_read[N].u_gate``
+   * - ``u_ovl``
+     - ``u_ingest.write_address``, ``write_data``, ``write_enable``,
+       ``read_address``, ``read_enable``
+     - the enable gates
+     - ``u_ingest.point_data``, 22 flops (synthesis removes bits 0 and 12)
+   * - ``u_dly64``, ``u_dly256``
+     - ``u_fft.u_stage7`` and ``u_stage9`` ``position`` and
+       ``write_position``, and for the data ``point_pipe``, ``tail`` and
+       the ``lower`` and ``turn`` bits
+     - the butterfly difference and store select of ``psm_fft_stage_2p``,
+       the enable gates
+     - ``u_fft.u_stage7.tail``, ``u_fft.u_stage9.tail``, 26 each
+   * - ``u_dly128``
+     - ``u_fft.u_stage8.line_addr``, ``line_wr``, ``write_odd``,
+       ``write_even``
+     - the read select inverter, the enable gate
+     - ``u_fft.u_stage8.word``, 52 bits in use
+
+This leaves two gaps for ATPG:
+
+* Logic that ends only at macro inputs cannot be observed. This is the bank
+  port select, the butterfly differences of FFT stages 7 and 9, which are
+  written to ``u_dly64`` and ``u_dly256`` and used nowhere else, and the
+  enable gates of the wrappers.
+* A capture into the flops at ``A_DOUT`` takes the macro's last functional
+  read, which ATPG cannot know, so these flops must be masked as unknown in
+  every capture. The kit's Verilog model holds ``A_DOUT`` in a cycle without
+  an access, and the datasheets' timing diagrams show no change there, but
+  no datasheet states it.
+
+How many faults these gaps leave was not measured. The bank reads, the
+tightest memory paths (doc/plan.rst, Timing budgets, Bank read), run only
+in functional mode at the chip's clock.
+
+Functional access
+~~~~~~~~~~~~~~~~~
+
+Only the histogram banks can be written and read back from the block's
+ports. The overlap buffer and the FFT's delay lines are reached only
+through the sample path and are seen only through the histogram counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 22 30
+
+   * - Macros
+     - Written by
+     - Read by
+     - Seen at the ports
+   * - banks
+     - port B, by the clear (zero in all six banks in parallel, 1024
+       cycles, after ``rst_n`` and on a clear command), by an update (one
+       byte lane plus one, saturating at 255) and by a sweep
+       (``c - ceil(c / 2^s)`` on all four bytes)
+     - port A, by the update and sweep loop and by the readout
+     - every bit of all 6144 words on ``rd_data``, word ``L`` from bank
+       ``L mod 6`` at address ``floor(L / 6)``
+   * - ``u_ovl``
+     - port B, one sample (``smp_i``, ``smp_q``) a word in bits 23:0, zero
+       in bits 31:24
+     - port A, in bit-reversed order into the FFT
+     - only through the counts, and bits 0 and 12 not at all
+   * - FFT delay lines
+     - every step of the stage, with the stage's input point or its
+       butterfly difference
+     - every step of the stage
+     - only through the counts
+
+A bank test runs from the sample input, the register ring and the readout:
+
+1. After ``rst_n`` the clear has written zero to every word. A readout
+   command acts at a spectrum boundary, so samples must flow. With zero
+   samples and ``REF`` at 0 every bin lands on row 0, and the readout must
+   show zero in rows 1 to 47 and, in row 0, the number of spectra counted
+   (at most 255). A second pass after another reset, with ``REF`` set to
+   ``-2048``, puts every bin on row 47 and reads the other rows as zero.
+2. With one sample of 1024 on ``smp_i`` (``smp_q`` at zero) at the start of
+   every 256-sample block and zero between, the reference model puts all
+   512 bins of each spectrum on one row, and ``REF`` alone chooses which of
+   the 48 (also at 512, while at 1000 the bins spread over more than one
+   row). Holding each row for 255 spectra, with the histogram frozen while
+   ``REF`` changes, sets every bit of every word. A different number of
+   spectra on each row, read back from ``SPECTRA``, gives the words of each
+   row their own value.
+3. A freeze keeps the banks without access until the readout command, so
+   the wait between them tests retention.
+
+The sweeper can also decay the counts (with ``DECAY`` at 1 a byte goes
+from 255 to 127, 63 and on to zero), but the cycle of each decay is not
+specified, so a readout after decay can only be held to the values that
+decay can leave.
+
+The banks are the best covered macros, but the function limits what a test
+can do there:
+
+* Zero is the only value written without first reading the word, and with
+  the input of step 2 the four bytes of a word and the 128 words of one row
+  hold the same value. Other inputs, tones for example, could separate them,
+  but no such program was worked out, so address faults between the words
+  of one row are not covered.
+* The clear, the sweeper and the readout all walk the addresses upward, and
+  no access sequence runs downward, so march tests with a descending
+  element cannot be run.
+* Port A never writes, port B never reads, and neither write-through nor
+  the bit masks are used.
+* Coupling faults are found only by chance. The datasheets give the
+  address scrambling, but their figures for the physical organization do
+  not add up (for the 1024x32, 2 x 64 x 1024 bit cells and a row address
+  taken from ``ADDR[10:2]`` of a 10-bit address), so the physical
+  neighbours are not known from what was read.
+
+In the overlap buffer and the delay lines a fault shows only when it moves
+some bin to another row in some spectrum, against the snapshot that the
+reference model computes from the same samples (the arithmetic is exact,
+doc/datapath.rst). A stuck bit of ``u_ovl`` puts an error into one sample,
+which one frame reads at position n and the next at n + 256. We tried such
+single-sample errors on the model's frame arithmetic at ``FFT_WIDTH`` = 13:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Input
+     - Error
+     - Bits 1 to 11 of ``smp_i`` and ``smp_q``
+   * - zero samples, ``REF`` at 0 (every bin on row 0)
+     - one bit set in one sample
+     - at bit 11 some bin leaves row 0 in one of the two frames at every
+       position, and at the other bits at all but 1 to 40 of the 256
+   * - every sample -1 (all twelve bits set)
+     - one bit cleared in one sample
+     - some row changes at every position
+
+Bit 0 of each component never reaches the FFT at this width
+(doc/datapath.rst). These runs treat one sample in one pair of frames. They
+do not model the slot mapping, in which a slot holds sample i or
+``bitrev8(i)`` of alternate block pairs, and they were not run on the RTL
+or the netlist. The delay lines hold the butterflies' intermediate values,
+which the tester sets only through the samples. A stuck bit there would be
+seen the same way, but no case was worked out. A pause in ``smp_valid``
+stops the overlap buffer's reads and the FFT's stage clocks with their
+words in place, and the spectra after it are those without the pause, so a
+pause tests the retention of the words in use (not checked).
+
+No functional test reaches these parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Macros
+     - Never written with data, or never read
+   * - ``u_ovl``
+     - bits 31:24 (written zero, never read), bits 12 and 0 (read, then
+       dropped)
+   * - ``u_dly256``, ``u_dly64``
+     - bits 31:26 (written zero, never read)
+   * - ``u_dly64``
+     - words 64 to 255 (address bits 7 and 6 held at zero)
+   * - ``u_dly128``
+     - bits 63:58 and 31:26 (written zero, never read)
+   * - the nine two-port macros
+     - writes on port A, reads on port B, write-through, the bit masks of
+       port A
+   * - all ten
+     - the BIST inputs and the macros' select between functional and BIST
+       inputs
+
+A fault in these parts does not change the block's function unless it
+disturbs a cell in use, and a functional test cannot screen it. A fault that
+made a port act on its BIST inputs would stop that port, and the test would
+see it.
+
+BIST ports
+~~~~~~~~~~
+
+Each port of each macro has a second set of inputs for BIST, with its own
+clock. The wrappers tie them all low, and in the routed netlist they hang
+on the block's own ``sg13g2_tielo`` cells:
+
+======================================  =====  =========  ==================  ==============
+Macro                                   Ports  BIST_ADDR  BIST_DIN, BIST_BM   Inputs a port
+======================================  =====  =========  ==================  ==============
+``RM_IHPSG13_2P_1024x32_c2_bm_bist``    A, B   10 bits    32 bits each        79
+``RM_IHPSG13_2P_512x32_c2_bm_bist``     A, B   9 bits     32 bits each        78
+``RM_IHPSG13_2P_256x32_c2_bm_bist``     A, B   8 bits     32 bits each        77
+``RM_IHPSG13_1P_64x64_c2_bm_bist``      A      6 bits     64 bits each        139
+======================================  =====  =========  ==================  ==============
+
+Every port also has ``BIST_MEN``, ``BIST_WEN``, ``BIST_REN``, ``BIST_CLK``
+and ``BIST_EN``, which the last column counts, all tied low, and ``DLY``,
+tied high on ``sg13g2_tiehi``. The
+datasheets of the four macros give these rules:
+
+* While ``BIST_EN`` is high a port takes its address, data, mask and
+  enables from the BIST inputs and ignores the functional ones (and its
+  clock from ``BIST_CLK``, in the kit's Verilog model). While it is low the
+  reverse holds, so the block's ties keep every port on its functional
+  inputs, as the datasheets allow.
+* No access is allowed in the cycle before and the cycle after ``BIST_EN``
+  changes, with ``MEN`` and ``BIST_MEN`` low.
+* There is no BIST output. A read in BIST mode leaves on the port's own
+  ``DOUT``, which on port A feeds the block's flops and on port B is open.
+* ``DLY`` must be tied to 1 on the two-port macros, and the single-port
+  datasheet recommends the same. The block ties it high on every port.
+* Timing is stated to be identical in BIST mode. The Liberty views check
+  the BIST inputs against ``BIST_CLK``, have no check on ``BIST_EN``, and
+  time ``DOUT`` only from the port's functional clock.
+* None of the four names redundant rows or columns or a repair input.
+
+What the block does not provide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  =====================================================
+Item                                State
+==================================  =====================================================
+memory BIST controller              none, in the block or among the kit's SRAM views
+access to the BIST ports            none, no net from a port reaches them
+ATPG of the macros' inner logic     none, the kit gives datasheets and CDL, GDS, LEF,
+                                    Liberty and Verilog views, and no test model
+bypass or shadow logic for scan     none, the macro inputs are not observed and
+                                    ``A_DOUT`` is unknown in capture
+at-speed test                       none, there is no at-speed capture mode
+repair                              none, the datasheets name no redundancy
+patterns, coverage                  no ATPG run and no fault simulation
+==================================  =====================================================
+
+What a chip would need
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chip cannot add a BIST or a test multiplexer around the macros. Their
+pins are inside the block, the abstract blocks Metal1 to Metal5 over the
+whole block, and no chip wire may cross it. A memory BIST therefore needs a
+new revision of the block, with new RTL, synthesis, layout and sign-off of
+both products, and from the RTL freeze such a change needs its reason named
+in its commit (doc/plan.rst, RTL freeze). There are three ways:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 24 22
+
+   * - Way
+     - Change to the block
+     - New block ports
+     - Reach
+   * - functional test program
+     - none
+     - none
+     - the banks as above, the other macros through the counts only
+   * - BIST controller inside ``psm``, run over the register ring
+     - a controller on ``clk`` that drives the BIST inputs of port B (write)
+       and port A (read) of each two-port macro and of the single-port one,
+       a compare behind the flops at ``A_DOUT``, and ring registers for
+       start, macro select and result
+     - none (ring addresses 0x09 to 0x0F are free)
+     - every word and bit that the function uses, at the block's clock
+   * - BIST bus for a chip controller
+     - the wrappers take the BIST inputs from a shared bus, and a select
+       returns ``A_DOUT`` from the flops behind it
+     - 10 address, 64 data and 64 mask bits, ``MEN``, ``WEN``, ``REN``,
+       ``CLK``, 19 ``BIST_EN`` (one for each macro port) and 64 read bits,
+       225 in all against today's 105 (161 with the masks tied high inside)
+     - as the controller, at the speed that the chip's wiring to the new
+       ports allows
+
+We would take the controller, because it needs no new port and tests at
+the block's clock. Either change must keep to these points:
+
+* Each ``BIST_CLK`` is wired to the net of its port's functional clock pin.
+  The Liberty then times a BIST read by the arc from the clock to ``DOUT``,
+  and the bank read registers keep their scheduled clock (doc/plan.rst,
+  Clock tree targets, Scheduled skew). The FFT macros' clocks are their
+  stage gates, which must be held open during a test, as must the gates of
+  the flops at ``A_DOUT``.
+* Nothing is added on ``A_DOUT``, because the bank reads already leave the
+  least margin of the memory paths. The compare or the return select takes
+  the data after the existing flops.
+* The controller keeps the idle cycle around each change of ``BIST_EN``, and
+  ``BIST_EN`` is held low in ``scan_mode`` as the memory enables are.
+* The controller's flops are on the scan chains, and ``rst_n`` resets it.
+
+Sources and limits
+~~~~~~~~~~~~~~~~~~
+
+The ports and rules above come from the datasheets of
+``RM_IHPSG13_2P_1024x32_c2_bm_bist``, ``RM_IHPSG13_2P_512x32_c2_bm_bist``,
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` and ``RM_IHPSG13_1P_64x64_c2_bm_bist``,
+from the BIST pins and timing arcs of their Liberty views at the three
+corners, and from the kit's Verilog model of the single-port macro. The
+wiring comes from the RTL wrappers and their instances, the synthesized
+netlist and the routed netlist of the views, the chains from the scan
+stages of the flow and the plan (doc/plan.rst, Test structure and clock
+gating), and the sizes from the plan's table of the kit's LEFs
+(doc/plan.rst, Floorplan, Core size). The macros' CDL and GDS were not
+read. No ATPG was run and no fault simulation of a scan or functional
+memory test. The bank test and the single-sample errors were worked out on
+the reference model's arithmetic only, not simulated on the RTL or the
+netlist.
 
 Trigger output
 --------------

@@ -96,6 +96,8 @@ export CTS_MAX_SLEW = 0.12
 # scheduled groups, which leaves 30 ps of the 255 ps aim for detailed routing; the tree stage
 # stops only where its balance failed.
 export CTS_TRUNK_SLEW = 0.18
+# Rounds of each clock net slew repair.
+export CTS_SLEW_ROUNDS = 4
 export CTS_REPEATER_CELL = sg13g2_buf_4
 export CTS_BALANCE_WINDOW = 0.10
 export CTS_BALANCE_CELL = sg13g2_buf_1

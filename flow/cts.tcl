@@ -210,7 +210,7 @@ set trunk_aim $::env(CTS_TRUNK_SLEW)
 # of the loads halfway to them, so that no level is added. A net with one load, and a root
 # net, gets a repeater; one that a port drives is left to the stop below.
 proc repair_clock_slew {aim {pins sinks}} {
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= $::env(CTS_SLEW_ROUNDS)} {incr round} {
     set over [clock_nets_over $aim $pins]
     puts [format "clock net slew round %d: %d nets over %.3f ns at %s" $round [llength $over] $aim $pins]
     if {[llength $over] == 0} break

@@ -746,10 +746,11 @@ left out of the skew of ``clk`` above. ``N`` stands for the bank, and
 ``mean`` for the mean arrival of the other ``clk`` registers.
 
 Before the tree the clocks are ideal, so the placement and repair stages
-set these windows as clock latencies (``A_CLK`` at -0.17 ns, the read
-registers at ``A_CLK`` + 0.80 ns early and + 1.15 ns late, the port gate's
-clock pin at +0.32 ns), and time the paths that the tree then builds. The
-read registers are placed at the ``A_DOUT`` pins that drive them.
+set the schedule as clock latencies (``A_CLK`` at -0.30 ns, the read
+registers at ``A_CLK`` + 0.95 ns early and + 1.15 ns late, the port gate's
+clock pin at +0.32 ns, read clock group below), and time the paths that the
+tree then builds. The read registers are placed at the ``A_DOUT`` pins that
+drive them.
 
 ========  ================================  ========================================  ======  ===========
 Group     Sinks                             Reference                                 Corner  Window (ps)

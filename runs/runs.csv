@@ -88,3 +88,29 @@ release-2.1 psm-122mhz --release,2026-12-25,183e11c,sign-off,0.437,0.000,0.077,0
 release-2.1 psm-fill,2026-12-25,183e11c,sign-off,2.017,0.000,0.077,0,1,629700
 release-2.1 psm-compact --release,2026-12-25,183e11c,sign-off,0.495,0.000,0.077,0,0,629795
 release-2.1 psm-compact-fill,2026-12-25,183e11c,sign-off,0.495,0.000,0.077,0,1,629795
+rc-1 tree stage,2026-12-25,18bdfa8+,cts,,,,,,
+rc-2 tree stage,2026-12-25,18bdfa8+,cts,,,,,,
+rc-3 placement,2026-12-25,18bdfa8+,repair,0.69,0.00,,,,
+rc-3 tree stage,2026-12-25,18bdfa8+,cts,0.43,0.00,,,,
+rc-3 global route,2026-12-25,18bdfa8+,groute,0.53,0.00,,0,,
+rc-3 compact placement,2026-12-25,18bdfa8+,repair,0.70,0.00,,,,
+rc-3 compact tree stage,2026-12-25,18bdfa8+,cts,0.56,0.00,,,,
+rc-4 compact tree stage,2026-12-25,18bdfa8+,cts,,,,,,
+rc-5 placement,2026-12-25,9251616,repair,0.69,0.00,,,,
+rc-5 tree stage,2026-12-25,9251616,cts,0.47,0.00,,,,
+rc-5 global route,2026-12-25,9251616,groute,0.55,0.00,,0,,
+rc-5 compact placement,2026-12-25,9251616,repair,0.70,0.00,,,,
+rc-5 compact tree stage,2026-12-25,9251616,cts,0.49,0.00,,,,
+rc-5 compact global route,2026-12-25,9251616,groute,0.47,0.00,,0,,
+rc-5 psm-122mhz --only slack,2026-12-25,9251616,sign-off,0.453,0.000,0.079,,,
+rc-5 psm-compact --only slack,2026-12-25,9251616,sign-off,0.399,0.000,0.077,,,
+record-2.2 psm --record --only,2026-12-25,9d19c6d,sign-off,2.032,0.000,0.079,0,,631168
+record-2.2 psm-122mhz --record --only,2026-12-25,9d19c6d,sign-off,0.453,0.000,0.079,0,,631168
+record-2.2 psm-compact --record --only,2026-12-25,9d19c6d,sign-off,0.399,0.000,0.077,0,,627775
+record-2.2 psm-fill --record --only,2026-12-25,9d19c6d,sign-off,2.032,0.000,0.079,0,,631168
+record-2.2 psm-compact-fill --record --only,2026-12-25,9d19c6d,sign-off,0.399,0.000,0.077,0,,627775
+release-2.2 psm --release,2026-12-25,ec82924,sign-off,2.032,0.000,0.079,0,0,631168
+release-2.2 psm-122mhz --release,2026-12-25,ec82924,sign-off,0.453,0.000,0.079,0,0,631168
+release-2.2 psm-fill,2026-12-25,ec82924,sign-off,2.032,0.000,0.079,0,1,631168
+release-2.2 psm-compact --release,2026-12-25,ec82924,sign-off,0.399,0.000,0.077,0,0,627775
+release-2.2 psm-compact-fill,2026-12-25,ec82924,sign-off,0.399,0.000,0.077,0,1,627775

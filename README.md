@@ -27,12 +27,12 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 2.1 is commit `183e11c`.** It holds two products, built from the same
-RTL and the same synthesized netlist by one flow:
+**Release 2.2 is commit `ec82924`.** It holds the two products of release 2.1,
+built from the same RTL and the same synthesized netlist by one flow:
 
-- the release 2.0 block (die 2,785.92 x 1,867.32 um), laid out again and signed
-  off at 102.4 MHz (`signoff/psm.toml`) and 122.88 MHz (`signoff/psm-122mhz.toml`),
-  with `signoff/psm-fill.toml` for the kit's density rules;
+- the release 2.0 block (die 2,785.92 x 1,867.32 um), signed off at 102.4 MHz
+  (`signoff/psm.toml`) and 122.88 MHz (`signoff/psm-122mhz.toml`), with
+  `signoff/psm-fill.toml` for the kit's density rules;
 - the derivative for the 61.44 Msps chip's slot (`PRODUCT=compact`, die
   2,299.68 x 1,837.08 um, 122.88 MHz only), signed off by
   `signoff/psm-compact.toml`, with `signoff/psm-compact-fill.toml` for density.
@@ -41,7 +41,7 @@ From a clean checkout of that commit with an empty build folder, one
 `make signoff` rebuilt synthesis, both layouts with their fill and views, ran
 the sign-off command five times (three side by side), then every own check,
 bench, proof and bad input on each layout
-([runs/release-2.1.rst](runs/release-2.1.rst)). It took 92 min 16 s and ended
+([runs/release-2.2.rst](runs/release-2.2.rst)). It took 104 min 4 s and ended
 with status 0:
 
 | Configuration | Verdict |
@@ -53,40 +53,39 @@ with status 0:
 | derivative, density rules, `signoff/psm-compact-fill.toml` | `SIGNOFF OPEN`, 30 passed, TM2.c only |
 
 The `runs/signoff.csv` rows of all five configurations were recorded on the
-same layouts before that call (commit `59ff978`). Release 2.1 changes release
-2.0 as follows:
+same layouts before that call. Release 2.2 changes release 2.1 as follows:
 
-- The derivative: the core is the largest on the grid inside the slot, the
-  west bank column moves to the west edge and the south pins into the widened
-  west bank gap, and the FFT macros' pinless edges take a 10 um halo, so that
-  the bank rows keep a strip of rows at their pins (doc/plan.rst, Derivative
-  for the 61.44 Msps chip; review rows 44 to 50).
-- The placement and repair stages time the tree's schedule on ideal clocks, the
-  bank read registers are placed at their `A_DOUT` pins, and the placement
-  stage's worst slack at 122.88 MHz went from -0.33 to +0.55 ns
-  ([runs/layout-2.1.rst](runs/layout-2.1.rst)).
-- Each advanced `A_CLK` has a clock buffer of its own, the tree stage repairs
-  leaf slew and stops on any clock pin over its aim of 0.12 ns (release 2.0:
-  0.21 ns at banks 4 and 5).
-- Scan is stitched after the port flops are placed, and no chain ends on a
-  late-clocked flop (longest port-flop link 635 um in release 2.0, 560 and
-  319 um now).
-- The same-word SRAM runs ([runs/collision.rst](runs/collision.rst)) show the
-  outputs unchanged with a macro model that reads X when a read meets a write
-  of its word, and the merge without its forward fails every case.
-- The IR drop's rise between releases 1.3 and 2.0 is traced to where FFT
-  stages 8 and 9 and their clock buffers were placed, with the grid unchanged
-  ([runs/ir-trace.rst](runs/ir-trace.rst)).
-- The post-route stage extracts the routed DEF as sign-off does and routes
-  again any net whose extracted network is open (one spare tie net failed
-  sign-off's parasitics check on the first release run).
-- TopMetal1 fill also lies over the macros (the derivative had 24.3%, under
-  the kit's 25%).
-- The release 2.0 block's west sample pins moved 7.56 um south with the FFT
-  macros (doc/integration.rst); its other pins and straps are where release 2.0
-  put them.
+- Every stage margin is met at 122.88 MHz on both products, with no listed
+  miss: placement +0.690 and +0.700 ns against 0.651 ns (release 2.1: +0.550
+  and +0.540 ns). Placement times the bank reads from `A_CLK` + 0.95 ns, which
+  the tree stage's trims then hold, and the seven read ports' `A_CLK` pins are
+  one sink group that the tree stage builds 0.30 ns ahead of the mean within
+  0.05 ns (doc/plan.rst, Read clock group; review rows 51 to 59). The stage
+  stops if a pin leaves the tolerance or leads its `B_CLK` by more than the
+  period less the macro's read access and 0.05 ns.
+- The clock trunk has a slew aim of its own, 0.18 ns at slow, repaired by
+  sizing, split drivers and repeaters, and the tree stage stops on any clock
+  net over it (largest now 0.175 and 0.170 ns, against 0.260 and 0.254 ns);
+  `make check-trunk-bad` must stop it at an aim of 0.10 ns.
+- The leaves are balanced at the tree stage and again on global routing's
+  estimates: `clk` skew outside the scheduled groups at slow, routed, is
+  181 ps on the block and 186 ps on the derivative (release 2.1: 325 and
+  268 ps), and `make check-clock-targets` holds it to 255 ps. The repeaters
+  and balance buffers add 76 and 123 clock buffers and 0.28 and 0.15 mW of
+  clock power, and the models' `clk` insertion delay at slow moves from 1.27
+  to 2.39 ns to 1.34 to 2.47 ns (derivative 1.36 to 2.40 ns to 1.18 to
+  2.27 ns), so a chip balanced to release 2.1 must balance again
+  (doc/integration.rst, Timing models).
+- A directed bench of the histogram's sweeper forward (`make forward-tests`):
+  sweeps and updates of one word at spacings 1 to 4 in both orders on the
+  same-word SRAM model; the sweeper without its match and the update lane
+  without its forward from a sweep both fail it (`make forward-tests-bad`).
+- doc/integration.rst, SRAM test, states how the ten macros are tested today,
+  what the block does not give and what a chip or a new block revision would
+  need.
 
-Release 2.0 is commit `368320a` ([runs/release-2.0.rst](runs/release-2.0.rst)),
+Release 2.1 is commit `183e11c` ([runs/release-2.1.rst](runs/release-2.1.rst)),
+release 2.0 is `368320a` ([runs/release-2.0.rst](runs/release-2.0.rst)),
 release 1.3 is `797ed47` ([runs/release-1.3.rst](runs/release-1.3.rst)), with
 the metal-only trigger ECO, release 1.2 is `97873b4`, release 1.1.1 `4f21793`,
 release 1.1 `2fb6d9a` and release 1.0 `114b589`, each with its record in
@@ -95,25 +94,37 @@ rebuilt in this release's session. The RTL is that of release 2.0.
 
 Open points, each written up in its record:
 
-- The placement stage misses its setup margin at 122.88 MHz on both products
-  (+0.55 and +0.54 ns against 0.651 ns): the bank reads, timed at the
-  schedule's earliest read-register clock (`A_CLK` + 0.80 ns), keep only what
-  the macro's clock-to-output leaves, and the tree's trims aim them at
-  0.457 ns. `make check-flow-results` reports it as a listed miss and fails if
-  it is met (runs/layout-2.1.rst).
-- The clock trunk above the leaves reaches 0.26 to 0.27 ns of slew at a buffer
-  input on the tree stage's estimates; the stage stops only on clock pins.
-- The read clocks now lead the write clocks by up to 0.27 ns; the same-word
-  runs cover any such access, but the model ignores the offset itself.
-- The overlap buffer's `A_CLK` window at the fast corner was widened to 50 ps
-  after the mean (doc/plan.rst, Speed grade of 122.88 MHz); at that corner the
-  advance serves nothing.
+- The ten SRAM macros have no memory test. Their BIST ports are tied inactive
+  inside the block, and the block has no BIST controller, no scan bypass
+  around the macros and no repair. Scan stops at the flops around the macros,
+  and `scan_mode` holds every memory enable low (doc/integration.rst, SRAM
+  test).
+- Only the six histogram banks can be written and read back at the ports,
+  through the clear, the counts and the readout of all 6144 words. The overlap
+  buffer and the three FFT delay lines show only through the histogram
+  counts, and some of their bits and words are reached by no functional test
+  (`u_ovl` bits 31:24, 12 and 0, the FFT lines' pad bits, `u_dly64` words 64
+  to 255). A memory BIST needs a new revision of the block; a controller
+  inside `psm` run over the register ring would need no new ports. No ATPG,
+  fault simulation or memory test program has been run.
+- The derivative's bank 3 read registers end 0.907 ns after `A_CLK` at the
+  tree stage, 43 ps under the 0.95 ns that placement timed; the clock-target
+  window holds (runs/release-2.2.rst).
+- The derivative's IR drop rose from 0.090% to 0.137% over the pins, in the
+  FFT rows between the western macros; it was not traced.
+- The read clocks lead the write clocks by up to 0.387 ns; the tree stage
+  bounds the offset by the macro's read access, which the datasheet does not
+  give for a write followed by a read on the other port, and the same-word
+  runs ignore the offset.
+- The overlap buffer's `A_CLK` window at the fast corner takes 50 ps after
+  the mean (doc/plan.rst, Speed grade of 122.88 MHz).
 - TM2.c on both products: the chip's TopMetal2 straps and fill must bring the
   layer to 25% over the block.
 - The sign-off power figures understate the SRAM accesses; the corrected
   figures rest on `flow/sram_power.py` and the macro's Liberty.
-- The sweeper's forward is barely exercised by the same-word runs (10 of
-  136,730 collisions); disabling its match alone still passes `workload`.
+- In Verilator the same-word SRAM model returns 0 where the four-state
+  simulator gives X, and its own bench fails there; it runs in the four-state
+  simulator only.
 - The sign-off command passes its mutant bars with 27 of 30 and 17 of 20;
   the held trigger's six tests run as a second bench; the throughput figure is
   exact (512) and shows no margin.
@@ -121,20 +132,23 @@ Open points, each written up in its record:
 
 ## Targets and results
 
-Figures come from the release 2.1 run (`make signoff` on commit `183e11c`),
+Figures come from the release 2.2 run (`make signoff` on commit `ec82924`),
 from the sign-off folders `psm-release`, `psm-122mhz-release` and
 `psm-compact-release` and from the own checks of the same call.
 
 | Target (specification) | Release 2.0 block | Derivative | Source |
 |---|---|---|---|
 | die | 2,785.92 x 1,867.32 um (fixed at RTL freeze) | 2,299.68 x 1,837.08 um, 4,224,696 um2, inside the slot of 2,300 x 1,840 um | placement, goals; own check-targets, check-slot-bad |
-| `clk` 102.4 MHz, slow corner, 5% OCV | setup +2.017 ns (func), +8.82 ns (shift) | not sold | slack |
-| `clk` 122.88 MHz, slow corner, 5% OCV | setup +0.437 ns (func), +7.19 ns (shift) | setup +0.495 ns (func), +7.33 ns (shift) | slack |
-| hold at every corner, 0.05 ns kept at sign-off | +0.077 ns (func), +0.081 ns (shift) | +0.077 ns (func), +0.083 ns (shift) | slack |
+| `clk` 102.4 MHz, slow corner, 5% OCV | setup +2.032 ns (func), +8.33 ns (shift) | not sold | slack |
+| `clk` 122.88 MHz, slow corner, 5% OCV | setup +0.453 ns (func), +6.70 ns (shift) | setup +0.399 ns (func), +7.24 ns (shift) | slack |
+| hold at every corner, 0.05 ns kept at sign-off | +0.079 ns (func), +0.084 ns (shift) | +0.077 ns (func), +0.077 ns (shift) | slack |
+| each stage's own setup margin at 122.88 MHz in one run (placement 0.651 ns, tree 0.407 ns, global route 0.244 ns) | +0.690, +0.470, +0.550 ns | +0.700, +0.490, +0.470 ns | own check-flow-results, no listed miss |
+| `clk` skew outside the scheduled groups at slow, routed, at most 255 ps | 181 ps | 186 ps | own check-clock-targets |
+| clock trunk slew at slow at most 0.18 ns, sinks 0.12 ns (tree stage) | 0.175 ns | 0.170 ns | tree stage stops; own check-trunk-bad |
 | port budgets in ns, both modes, ring and shift clocks at 25 MHz | held | held | sdc, clocks |
-| placed cells at most 38,000, spares included | 36,677 | 36,412 | placement, goals |
-| power at 122.88 MHz at most 84 mW (102.4 MHz: 70 mW) | 65.10 mW (54.36 mW at 102.4 MHz) | 65.07 mW | power, goals; own check-power |
-| static IR drop at most 3% per rail, pins feed | 0.125% at 122.88 MHz (0.105% at 102.4 MHz) | 0.090% | ir |
+| placed cells at most 38,000, spares included | 36,697 | 36,504 | placement, goals |
+| power at 122.88 MHz at most 84 mW (102.4 MHz: 70 mW) | 65.27 mW (54.50 mW at 102.4 MHz) | 65.19 mW | power, goals; own check-power |
+| static IR drop at most 3% per rail, pins feed | 0.104% at 122.88 MHz (0.087% at 102.4 MHz) | 0.137% | ir |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held | held | routing; own check-top-metal2 |
 | DRC and LVS, no waiver | clean; density rules: TM2.c only | clean; density rules: TM2.c only | drc, lvs |
 | committed views equal a fresh build | held (`views/`) | held (`views/psm-compact/`) | rebuilt; own check-views |
@@ -143,15 +157,17 @@ from the sign-off folders `psm-release`, `psm-122mhz-release` and
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, run by CI: the five sign-off configurations validated and the derivative's locked, the function checks of the sign-off command at 102.4 MHz (lock, design, bench, mutants, coverage) and at 122.88 MHz (lock, design, bench), the tests of the held trigger, the unit benches and their mutants, the mutant proofs with their bad inputs, synthesis, the flow through legalized placement for both products with their own checks (the derivative's slot check on a die 10 um too tall must fail), equivalence of both placed netlists with the RTL and a bad netlist, the early sign-off of all five configurations, and the release 2.0 block on to the filled GDS with the flow results, the TopMetal2 check, the spare check, the views, their check and the cell census |
+| `make check` | the test command, run by CI: the five sign-off configurations validated and the derivative's locked, the function checks of the sign-off command at 102.4 MHz (lock, design, bench, mutants, coverage) and at 122.88 MHz (lock, design, bench), the tests of the held trigger, the unit benches and their mutants, the sweeper forward bench and its two bad copies, the mutant proofs with their bad inputs, synthesis, the flow through legalized placement for both products with their own checks (the derivative's slot check on a die 10 um too tall must fail), equivalence of both placed netlists with the RTL and a bad netlist, the early sign-off of all five configurations, and the release 2.0 block on to the filled GDS with the flow results, the TopMetal2 check, the spare check, the views, their check and the cell census |
 | `make synth` | technology set-up and synthesis into `build/psm/synth/`, at the grade of `LAYOUT_GRADE` in `flow/config.mk` (122.88 MHz) |
 | `make layout` | floorplan to routed block, post-route repair, filler cells, GDS and metal and active fill, one database a stage under `build/psm/<stage>/`; `PRODUCT=compact` builds the derivative under `build/psm-compact/` with the floorplan inputs of `flow/compact.mk` |
 | `make views` | hand-off views in `build/psm/views/`: GDS, abstract LEF, Liberty at three corners, netlists, SPEF, the SDC of each grade; `make views-commit` copies the text views to `views/` (`views/psm-compact/` with `PRODUCT=compact`) |
-| `make signoff` | everything from a clean checkout to GDS and views of both products, the sign-off command as working runs with the density rules (`signoff/psm-fill.toml`, `signoff/psm-compact-fill.toml`) and as release runs (`signoff/psm.toml`, `signoff/psm-122mhz.toml`, `signoff/psm-compact.toml`, `--release`), three side by side, then on each layout the own checks with their bad inputs, the post-route hold gap, the worst paths, the integration figures, the census, the IR drop at the chip feed, the TopMetal2 check, the TopMetal1 budget, the corrected power, the rail stubs and the spare check, and the mutant proofs, unit benches, tests of the held trigger and same-word SRAM runs once (`SIGNOFF_RECORD=--record` first renews the rows of all five in `runs/signoff.csv`) |
-| `make checks` | the own checks: four-state simulation, scan shift through every chain, flow correlation results and stage margins, clock targets with the scheduled skew, views against the layout |
+| `make signoff` | everything from a clean checkout to GDS and views of both products, the sign-off command as working runs with the density rules (`signoff/psm-fill.toml`, `signoff/psm-compact-fill.toml`) and as release runs (`signoff/psm.toml`, `signoff/psm-122mhz.toml`, `signoff/psm-compact.toml`, `--release`), three side by side, then on each layout the own checks with their bad inputs, the post-route hold gap, the worst paths, the integration figures, the census, the IR drop at the chip feed, the TopMetal2 check, the TopMetal1 budget, the corrected power, the rail stubs and the spare check, and the mutant proofs, unit benches, tests of the held trigger, same-word SRAM runs and the sweeper forward bench once (`SIGNOFF_RECORD=--record` first renews the rows of all five in `runs/signoff.csv`) |
+| `make checks` | the own checks: four-state simulation, scan shift through every chain, flow correlation results and stage margins, clock targets with the scheduled skew and the routed skew aim, views against the layout |
 | `make census` | placed cells by kind and synthesized cells by unit |
 | `make trigger-tests` | the six tests of the held trigger at 9.765625 and 8.138021 ns and the trigger unit bench (`trigger-tests-bad` must fail all of them on release 1.2's pulse) |
 | `make collision-tests` | every bench case at both periods on a model of the two-port SRAMs that reads X when a read meets a write of its word, with outputs compared to the kit's model (`collision-tests-bad` must fail on the merge without its forward) |
+| `make forward-tests` | sweeps and updates of one histogram word at spacings 1 to 4 in both orders on the same-word SRAM model, every count against a reference, in Verilator and the four-state simulator (`forward-tests-bad` must fail on the sweeper without its match and on the update lane without its forward from a sweep) |
+| `make check-trunk-bad` | the tree stage on its own input with a trunk slew aim of 0.10 ns, which must stop on the trunk |
 | `make check-spares` | spares by kind and group, the largest register-to-group distance against the plan, and the registers with too little slack at 122.88 MHz for a one-gate fix from their nearest group (`check-spares-bad` drops a group near the east edge and must fail); `doc/spares.png` |
 | `make mutant-proofs` | proofs from reset that the surviving mutants 3 and 16 change nothing at the ports, with the FFT boxed (`make mutant-proofs-bad` must find a difference at the readout scope and at the block ports) |
 | `make fft-unit`, `make unit-benches`, `make unit-mutants` | unit benches of the register-file FFT stage, the masks, the sweeper, the ring and the readout, and the check that each kills its mutant |

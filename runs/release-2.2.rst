@@ -71,7 +71,9 @@ Worst hold paths at the fast corner::
 
 A CI run (``.ci/run``) on a clean clone of the same commit with an empty
 ``HOME`` passed 50 of 50 steps in 20 min 6 s, while this call held the other
-cores.
+cores. After the record and its documents were committed, CI on a clean clone
+of ``a406ace`` (documents only since ``ec82924``), with the machine otherwise
+idle, passed 50 of 50 in 17 min 45 s.
 
 Release 2.1 against 2.2
 -----------------------

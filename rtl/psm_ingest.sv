@@ -16,9 +16,6 @@ module psm_ingest
   output logic                 overrun_event
 );
 
-  // Frame g starts once sample 240 of block g+1 is written, the 497th sample of the frame.
-  localparam logic [9:0] START_COUNT = 10'd497;
-
   function automatic logic [7:0] reverse8(input logic [7:0] value);
     for (int i = 0; i < 8; i++) begin
       reverse8[i] = value[7 - i];
@@ -71,12 +68,13 @@ module psm_ingest
   assign dropped = sample_valid && !slot_free;
 
   // READ DECISION
-  // A point waits until its sample has been written, so a late sample delays the frame.
+  // Every point waits only for its own sample, so a late sample delays the frame. Point 0
+  // included: a start gated on a later sample would hold the whole frame behind it.
   logic       read;
   logic       read_last;
   logic [1:0] read_block;
 
-  assign read = (point == 9'd0) ? (written >= START_COUNT) : ({1'b0, reverse9(point)} < written);
+  assign read = {1'b0, reverse9(point)} < written;
   assign read_last = read && point == 9'(FFT_POINTS - 1);
   assign read_block = frame + {1'b0, point[0]};
 

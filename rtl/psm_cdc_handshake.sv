@@ -71,13 +71,24 @@ module psm_cdc_handshake #(
     .clk(receive_clk), .rst_n(receive_rst_n), .d(request), .q(request_sync)
   );
 
-  assign receive_capture = request_sync && !acknowledge;
+  // The first word after a receiver reset is acknowledged but not taken. The sender
+  // held it over the reset, so it can lack writes made during the reset. The next word
+  // is loaded only after that acknowledge, so after the reset has ended.
+  logic receive_request;
+  logic receive_first;
+
+  assign receive_request = request_sync && !acknowledge;
+  assign receive_capture = receive_request && !receive_first;
 
   always_ff @(posedge receive_clk or negedge receive_rst_n) begin
     if (!receive_rst_n) begin
       acknowledge <= 1'b0;
+      receive_first <= 1'b1;
     end else begin
       acknowledge <= request_sync;
+      if (receive_request) begin
+        receive_first <= 1'b0;
+      end
     end
   end
 

@@ -3,6 +3,7 @@ const
   COUNTER_MOD: 8;           -- 3-bit command counters
   RESET_COVERS_HANDSHAKE: true;
   LOAD_BEFORE_REQUEST: true;  -- false raises the request on the load edge
+  DROP_FIRST_AFTER_RESET: true;  -- false lets the core take the word held over its reset
 
 type
   counter_t: 0..COUNTER_MOD-1;
@@ -17,7 +18,7 @@ type
 
   core_state_t: enum {CORE_IDLE, CORE_ACKED};
   host_t: enum {HOST_NONE, HOST_WRITE_0, HOST_WRITE_1, HOST_COMMAND};
-  pending_t: enum {NONE, DUE, MAY_BE_LOST};
+  pending_t: enum {NONE, DUE, MAY_BE_LOST, MUST_DROP};
 
 -- STATE
 var
@@ -35,6 +36,7 @@ var
   core_reset: boolean;
   core_value: value_t;
   core_state: core_state_t;   -- acknowledge is high in CORE_ACKED
+  core_first: boolean;        -- the next word is acknowledged, not taken
   req_sync: array [1..2] of boolean;
   reference_valid: boolean;
   reference: counter_t;
@@ -42,6 +44,9 @@ var
   -- checking
   pending: pending_t;
   core_has_hold: boolean;
+  core_dropped_hold: boolean;
+  hold_stale: boolean;        -- a write since the last load
+  core_needs_load: boolean;   -- hold was stale when the core reset ended
   core_reset_since_load: boolean;
   hold_written: boolean;      -- loaded on the last ring_clk edge
   synced: boolean;
@@ -83,6 +88,7 @@ begin
   ack_sync[2] := true;
 
   hold_written := false;
+  hold_stale := true;
   edges_since_reset := 0;
 end;
 
@@ -90,6 +96,7 @@ procedure core_to_reset();
 begin
   core_value := 0;
   core_state := CORE_IDLE;
+  core_first := DROP_FIRST_AFTER_RESET;
   req_sync[1] := false;
   req_sync[2] := false;
   reference_valid := false;
@@ -111,6 +118,8 @@ ruleset command: counter_t; value: value_t; fresh: boolean do
     ring_reset_due := false;
     pending := NONE;
     core_has_hold := false;
+    core_dropped_hold := false;
+    core_needs_load := true;
     core_reset_since_load := true;
     synced := false;
     quiet := false;
@@ -132,7 +141,7 @@ begin
 
   -- handshake
   if request & ack_seen then
-    assert core_has_hold | core_reset_since_load
+    assert core_has_hold | core_dropped_hold | core_reset_since_load
       "acknowledge for an image the core did not take";
     ring_image.fresh := false;
     loaded := false;
@@ -147,10 +156,13 @@ begin
     else
       hold := ring_image;
     end;
+    hold_stale := torn;
+    core_needs_load := false;
     loaded := true;
     request := !LOAD_BEFORE_REQUEST;
     hold_written := true;
     core_has_hold := false;
+    core_dropped_hold := false;
     core_reset_since_load := false;
   elsif loaded & !ack_seen then
     request := true;
@@ -163,10 +175,18 @@ begin
   case HOST_WRITE_0, HOST_WRITE_1:
     ring_image.value := (host = HOST_WRITE_1 ? 1 : 0);
     synced := false;
+    hold_stale := true;
   case HOST_COMMAND:
     ring_image.command := (ring_image.command + 1) % COUNTER_MOD;
     synced := false;
-    pending := (reference_valid & !core_reset ? DUE : MAY_BE_LOST);
+    hold_stale := true;
+    if core_reset then
+      pending := MUST_DROP;
+    elsif reference_valid then
+      pending := DUE;
+    else
+      pending := MAY_BE_LOST;
+    end;
   end;
 end;
 
@@ -176,7 +196,8 @@ ruleset host: host_t do
   rule "ring_clk edge"
     !ring_reset & !ring_reset_due &
     (host != HOST_NONE -> edges_since_reset = 3) &
-    (host = HOST_COMMAND -> (pending = NONE | (pending = MAY_BE_LOST & commands_settled())))
+    (host = HOST_COMMAND -> (pending = NONE |
+                             ((pending = MAY_BE_LOST | pending = MUST_DROP) & commands_settled())))
   ==>
   begin
     ring_edge(host, false);
@@ -208,19 +229,27 @@ begin
 
   switch core_state
   case CORE_IDLE:
-    if req_seen then
+    if req_seen & core_first then
+      -- the word held over the core reset is acknowledged and dropped
+      core_first := false;
+      core_state := CORE_ACKED;
+      core_dropped_hold := true;
+    elsif req_seen then
       assert !hold_torn() "torn holding register captured";
       core_value := hold.value;
       if !reference_valid | hold.fresh then
         -- first image after a reset only sets the reference
         assert !(pending = DUE & hold.command = ring_image.command)
           "issued command dropped";
+        assert reference_valid | !core_needs_load
+          "first image after a core reset lacks a write made before the reset ended";
         reference := hold.command;
         reference_valid := true;
-        if pending = MAY_BE_LOST & hold.command = ring_image.command then
+        if (pending = MAY_BE_LOST | pending = MUST_DROP) & hold.command = ring_image.command then
           pending := NONE;
         end;
       elsif hold.command != reference then
+        assert pending != MUST_DROP "command written during a core reset executed";
         assert pending != NONE "command executed twice or by a reset";
         pending := NONE;
         reference := hold.command;
@@ -267,6 +296,7 @@ begin
   core_reset := true;
   core_to_reset();
   core_has_hold := false;
+  core_dropped_hold := false;
   core_reset_since_load := true;
   synced := false;
   if pending = DUE then
@@ -280,6 +310,7 @@ rule "core reset released"
 ==>
 begin
   core_reset := false;
+  core_needs_load := hold_stale;
 end;
 
 rule "no further resets"
@@ -298,10 +329,11 @@ invariant "no request over a word loaded on the same edge"
   request_level() -> !hold_written;
 
 invariant "core holds what it acknowledged"
-  acknowledge() & !core_reset_since_load -> core_value = hold.value;
+  acknowledge() & core_has_hold -> core_value = hold.value;
 
 -- PROGRESS
 -- A state with quiet set can be reached from every state, so these cover the
 -- handshake with no further resets.
 liveness "images agree" synced;
 liveness "command executed" pending != DUE;
+liveness "dropped command settled" pending != MUST_DROP;

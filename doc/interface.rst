@@ -49,6 +49,12 @@ Word ``L`` holds row ``r = L / 128`` and bins ``4 (L mod 128)`` to
 ``4 (L mod 128) + 3``; bin ``k`` is byte lane ``k mod 4``, bits
 ``8 (k mod 4) + 7`` down to ``8 (k mod 4)``. Each byte is an 8-bit count.
 
+The first word is valid 13 ``clk`` cycles after the freeze (the spectrum
+boundary, or the cycle after the firing update), or 9 cycles after a
+readout command that arrives while frozen, whichever is later. ``rd_valid``
+then stays high until the ``rd_last`` word is accepted, so while
+``rd_ready`` is high a word is transferred in every cycle.
+
 Register ring
 -------------
 
@@ -84,13 +90,16 @@ Address  Name          Access  Fields                                           
 0x01     ``REF``       RW      [11:0] reference level in 1/64 octave of power,         0
                                two's complement
 0x02     ``DECAY``     RW      [2:0] decay shift ``s``                                 0
-0x03     ``SWEEP``     RW      [15:0] sweep interval in ``clk`` cycles, 0 stops it     0
+0x03     ``SWEEP``     RW      [15:0] sweep interval, one word every ``SWEEP`` + 1     0
+                               ``clk`` cycles with the banks free, 0 stops it
 0x04     ``CMD``       RW      write: a 1 in bit i issues command i;                   0
                                read: the ring image's 3-bit counters, command i in
                                bits [3i+2:3i]
 0x05     ``CMD_DONE``  RO      the core's handled command counters, same layout        0
-0x06     ``STATUS``    RO      [0] frozen, [1] readout busy, [2] clearing,             0
-                               [3] overrun, [7:4] trigger source (mask 3 to 0)
+0x06     ``STATUS``    RO      [0] frozen, [1] readout busy, from a readout command    0
+                               or a mask firing until the ``rd_last`` word is
+                               accepted, [2] clearing, [3] overrun, [7:4] trigger
+                               source (mask 3 to 0)
 0x07     ``SPECTRA``   RO      [15:0] spectra counted, wrapping                        0
 0x08     ``DROPPED``   RO      [15:0] spectra dropped by clears, wrapping              0
 0x10+4n  ``BIN_LO``    RW      mask n, [8:0] first bin                                 0
@@ -133,8 +142,9 @@ first update of a spectrum.
 The histogram is live, frozen or clearing.
 
 * **Live.** Every update is applied, and the masks count it.
-* **Decay.** While live and ``SWEEP`` is not zero, a sweeper decays at most
-  one word every ``SWEEP`` cycles, walking ``L`` from 0 to 6143 and around.
+* **Decay.** While live and ``SWEEP`` is not zero, a sweeper decays one
+  word every ``SWEEP`` + 1 cycles with the banks free, walking ``L`` from 0
+  to 6143 and around.
   A sweep waits for a cycle in which the updates leave its bank free and
   have not touched its word for three cycles, so under a full update stream
   it falls behind a short interval (the testbench saw about one word every
@@ -142,7 +152,8 @@ The histogram is live, frozen or clearing.
   Decay of a count ``c`` is ``c - ceil(c / 2^s)`` on all four bytes, so
   ``s = 0`` clears the word. The exact cycle of each decay is not specified.
   The sweeper pauses while the histogram is frozen or clearing and then
-  goes on from the word where it stopped.
+  goes on from the word where it stopped. After ``rst_n`` the walk starts at
+  word 0.
 * **Freeze.** A freeze command, or a readout command while live, freezes the
   histogram at the next spectrum boundary: the spectrum in progress is
   applied whole, and no update of the next is. A mask that fires freezes it
@@ -170,12 +181,21 @@ The histogram is live, frozen or clearing.
   boundary.
 * **Clear.** After a core reset, and on a clear command, all counts are
   zeroed. A commanded clear waits while a freeze drains or a readout runs,
-  then starts at the next spectrum boundary. Updates are discarded, and
-  masks do not count, from the start of a clear until the first spectrum
-  boundary after it ends (about 1030 cycles). ``DROPPED`` counts the spectra
-  of which any update was discarded so. Freeze and readout commands that
-  arrive in that time wait until it ends. A clear command during a clear is
-  ignored. A clear does not change whether the histogram is frozen.
+  then starts at the next spectrum boundary. A clear and a freeze command
+  that wait for the same boundary both act at it. A clear lasts from the
+  spectrum boundary where it starts, or from a core reset, until the first
+  spectrum boundary after its zeroing ends, and ``STATUS[2]`` is set for
+  that time. The zeroing takes 1028 cycles from that boundary, or 1024
+  cycles from the end of the reset. Updates are discarded, and masks do not count, for the whole
+  clear. ``DROPPED`` counts the spectra of which any update was discarded
+  so, and not those that arrive while the histogram is frozen, also during
+  a clear. A clear command during a clear is ignored. Freeze and readout
+  commands that arrive during a clear wait for the boundary that ends it.
+  There they act after a rearm that acts at that boundary, as commands that
+  arrive at it. A rearm is not held. While frozen it acts at the next
+  spectrum boundary as usual, also at one inside a clear, and the histogram
+  is then live but discards updates until the clear ends. A clear does not
+  change whether the histogram is frozen.
 * **Ack.** The ack command clears the overrun flag, the trigger source
   and ``trig_pulse``. An overrun or a trigger in the same cycle is kept.
 * ``SPECTRA`` counts the spectra whose 512 updates were all applied.
@@ -249,6 +269,8 @@ handled therefore sees ``trig_pulse`` low, with the same exception.
   handled in the cycle in which ``trig_pulse`` rises for a trigger, or in
   the cycle before (the cycle of the firing update), ``trig_pulse`` stays
   high until a later ack, without a low cycle if it was already high.
+  Such an ack clears the source bits of older triggers in ``STATUS[7:4]``
+  and keeps the new one.
 * An ack with ``trig_pulse`` low leaves it low.
 * A rearm does not change ``trig_pulse``. If the histogram is rearmed while
   ``trig_pulse`` is still high and a mask fires again, ``trig_pulse`` stays

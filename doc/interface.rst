@@ -307,9 +307,13 @@ Port                From ``rst_n`` low until the reset ends     From ``ring_rst_
 ``rd_ready``        ignored                                     unchanged
 ``trig_pulse``      low                                         unchanged
 ``ring_in_*``       unchanged                                   not acted on
-``ring_out_frame``  unchanged                                   low
+``ring_out_frame``  unchanged                                   low, also for a frame whose first byte
+                                                                arrives on the edge that ends the reset
 ``ring_out_data``   unchanged                                   ``ring_in_data`` one cycle later, never
-                                                                replaced
+                                                                replaced. Of a read whose byte 2 has left
+                                                                replaced when ``ring_rst_n`` falls, byte 2
+                                                                stays replaced and byte 3 leaves as it
+                                                                came in
 ==================  ==========================================  ==========================================
 
 * ``rst_n`` alone: the data path, histogram state, masks and readout stop at
@@ -322,6 +326,9 @@ Port                From ``rst_n`` low until the reset ends     From ``ring_rst_
   image and ring traffic are not affected. ``STATUS``, ``SPECTRA`` and
   ``DROPPED`` show the core's reset values once the next status image
   arrives.
+  ``CMD_DONE`` keeps its value from before the reset until that status
+  image arrives. It then reads 0 until the core has taken its first ring
+  image after the reset and the status image that follows arrives.
 * ``ring_rst_n`` alone: the ring image returns to its reset values, and so
   do the ring's copies of the status registers until the next status image
   arrives. Frames whose first byte arrives before the reset ends are not

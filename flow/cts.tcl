@@ -297,6 +297,7 @@ proc read_group_offsets {} {
 }
 
 proc place_read_group {rounds} {
+  set changes 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set moved 0
     foreach inst $::read_ports offset [read_group_offsets] {
@@ -326,9 +327,11 @@ proc place_read_group {rounds} {
       }
     }
     if {$moved == 0} break
+    incr changes $moved
     detailed_placement
     estimate_parasitics -placement
   }
+  return $changes
 }
 
 # The arrivals from here on are those of the tree itself, without the derates, as the
@@ -384,6 +387,15 @@ foreach round {1 2} {
 repair_clock_slew $slew_aim
 repair_clock_slew $trunk_aim all
 repair_clock_slew $slew_aim
+
+# The trims and the repairs after them move the mean and can split a read port's tree, so
+# the group is placed again until it holds, with the slew repairs after each change.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {[place_read_group 8] == 0} break
+  repair_clock_slew $slew_aim
+  repair_clock_slew $trunk_aim all
+  repair_clock_slew $slew_aim
+}
 
 # TREE FIGURES
 set stops {}

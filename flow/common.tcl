@@ -257,10 +257,13 @@ proc clock_spread {} {
 # wires after each round.
 proc balance_clock_leaves {window cell prefix parasitics} {
   set added 0
+  set spread [clock_spread]
   foreach round {1 2 3} {
     set mean [clock_mean]
     set early 0
     set late 0
+    set inserted {}
+    set resized {}
     dict for {net arrivals} [leaf_nets] {
       set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
       set output [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
@@ -270,8 +273,9 @@ proc balance_clock_leaves {window cell prefix parasitics} {
       if {$average < $mean - $window} {
         set input [expr {[lsearch $::cts_buffers $master] >= 0 ? "A" : "CLK"}]
         incr added
-        insert_buffer -load_pins [get_pins [get_full_name $driver]/$input] -buffer_cell $cell \
-          -buffer_name ${prefix}$added -net_name ${prefix}${added}_clk
+        set buffer [insert_buffer -load_pins [get_pins [get_full_name $driver]/$input] -buffer_cell $cell \
+          -buffer_name ${prefix}$added -net_name ${prefix}${added}_clk]
+        lappend inserted [get_full_name $buffer]
         incr early
       } elseif {$average > $mean + $window} {
         set index [lsearch $::cts_buffers $master]
@@ -284,6 +288,7 @@ proc balance_clock_leaves {window cell prefix parasitics} {
           set index [lsearch $::cts_buffers $master]
         }
         if {$index >= 0 && $master ne [lindex $::cts_buffers end]} {
+          lappend resized [list [get_full_name $driver] $master]
           replace_cell $driver [lindex $::cts_buffers [expr {$index + 1}]]
           incr late
         } else {
@@ -293,11 +298,44 @@ proc balance_clock_leaves {window cell prefix parasitics} {
     }
     detailed_placement
     uplevel #0 $parasitics
+    set before $spread
+    set spread [clock_spread]
     puts [format "clock balance round %d: %d early leaves delayed, %d late drivers sized up, skew outside the groups %.3f ns" \
-      $round $early $late [clock_spread]]
+      $round $early $late $spread]
     if {$early + $late == 0} break
+
+    # Sizing a late leaf's driver up loads the net above it, so a round can spread the leaves
+    # further. Such a round is taken back, and the balance ends with the round before.
+    if {$spread > $before} {
+      undo_balance_round $inserted $resized
+      incr added -[llength $inserted]
+      detailed_placement
+      uplevel #0 $parasitics
+      set spread [clock_spread]
+      puts [format "clock balance round %d taken back: skew outside the groups %.3f ns" $round $spread]
+      break
+    }
   }
   return $added
+}
+
+proc undo_balance_round {inserted resized} {
+  set block [ord::get_db_block]
+  foreach entry [lreverse $resized] {
+    replace_cell [get_cells [lindex $entry 0]] [lindex $entry 1]
+  }
+  foreach name $inserted {
+    set buffer [$block findInst $name]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach term [$output getITerms] {
+      if {[$term getInst] eq $buffer} continue
+      $term disconnect
+      $term connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
 }
 
 # The derates of both modes are taken off for figures of the clock tree itself; read_modes

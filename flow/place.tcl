@@ -95,6 +95,44 @@ if {$read_registers != 192} {
 }
 detailed_placement
 puts "bank read registers placed at their A_DOUT pins: $read_registers"
+
+# OVERLAP BUFFER READ REGISTERS
+# The overlap buffer's read is as short of time as the banks' after the macro's clock-to-output,
+# with only the enable gate in front of each register. The placer had set these registers beside
+# the macro, up to 450 um from its pins, so each goes with its gate to the A_DOUT pin it reads.
+set ovl_registers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_ingest\.point_data} [$inst getName]]} continue
+  set gate ""
+  foreach term [[[$inst findITerm D] getNet] getITerms] {
+    if {[$term isOutputSignal]} { set gate [$term getInst] }
+  }
+  set source ""
+  if {$gate ne "" && ![[$gate getMaster] isBlock]} {
+    foreach input [$gate getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      foreach term [[$input getNet] getITerms] {
+        if {[$term isOutputSignal] && [[[$term getInst] getMaster] isBlock]} { set source $term }
+      }
+    }
+  }
+  if {$source eq ""} {
+    error "overlap buffer read register [$inst getName] is not fed by a macro output through one gate"
+  }
+  lassign [$source getAvgXY] found x y
+  foreach cell [list $gate $inst] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  incr ovl_registers
+}
+# At an FFT word length of 13 the lowest bit of each component is unused, and synthesis keeps 22.
+if {$ovl_registers != 22} {
+  error "$ovl_registers overlap buffer read registers, expected 22"
+}
+detailed_placement
+puts "overlap buffer read registers placed at their A_DOUT pins: $ovl_registers"
+
 # Timing repair would size or remove these buffers, so they are frozen once placed.
 set_dont_touch [get_cells $port_buffers]
 puts "port buffers: [llength $port_buffers]"

@@ -56,8 +56,9 @@ include tests/collision/collision.mk
 # CHECKS
 SIGNOFF_CORES ?= 4
 # Stage margins that the layout at 122.88 MHz misses, which the flow results check reports and
-# fails if met again. Release 2.2 meets every one (doc/plan.rst, Read clock group).
-FLOW_RESULTS_LISTED_MISSES ?=
+# fails if met again. On both products the tree stage reads rd_ready into the readout port
+# gate 0.03 to 0.09 ns under its margin, and sign-off reads the same path 0.42 ns or more.
+FLOW_RESULTS_LISTED_MISSES ?= cts
 
 early: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) -j $(SIGNOFF_CORES)

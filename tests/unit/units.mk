@@ -34,6 +34,11 @@ UNIT_KILLER_108 := sweep
 UNIT_MUTANTS += mask3_gate
 UNIT_KILLER_mask3_gate := masks
 
+# The overlap buffer's old read start, which waited for sample 240 of block g+1 before
+# point 0 of frame g, drops samples of a strobe inside the tolerance.
+UNIT_MUTANTS += ingest_start
+UNIT_KILLER_ingest_start := ingest
+
 # RUN AND JUDGE
 # $(call unit_expect,name,PASS or FAIL,log,command): a run passes on exit 0 with a PASS line
 # and fails on a non-zero exit with a FAIL line, and anything else ends the target in error.

@@ -8,17 +8,19 @@ include tools/checks.mk
 endif
 
 # BENCHES
-UNIT_BENCHES := masks sweep ring_image readout ingest
+UNIT_BENCHES := masks sweep ring_image readout ingest crossing
 UNIT_TOP_masks := psm_masks_tb
 UNIT_TOP_sweep := psm_hist_sweep_tb
 UNIT_TOP_ring_image := psm_ring_image_tb
 UNIT_TOP_readout := psm_readout_tb
 UNIT_TOP_ingest := psm_ingest_tb
+UNIT_TOP_crossing := psm_crossing_tb
 UNIT_LIST_masks := tests/unit/masks/masks.f
 UNIT_LIST_sweep := tests/unit/sweep/sweep.f
 UNIT_LIST_ring_image := tests/unit/ring/ring_image.f
 UNIT_LIST_readout := tests/unit/readout/readout.f
 UNIT_LIST_ingest := tests/unit/ingest/ingest.f
+UNIT_LIST_crossing := tests/unit/ring/crossing.f
 
 # MUTANTS
 # Survivors of the top-level bench, each with the unit bench that must kill it. The numbers

@@ -41,6 +41,11 @@ UNIT_KILLER_mask3_gate := masks
 UNIT_MUTANTS += ingest_start
 UNIT_KILLER_ingest_start := ingest
 
+# The old receiver of the crossing takes the first word after its reset, which the sender
+# loaded before or early in that reset, and carries out a command written in the reset.
+UNIT_MUTANTS += first_word
+UNIT_KILLER_first_word := crossing
+
 # RUN AND JUDGE
 # $(call unit_expect,name,PASS or FAIL,log,command): a run passes on exit 0 with a PASS line
 # and fails on a non-zero exit with a FAIL line, and anything else ends the target in error.

@@ -9,6 +9,8 @@ module psm_ring_tb;
   localparam realtime RING_PERIOD = 40.0;
   localparam int RESET_CYCLES = 8;             // minimum reset length in ring_clk cycles
   localparam int SETTLE_CYCLES = 40;
+  localparam int CORE_WINDOW = 10;             // a command this late after a core reset executes
+  localparam int BOTH_WINDOW = 14;             // the same after both resets, from the ring reset's end
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -228,8 +230,28 @@ module psm_ring_tb;
   endfunction
 
   // COMMAND PULSES
-  int pulses [COMMANDS];
-  int expected_pulses [COMMANDS];
+  // A command whose byte 3 comes inside the window after a core reset, or after both
+  // resets, may be dropped but is never carried out twice.
+  typedef enum int {NO_RESET, CORE_RESET, RING_RESET, BOTH_RESETS} reset_kind_t;
+
+  int          pulses [COMMANDS];
+  int          expected_pulses [COMMANDS];
+  int          droppable [COMMANDS];
+  int          dropped_commands = 0;
+  reset_kind_t last_reset = NO_RESET;
+  realtime     core_reset_end;
+  realtime     ring_reset_end;
+
+  always @(posedge core_rst_n) core_reset_end = $realtime;
+  always @(posedge ring_core_rst_n) ring_reset_end = $realtime;
+
+  function automatic bit may_drop(input realtime byte3);
+    case (last_reset)
+      CORE_RESET: return byte3 < core_reset_end + CORE_WINDOW * RING_PERIOD;
+      BOTH_RESETS: return byte3 < ring_reset_end + BOTH_WINDOW * RING_PERIOD;
+      default: return 1'b0;
+    endcase
+  endfunction
 
   always @(posedge clk) begin
     for (int i = 0; i < COMMANDS; i++) begin
@@ -240,10 +262,13 @@ module psm_ring_tb;
   end
 
   task automatic issue_commands(input logic [COMMANDS-1:0] bits);
+    realtime byte3;
     write_register(REG_CMD, {11'd0, bits});
+    byte3 = $realtime + RING_PERIOD / 2.0;
     for (int i = 0; i < COMMANDS; i++) begin
       if (bits[i]) begin
         expected_pulses[i]++;
+        if (may_drop(byte3)) droppable[i]++;
       end
     end
   endtask
@@ -297,11 +322,15 @@ module psm_ring_tb;
       fail($sformatf("%s: ring status %h, core status %h", context_name, ring_status, status));
     end
     for (int i = 0; i < COMMANDS; i++) begin
-      if (pulses[i] != expected_pulses[i]) begin
+      if (pulses[i] > expected_pulses[i] || pulses[i] < expected_pulses[i] - droppable[i]) begin
         fail($sformatf("%s: command %0d pulsed %0d times, expected %0d", context_name, i, pulses[i],
                        expected_pulses[i]));
         pulses[i] = expected_pulses[i];
+      end else begin
+        dropped_commands += expected_pulses[i] - pulses[i];
+        expected_pulses[i] = pulses[i];
       end
+      droppable[i] = 0;
     end
     for (int address = 0; address < 9; address++) begin
       read_register(7'(address));
@@ -330,10 +359,9 @@ module psm_ring_tb;
   // RESET IN A TRANSFER
   // The reset is asserted a given number of clk cycles after the configuration
   // request rises, and held for the minimum length.
-  typedef enum int {CORE_RESET, RING_RESET, BOTH_RESETS} reset_kind_t;
-
   task automatic reset_in_transfer(input reset_kind_t kind, input int offset, input bit traffic);
     @(posedge u_cfg_cdc.u_cfg_transfer.request);
+    last_reset = kind;
     fork
       begin
         repeat (offset) @(posedge clk);
@@ -471,6 +499,7 @@ module psm_ring_tb;
     for (int i = 0; i < COMMANDS; i++) begin
       pulses[i] = 0;
       expected_pulses[i] = 0;
+      droppable[i] = 0;
     end
 
     #(RESET_CYCLES * RING_PERIOD + 3.1);
@@ -494,6 +523,7 @@ module psm_ring_tb;
     $display("configuration handshake period %.2f to %.2f ring_clk cycles", cfg_period_min, cfg_period_max);
     $display("status handshake period %.2f to %.2f ring_clk cycles", status_period_min, status_period_max);
     $display("%0d ring bytes checked", bytes_checked);
+    $display("%0d commands dropped inside the window after a reset", dropped_commands);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -8,15 +8,17 @@ include tools/checks.mk
 endif
 
 # BENCHES
-UNIT_BENCHES := masks sweep ring_image readout ingest crossing
+UNIT_BENCHES := masks sweep ring ring_image readout ingest crossing
 UNIT_TOP_masks := psm_masks_tb
 UNIT_TOP_sweep := psm_hist_sweep_tb
+UNIT_TOP_ring := psm_ring_tb
 UNIT_TOP_ring_image := psm_ring_image_tb
 UNIT_TOP_readout := psm_readout_tb
 UNIT_TOP_ingest := psm_ingest_tb
 UNIT_TOP_crossing := psm_crossing_tb
 UNIT_LIST_masks := tests/unit/masks/masks.f
 UNIT_LIST_sweep := tests/unit/sweep/sweep.f
+UNIT_LIST_ring := tests/unit/ring/ring.f
 UNIT_LIST_ring_image := tests/unit/ring/ring_image.f
 UNIT_LIST_readout := tests/unit/readout/readout.f
 UNIT_LIST_ingest := tests/unit/ingest/ingest.f
@@ -103,20 +105,8 @@ endef
 
 $(foreach mutant,$(UNIT_MUTANTS),$(eval $(call unit_mutant_rules,$(mutant))))
 
-# RING BENCH
-# The older ring and crossing bench ends on BENCH PASS or BENCH FAIL, and runs in Verilator.
-$(UNITS_BUILD)/ring/verilator/psm_ring_tb: $(call unit_sources,tests/unit/ring/ring.f)
-	$(call unit_verilate,psm_ring_tb,tests/unit/ring/ring.f,$(UNITS_BUILD)/ring/verilator)
-
-unit-ring-verilator: $(UNITS_BUILD)/ring/verilator/psm_ring_tb
-	@$< +verilator+seed+$(UNITS_SEED) > $(UNITS_BUILD)/ring/verilator.log 2>&1; status=$$?; \
-	  grep -h "BENCH" $(UNITS_BUILD)/ring/verilator.log; \
-	  test $$status -eq 0 && grep -q "^BENCH PASS" $(UNITS_BUILD)/ring/verilator.log
-
-.PHONY: unit-ring-verilator
-
 # TARGETS
-unit-benches: $(foreach bench,$(UNIT_BENCHES),unit-$(bench)-verilator unit-$(bench)-sim) unit-ring-verilator
+unit-benches: $(foreach bench,$(UNIT_BENCHES),unit-$(bench)-verilator unit-$(bench)-sim)
 
 unit-mutants: $(foreach mutant,$(UNIT_MUTANTS),unit-mutant-$(mutant)-verilator unit-mutant-$(mutant)-sim)
 

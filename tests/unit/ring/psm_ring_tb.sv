@@ -525,16 +525,18 @@ module psm_ring_tb;
     $display("%0d ring bytes checked", bytes_checked);
     $display("%0d commands dropped inside the window after a reset", dropped_commands);
     if (errors == 0) begin
-      $display("BENCH PASS");
+      $display("UNIT PASS: ring node and crossing");
     end else begin
-      $error("BENCH FAIL: %0d errors", errors);
+      $display("UNIT FAIL: ring node and crossing, %0d errors", errors);
+      $error("ring bench failed");
     end
     $finish;
   end
 
   initial begin
     #(20ms);
-    $error("BENCH FAIL: watchdog");
+    $display("UNIT FAIL: ring node and crossing, watchdog");
+    $error("ring bench watchdog");
     $finish;
   end
 

@@ -1,3 +1,4 @@
+--timescale 1ns/1ps
 rtl/psm_pkg.sv
 rtl/psm_sync.sv
 rtl/psm_reset_sync.sv

@@ -44,7 +44,7 @@ step "tests of the held trigger on the release 1.2 pulse" make trigger-tests-bad
 step "FFT stage register-file delay lines" make fft-unit
 step "FFT stage bench on a bad reference" make fft-unit-bad
 step "unit benches" make unit-benches
-step "unit benches kill mutants 20, 90, 107, 108 and mask3_gate" make unit-mutants
+step "unit benches kill mutants 20, 90, 107, 108, mask3_gate, ingest_start and first_word" make unit-mutants
 step "sweeper forward bench on the same-word SRAM model" make forward-tests
 step "sweeper forward bench on its two bad copies" make forward-tests-bad
 

@@ -16,7 +16,7 @@ Results
 Model              States       Time       Result
 =================  ===========  =========  ===================================
 ``update_loop.m``  595,680      148 s      no error, both liveness properties
-``handshake.m``    15,460       under 1 s  no error, both liveness properties
+``handshake.m``    45,008       under 1 s  no error, all three liveness properties
 =================  ===========  =========  ===================================
 
 Most of the update loop's time goes into the liveness proof (about 115 s
@@ -96,7 +96,9 @@ acknowledge with the request high it clears both flops, and it loads again
 only after the acknowledge has fallen. The ring sees the acknowledge through
 two flops that reset high. The core side sees the request through two
 flops, captures the holding register and raises the acknowledge on the edge
-where the request arrives, and drops it when the request has gone. The two
+where the request arrives, and drops it when the request has gone. The first
+request that the core sees after its own reset it acknowledges without
+capturing, as the RTL does. The two
 clocks step in any order, with no rate assumed. The holding register has no
 reset and powers up with any contents.
 
@@ -132,10 +134,14 @@ It checks:
   the core was reset in between,
 * after the first transfer that follows a reset and the last write, the core
   holds the ring's value and has handled its command counter,
+* the first image that the core takes after its reset holds every write
+  made before the reset ended,
 * no command is executed twice or without having been issued, and an issued
   command is dropped only when a reset comes between,
-* from every state the images come to agree and every issued command is
-  executed (liveness), with no deadlock.
+* a command issued while the core is in reset is never executed,
+* from every state the images come to agree, every issued command is
+  executed, and every command issued in a core reset is settled by a
+  reference (liveness), with no deadlock.
 
 Decisions
 ~~~~~~~~~
@@ -167,17 +173,27 @@ Decisions
   make the ring's rule unnecessary, because the model has no clock ratio
   (case 4).
 
-A command written while the core is in reset, or before its first image
-after that reset arrives, is dropped, and ``CMD_DONE`` then equals ``CMD``.
-The host cannot tell. The specification allows this, since it says that the
-core takes the ring image again without acting on its counters, but a host
-that issues a command right after a core reset must check the effect.
+* After a core reset the core drops the word that it sees first, whatever
+  it holds, and takes the next. The ring loads that next word only once it
+  has seen the acknowledge of the dropped one, so the word that sets the
+  core's references was loaded after the reset ended.
+
+A command whose write lands while the core is in reset is dropped. So is one
+that lands after the reset, up to the edge on which the ring loads the word
+that the core takes first. ``CMD_DONE`` then equals ``CMD`` and the host
+cannot tell. A later command is executed once. The model has no clock ratio,
+so the window's length comes from the RTL's clocks: it ends less than
+10 ``ring_clk`` cycles after a core reset ends, and with both resets less
+than 14 cycles after the ring reset ends, as the interface specification
+states (Resets).
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-* The status transfer back to the ring, which uses the same handshake. The
-  host's wait on ``CMD_DONE`` reads the core's handled counter directly.
+* The status transfer back to the ring, which uses the same handshake, with
+  the ring as the receiver that drops its first word after a ring reset.
+  The host's wait on ``CMD_DONE`` reads the core's handled counter
+  directly.
 * Metastability beyond the order of edges, except for the torn holding
   register. A flop that samples a changing level takes the old or the new
   value depending on which edge the model fires first.
@@ -239,6 +255,14 @@ Case   Shortest trace                                              Rule
        synchronizer flop takes the request before the reset
        clears it, and two ``clk`` edges later the core captures
        the undefined word.
+10     The ring loads the reset image and raises the request. The   The core drops the first word after its reset.
+       host writes the register, and a core reset comes and goes.
+       The core takes the word under the request, which lacks the
+       write made before its reset ended.
+11     With that check taken out: the core is reset, the host       The core drops the first word after its reset.
+       issues a command during the reset, and the core takes the
+       word held over the reset as its reference. The next
+       transfer carries the command, and the core executes it.
 =====  ==========================================================  ===============================================
 
 Taking the image from after the load edge no longer gives a counterexample,

@@ -16,9 +16,10 @@ recovery of release 1.2. Rows 29 to 36 come from the review of the plan for the
 122.88 MHz speed grade, made before its RTL and clock tree changes, and row
 37 from the sign-off clocks check on the first trial layout with the
 scheduled skew. Rows 38 to 43 come from a second review of the clock
-schedule, rows 44 to 50 from the review of the derivative's plan, and rows
+schedule, rows 44 to 50 from the review of the derivative's plan, rows
 51 to 59 from the review of the read clock group, trunk slew and balance of
-release 2.2.
+release 2.2, and rows 60 and 61 are faults of the release 2.0 RTL shown at
+the block's ports.
 
 The last column names the testbench runs listed in the plan's verification
 section, or the check that covers the row.
@@ -86,8 +87,8 @@ section, or the check that covers the row.
        samples early overwrites unread slots.
      - medium
      - The margin is stated as 30 cycles (15 samples). The binding slot is
-       sample 240 of block g+1, read at point 31, and a frame's reads
-       start when that sample is written.
+       sample 240 of block g+1, read at point 31, which waits for that
+       sample (row 60).
      - ``strobe_window``
    * - 7
      - A four-phase transfer takes longer than the four ring cycles of a
@@ -611,6 +612,29 @@ section, or the check that covers the row.
      - note
      - Corrected in the plan, with both products.
      - none
+   * - 60
+     - A strobe 12 samples late at sample 240 of block g+1 and 12 early soon
+       after overwrites unread slots (27 samples dropped, 60 at 15 samples),
+       because every read of frame g waited for that one sample, so the
+       window held only relative to it and not to a fixed grid.
+     - serious
+     - Every point, point 0 included, waits only for its own sample. The
+       plan derives the tolerance for any strobe: a sample is dropped only
+       when the strobe gains more than 61 cycles on the grid after sample
+       240 of a block.
+     - ``ingest``, mutant ``ingest_start``
+   * - 61
+     - A ``CMD`` write whose byte 3 arrives while ``rst_n`` is low is carried
+       out after the reset (a freeze, with ``CMD_DONE`` equal to ``CMD``),
+       because the ring keeps its request up over a word loaded before the
+       core's reset and the core took that word as its reference. After
+       ``ring_rst_n`` the ring showed the core's status from before the
+       reset the same way.
+     - serious
+     - A receiver acknowledges and drops the first word after its own
+       reset. The interface specification states the window in which a
+       command around a core reset is dropped.
+     - ``crossing``, mutant ``first_word``, ``handshake.m`` cases 10 and 11
 
 Recomputed and found to hold: the overlap buffer's slot mapping and start
 window, the decimation-in-time order, the window's wrap and output order,

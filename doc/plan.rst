@@ -161,9 +161,11 @@ bypassed so that the reset port drives the flops directly.
 What each reset does alone:
 
 * ``rst_n`` stops the data path, histogram, masks and readout at once. The
-  ring domain carries on. Its configuration transfer simply waits for the
-  core to acknowledge again, and the status image it shows stays at the last
-  one received until the core sends a new one.
+  ring domain carries on. Its configuration transfer waits for the core to
+  acknowledge again, and the status image it shows stays at the last one
+  received until the core sends a new one. The core drops the first image
+  that it sees after the reset, as every receiver does (Register ring and
+  crossing).
 * ``ring_rst_n`` returns the ring image to its reset values. The core keeps
   running on its last image until the reset image arrives, which disables
   the masks and zeroes ``REF``, ``DECAY`` and ``SWEEP``. Histogram contents,
@@ -233,10 +235,23 @@ follows from the two ways a read can go wrong:
   and a write on the same edge count as a collision, because the kit's
   two-port SRAM does not resolve them.
 
-The reads of frame g therefore start when sample 240 of block g+1 has been
-written, which puts s at 993 with a regular strobe. That leaves 31 cycles
-to the early limit and 30 to the late one, so the strobe may run 15 samples
-ahead of or behind its nominal timing.
+Every point, point 0 included, waits only for its own sample, and the reads
+of a frame follow those of the previous frame. With a regular strobe the
+first bound then holds exactly at j = 31, so s settles at 962 and the reads
+run back to back, one frame every 512 cycles. That leaves 61 cycles to the
+late limit.
+
+With an irregular strobe, let sample m be written at cycle 2m + e(m). The
+reads stall only on samples, so point 2i of frame g is read one cycle after
+some earlier point k (of frame g or one before it) had its sample written,
+plus one cycle for each point read since. Writing that out, sample i of
+block g+2 finds its slot read unless e(b) - e(a) > 1022 + k - 2 bitrev9(k),
+where b is the sample of point k and a is the later sample of block g+2.
+The right-hand side is smallest, 61, at k = 31, so a sample is dropped only
+when the strobe gains more than 61 cycles on the grid after sample 240 of
+some block. A strobe that stays within 15 samples (30 cycles) of a fixed
+grid gains at most 60 and loses nothing, whether it runs late, then early,
+or wanders between the two.
 
 The rule tracks the strobe rather than the clock. A point waits until its
 sample has been written, so a late sample delays the frame instead of
@@ -380,12 +395,12 @@ taken when byte 1 arrives.
 
 ``psm_cfg_cdc`` moves the whole configuration image to the core, and the
 status image back, with a four-phase request and acknowledge through
-two-flop synchronizers. Both transfers repeat continuously, so after a
-reset of either side the other side's image is sent again within one round
-trip. Commands travel as 3-bit counters in the image and are acted on when
-they change, so a repeated image does not repeat a command. The rules below
-keep a reset, in any cycle of a transfer, from delivering a mixed image or
-a false command:
+two-flop synchronizers. Both transfers repeat continuously, so after a reset
+of the sender the image is sent again within one round trip, and after a
+reset of the receiver within two. Commands travel as 3-bit counters in the
+image and are acted on when they change, so a repeated image does not repeat
+a command. The rules below keep a reset, in any cycle of a transfer, from
+delivering a mixed image or a false command:
 
 * The holding register of each transfer has no reset, so neither side's
   reset can change data that the other side is capturing.
@@ -406,6 +421,14 @@ a false command:
   counters a command written right after the reset could go out in the
   fresh image and be taken as a reference.
 * The first image after a core reset also only sets the references.
+* A receiver acknowledges the first word that it sees after its own reset
+  and drops it. The sender keeps its request up over a word that it loaded
+  before the reset, or early in it when the acknowledge fell, so that word
+  can lack writes made during the reset. A command written in the reset
+  would then travel in the next transfer and be carried out. The next word
+  is loaded only after the acknowledge of the dropped one, so after the
+  reset has ended, and it is the first one taken. The same holds for the
+  status image after a ring reset.
 
 One transfer takes 6 to 7 ``ring_clk`` cycles. The request rises, the
 acknowledge comes back through two synchronizer stages, and the same
@@ -750,7 +773,9 @@ set the schedule as clock latencies (``A_CLK`` at -0.30 ns, the read
 registers at ``A_CLK`` + 0.95 ns early and + 1.15 ns late, the port gate's
 clock pin at +0.32 ns, read clock group below), and time the paths that the
 tree then builds. The read registers are placed at the ``A_DOUT`` pins that
-drive them.
+drive them, and so are the overlap buffer's 22 read registers
+(``u_ingest.point_data``), each with its enable gate, whose read has as
+little time after the macro's clock-to-output.
 
 ========  ================================  ========================================  ======  ===========
 Group     Sinks                             Reference                                 Corner  Window (ps)
@@ -814,6 +839,9 @@ those more than 0.08 ns from it on global routing's estimates, routing
 globally again after each round. An early leaf gets a buffer on its
 driver's input, so that its own slew stays, and a late one a larger
 driver, or a larger driver of the net above where its own is the largest.
+A larger driver also loads the net above it, so a round can leave the
+leaves wider apart than it found them. Such a round is taken back, sizes
+and buffers alike, and the balance ends with the round before.
 Scheduled sinks (read registers, read ports, port flops) are left out. The
 global-route stage stops if the skew outside the groups is over 0.225 ns,
 which leaves 30 ps for detailed routing against the 255 ps aim (global
@@ -1036,7 +1064,11 @@ driver halfway to the pin. While the pin is late, that driver grows, and
 once it is the largest it takes its input one level further up the tree
 and starts again from the smallest size. While the pin is early, the
 driver shrinks, and once it is the smallest a buffer goes ahead of the
-pin. The stage stops if a pin is still outside the tolerance. Placement and repair time ``A_CLK`` at -0.30 ns and the read
+pin. The trims and the slew repairs after them move the mean and can split
+a pin's tree, so the group is placed again after them, with the slew
+repairs after each change, until no pin moves.
+The stage stops if a pin is still outside the tolerance. Placement and
+repair time ``A_CLK`` at -0.30 ns and the read
 registers at ``A_CLK`` + 0.95 ns early and + 1.15 ns late. The clock-target
 windows stay as they are (``A_CLK`` 0 to 0.45 ns before the mean at slow
 and 0 to 0.25 ns at fast, read registers 0.80 to 1.15 ns after ``A_CLK``).
@@ -1134,13 +1166,17 @@ On the first layouts the gate met sign-off but read +0.20 ns at the tree,
 under its margin, with its clock pin 0.71 ns ahead of the reference
 register, while the readout outputs kept about 0.5 ns. The two share that
 time: a later gate clock delays the port flops behind it by the same amount.
-The flow therefore puts ``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_1`` in
-front of the gate's clock pin (0.32 ns at slow), and places each of the 34
+The flow therefore puts ``sg13g2_dlygate4sd1_1`` and two ``sg13g2_buf_1`` in
+front of the gate's clock pin (about 0.42 ns at slow), and places each of the 34
 port flops at its output's port buffer before repair, which took the
 outputs' max-capacitance buffer out of their path. The port flops are a
-scheduled group, clocked 0.25 to 0.32 ns after the mean arrival at slow on
-the release layout, within the 0.5 ns that sign-off allows a register on a
-port path.
+scheduled group, clocked 0.32 to 0.39 ns after the mean arrival at slow on
+the routed layouts of both products, within the 0.5 ns that sign-off allows
+a register on a port path. In the flow's extracted timing at 122.88 MHz
+on the release 2.3 layouts, two cells gave the gate 0.40 and 0.39 ns
+against 0.53 and 0.66 ns for the outputs (block, derivative), and three give
+0.46 and 0.48 ns against 0.45 and 0.57 ns. Placement keeps timing the
+gate's clock pin at +0.32 ns.
 
 A registered ready with a skid buffer was weighed and not taken. It adds a
 33-bit skid register and a select in front of ``rd_data``, whose outputs
@@ -1621,7 +1657,13 @@ Besides the testbench:
 * the testbench on the synthesized and routed netlists from random start
   states, and the equivalence check of each netlist against the RTL,
 * the models of the transfer handshake and of the update loop, described in
-  the protocol model section below.
+  the protocol model section below,
+* unit benches, among them the sample scheduler under strobes within
+  15 samples of a fixed grid, late then early and in a random walk
+  (``ingest``), and commands written in each ring cycle of a core reset and
+  just before it, with status reads after ring resets of 130 to 400 cycles
+  (``crossing``), each of which fails on the RTL without its fix (design
+  review rows 60 and 61).
 
 Item 13 needs metastability to show, which simulation does not model, so
 the load rule behind it is checked by reading the RTL of the transfer.

@@ -73,8 +73,10 @@ WIRE_MIX = {
 }
 
 # SETUP MARGINS
-# Share of each clock period held back at each stage, tapering to none at sign-off.
-SETUP_MARGIN = {"place": 0.08, "cts": 0.05, "groute": 0.03, "eco": 0.0, "final": 0.0}
+# Share of each clock period held back at each stage, tapering to none at sign-off. The post-route
+# stage keeps 2%, because extraction reads some nets in the crowded channels between macros far
+# heavier than global routing estimated them, and only that stage sees it.
+SETUP_MARGIN = {"place": 0.08, "cts": 0.05, "groute": 0.03, "eco": 0.02, "final": 0.0}
 # RC CORNERS
 # The extraction rules hold one nominal model. Sign-off scales every capacitance of it by
 # these factors, with the fast corner at minimum and the slow corner at maximum RC, so the

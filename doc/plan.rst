@@ -881,8 +881,11 @@ placed cells    38,000       38,000                      spares included
 The constraint files of the two grades differ only in the period
 (``constraints/psm_func.sdc`` and ``psm_func_122mhz.sdc`` set it and source
 the shared mode files). The flow's stage margins are shares of the faster
-period: 0.651 ns at placement, 0.407 ns after the tree and 0.244 ns at global
-route.
+period: 0.651 ns at placement, 0.407 ns after the tree, 0.244 ns at global
+route and 0.163 ns in the post-route stage. That stage is the first to see
+extracted wires, which in the crowded channels between macros can read far
+heavier than global routing estimated them, so it repairs setup to its
+margin and not only to zero.
 
 Where it misses
 ~~~~~~~~~~~~~~~

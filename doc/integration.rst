@@ -426,6 +426,16 @@ reset ends at the second rising edge of its own clock after the port rises.
 The resets may be asserted alone or together, in any order. What each one
 does at the ports is given in the interface specification.
 
+A command written around a core reset can be lost without a trace in
+``CMD_DONE``: every command whose byte 3 arrives while ``rst_n`` is low is
+dropped, and so may be one that arrives less than 10 ``ring_clk`` cycles
+after the reset ends (14 after the ring reset's end when both resets are
+released together). Software that issues a command after releasing
+``rst_n`` waits that long first, or checks the command's effect in
+``STATUS``. After ``ring_rst_n`` the ring's copies of ``STATUS``,
+``SPECTRA``, ``DROPPED`` and ``CMD_DONE`` read zero until the first status
+image after the reset arrives, within 16 ``ring_clk`` cycles.
+
 In scan mode the synchronizers are bypassed, and the tester drives the
 block's reset flops from the ports.
 

@@ -318,31 +318,35 @@ Port                From ``rst_n`` low until the reset ends     From ``ring_rst_
 
 * ``rst_n`` alone: the data path, histogram state, masks and readout stop at
   once. A readout that is cut is not resumed, so its snapshot ends without
-  ``rd_last``. After the reset the banks are cleared, and the first
-  spectrum counted is frame 0 of the samples taken after the reset. The
-  core takes the ring image again within 16 ``ring_clk`` cycles, without
-  acting on its command counters. A command that the core had not handled
-  before the reset is dropped, and ``CMD_DONE`` then equals ``CMD``. Every
-  command whose byte 3 arrives while ``rst_n`` is low is dropped, and so may
-  be one that arrives less than 10 ``ring_clk`` cycles after the reset ends.
-  A command that arrives later is carried out. The ring image and ring
-  traffic are not affected. ``STATUS``, ``SPECTRA`` and
-  ``DROPPED`` show the core's reset values once the next status image
-  arrives.
-  ``CMD_DONE`` keeps its value from before the reset until that status
-  image arrives. It then reads 0 until the core has taken its first ring
-  image after the reset and the status image that follows arrives.
+  ``rd_last``. After the reset the banks are cleared, and the first spectrum
+  counted is frame 0 of the samples taken after the reset. The core takes
+  the ring image again within 16 ``ring_clk`` cycles, without acting on its
+  command counters. A command that the core had not handled before the reset
+  is dropped, and ``CMD_DONE`` then equals ``CMD``. Every command whose byte
+  3 arrives while ``rst_n`` is low is dropped, and so may be one that
+  arrives less than 10 ``ring_clk`` cycles after the reset ends. A command
+  that arrives later is carried out. The ring image and ring traffic are not
+  affected. ``STATUS``, ``SPECTRA`` and ``DROPPED`` show the core's reset
+  values once the next status image arrives, but for ``STATUS[2]``, which is
+  set while the clear after the reset runs. ``CMD_DONE`` keeps its value
+  from before the reset until that status image arrives. It then reads 0
+  until the core has taken its first ring image after the reset and the
+  status image that follows arrives.
 * ``ring_rst_n`` alone: the ring image returns to its reset values, and so
   do the ring's copies of the status registers until the first status image
   after the reset arrives, within 16 ``ring_clk`` cycles of the reset's end.
   That image holds the core's status from after the reset's end. Frames
-  whose first byte arrives before the reset ends are not acted on. A frame that had started leaving before the reset keeps its
-  bytes on ``ring_out_data``, so the next node sees it whole, and a read of
-  this node cut that way returns bytes 2 and 3 as they came in. The core
-  then takes the reset image within 16 ``ring_clk`` cycles without acting
-  on any command counter, so ``CMD_DONE`` and ``CMD`` are both zero. The
-  histogram, its counts and any readout carry on with the reset settings
-  (masks disabled, ``REF``, ``DECAY`` and ``SWEEP`` zero).
+  whose first byte arrives before the reset ends are not acted on. A frame
+  whose strobe had left before the reset keeps its bytes on
+  ``ring_out_data``, so the next node sees it whole, and a read of this node
+  cut that way returns bytes 2 and 3 as they came in, but for a byte 2 that
+  had already left replaced (table above). A strobe still on
+  ``ring_out_frame`` when the reset falls is cut short, and the next node
+  may miss that frame. The core then takes the reset image within 16
+  ``ring_clk`` cycles without acting on any command counter, so ``CMD_DONE``
+  and ``CMD`` are both zero. The histogram, its counts and any readout carry
+  on with the reset settings (masks disabled, ``REF``, ``DECAY`` and
+  ``SWEEP`` zero).
 * Both together: as ``rst_n`` alone, with the ring image at its reset
   values. A command may then be dropped up to 14 ``ring_clk`` cycles after
   the ring reset ends, or 10 after the core reset ends, whichever is later.

@@ -114,3 +114,35 @@ release-2.2 psm-122mhz --release,2026-12-25,ec82924,sign-off,0.453,0.000,0.079,0
 release-2.2 psm-fill,2026-12-25,ec82924,sign-off,2.032,0.000,0.079,0,1,631168
 release-2.2 psm-compact --release,2026-12-25,ec82924,sign-off,0.399,0.000,0.077,0,0,627775
 release-2.2 psm-compact-fill,2026-12-25,ec82924,sign-off,0.399,0.000,0.077,0,1,627775
+rf-1 tree stage,2026-12-25,0798b5b,cts,,,,,,
+rf-1 compact placement,2026-12-25,0798b5b,repair,0.57,0.00,,,,
+rf-1 compact tree stage,2026-12-25,0798b5b,cts,0.43,0.00,,,,
+rf-1 compact global route,2026-12-25,0798b5b,groute,0.40,0.00,,0,,
+rf-2 placement,2026-12-25,0798b5b+,repair,0.69,0.00,,,,
+rf-2 tree stage,2026-12-25,0798b5b+,cts,0.29,0.00,,,,
+rf-2 global route,2026-12-25,0798b5b+,groute,0.34,0.00,,0,,
+rf-3 placement,2026-12-25,63ba127+,repair,0.70,0.00,,,,
+rf-3 tree stage,2026-12-25,63ba127+,cts,0.21,0.00,,,,
+rf-3 global route,2026-12-25,63ba127+,groute,0.34,0.00,,0,,
+rf-3 compact tree stage,2026-12-25,63ba127+,cts,,,,,,
+rf-4 placement,2026-12-25,63ba127+,repair,0.63,0.00,,,,
+rf-4 tree stage,2026-12-25,63ba127+,cts,0.08,0.00,,,,
+rf-4 global route,2026-12-25,63ba127+,groute,0.22,0.00,,0,,
+rf-5 placement,2026-12-25,b5f439a,repair,0.70,0.00,,,,
+rf-5 tree stage,2026-12-25,b5f439a,cts,0.32,0.00,,,,
+rf-5 global route,2026-12-25,b5f439a,groute,0.41,0.00,,0,,
+rf-5 compact placement,2026-12-25,b5f439a,repair,0.70,0.00,,,,
+rf-5 compact tree stage,2026-12-25,b5f439a,cts,0.38,0.00,,,,
+rf-5 compact global route,2026-12-25,b5f439a,groute,0.40,0.00,,0,,
+rf-5 psm-122mhz --record,2026-12-25,b5f439a,sign-off,0.370,0.000,0.079,,,
+rf-5 psm-compact --record,2026-12-25,b5f439a,sign-off,0.347,0.000,0.079,,,
+rf-6 tree stage,2026-12-25,9fa8086,cts,0.40,0.00,,,,
+rf-6 global route,2026-12-25,9fa8086,groute,0.46,0.00,,0,,
+rf-6 post-route,2026-12-25,9fa8086,eco,0.31,0.00,,,,
+rf-6 compact tree stage,2026-12-25,9fa8086,cts,0.44,0.00,,,,
+rf-6 compact global route,2026-12-25,9fa8086,groute,0.50,0.00,,0,,
+rf-6 compact post-route,2026-12-25,9fa8086,eco,0.10,0.00,,,,
+rf-6 psm-122mhz --record,2026-12-25,9fa8086,sign-off,0.426,0.000,0.077,,,
+rf-6 psm-compact --record,2026-12-25,9fa8086,sign-off,0.087,0.000,0.079,,,
+rf-7 compact post-route,2026-12-25,4a485d2,eco,0.40,0.00,,,,
+rf-7 psm-compact --record,2026-12-25,4a485d2,sign-off,0.475,0.000,0.079,,,

@@ -10,9 +10,11 @@ lassign [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin]] core_x co
 
 # REGISTERS BY GRID SQUARE
 # A group serves each square of the grid that holds registers. It goes to the register
-# nearest the square's median, which stands in a row of that unit's standard cells, so
-# that no group lands in a macro halo and the east and west edge logic get groups of
-# their own.
+# nearest the point that is least far, in wire length, from every register of the square,
+# which stands in a row of that unit's standard cells, so that no group lands in a macro
+# halo and the east and west edge logic get groups of their own. A square whose registers
+# crowd one side, such as the bank read registers along a macro's pins, puts its median
+# there and leaves the far corner over the distance that the plan allows.
 set squares [dict create]
 foreach register [all_registers -edge_triggered] {
   set inst [$block findInst [get_full_name $register]]
@@ -22,20 +24,18 @@ foreach register [all_registers -edge_triggered] {
   dict lappend squares $key [list $x $y]
 }
 
-proc median {values} {
-  set sorted [lsort -integer $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
+# In the coordinates u = x + y and v = x - y a Manhattan distance is the larger of the two
+# differences, so the centre of the squares' bounding box in u and v is that point.
 set sites {}
 foreach key [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $squares]]] {
   set points [dict get $squares $key]
-  set middle_x [median [lmap point $points {lindex $point 0}]]
-  set middle_y [median [lmap point $points {lindex $point 1}]]
+  set sums [lmap point $points {expr {[lindex $point 0] + [lindex $point 1]}}]
+  set differences [lmap point $points {expr {[lindex $point 0] - [lindex $point 1]}}]
+  set centre_u [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2}]
+  set centre_v [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2}]
   set best ""
-  foreach point $points {
-    lassign $point x y
-    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+  foreach point $points sum $sums difference $differences {
+    set distance [expr {max(abs($sum - $centre_u), abs($difference - $centre_v))}]
     if {$best eq "" || $distance < $best_distance} {
       set best $point
       set best_distance $distance

@@ -258,7 +258,10 @@ proc clock_spread {} {
 proc balance_clock_leaves {window cell prefix parasitics} {
   set added 0
   set spread [clock_spread]
-  foreach round {1 2 3} {
+  set size_late 1
+  set round 0
+  while {$round < 3} {
+    incr round
     set mean [clock_mean]
     set early 0
     set late 0
@@ -277,7 +280,7 @@ proc balance_clock_leaves {window cell prefix parasitics} {
           -buffer_name ${prefix}$added -net_name ${prefix}${added}_clk]
         lappend inserted [get_full_name $buffer]
         incr early
-      } elseif {$average > $mean + $window} {
+      } elseif {$average > $mean + $window && $size_late} {
         set index [lsearch $::cts_buffers $master]
         if {$index < 0} continue
         if {$master eq [lindex $::cts_buffers end] && [get_pins -quiet [get_full_name $driver]/A] ne ""} {
@@ -305,7 +308,8 @@ proc balance_clock_leaves {window cell prefix parasitics} {
     if {$early + $late == 0} break
 
     # Sizing a late leaf's driver up loads the net above it, so a round can spread the leaves
-    # further. Such a round is taken back, and the balance ends with the round before.
+    # further. Such a round is taken back and run again with the early leaves alone, and the
+    # balance ends when that spreads them too.
     if {$spread > $before} {
       undo_balance_round $inserted $resized
       incr added -[llength $inserted]
@@ -313,7 +317,9 @@ proc balance_clock_leaves {window cell prefix parasitics} {
       uplevel #0 $parasitics
       set spread [clock_spread]
       puts [format "clock balance round %d taken back: skew outside the groups %.3f ns" $round $spread]
-      break
+      if {!$size_late || [llength $resized] == 0} break
+      set size_late 0
+      incr round -1
     }
   }
   return $added

@@ -56,8 +56,8 @@ include tests/collision/collision.mk
 # CHECKS
 SIGNOFF_CORES ?= 4
 # Stage margins that the layout at 122.88 MHz misses, which the flow results check reports and
-# fails if met again. The block's tree stage reads 0.400 ns against 0.407, on rd_ready into the
-# readout port gate, which has 0.46 ns on the routed layout. The derivative lists none.
+# fails if met again. The block's tree stage reads 0.350 ns against 0.407, on rd_ready into the
+# readout port gate, which keeps 0.345 ns on the routed layout. The derivative lists none.
 FLOW_RESULTS_LISTED_MISSES ?= cts
 
 early: $(SYNTH_NETLIST)

@@ -55,8 +55,8 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.62
 # Ideal clocks before the tree carry the scheduled skew: the read clock group (the SRAM read
 # clocks) READ_GROUP_ADVANCE early, the bank read registers SCHEDULE_READ_MIN to
-# SCHEDULE_READ_MAX after them, and the readout port gate SCHEDULE_PORT_GATE_LATENCY late,
-# the delay of its first two PORT_GATE_CELLS at slow.
+# SCHEDULE_READ_MAX after them, and the readout port gate behind PORT_GATE_CELLS (about
+# 0.32 ns at slow).
 export SCHEDULE_READ_MIN = 0.95
 export SCHEDULE_READ_MAX = 1.15
 export SCHEDULE_PORT_GATE_LATENCY = 0.32
@@ -116,9 +116,9 @@ export CLOCK_SKEW_AIM = clk:slow:0.255
 # slow) and as many as two trim cells (about 0.1 ns each), until their read keeps the tree's
 # margin and SKEW_READ_EXTRA and they sit SCHEDULE_READ_MIN after A_CLK. SKEW_MIN and SKEW_MAX
 # are the plan's window after A_CLK at slow, which the stage reports. The port gate's clock pin
-# waits behind PORT_GATE_CELLS, about 0.42 ns at slow. On the routed layouts with two cells
-# (0.28 ns) rd_ready into the gate had 0.40 ns and the rd_ outputs 0.53 ns (block) and 0.66 ns
-# (derivative), and the third cell shares that out. Placement keeps its assumption of 0.32 ns.
+# waits behind PORT_GATE_CELLS, about 0.32 ns at slow, which balanced rd_ready against the
+# readout outputs. A third sg13g2_buf_1 gave rd_ready the tree stage's margin but put the port
+# flops 0.454 to 0.470 ns after the mean, over the plan's 0.45 ns.
 export READ_GROUP_ADVANCE = 0.30
 export READ_GROUP_TOLERANCE = 0.05
 export READ_GROUP_DELAY_CELL = sg13g2_buf_2
@@ -128,7 +128,7 @@ export SKEW_TRIM_CELL = sg13g2_buf_2
 export SKEW_MIN = 0.80
 export SKEW_MAX = 1.15
 export SKEW_READ_EXTRA = 0.05
-export PORT_GATE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_1
+export PORT_GATE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1
 
 # GLOBAL ROUTE
 # The share of tracks that global routing holds back on each layer. With 0.65 on Metal2 and

@@ -631,9 +631,12 @@ register to the nearest complete group.
 * Groups are placed after the first legalized placement
   (``flow/spares.tcl``). The core is divided into 200 um squares, and each
   square that holds registers gets one group, at the register nearest the
-  median of its registers. That puts every group in a row of its unit's
-  standard cells, never in a macro halo, and gives the east and west edge
-  logic groups of their own.
+  point of least Manhattan distance to all of its registers (the centre of
+  their bounding box in x + y and x - y). That puts every group in a row of
+  its unit's standard cells, never in a macro halo, and gives the east and
+  west edge logic groups of their own. The median of the registers served
+  as well until the bank read registers along a macro's pins pulled it to
+  one side of a square and left a register 258 um from every group.
 * On the placement of release 2.0 this gives 64 groups, 1,024 cells (768
   spares and 256 ties), 2.8% of the 36,591 placed cells, with every register
   within 222.2 um of a complete group by Manhattan distance
@@ -841,7 +844,8 @@ driver's input, so that its own slew stays, and a late one a larger
 driver, or a larger driver of the net above where its own is the largest.
 A larger driver also loads the net above it, so a round can leave the
 leaves wider apart than it found them. Such a round is taken back, sizes
-and buffers alike, and the balance ends with the round before.
+and buffers alike, and is run again with the early leaves alone; the
+balance ends when that also widens them.
 Scheduled sinks (read registers, read ports, port flops) are left out. The
 global-route stage stops if the skew outside the groups is over 0.225 ns,
 which leaves 30 ps for detailed routing against the 255 ps aim (global
@@ -1169,17 +1173,16 @@ On the first layouts the gate met sign-off but read +0.20 ns at the tree,
 under its margin, with its clock pin 0.71 ns ahead of the reference
 register, while the readout outputs kept about 0.5 ns. The two share that
 time: a later gate clock delays the port flops behind it by the same amount.
-The flow therefore puts ``sg13g2_dlygate4sd1_1`` and two ``sg13g2_buf_1`` in
-front of the gate's clock pin (about 0.42 ns at slow), and places each of the 34
+The flow therefore puts ``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_1`` in
+front of the gate's clock pin (0.32 ns at slow), and places each of the 34
 port flops at its output's port buffer before repair, which took the
 outputs' max-capacitance buffer out of their path. The port flops are a
-scheduled group, clocked 0.32 to 0.39 ns after the mean arrival at slow on
-the routed layouts of both products, within the 0.5 ns that sign-off allows
-a register on a port path. In the flow's extracted timing at 122.88 MHz
-on the release 2.3 layouts, two cells gave the gate 0.40 and 0.39 ns
-against 0.53 and 0.66 ns for the outputs (block, derivative), and three give
-0.46 and 0.48 ns against 0.45 and 0.57 ns. Placement keeps timing the
-gate's clock pin at +0.32 ns.
+scheduled group, clocked 0.26 to 0.29 ns after the mean arrival at slow on
+the routed layouts of release 2.3, within the 0.5 ns that sign-off allows a
+register on a port path. A third ``sg13g2_buf_1`` gave ``rd_ready`` the tree stage's
+margin on the release 2.3 block (0.410 ns) but put the port flops 0.454 to
+0.470 ns after the mean at the tree stage, over the target of 0.45 ns, so
+the block's tree stage keeps a listed miss on this path instead.
 
 A registered ready with a skid buffer was weighed and not taken. It adds a
 33-bit skid register and a select in front of ``rd_data``, whose outputs

@@ -146,3 +146,19 @@ rf-6 psm-122mhz --record,2026-12-25,9fa8086,sign-off,0.426,0.000,0.077,,,
 rf-6 psm-compact --record,2026-12-25,9fa8086,sign-off,0.087,0.000,0.079,,,
 rf-7 compact post-route,2026-12-25,4a485d2,eco,0.40,0.00,,,,
 rf-7 psm-compact --record,2026-12-25,4a485d2,sign-off,0.475,0.000,0.079,,,
+rf-8 global route,2026-12-25,65f1a02+,groute,,,,,,
+rf-8 compact post-route,2026-12-25,65f1a02+,eco,,,,,,
+rf-9 placement,2026-12-25,65f1a02+,repair,0.70,0.00,,,,
+rf-9 tree stage,2026-12-25,65f1a02+,cts,0.41,0.00,,,,
+rf-9 global route,2026-12-25,65f1a02+,groute,0.45,0.00,,0,,
+rf-9 post-route,2026-12-25,65f1a02+,eco,0.39,0.00,,,,
+rf-10 placement,2026-12-25,65f1a02+,repair,0.70,0.00,,,,
+rf-10 tree stage,2026-12-25,65f1a02+,cts,0.35,0.00,,,,
+rf-10 global route,2026-12-25,65f1a02+,groute,0.40,0.00,,0,,
+rf-10 post-route,2026-12-25,65f1a02+,eco,0.35,0.00,,,,
+rf-10 compact placement,2026-12-25,65f1a02+,repair,0.70,0.00,,,,
+rf-10 compact tree stage,2026-12-25,65f1a02+,cts,0.44,0.00,,,,
+rf-10 compact global route,2026-12-25,65f1a02+,groute,0.48,0.00,,0,,
+rf-10 compact post-route,2026-12-25,65f1a02+,eco,0.20,0.00,,,,
+rf-11 tree stage,2026-12-25,65f1a02+,cts,,,,,,
+rf-11 compact tree stage,2026-12-25,65f1a02+,cts,,,,,,

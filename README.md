@@ -8,7 +8,7 @@ frequency domain. Each bin is mapped to one of 48 amplitude rows, and an
 once per spectrum and decayed over time. Four density masks freeze the
 histogram and pulse a trigger, and the frozen snapshot streams out on a
 32-bit valid/ready port. Settings arrive over the chip's register ring. The
-block is flat, with about 36,700 placed cells (spare cells and their ties
+block is flat, with about 37,000 placed cells (spare cells and their ties
 included) and ten SRAM macros. It comes as two products from one netlist: the
 block of release 2.0, whose one layout serves the specification's core clock
 of 102.4 MHz and 122.88 MHz for a 61.44 Msps front end, and a derivative at
@@ -27,8 +27,8 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 2.2 is commit `ec82924`.** It holds the two products of release 2.1,
-built from the same RTL and the same synthesized netlist by one flow:
+**Release 2.3 is commit `5d40035`.** It holds the two products of release 2.2,
+built from one repaired RTL and one synthesized netlist by one flow:
 
 - the release 2.0 block (die 2,785.92 x 1,867.32 um), signed off at 102.4 MHz
   (`signoff/psm.toml`) and 122.88 MHz (`signoff/psm-122mhz.toml`), with
@@ -41,8 +41,9 @@ From a clean checkout of that commit with an empty build folder, one
 `make signoff` rebuilt synthesis, both layouts with their fill and views, ran
 the sign-off command five times (three side by side), then every own check,
 bench, proof and bad input on each layout
-([runs/release-2.2.rst](runs/release-2.2.rst)). It took 104 min 4 s and ended
-with status 0:
+([runs/release-2.3.rst](runs/release-2.3.rst)). It took 69 min 34 s and ended
+with status 2, because one own check of the derivative failed (open points,
+below); every other check passed:
 
 | Configuration | Verdict |
 |---|---|
@@ -53,44 +54,49 @@ with status 0:
 | derivative, density rules, `signoff/psm-compact-fill.toml` | `SIGNOFF OPEN`, 30 passed, TM2.c only |
 
 The `runs/signoff.csv` rows of all five configurations were recorded on the
-same layouts before that call. Release 2.2 changes release 2.1 as follows:
+same layouts before that call. Release 2.3 changes release 2.2 as follows:
 
-- Every stage margin is met at 122.88 MHz on both products, with no listed
-  miss: placement +0.690 and +0.700 ns against 0.651 ns (release 2.1: +0.550
-  and +0.540 ns). Placement times the bank reads from `A_CLK` + 0.95 ns, which
-  the tree stage's trims then hold, and the seven read ports' `A_CLK` pins are
-  one sink group that the tree stage builds 0.30 ns ahead of the mean within
-  0.05 ns (doc/plan.rst, Read clock group; review rows 51 to 59). The stage
-  stops if a pin leaves the tolerance or leads its `B_CLK` by more than the
-  period less the macro's read access and 0.05 ns.
-- The clock trunk has a slew aim of its own, 0.18 ns at slow, repaired by
-  sizing, split drivers and repeaters, and the tree stage stops on any clock
-  net over it (largest now 0.175 and 0.170 ns, against 0.260 and 0.254 ns);
-  `make check-trunk-bad` must stop it at an aim of 0.10 ns.
-- The leaves are balanced at the tree stage and again on global routing's
-  estimates: `clk` skew outside the scheduled groups at slow, routed, is
-  181 ps on the block and 186 ps on the derivative (release 2.1: 325 and
-  268 ps), and `make check-clock-targets` holds it to 255 ps. The repeaters
-  and balance buffers add 76 and 123 clock buffers and 0.28 and 0.15 mW of
-  clock power, and the models' `clk` insertion delay at slow moves from 1.27
-  to 2.39 ns to 1.34 to 2.47 ns (derivative 1.36 to 2.40 ns to 1.18 to
-  2.27 ns), so a chip balanced to release 2.1 must balance again
-  (doc/integration.rst, Timing models).
-- A directed bench of the histogram's sweeper forward (`make forward-tests`):
-  sweeps and updates of one word at spacings 1 to 4 in both orders on the
-  same-word SRAM model; the sweeper without its match and the update lane
-  without its forward from a sweep both fail it (`make forward-tests-bad`).
-- doc/integration.rst, SRAM test, states how the ten macros are tested today,
-  what the block does not give and what a chip or a new block revision would
-  need.
+- The overlap buffer no longer drops samples of a strobe that stays within
+  15 samples of a fixed grid, late then early or wandering: every point of a
+  frame waits only for its own sample, and the update stream leaves 31
+  cycles earlier against the samples (doc/plan.rst, Overlap buffer and frame
+  order; review row 60; `ingest` unit bench).
+- A command written while `rst_n` is low, or just before it, is dropped and
+  no longer carried out after the reset, and a status read just after a ring
+  reset returns the reset value or a fresh value, not one from before the
+  reset: each transfer's receiver drops the first word after its own reset
+  (doc/interface.rst, Resets, which states the windows; review row 61;
+  `crossing` unit bench, handshake model).
+- doc/interface.rst states the readout's start and rate, `STATUS[1]`, a
+  clear's length and the commands that wait for it, the sweep rate and start
+  word, `CMD_DONE` after `rst_n`, `ring_out` at the edges of a ring reset and
+  the sources that an ack keeps.
+- Both products are laid out again. The flow places the overlap buffer's read
+  registers at the macro's pins, places the read clock group again after the
+  trims, takes back a balance round that widens the leaves and runs it
+  again with early leaves alone, puts each spare group at the point of least
+  distance to its registers, and repairs setup to 0.163 ns after routing.
+  Setup at 122.88 MHz is +0.355 ns on the block and +0.242 ns on the
+  derivative (release 2.2: +0.453 and +0.399 ns), and the models' `clk`
+  insertion delay at slow is 1.37 to 2.54 ns and 1.13 to 2.25 ns (release
+  2.2: 1.34 to 2.47 and 1.18 to 2.27 ns), so a chip balanced to release 2.2
+  must balance again (doc/integration.rst, Timing models).
 
-Release 2.1 is commit `183e11c` ([runs/release-2.1.rst](runs/release-2.1.rst)),
+Release 2.3 is a new layout and needed no ECO or metal change beyond the
+flow's own post-route stage. The scripts of the one earlier metal-only ECO,
+the held trigger of release 1.3 (`eco/`, `flow/eco_trigger.tcl`,
+`flow/eco_trigger.mk`, `signoff/psm-eco.toml`), are not in this tree, since
+release 2.0 put that change into the RTL; they run at commit `797ed47`
+([runs/eco-trigger.rst](runs/eco-trigger.rst)).
+
+Release 2.2 is commit `ec82924` ([runs/release-2.2.rst](runs/release-2.2.rst)),
+release 2.1 is `183e11c` ([runs/release-2.1.rst](runs/release-2.1.rst)),
 release 2.0 is `368320a` ([runs/release-2.0.rst](runs/release-2.0.rst)),
 release 1.3 is `797ed47` ([runs/release-1.3.rst](runs/release-1.3.rst)), with
 the metal-only trigger ECO, release 1.2 is `97873b4`, release 1.1.1 `4f21793`,
 release 1.1 `2fb6d9a` and release 1.0 `114b589`, each with its record in
 `runs/`. Their commits are unchanged and each builds on its own; none was
-rebuilt in this release's session. The RTL is that of release 2.0.
+rebuilt in this release's session.
 
 Open points, each written up in its record:
 
@@ -107,12 +113,20 @@ Open points, each written up in its record:
   to 255). A memory BIST needs a new revision of the block; a controller
   inside `psm` run over the register ring would need no new ports. No ATPG,
   fault simulation or memory test program has been run.
-- The derivative's bank 3 read registers end 0.907 ns after `A_CLK` at the
-  tree stage, 43 ps under the 0.95 ns that placement timed; the clock-target
-  window holds (runs/release-2.2.rst).
-- The derivative's IR drop rose from 0.090% to 0.137% over the pins, in the
-  FFT rows between the western macros; it was not traced.
-- The read clocks lead the write clocks by up to 0.387 ns; the tree stage
+- The derivative's flow results check fails on one endpoint, and `make
+  signoff` ends with status 2 on it: global routing's estimate of a path of
+  weak cells in the twiddle generator of FFT stage 8 reads 0.367 ns under
+  its extracted slack, against the check's 0.244 ns. The estimate is the
+  pessimistic side, and the extracted slack there is 1.006 ns; the check is
+  not listed (runs/release-2.3.rst).
+- The derivative's worst setup paths (+0.242 ns at 122.88 MHz) run through
+  that twiddle generator, whose logic lies in the channel between the FFT
+  delay lines; four of its registers have under 0.3 ns with no metal fix in
+  the path.
+- The block's tree stage misses its setup margin on `rd_ready` into the
+  readout port gate (0.350 of 0.407 ns), a listed miss; sign-off gives that
+  path +0.355 ns.
+- The read clocks lead the write clocks by up to 0.347 ns; the tree stage
   bounds the offset by the macro's read access, which the datasheet does not
   give for a write followed by a read on the other port, and the same-word
   runs ignore the offset.
@@ -125,6 +139,9 @@ Open points, each written up in its record:
 - In Verilator the same-word SRAM model returns 0 where the four-state
   simulator gives X, and its own bench fails there; it runs in the four-state
   simulator only.
+- The windows of 10, 14 and 16 `ring_clk` cycles around the resets rest on
+  the RTL's clocks and the crossing bench; the handshake model has no clock
+  ratio and leaves out the status direction.
 - The sign-off command passes its mutant bars with 27 of 30 and 17 of 20;
   the held trigger's six tests run as a second bench; the throughput figure is
   exact (512) and shows no margin.
@@ -132,23 +149,23 @@ Open points, each written up in its record:
 
 ## Targets and results
 
-Figures come from the release 2.2 run (`make signoff` on commit `ec82924`),
+Figures come from the release 2.3 run (`make signoff` on commit `5d40035`),
 from the sign-off folders `psm-release`, `psm-122mhz-release` and
 `psm-compact-release` and from the own checks of the same call.
 
 | Target (specification) | Release 2.0 block | Derivative | Source |
 |---|---|---|---|
 | die | 2,785.92 x 1,867.32 um (fixed at RTL freeze) | 2,299.68 x 1,837.08 um, 4,224,696 um2, inside the slot of 2,300 x 1,840 um | placement, goals; own check-targets, check-slot-bad |
-| `clk` 102.4 MHz, slow corner, 5% OCV | setup +2.032 ns (func), +8.33 ns (shift) | not sold | slack |
-| `clk` 122.88 MHz, slow corner, 5% OCV | setup +0.453 ns (func), +6.70 ns (shift) | setup +0.399 ns (func), +7.24 ns (shift) | slack |
-| hold at every corner, 0.05 ns kept at sign-off | +0.079 ns (func), +0.084 ns (shift) | +0.077 ns (func), +0.077 ns (shift) | slack |
-| each stage's own setup margin at 122.88 MHz in one run (placement 0.651 ns, tree 0.407 ns, global route 0.244 ns) | +0.690, +0.470, +0.550 ns | +0.700, +0.490, +0.470 ns | own check-flow-results, no listed miss |
-| `clk` skew outside the scheduled groups at slow, routed, at most 255 ps | 181 ps | 186 ps | own check-clock-targets |
-| clock trunk slew at slow at most 0.18 ns, sinks 0.12 ns (tree stage) | 0.175 ns | 0.170 ns | tree stage stops; own check-trunk-bad |
+| `clk` 102.4 MHz, slow corner, 5% OCV | setup +1.935 ns (func), +8.96 ns (shift) | not sold | slack |
+| `clk` 122.88 MHz, slow corner, 5% OCV | setup +0.355 ns (func), +7.33 ns (shift) | setup +0.242 ns (func), +7.27 ns (shift) | slack |
+| hold at every corner, 0.05 ns kept at sign-off | +0.079 ns (func), +0.080 ns (shift) | +0.078 ns (func), +0.078 ns (shift) | slack |
+| each stage's own setup margin at 122.88 MHz in one run (placement 0.651 ns, tree 0.407 ns, global route 0.244 ns, post-route 0.163 ns) | +0.700, +0.350 (listed miss), +0.400, +0.350 ns | +0.700, +0.440, +0.480, +0.200 ns | own check-flow-results; the derivative's fails on one endpoint's estimate gap (open points) |
+| `clk` skew outside the scheduled groups at slow, routed, at most 255 ps | 227 ps | 221 ps | own check-clock-targets |
+| clock trunk slew at slow at most 0.18 ns, sinks 0.12 ns (tree stage) | 0.178 ns | 0.177 ns | tree stage stops; own check-trunk-bad |
 | port budgets in ns, both modes, ring and shift clocks at 25 MHz | held | held | sdc, clocks |
-| placed cells at most 38,000, spares included | 36,697 | 36,504 | placement, goals |
-| power at 122.88 MHz at most 84 mW (102.4 MHz: 70 mW) | 65.27 mW (54.50 mW at 102.4 MHz) | 65.19 mW | power, goals; own check-power |
-| static IR drop at most 3% per rail, pins feed | 0.104% at 122.88 MHz (0.087% at 102.4 MHz) | 0.137% | ir |
+| placed cells at most 38,000, spares included | 36,994 | 37,362 | placement, goals |
+| power at 122.88 MHz at most 84 mW (102.4 MHz: 70 mW) | 65.37 mW (54.59 mW at 102.4 MHz) | 66.14 mW | power, goals; own check-power |
+| static IR drop at most 3% per rail, pins feed | 0.108% at 122.88 MHz (0.090% at 102.4 MHz) | 0.104% | ir |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held | held | routing; own check-top-metal2 |
 | DRC and LVS, no waiver | clean; density rules: TM2.c only | clean; density rules: TM2.c only | drc, lvs |
 | committed views equal a fresh build | held (`views/`) | held (`views/psm-compact/`) | rebuilt; own check-views |
@@ -170,12 +187,12 @@ from the sign-off folders `psm-release`, `psm-122mhz-release` and
 | `make check-trunk-bad` | the tree stage on its own input with a trunk slew aim of 0.10 ns, which must stop on the trunk |
 | `make check-spares` | spares by kind and group, the largest register-to-group distance against the plan, and the registers with too little slack at 122.88 MHz for a one-gate fix from their nearest group (`check-spares-bad` drops a group near the east edge and must fail); `doc/spares.png` |
 | `make mutant-proofs` | proofs from reset that the surviving mutants 3 and 16 change nothing at the ports, with the FFT boxed (`make mutant-proofs-bad` must find a difference at the readout scope and at the block ports) |
-| `make fft-unit`, `make unit-benches`, `make unit-mutants` | unit benches of the register-file FFT stage, the masks, the sweeper, the ring and the readout, and the check that each kills its mutant |
+| `make fft-unit`, `make unit-benches`, `make unit-mutants` | unit benches of the register-file FFT stage, the masks, the sweeper, the ring, the readout, the sample scheduler (`ingest`) and the reset crossing (`crossing`), and the check that each kills its mutant (`ingest_start` and `first_word` restore the two faults of release 2.0's RTL) |
 | `make check-power` | the sign-off power with the SRAM clock edges priced as the netlist wires the selects, held to 70 mW (`POWER_LIMIT_MW=84` with the 122.88 MHz run) |
 | `make ir-feed`, `make ir-feed-122mhz` | power and IR drop with the supply held at the chip's TopMetal2 crossings, at each grade |
 | `make check-rail-stubs` | no Metal1 rail fed from one end over half a strap pitch |
 | `make top-metal1-budget` | the block's TopMetal1 density and what limits it |
-| `make model` | the Murphi models of the update loop and the handshake (outside CI) |
+| `make model` | the Murphi models of the update loop and the handshake, with rumur from Debian's `rumur` package (outside CI) |
 
 A stage runs again only when the content of its inputs changes. `build/`
 may be a link to a cache folder; every result rebuilds from the committed

@@ -63,7 +63,10 @@ Worst hold paths at the fast corner::
     derivative  0.078  u_fft.u_stage9.point_pipe[1][6] -> u_fft.u_dly256.g_256.u_sram
 
 A CI run (``.ci/run``) on a clean clone of the same commit with an empty
-``HOME`` passed 50 of 50 steps in 15 min 40 s beside this call.
+``HOME`` passed 50 of 50 steps in 15 min 40 s beside this call. After the
+record and its documents were committed, CI on a clean clone of ``ea44cfb``
+(documents only since ``5d40035``), with the machine otherwise idle, passed
+50 of 50 in 13 min 21 s.
 
 RTL repairs
 -----------

@@ -97,9 +97,10 @@ Address  Name          Access  Fields                                           
                                bits [3i+2:3i]
 0x05     ``CMD_DONE``  RO      the core's handled command counters, same layout        0
 0x06     ``STATUS``    RO      [0] frozen, [1] readout busy, from a readout command    0
-                               or a mask firing until the ``rd_last`` word is
-                               accepted, [2] clearing, [3] overrun, [7:4] trigger
-                               source (mask 3 to 0)
+                               (one that arrives during a clear: from the boundary
+                               that ends it) or a mask firing until the
+                               ``rd_last`` word is accepted, [2] clearing,
+                               [3] overrun, [7:4] trigger source (mask 3 to 0)
 0x07     ``SPECTRA``   RO      [15:0] spectra counted, wrapping                        0
 0x08     ``DROPPED``   RO      [15:0] spectra dropped by clears, wrapping              0
 0x10+4n  ``BIN_LO``    RW      mask n, [8:0] first bin                                 0

@@ -66,6 +66,48 @@ foreach bterm [$block getBTerms] {
 }
 puts "readout port flops placed at their port buffers: $port_flops"
 
+# READY CONE
+# rd_ready has 1.79 ns inside the block, less the port gate's early clock, so the gates that it
+# reaches go to its port buffer with the port gate and the two registers that it loads. Their
+# other inputs come from the port flops beside them or from control registers with whole
+# cycles to spare. Left free, the cone sat beside the readout control, 750 um from the port.
+set ready_buffer [[lindex [[[$block findBTerm rd_ready] getNet] getITerms] 0] getInst]
+lassign [$ready_buffer getLocation] ready_x ready_y
+set ready_nets [list [[$ready_buffer findITerm X] getNet]]
+set ready_cells {}
+set ready_ends {}
+while {[llength $ready_nets]} {
+  set net [lindex $ready_nets 0]
+  set ready_nets [lrange $ready_nets 1 end]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {$inst in $ready_cells || $inst in $ready_ends} continue
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      error "rd_ready reaches macro [$inst getName]"
+    }
+    if {[$master isSequential] || [$inst findITerm GCLK] ne "NULL"} {
+      lappend ready_ends $inst
+      continue
+    }
+    lappend ready_cells $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend ready_nets [$output getNet] }
+    }
+  }
+}
+set ready_names [lsort [lmap inst $ready_ends {$inst getName}]]
+if {$ready_names ne [list {u_readout.loaded$_DFF_PP0_} {u_readout.rdo_done$_DFF_PP0_} u_readout.u_gate_port.u_icg]} {
+  error "rd_ready ends at $ready_names"
+}
+foreach inst [concat $ready_cells $ready_ends] {
+  $inst setLocation $ready_x $ready_y
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+puts "ready cone placed at the rd_ready port buffer: [llength $ready_cells] gates, [llength $ready_ends] ends"
+
 # BANK READ REGISTERS
 # The bank read has no logic and little slack after the macro's clock-to-output, so each read
 # register is placed at the A_DOUT pin that drives it, and the legaliser finds it a row in the

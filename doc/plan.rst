@@ -975,7 +975,7 @@ register, clock gate or macro clock pin is still over it. The read then
 starts 0.13 to 0.27 ns before ``B_CLK``. The read inputs of the
 banks had 3.16 ns of setup slack or more before the move and 3.13 ns after
 it (the overlap buffer's 6.41 ns), and gain hold; the macros' Liberty has no check between ``A_CLK`` and ``B_CLK``.
-The read registers' delay cell stays, and up to two trim buffers follow it
+The read registers' delay cell stays, and up to four trim buffers follow it
 while a bank's read keeps less than the tree's margin and 0.05 ns at the
 slow corner; the repair after them takes the next stage back to the margin.
 The datasheet of the macros gives the two ports no conflict handling. The

@@ -113,9 +113,9 @@ export CLOCK_SKEW_AIM = clk:slow:0.255
 # gets READ_GROUP_DELAY_CELL. No A_CLK may lead its own B_CLK by more than the period less the
 # macro's read access and READ_WRITE_MARGIN, so that a write is done before the next read of its
 # word on the other port. Each bank's read registers follow a delay cell (0.58 to 0.71 ns at
-# slow) and as many as two trim cells (about 0.1 ns each), until their read keeps the tree's
-# margin and SKEW_READ_EXTRA and they sit SCHEDULE_READ_MIN after A_CLK. SKEW_MIN and SKEW_MAX
-# are the plan's window after A_CLK at slow, which the stage reports. The port gate's clock pin
+# slow) and as many as SKEW_TRIM_ROUNDS trim cells (about 0.1 ns each), until their read keeps
+# the tree's margin and SKEW_READ_EXTRA and they sit SCHEDULE_READ_MIN after A_CLK. SKEW_MIN
+# and SKEW_MAX are the plan's window after A_CLK at slow, which the stage reports. The port gate's clock pin
 # waits behind PORT_GATE_CELLS, about 0.32 ns at slow, which balanced rd_ready against the
 # readout outputs. A third sg13g2_buf_1 gave rd_ready the tree stage's margin but put the port
 # flops 0.454 to 0.470 ns after the mean, over the plan's 0.45 ns.
@@ -125,6 +125,7 @@ export READ_GROUP_DELAY_CELL = sg13g2_buf_2
 export READ_WRITE_MARGIN = 0.05
 export SKEW_CELL = sg13g2_dlygate4sd3_1
 export SKEW_TRIM_CELL = sg13g2_buf_2
+export SKEW_TRIM_ROUNDS = 4
 export SKEW_MIN = 0.80
 export SKEW_MAX = 1.15
 export SKEW_READ_EXTRA = 0.05

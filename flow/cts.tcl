@@ -366,9 +366,9 @@ place_read_group 8
 
 # TRIMS
 # A bank whose read registers sit less than SCHEDULE_READ_MIN after A_CLK, where placement
-# timed them, gets the trim cell.
+# timed them, gets the trim cell, for up to SKEW_TRIM_ROUNDS rounds.
 set read_earliest $::env(SCHEDULE_READ_MIN)
-foreach round {1 2} {
+for {set round 1} {$round <= $::env(SKEW_TRIM_ROUNDS)} {incr round} {
   set trimmed 0
   foreach bank $banks {
     set early [lindex [bank_skew $bank] 0]

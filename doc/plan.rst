@@ -1173,16 +1173,22 @@ On the first layouts the gate met sign-off but read +0.20 ns at the tree,
 under its margin, with its clock pin 0.71 ns ahead of the reference
 register, while the readout outputs kept about 0.5 ns. The two share that
 time: a later gate clock delays the port flops behind it by the same amount.
-The flow therefore puts ``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_1`` in
-front of the gate's clock pin (0.32 ns at slow), and places each of the 34
-port flops at its output's port buffer before repair, which took the
-outputs' max-capacitance buffer out of their path. The port flops are a
-scheduled group, clocked 0.26 to 0.29 ns after the mean arrival at slow on
-the routed layouts of release 2.3, within the 0.5 ns that sign-off allows a
-register on a port path. A third ``sg13g2_buf_1`` gave ``rd_ready`` the tree stage's
-margin on the release 2.3 block (0.410 ns) but put the port flops 0.454 to
-0.470 ns after the mean at the tree stage, over the target of 0.45 ns, so
-the block's tree stage keeps a listed miss on this path instead.
+Placement therefore puts each of the 34 port flops at its output's port
+buffer, which took the outputs' max-capacitance buffer out of their path,
+and the gates that ``rd_ready`` reaches, with the port gate, ``loaded`` and
+``rdo_done``, at the ``rd_ready`` port buffer. Their other inputs come from
+the port flops beside them or from control registers with whole cycles to
+spare. Left to itself, the placer had set that cone beside the readout
+control, 750 um from the port.
+
+Where the tree taps the gate varies from one layout to the next, so the
+tree stage balances the gate's clock. It puts ``sg13g2_dlygate4sd1_1`` and
+``sg13g2_buf_1`` in front of the gate's clock pin (0.32 ns at slow). While
+``rd_ready`` into the gate then has 0.10 ns less slack than the outputs,
+and the port flops sit more than 0.10 ns inside their window's late edge
+(0.45 ns after the mean), it adds another ``sg13g2_buf_1``, up to four. The
+port flops are a scheduled group, within the 0.5 ns that sign-off allows a
+register on a port path.
 
 A registered ready with a skid buffer was weighed and not taken. It adds a
 33-bit skid register and a select in front of ``rd_data``, whose outputs

@@ -115,10 +115,11 @@ export CLOCK_SKEW_AIM = clk:slow:0.255
 # word on the other port. Each bank's read registers follow a delay cell (0.58 to 0.71 ns at
 # slow) and as many as SKEW_TRIM_ROUNDS trim cells (about 0.1 ns each), until their read keeps
 # the tree's margin and SKEW_READ_EXTRA and they sit SCHEDULE_READ_MIN after A_CLK. SKEW_MIN
-# and SKEW_MAX are the plan's window after A_CLK at slow, which the stage reports. The port gate's clock pin
-# waits behind PORT_GATE_CELLS, about 0.32 ns at slow, which balanced rd_ready against the
-# readout outputs. A third sg13g2_buf_1 gave rd_ready the tree stage's margin but put the port
-# flops 0.454 to 0.470 ns after the mean, over the plan's 0.45 ns.
+# and SKEW_MAX are the plan's window after A_CLK at slow, which the stage reports. The port
+# gate's clock pin waits behind PORT_GATE_CELLS, about 0.32 ns at slow, and then behind up to
+# PORT_GATE_TRIM_ROUNDS of PORT_GATE_TRIM_CELL while rd_ready into the gate has PORT_GATE_GAP
+# less slack than the readout outputs and the port flops stay PORT_GATE_GAP inside
+# SKEW_PORT_MAX, the plan's late edge for them after the mean.
 export READ_GROUP_ADVANCE = 0.30
 export READ_GROUP_TOLERANCE = 0.05
 export READ_GROUP_DELAY_CELL = sg13g2_buf_2
@@ -130,6 +131,10 @@ export SKEW_MIN = 0.80
 export SKEW_MAX = 1.15
 export SKEW_READ_EXTRA = 0.05
 export PORT_GATE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1
+export PORT_GATE_TRIM_CELL = sg13g2_buf_1
+export PORT_GATE_TRIM_ROUNDS = 4
+export PORT_GATE_GAP = 0.10
+export SKEW_PORT_MAX = 0.45
 
 # GLOBAL ROUTE
 # The share of tracks that global routing holds back on each layer. With 0.65 on Metal2 and

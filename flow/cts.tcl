@@ -30,6 +30,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set skew_min $::env(SKEW_MIN)
 set skew_max $::env(SKEW_MAX)
+set skew_port_max $::env(SKEW_PORT_MAX)
 
 proc bank_skew {bank} {
   set bank_clock [get_property [get_pins u_hist.u_bank$bank.g_1024.u_sram/A_CLK] arrival_max_rise]
@@ -436,6 +437,33 @@ foreach inst $read_ports {
 # The port budgets count from the mean arrival of the tree as it now stands.
 read_modes
 estimate_parasitics -placement
+
+# PORT GATE BALANCE
+# Where the tree taps the port gate moves its flops by 0.3 ns from one layout to the next.
+# rd_ready into the gate and the readout outputs share that time, so while the gate has
+# PORT_GATE_GAP less slack than the outputs and its flops sit more than PORT_GATE_GAP inside
+# SKEW_PORT_MAX after the mean, PORT_GATE_TRIM_CELL goes in front of the gate's clock pin.
+proc port_flops_after_mean {} {
+  without_derates
+  set late [tcl::mathfunc::max {*}[lmap pin [get_pins u_readout.rd_*/CLK] {get_property $pin arrival_max_rise}]]
+  set offset [expr {$late - [clock_mean]}]
+  read_modes
+  estimate_parasitics -placement
+  return $offset
+}
+set gap $::env(PORT_GATE_GAP)
+for {set round 1} {$round <= $::env(PORT_GATE_TRIM_ROUNDS)} {incr round} {
+  set gate_slack [get_property [get_pins u_readout.u_gate_port.u_icg/GATE] slack_max]
+  set output_slack [tcl::mathfunc::min {*}[lmap port [get_ports {rd_valid rd_data[*] rd_last}] {get_property $port slack_max}]]
+  set offset [port_flops_after_mean]
+  puts [format "port gate balance round %d: rd_ready slack %.3f ns, outputs %.3f ns, port flops %.3f ns after the mean" \
+    $round $gate_slack $output_slack $offset]
+  if {$output_slack - $gate_slack < $gap || $offset > $skew_port_max - $gap} break
+  insert_buffer -load_pins [get_pins u_readout.u_gate_port.u_icg/CLK] -buffer_cell $::env(PORT_GATE_TRIM_CELL) \
+    -buffer_name skew_port_trim$round -net_name skew_port_trim${round}_clk
+  detailed_placement
+  estimate_parasitics -placement
+}
 puts [format "scheduled skew port gate: CLK at %.3f ns" [get_property [get_pins u_readout.u_gate_port.u_icg/CLK] arrival_max_rise]]
 proc worst_slack_at {pins} {
   return [lindex [lsort -real [lmap pin $pins {get_property $pin slack_max}]] 0]

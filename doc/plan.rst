@@ -584,6 +584,15 @@ Placement
   east of the stack.
 * Macros keep R0 or MX, sit on the manufacturing grid, and get a 40 um
   halo. Soft blockages keep cells out of the channel mouths between banks.
+* FFT stage 8's twiddle table, about 1,600 cells behind its 9-bit counter,
+  goes with its counter and registers into a square of free core at a
+  density of 0.5 (185 um), the one nearest the loads of its registers, for
+  global placement. Logic that also feeds other units stays free. Left to
+  itself, the placer strung the table along the derivative's channel
+  between ``u_dly256`` and ``u_dly128``, 600 by 50 um, with its registers
+  300 um away beside the rotator. Its weak cells then drove long wires
+  whose global-route estimate read up to 0.37 ns under extraction, against
+  the flow's limit of 0.244 ns.
 
 Spare cells
 ~~~~~~~~~~~

@@ -53,6 +53,10 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Units placed again in a square of free core nearest the loads of their registers, at
+# PLACE_REGION_DENSITY (doc/plan.rst, Placement).
+export PLACE_REGION_UNITS = u_fft.u_twiddle8
+export PLACE_REGION_DENSITY = 0.5
 # Ideal clocks before the tree carry the scheduled skew: the read clock group (the SRAM read
 # clocks) READ_GROUP_ADVANCE early, the bank read registers SCHEDULE_READ_MIN to
 # SCHEDULE_READ_MAX after them, and the readout port gate behind PORT_GATE_CELLS (about

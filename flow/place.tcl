@@ -8,6 +8,135 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # reset pins of registers without reset, which tie cells serve at a fraction of the cells.
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -keep_resize_below_overflow 0
 
+# TABLE REGIONS
+# Each unit of PLACE_REGION_UNITS, with its registers and the logic that feeds them alone, is
+# held in a square of free core nearest the loads of its registers for a second global
+# placement. Left free, FFT stage 8's twiddle table (about 1,600 cells) was strung along a
+# channel between two delay lines, 300 um from its registers, in chains of weak cells on long
+# wires whose global-route estimate read up to 0.37 ns under extraction.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set core [$block getCoreArea]
+set regions {}
+foreach unit $::env(PLACE_REGION_UNITS) {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match $unit.* [$inst getName]] && [[$inst getMaster] isSequential]} { lappend registers $inst }
+  }
+  if {[llength $registers] == 0} {
+    error "unit $unit has no registers"
+  }
+  set inside [dict create]
+  foreach inst $registers { dict set inside [$inst getName] $inst }
+  set cone [dict create]
+  set nets [lmap inst $registers {[$inst findITerm D] getNet}]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} continue
+      set inst [$term getInst]
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] || [dict exists $cone [$inst getName]]} continue
+      dict set cone [$inst getName] $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+      }
+    }
+  }
+  set inside [dict merge $inside $cone]
+
+  # Logic that also feeds other units stays free.
+  set members $registers
+  dict for {name inst} $cone {
+    set own 1
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && ![dict exists $inside [[$load getInst] getName]]} { set own 0 }
+      }
+    }
+    if {$own} { lappend members $inst }
+  }
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach inst $registers {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && ![dict exists $inside [[$load getInst] getName]]} {
+          lassign [[$load getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr loads
+        }
+      }
+    }
+  }
+  if {$loads == 0} {
+    error "the registers of unit $unit drive nothing outside it"
+  }
+  set target_x [expr {$sum_x / $loads}]
+  set target_y [expr {$sum_y / $loads}]
+
+  # Candidate squares on a 10 um grid, clear of every macro's halo.
+  set side [expr {round(sqrt($area / $::env(PLACE_REGION_DENSITY)))}]
+  set step [expr {10 * $dbu}]
+  set best {}
+  for {set x [$core xMin]} {$x + $side <= [$core xMax]} {incr x $step} {
+    for {set y [$core yMin]} {$y + $side <= [$core yMax]} {incr y $step} {
+      set clear 1
+      foreach box $macro_boxes {
+        lassign $box low_x low_y high_x high_y
+        if {$x < $high_x && $x + $side > $low_x && $y < $high_y && $y + $side > $low_y} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} continue
+      set distance [expr {hypot($x + $side / 2.0 - $target_x, $y + $side / 2.0 - $target_y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $x $y] }
+    }
+  }
+  if {$best eq {}} {
+    error "no free square of $side dbu for unit $unit"
+  }
+  lassign $best distance x y
+  set name [string map {. _} $unit]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x $y [expr {$x + $side}] [expr {$y + $side}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members { $group addInst $inst }
+  lappend regions $region $group
+  puts [format "region %s: %d cells, %.0f um2, a square of %.0f um at (%.0f, %.0f), %.0f um from the loads of its registers" \
+    $unit [llength $members] [expr {$area / $dbu / $dbu}] [expr {$side / double($dbu)}] [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] [expr {$distance / $dbu}]]
+}
+if {[llength $regions]} {
+  global_placement -density $::env(PLACE_DENSITY) -timing_driven -keep_resize_below_overflow 0
+  # The regions served global placement only; later legalisation and repair work without them.
+  foreach {region group} $regions {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+}
+
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max

@@ -56,9 +56,8 @@ include tests/collision/collision.mk
 # CHECKS
 SIGNOFF_CORES ?= 4
 # Stage margins that the layout at 122.88 MHz misses, which the flow results check reports and
-# fails if met again. The block's tree stage reads 0.350 ns against 0.407, on rd_ready into the
-# readout port gate, which keeps 0.345 ns on the routed layout. The derivative lists none.
-FLOW_RESULTS_LISTED_MISSES ?= cts
+# fails if met again. Both products meet every margin.
+FLOW_RESULTS_LISTED_MISSES ?=
 
 early: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) -j $(SIGNOFF_CORES)

@@ -9,7 +9,3 @@ export PIN_CLEARANCE = 20
 # The derivative is sold at 122.88 MHz only.
 VIEW_MODES := func_122mhz shift_122mhz
 VIEW_MODEL_MODE := func_122mhz
-
-# CHECKS
-# The derivative meets every stage margin, the tree stage's included.
-FLOW_RESULTS_LISTED_MISSES =

@@ -15,230 +15,226 @@ create_clock -name ring_clk -period 40.0000 [get_ports {ring_clk}]
 set_clock_uncertainty -setup 1.2000 ring_clk
 set_clock_uncertainty -hold 0.0500 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_ready}]
-set_input_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_ready}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_frame}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_in_frame}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_mode}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_mode}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[0]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[10]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[11]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[1]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[2]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[3]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[4]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[5]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[6]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[7]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[8]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[9]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_i[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[0]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[10]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[11]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[1]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[2]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[3]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[4]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[5]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[6]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[7]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[8]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[9]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_q[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_valid}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {smp_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[0]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[10]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[11]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[12]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[13]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[14]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[15]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[16]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[17]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[18]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[19]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[1]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[20]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[21]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[22]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[23]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[24]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[25]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[26]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[27]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[28]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[29]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[2]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[30]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[31]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[3]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[4]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[5]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[6]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[7]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[8]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[9]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_last}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_last}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_valid}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {rd_valid}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_frame}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {ring_out_frame}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.image[50]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {trig_pulse}]
-set_output_delay 4.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_twiddle6.tw_difference[0]$_DFF_P_/CLK}] [get_ports {trig_pulse}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_ready}]
+set_input_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_ready}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_frame}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_in_frame}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[0]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[10]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[11]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[1]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[2]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[3]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[4]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[5]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[6]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[7]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[8]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[9]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_i[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[0]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[10]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[11]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[1]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[2]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[3]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[4]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[5]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[6]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[7]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[8]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[9]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_q[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_valid}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {smp_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[0]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[10]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[11]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[12]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[13]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[14]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[15]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[16]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[17]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[18]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[19]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[1]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[20]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[21]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[22]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[23]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[24]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[25]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[26]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[27]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[28]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[29]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[2]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[30]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[31]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[3]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[4]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[5]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[6]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[7]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[8]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[9]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_last}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_last}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_valid}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {rd_valid}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_frame}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {ring_out_frame}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {trig_pulse}]
+set_output_delay 4.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[0].word[12]$_SDFF_PP0_/CLK}] [get_ports {trig_pulse}]
 set_max_delay -ignore_clock_latency\
     -from [get_cells {u_cfg_cdc.u_cfg_transfer.acknowledge$_DFF_PP0_}]\
     -to [get_cells {u_cfg_cdc.u_cfg_transfer.u_acknowledge_sync.stage1$_DFF_PP1_}] 8.138021
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[0]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[0]$_DFF_P__21070}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[100]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[100]$_DFF_P__38659}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[101]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[102]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[102]$_DFF_P__21078}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[103]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[104]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[105]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[105]$_DFF_P__21112}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[106]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[107]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[108]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[109]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[10]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[10]$_DFF_P__21030}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[110]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[110]$_DFF_P__21222}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[111]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[111]$_DFF_P__37435}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[112]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[113]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[113]$_DFF_P__21687}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[114]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[115]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[116]$_DFF_P_}]\
@@ -247,48 +243,44 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[119]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[11]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[120]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[120]$_DFF_P__21607}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[121]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[122]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[122]$_DFF_P__21690}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[123]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[124]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[124]$_DFF_P__37320}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[125]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[126]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[127]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[127]$_DFF_P__21320}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[128]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[129]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[12]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[130]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[130]$_DFF_P__21323}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[131]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[132]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[133]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[133]$_DFF_P__20958}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[133]$_DFF_P__38384}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[134]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[135]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[135]$_DFF_P__20991}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[135]$_DFF_P__38385}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[136]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[137]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[138]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[139]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[139]$_DFF_P__20961}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[13]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[140]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[141]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[141]$_DFF_P__20983}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[142]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[143]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[144]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[145]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[146]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[147]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[147]$_DFF_P__21278}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[148]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[148]$_DFF_P__37458}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[149]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[149]$_DFF_P__37459}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[14]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[14]$_DFF_P__21128}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[14]$_DFF_P__37307}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[150]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[151]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[152]$_DFF_P_}]\
@@ -296,41 +288,45 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[154]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[155]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[156]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[156]$_DFF_P__21756}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[156]$_DFF_P__37414}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[157]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[158]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[159]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[159]$_DFF_P__21609}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[159]$_DFF_P__37363}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[15]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[160]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[161]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[162]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P__37308}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[164]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[165]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[166]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[166]$_DFF_P__22171}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[166]$_DFF_P__37310}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[167]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[168]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[169]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[16]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[170]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[170]$_DFF_P__37429}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[171]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[171]$_DFF_P__21466}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[172]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[173]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[174]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[174]$_DFF_P__38219}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[175]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[176]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[176]$_DFF_P__38221}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[177]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[178]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[178]$_DFF_P__20969}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[179]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[179]$_DFF_P__38390}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[17]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[17]$_DFF_P__37913}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[180]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[181]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[182]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[182]$_DFF_P__20985}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[182]$_DFF_P__38566}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[183]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[184]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[185]$_DFF_P_}]\
@@ -339,18 +335,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[188]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[18]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[18]$_DFF_P__21048}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[190]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[190]$_DFF_P__21468}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[191]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[191]$_DFF_P__37472}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[192]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[192]$_DFF_P__21581}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[193]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[194]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[195]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[195]$_DFF_P__21129}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[196]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[197]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[197]$_DFF_P__37915}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[198]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[199]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[19]$_DFF_P_}]\
@@ -358,7 +352,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[200]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[201]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[202]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[202]$_DFF_P__21303}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[203]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[204]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[205]$_DFF_P_}]\
@@ -366,31 +359,32 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[207]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[208]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[209]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[209]$_DFF_P__38331}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[20]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[210]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[21]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[22]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[22]$_DFF_P__37907}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[23]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[24]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[25]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[26]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[27]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[28]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[28]$_DFF_P__21051}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[29]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[2]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[30]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[31]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[31]$_DFF_P__21534}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[31]$_DFF_P__37873}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[32]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[33]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[33]$_DFF_P__21262}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[34]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[35]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[35]$_DFF_P__37875}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[36]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[36]$_DFF_P__21214}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[37]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[38]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[38]$_DFF_P__37997}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[39]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[40]$_DFF_P_}]\
@@ -400,18 +394,17 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[44]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[45]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[46]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[46]$_DFF_P__21218}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[47]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[47]$_DFF_P__21219}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[48]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[48]$_DFF_P__37947}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[49]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[49]$_DFF_P__38547}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[4]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[50]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[51]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[52]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[53]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[54]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[54]$_DFF_P__21018}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[55]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[56]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[57]$_DFF_P_}]\
@@ -419,18 +412,18 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[59]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[5]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[60]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[60]$_DFF_P__20996}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[61]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[61]$_DFF_P__37613}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[62]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[63]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[63]$_DFF_P__21439}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[64]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[65]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[66]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[66]$_DFF_P__37522}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[67]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[68]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[69]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[69]$_DFF_P__21284}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[69]$_DFF_P__37524}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[6]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[70]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[71]$_DFF_P_}]\
@@ -438,15 +431,17 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[73]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[74]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[75]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[75]$_DFF_P__37594}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[76]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[77]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[78]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[78]$_DFF_P__21038}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[79]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[7]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[7]$_DFF_P__38976}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[80]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[80]$_DFF_P__21040}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[80]$_DFF_P__37702}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[81]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[81]$_DFF_P__37517}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[82]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[83]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[84]$_DFF_P_}]\
@@ -454,19 +449,19 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[86]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[87]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[88]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[88]$_DFF_P__21043}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[89]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[8]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[90]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P__38305}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[92]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[93]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[94]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[95]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[95]$_DFF_P__38307}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[96]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[97]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[98]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[98]$_DFF_P__20965}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[99]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[9]$_DFF_P_}]]\
     -to [list [get_cells {u_cfg_cdc.u_cfg_transfer.receive_data[0]$_DFF_PP0_}]\
@@ -693,66 +688,67 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[12]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[13]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[14]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[14]$_DFF_P__21272}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[15]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[16]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[17]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[18]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[18]$_DFF_P__21230}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[18]$_DFF_P__38724}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[19]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[1]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[1]$_DFF_P__37918}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[20]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[21]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[22]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[23]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[23]$_DFF_P__38697}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[24]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[25]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[26]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[27]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[28]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[29]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[29]$_DFF_P__38500}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[2]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[30]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[31]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[31]$_DFF_P__21488}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[32]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[32]$_DFF_P__38503}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[33]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[34]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[34]$_DFF_P__21491}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[35]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[35]$_DFF_P__38461}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[36]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[37]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[38]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[39]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[39]$_DFF_P__21237}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[3]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[40]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[40]$_DFF_P__21186}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[41]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[42]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[42]$_DFF_P__21503}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[43]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[44]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[45]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[45]$_DFF_P__38072}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[46]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[47]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[47]$_DFF_P__38287}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[48]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[48]$_DFF_P__21508}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[49]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[4]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[50]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[50]$_DFF_P__21188}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[50]$_DFF_P__38334}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[51]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[52]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[52]$_DFF_P__38462}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[53]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[54]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[5]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[5]$_DFF_P__21082}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[6]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[6]$_DFF_P__37525}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[7]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[8]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[9]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[9]$_DFF_P__21085}]]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[9]$_DFF_P__37888}]]\
     -to [list [get_cells {u_cfg_cdc.u_status_transfer.receive_data[0]$_DFF_PP0_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.receive_data[10]$_DFF_PP0_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.receive_data[11]$_DFF_PP0_}]\
@@ -819,27 +815,23 @@ set_false_path -hold\
     -to [get_cells {u_cfg_cdc.u_cfg_transfer.u_acknowledge_sync.stage1$_DFF_PP1_}]
 set_false_path -hold\
     -from [list [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[0]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[0]$_DFF_P__21070}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[100]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[100]$_DFF_P__38659}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[101]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[102]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[102]$_DFF_P__21078}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[103]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[104]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[105]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[105]$_DFF_P__21112}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[106]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[107]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[108]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[109]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[10]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[10]$_DFF_P__21030}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[110]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[110]$_DFF_P__21222}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[111]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[111]$_DFF_P__37435}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[112]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[113]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[113]$_DFF_P__21687}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[114]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[115]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[116]$_DFF_P_}]\
@@ -848,48 +840,44 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[119]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[11]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[120]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[120]$_DFF_P__21607}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[121]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[122]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[122]$_DFF_P__21690}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[123]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[124]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[124]$_DFF_P__37320}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[125]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[126]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[127]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[127]$_DFF_P__21320}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[128]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[129]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[12]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[130]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[130]$_DFF_P__21323}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[131]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[132]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[133]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[133]$_DFF_P__20958}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[133]$_DFF_P__38384}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[134]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[135]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[135]$_DFF_P__20991}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[135]$_DFF_P__38385}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[136]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[137]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[138]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[139]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[139]$_DFF_P__20961}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[13]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[140]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[141]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[141]$_DFF_P__20983}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[142]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[143]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[144]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[145]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[146]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[147]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[147]$_DFF_P__21278}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[148]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[148]$_DFF_P__37458}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[149]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[149]$_DFF_P__37459}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[14]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[14]$_DFF_P__21128}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[14]$_DFF_P__37307}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[150]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[151]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[152]$_DFF_P_}]\
@@ -897,41 +885,45 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[154]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[155]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[156]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[156]$_DFF_P__21756}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[156]$_DFF_P__37414}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[157]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[158]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[159]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[159]$_DFF_P__21609}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[159]$_DFF_P__37363}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[15]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[160]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[161]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[162]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P__37308}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[164]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[165]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[166]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[166]$_DFF_P__22171}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[166]$_DFF_P__37310}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[167]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[168]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[169]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[16]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[170]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[170]$_DFF_P__37429}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[171]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[171]$_DFF_P__21466}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[172]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[173]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[174]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[174]$_DFF_P__38219}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[175]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[176]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[176]$_DFF_P__38221}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[177]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[178]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[178]$_DFF_P__20969}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[179]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[179]$_DFF_P__38390}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[17]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[17]$_DFF_P__37913}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[180]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[181]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[182]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[182]$_DFF_P__20985}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[182]$_DFF_P__38566}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[183]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[184]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[185]$_DFF_P_}]\
@@ -940,18 +932,16 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[188]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[18]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[18]$_DFF_P__21048}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[190]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[190]$_DFF_P__21468}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[191]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[191]$_DFF_P__37472}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[192]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[192]$_DFF_P__21581}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[193]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[194]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[195]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[195]$_DFF_P__21129}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[196]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[197]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[197]$_DFF_P__37915}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[198]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[199]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[19]$_DFF_P_}]\
@@ -959,7 +949,6 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[200]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[201]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[202]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[202]$_DFF_P__21303}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[203]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[204]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[205]$_DFF_P_}]\
@@ -967,31 +956,32 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[207]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[208]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[209]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[209]$_DFF_P__38331}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[20]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[210]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[21]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[22]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[22]$_DFF_P__37907}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[23]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[24]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[25]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[26]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[27]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[28]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[28]$_DFF_P__21051}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[29]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[2]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[30]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[31]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[31]$_DFF_P__21534}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[31]$_DFF_P__37873}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[32]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[33]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[33]$_DFF_P__21262}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[34]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[35]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[35]$_DFF_P__37875}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[36]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[36]$_DFF_P__21214}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[37]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[38]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[38]$_DFF_P__37997}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[39]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[40]$_DFF_P_}]\
@@ -1001,18 +991,17 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[44]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[45]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[46]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[46]$_DFF_P__21218}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[47]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[47]$_DFF_P__21219}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[48]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[48]$_DFF_P__37947}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[49]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[49]$_DFF_P__38547}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[4]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[50]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[51]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[52]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[53]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[54]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[54]$_DFF_P__21018}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[55]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[56]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[57]$_DFF_P_}]\
@@ -1020,18 +1009,18 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[59]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[5]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[60]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[60]$_DFF_P__20996}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[61]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[61]$_DFF_P__37613}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[62]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[63]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[63]$_DFF_P__21439}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[64]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[65]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[66]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[66]$_DFF_P__37522}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[67]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[68]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[69]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[69]$_DFF_P__21284}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[69]$_DFF_P__37524}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[6]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[70]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[71]$_DFF_P_}]\
@@ -1039,15 +1028,17 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[73]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[74]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[75]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[75]$_DFF_P__37594}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[76]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[77]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[78]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[78]$_DFF_P__21038}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[79]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[7]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[7]$_DFF_P__38976}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[80]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[80]$_DFF_P__21040}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[80]$_DFF_P__37702}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[81]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[81]$_DFF_P__37517}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[82]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[83]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[84]$_DFF_P_}]\
@@ -1055,19 +1046,19 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[86]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[87]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[88]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[88]$_DFF_P__21043}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[89]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[8]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[90]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P__38305}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[92]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[93]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[94]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[95]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[95]$_DFF_P__38307}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[96]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[97]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[98]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[98]$_DFF_P__20965}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[99]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[9]$_DFF_P_}]]\
     -to [list [get_cells {u_cfg_cdc.u_cfg_transfer.receive_data[0]$_DFF_PP0_}]\
@@ -1294,66 +1285,67 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[12]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[13]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[14]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[14]$_DFF_P__21272}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[15]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[16]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[17]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[18]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[18]$_DFF_P__21230}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[18]$_DFF_P__38724}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[19]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[1]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[1]$_DFF_P__37918}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[20]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[21]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[22]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[23]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[23]$_DFF_P__38697}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[24]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[25]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[26]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[27]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[28]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[29]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[29]$_DFF_P__38500}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[2]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[30]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[31]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[31]$_DFF_P__21488}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[32]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[32]$_DFF_P__38503}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[33]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[34]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[34]$_DFF_P__21491}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[35]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[35]$_DFF_P__38461}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[36]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[37]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[38]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[39]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[39]$_DFF_P__21237}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[3]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[40]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[40]$_DFF_P__21186}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[41]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[42]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[42]$_DFF_P__21503}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[43]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[44]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[45]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[45]$_DFF_P__38072}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[46]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[47]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[47]$_DFF_P__38287}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[48]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[48]$_DFF_P__21508}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[49]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[4]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[50]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[50]$_DFF_P__21188}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[50]$_DFF_P__38334}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[51]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[52]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[52]$_DFF_P__38462}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[53]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[54]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[5]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[5]$_DFF_P__21082}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[6]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[6]$_DFF_P__37525}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[7]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[8]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[9]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[9]$_DFF_P__21085}]]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[9]$_DFF_P__37888}]]\
     -to [list [get_cells {u_cfg_cdc.u_status_transfer.receive_data[0]$_DFF_PP0_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.receive_data[10]$_DFF_PP0_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.receive_data[11]$_DFF_PP0_}]\

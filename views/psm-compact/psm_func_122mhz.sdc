@@ -15,204 +15,204 @@ create_clock -name ring_clk -period 40.0000 [get_ports {ring_clk}]
 set_clock_uncertainty -setup 1.2000 ring_clk
 set_clock_uncertainty -hold 0.0500 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_ready}]
-set_input_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_ready}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_frame}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_in_frame}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_mode}]
-set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_mode}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[0]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[10]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[11]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[1]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[2]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[3]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[4]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[5]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[6]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[7]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[8]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[9]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_i[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[0]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[10]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[11]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[1]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[2]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[3]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[4]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[5]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[6]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[7]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[8]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[9]}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_q[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_valid}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {smp_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[0]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[10]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[11]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[12]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[13]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[14]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[15]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[16]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[17]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[18]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[19]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[1]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[20]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[21]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[22]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[23]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[24]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[25]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[26]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[27]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[28]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[29]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[2]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[30]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[31]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[3]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[4]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[5]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[6]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[7]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[8]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[9]}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_last}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_last}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_valid}]
-set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {rd_valid}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_frame}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {ring_out_frame}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {trig_pulse}]
-set_output_delay 4.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage4.g_file.g_word[1].word[10]$_DFF_P_/CLK}] [get_ports {trig_pulse}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_ready}]
+set_input_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_ready}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_frame}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_in_frame}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[0]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[10]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[11]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[1]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[2]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[3]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[4]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[5]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[6]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[7]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[8]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[9]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_i[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[0]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[10]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[11]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[1]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[2]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[3]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[4]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[5]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[6]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[7]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[8]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[9]}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_q[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_valid}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {smp_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[0]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[10]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[11]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[12]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[13]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[14]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[15]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[16]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[17]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[18]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[19]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[1]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[20]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[21]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[22]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[23]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[24]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[25]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[26]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[27]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[28]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[29]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[2]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[30]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[31]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[3]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[4]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[5]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[6]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[7]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[8]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[9]}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_last}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_last}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_valid}]
+set_output_delay 6.3500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {rd_valid}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_frame}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {ring_out_frame}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 4.0690105 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 20.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {trig_pulse}]
+set_output_delay 4.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_fft.u_stage6.g_file.g_word[2].word[7]$_SDFF_PP0_/CLK}] [get_ports {trig_pulse}]
 set_max_delay -ignore_clock_latency\
     -from [get_cells {u_cfg_cdc.u_cfg_transfer.acknowledge$_DFF_PP0_}]\
     -to [get_cells {u_cfg_cdc.u_cfg_transfer.u_acknowledge_sync.stage1$_DFF_PP1_}] 8.138021
@@ -221,147 +221,148 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[100]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[101]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[102]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[102]$_DFF_P__38593}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[103]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[104]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[105]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[105]$_DFF_P__24131}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[106]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[107]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[108]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[109]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[10]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[10]$_DFF_P__38690}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[110]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[111]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[112]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[113]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[113]$_DFF_P__38691}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[114]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[115]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[116]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[117]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[117]$_DFF_P__38426}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[118]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[119]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[11]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[11]$_DFF_P__23737}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[120]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[120]$_DFF_P__24320}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[120]$_DFF_P__38339}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[121]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[121]$_DFF_P__24321}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[122]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[123]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[124]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[124]$_DFF_P__24345}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[125]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[126]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[127]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[128]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[128]$_DFF_P__38341}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[129]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[12]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[130]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[130]$_DFF_P__38343}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[131]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[132]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[133]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[133]$_DFF_P__37915}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[134]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[134]$_DFF_P__23784}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[135]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[136]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[137]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[137]$_DFF_P__37763}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[138]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[139]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[13]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[13]$_DFF_P__37764}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[140]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[140]$_DFF_P__37919}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[141]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[141]$_DFF_P__23795}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[142]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[143]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[143]$_DFF_P__39169}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[144]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[144]$_DFF_P__24361}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[145]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[145]$_DFF_P__24134}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[146]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[147]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[148]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[149]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[14]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[14]$_DFF_P__23386}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[150]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[151]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[151]$_DFF_P__24365}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[152]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[153]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[154]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[155]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[155]$_DFF_P__24773}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[156]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[157]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[157]$_DFF_P__39197}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[158]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[159]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[15]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[15]$_DFF_P__23400}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[160]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[160]$_DFF_P__24281}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[160]$_DFF_P__38497}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[161]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[162]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[162]$_DFF_P__24325}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[164]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[164]$_DFF_P__39131}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[165]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[166]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[166]$_DFF_P__25435}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[167]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[167]$_DFF_P__38500}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[168]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[169]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[16]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[170]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[170]$_DFF_P__38503}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[171]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[172]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[172]$_DFF_P__38065}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[173]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[173]$_DFF_P__24161}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[174]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[175]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[175]$_DFF_P__24163}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[176]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[176]$_DFF_P__23786}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[177]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[177]$_DFF_P__38070}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[178]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[179]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[17]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[180]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[181]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[181]$_DFF_P__23835}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[182]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[182]$_DFF_P__23798}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[182]$_DFF_P__37845}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[183]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[184]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[185]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[186]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[186]$_DFF_P__38934}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[187]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[187]$_DFF_P__24286}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[188]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[188]$_DFF_P__39453}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[18]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[190]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[191]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[192]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[192]$_DFF_P__39176}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[193]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[194]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[194]$_DFF_P__24679}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[195]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[196]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[197]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[198]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[198]$_DFF_P__23528}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[198]$_DFF_P__38234}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[199]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[19]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[19]$_DFF_P__37924}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[1]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[200]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[201]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[202]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[203]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[203]$_DFF_P__23453}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[204]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[205]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[206]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[207]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[207]$_DFF_P__38540}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[208]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[209]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[20]$_DFF_P_}]\
@@ -369,31 +370,33 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[21]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[22]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[23]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[23]$_DFF_P__23387}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[23]$_DFF_P__37926}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[24]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[25]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[26]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[27]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[27]$_DFF_P__37835}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[28]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[28]$_DFF_P__37836}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[29]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[29]$_DFF_P__23534}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[2]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[30]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[31]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[32]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[32]$_DFF_P__24113}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[33]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[34]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[35]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[36]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[37]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[37]$_DFF_P__39002}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[38]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[38]$_DFF_P__23873}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[39]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[40]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[40]$_DFF_P__39199}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[41]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[42]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[42]$_DFF_P__38987}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[43]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[44]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[45]$_DFF_P_}]\
@@ -401,15 +404,18 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[47]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[48]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[49]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[49]$_DFF_P__38057}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[4]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[50]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[51]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[52]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[52]$_DFF_P__38059}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[53]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[53]$_DFF_P__23665}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[54]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[54]$_DFF_P__38543}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[55]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[56]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[56]$_DFF_P__37818}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[57]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[58]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[59]$_DFF_P_}]\
@@ -417,60 +423,54 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[60]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[61]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[62]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[62]$_DFF_P__38956}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[63]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[64]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[64]$_DFF_P__24555}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[64]$_DFF_P__38941}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[65]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[65]$_DFF_P__24556}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[66]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[67]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[68]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[69]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[6]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[6]$_DFF_P__24117}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[70]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[70]$_DFF_P__24167}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[71]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[72]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[72]$_DFF_P__24476}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[73]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[74]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[75]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[75]$_DFF_P__24349}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[75]$_DFF_P__38597}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[76]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[77]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[78]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[78]$_DFF_P__24052}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[79]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[7]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[80]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[80]$_DFF_P__38703}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[81]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[82]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[83]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[84]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[84]$_DFF_P__24351}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[85]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[85]$_DFF_P__38717}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[86]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[86]$_DFF_P__38718}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[87]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[87]$_DFF_P__24055}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[88]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[89]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[8]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[90]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[90]$_DFF_P__23791}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[92]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[93]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[94]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[95]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[96]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[96]$_DFF_P__23855}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[97]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[97]$_DFF_P__37824}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[98]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[99]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[99]$_DFF_P__23551}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[9]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[9]$_DFF_P__23743}]]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[9]$_DFF_P_}]]\
     -to [list [get_cells {u_cfg_cdc.u_cfg_transfer.receive_data[0]$_DFF_PP0_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.receive_data[100]$_DFF_PP0_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.receive_data[101]$_DFF_PP0_}]\
@@ -693,42 +693,39 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[10]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[11]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[12]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[12]$_DFF_P__38777}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[13]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[14]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[14]$_DFF_P__23817}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[15]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[15]$_DFF_P__23953}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[16]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[17]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[18]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[19]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[1]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[1]$_DFF_P__23407}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[20]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[21]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[21]$_DFF_P__23986}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[22]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[22]$_DFF_P__39457}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[23]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[23]$_DFF_P__23988}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[24]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[24]$_DFF_P__23459}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[25]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[26]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[27]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[27]$_DFF_P__38781}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[28]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[29]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[29]$_DFF_P__23822}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[2]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[30]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[31]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[31]$_DFF_P__38507}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[32]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[32]$_DFF_P__23946}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[33]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[33]$_DFF_P__39583}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[34]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[35]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[36]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[36]$_DFF_P__39459}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[37]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[37]$_DFF_P__23948}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[38]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[39]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[3]$_DFF_P_}]\
@@ -736,28 +733,29 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[41]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[42]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[43]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[43]$_DFF_P__23620}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[44]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[44]$_DFF_P__38240}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[45]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[45]$_DFF_P__38669}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[46]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[47]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[47]$_DFF_P__23622}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[48]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[48]$_DFF_P__23695}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[49]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[4]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[50]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[50]$_DFF_P__38924}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[51]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[51]$_DFF_P__38544}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[52]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[52]$_DFF_P__38471}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[53]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[53]$_DFF_P__23535}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[54]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[54]$_DFF_P__23839}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[5]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[6]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[7]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[7]$_DFF_P__23959}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[7]$_DFF_P__38928}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[8]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[8]$_DFF_P__37999}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[9]$_DFF_P_}]]\
     -to [list [get_cells {u_cfg_cdc.u_status_transfer.receive_data[0]$_DFF_PP0_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.receive_data[10]$_DFF_PP0_}]\
@@ -828,147 +826,148 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[100]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[101]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[102]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[102]$_DFF_P__38593}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[103]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[104]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[105]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[105]$_DFF_P__24131}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[106]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[107]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[108]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[109]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[10]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[10]$_DFF_P__38690}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[110]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[111]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[112]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[113]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[113]$_DFF_P__38691}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[114]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[115]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[116]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[117]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[117]$_DFF_P__38426}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[118]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[119]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[11]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[11]$_DFF_P__23737}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[120]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[120]$_DFF_P__24320}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[120]$_DFF_P__38339}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[121]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[121]$_DFF_P__24321}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[122]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[123]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[124]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[124]$_DFF_P__24345}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[125]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[126]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[127]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[128]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[128]$_DFF_P__38341}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[129]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[12]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[130]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[130]$_DFF_P__38343}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[131]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[132]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[133]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[133]$_DFF_P__37915}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[134]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[134]$_DFF_P__23784}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[135]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[136]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[137]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[137]$_DFF_P__37763}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[138]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[139]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[13]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[13]$_DFF_P__37764}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[140]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[140]$_DFF_P__37919}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[141]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[141]$_DFF_P__23795}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[142]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[143]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[143]$_DFF_P__39169}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[144]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[144]$_DFF_P__24361}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[145]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[145]$_DFF_P__24134}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[146]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[147]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[148]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[149]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[14]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[14]$_DFF_P__23386}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[150]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[151]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[151]$_DFF_P__24365}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[152]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[153]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[154]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[155]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[155]$_DFF_P__24773}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[156]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[157]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[157]$_DFF_P__39197}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[158]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[159]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[15]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[15]$_DFF_P__23400}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[160]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[160]$_DFF_P__24281}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[160]$_DFF_P__38497}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[161]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[162]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[162]$_DFF_P__24325}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[163]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[164]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[164]$_DFF_P__39131}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[165]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[166]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[166]$_DFF_P__25435}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[167]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[167]$_DFF_P__38500}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[168]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[169]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[16]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[170]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[170]$_DFF_P__38503}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[171]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[172]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[172]$_DFF_P__38065}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[173]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[173]$_DFF_P__24161}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[174]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[175]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[175]$_DFF_P__24163}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[176]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[176]$_DFF_P__23786}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[177]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[177]$_DFF_P__38070}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[178]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[179]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[17]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[180]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[181]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[181]$_DFF_P__23835}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[182]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[182]$_DFF_P__23798}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[182]$_DFF_P__37845}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[183]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[184]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[185]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[186]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[186]$_DFF_P__38934}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[187]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[187]$_DFF_P__24286}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[188]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[188]$_DFF_P__39453}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[189]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[18]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[190]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[191]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[192]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[192]$_DFF_P__39176}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[193]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[194]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[194]$_DFF_P__24679}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[195]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[196]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[197]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[198]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[198]$_DFF_P__23528}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[198]$_DFF_P__38234}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[199]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[19]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[19]$_DFF_P__37924}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[1]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[200]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[201]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[202]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[203]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[203]$_DFF_P__23453}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[204]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[205]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[206]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[207]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[207]$_DFF_P__38540}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[208]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[209]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[20]$_DFF_P_}]\
@@ -976,31 +975,33 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[21]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[22]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[23]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[23]$_DFF_P__23387}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[23]$_DFF_P__37926}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[24]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[25]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[26]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[27]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[27]$_DFF_P__37835}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[28]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[28]$_DFF_P__37836}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[29]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[29]$_DFF_P__23534}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[2]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[30]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[31]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[32]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[32]$_DFF_P__24113}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[33]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[34]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[35]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[36]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[37]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[37]$_DFF_P__39002}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[38]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[38]$_DFF_P__23873}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[39]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[3]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[40]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[40]$_DFF_P__39199}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[41]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[42]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[42]$_DFF_P__38987}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[43]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[44]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[45]$_DFF_P_}]\
@@ -1008,15 +1009,18 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[47]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[48]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[49]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[49]$_DFF_P__38057}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[4]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[50]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[51]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[52]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[52]$_DFF_P__38059}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[53]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[53]$_DFF_P__23665}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[54]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[54]$_DFF_P__38543}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[55]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[56]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[56]$_DFF_P__37818}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[57]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[58]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[59]$_DFF_P_}]\
@@ -1024,60 +1028,54 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[60]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[61]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[62]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[62]$_DFF_P__38956}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[63]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[64]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[64]$_DFF_P__24555}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[64]$_DFF_P__38941}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[65]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[65]$_DFF_P__24556}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[66]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[67]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[68]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[69]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[6]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[6]$_DFF_P__24117}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[70]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[70]$_DFF_P__24167}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[71]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[72]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[72]$_DFF_P__24476}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[73]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[74]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[75]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[75]$_DFF_P__24349}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[75]$_DFF_P__38597}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[76]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[77]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[78]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[78]$_DFF_P__24052}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[79]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[7]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[80]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[80]$_DFF_P__38703}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[81]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[82]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[83]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[84]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[84]$_DFF_P__24351}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[85]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[85]$_DFF_P__38717}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[86]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[86]$_DFF_P__38718}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[87]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[87]$_DFF_P__24055}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[88]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[89]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[8]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[90]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[90]$_DFF_P__23791}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[91]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[92]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[93]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[94]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[95]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[96]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[96]$_DFF_P__23855}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[97]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[97]$_DFF_P__37824}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[98]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[99]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[99]$_DFF_P__23551}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[9]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[9]$_DFF_P__23743}]]\
+           [get_cells {u_cfg_cdc.u_cfg_transfer.hold_data[9]$_DFF_P_}]]\
     -to [list [get_cells {u_cfg_cdc.u_cfg_transfer.receive_data[0]$_DFF_PP0_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.receive_data[100]$_DFF_PP0_}]\
            [get_cells {u_cfg_cdc.u_cfg_transfer.receive_data[101]$_DFF_PP0_}]\
@@ -1300,42 +1298,39 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[10]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[11]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[12]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[12]$_DFF_P__38777}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[13]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[14]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[14]$_DFF_P__23817}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[15]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[15]$_DFF_P__23953}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[16]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[17]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[18]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[19]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[1]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[1]$_DFF_P__23407}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[20]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[21]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[21]$_DFF_P__23986}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[22]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[22]$_DFF_P__39457}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[23]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[23]$_DFF_P__23988}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[24]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[24]$_DFF_P__23459}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[25]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[26]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[27]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[27]$_DFF_P__38781}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[28]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[29]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[29]$_DFF_P__23822}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[2]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[30]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[31]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[31]$_DFF_P__38507}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[32]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[32]$_DFF_P__23946}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[33]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[33]$_DFF_P__39583}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[34]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[35]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[36]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[36]$_DFF_P__39459}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[37]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[37]$_DFF_P__23948}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[38]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[39]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[3]$_DFF_P_}]\
@@ -1343,28 +1338,29 @@ set_false_path -hold\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[41]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[42]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[43]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[43]$_DFF_P__23620}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[44]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[44]$_DFF_P__38240}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[45]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[45]$_DFF_P__38669}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[46]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[47]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[47]$_DFF_P__23622}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[48]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[48]$_DFF_P__23695}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[49]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[4]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[50]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[50]$_DFF_P__38924}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[51]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[51]$_DFF_P__38544}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[52]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[52]$_DFF_P__38471}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[53]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[53]$_DFF_P__23535}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[54]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[54]$_DFF_P__23839}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[5]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[6]$_DFF_P_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[7]$_DFF_P_}]\
-           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[7]$_DFF_P__23959}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[7]$_DFF_P__38928}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[8]$_DFF_P_}]\
+           [get_cells {u_cfg_cdc.u_status_transfer.hold_data[8]$_DFF_P__37999}]\
            [get_cells {u_cfg_cdc.u_status_transfer.hold_data[9]$_DFF_P_}]]\
     -to [list [get_cells {u_cfg_cdc.u_status_transfer.receive_data[0]$_DFF_PP0_}]\
            [get_cells {u_cfg_cdc.u_status_transfer.receive_data[10]$_DFF_PP0_}]\

@@ -162,3 +162,25 @@ rf-10 compact global route,2026-12-25,65f1a02+,groute,0.48,0.00,,0,,
 rf-10 compact post-route,2026-12-25,65f1a02+,eco,0.20,0.00,,,,
 rf-11 tree stage,2026-12-25,65f1a02+,cts,,,,,,
 rf-11 compact tree stage,2026-12-25,65f1a02+,cts,,,,,,
+rd-1 placement,2026-12-26,e20d809+,repair,0.70,0.00,,,,
+rd-1 tree stage,2026-12-26,e20d809+,cts,,,,,,
+rd-1 compact placement,2026-12-26,e20d809+,repair,0.70,0.00,,,,
+rd-1 compact tree stage,2026-12-26,e20d809+,cts,0.53,0.00,,,,
+rd-1 compact global route,2026-12-26,e20d809+,groute,0.53,0.00,,0,,
+rd-1 compact post-route,2026-12-26,e20d809+,eco,0.23,0.00,,,,
+rd-2 tree stage,2026-12-26,e20d809+,cts,0.38,0.00,,,,
+rd-2 global route,2026-12-26,e20d809+,groute,0.38,0.00,,0,,
+rd-2 post-route,2026-12-26,e20d809+,eco,0.41,0.00,,,,
+rd-3 tree stage,2026-12-26,e20d809+,cts,0.48,0.00,,,,
+rd-3 global route,2026-12-26,e20d809+,groute,0.54,0.00,,0,,
+rd-3 post-route,2026-12-26,e20d809+,eco,0.51,0.00,,,,
+rd-4 placement,2026-12-26,05e30d3,repair,0.70,0.00,,,,
+rd-4 tree stage,2026-12-26,05e30d3,cts,0.48,0.00,,,,
+rd-4 global route,2026-12-26,05e30d3,groute,0.53,0.00,,0,,
+rd-4 post-route,2026-12-26,05e30d3,eco,0.52,0.00,,,0,
+rd-4 compact placement,2026-12-26,05e30d3,repair,0.70,0.00,,,,
+rd-4 compact tree stage,2026-12-26,05e30d3,cts,0.53,0.00,,,,
+rd-4 compact global route,2026-12-26,05e30d3,groute,0.54,0.00,,0,,
+rd-4 compact post-route,2026-12-26,05e30d3,eco,0.44,0.00,,,0,
+rd-4 psm-122mhz --only slack,2026-12-26,05e30d3,sign-off,0.511,0.000,0.072,,,
+rd-4 psm-compact --only slack,2026-12-26,05e30d3,sign-off,0.524,0.000,0.076,,,

@@ -2,7 +2,7 @@ Integrating the persistence spectrum monitor
 ============================================
 
 ``psm`` is delivered as a hard block on IHP SG13G2. It is laid out flat, with
-36,994 placed cells (1,040 of them spares and their ties) and ten SRAM macros,
+37,245 placed cells (1,056 of them spares and their ties) and ten SRAM macros,
 on one supply (``VDD`` and ``VSS``). The core runs on ``clk`` at 102.4 MHz
 or, in the 122.88 MHz speed grade, at 122.88 MHz, and the register ring on
 ``ring_clk`` at 25 MHz. One
@@ -12,12 +12,13 @@ so a chip picks its grade by its clock and its constraints alone. Release 2.1
 lays this block out again on a new floorplan and adds a smaller derivative
 for the 61.44 Msps chip's slot, built from the same netlist by the same flow
 (Derivative for the 61.44 Msps chip, below). Release 2.2 lays both out
-again with a new clock schedule and tree, and release 2.3 lays both out from
-a repaired RTL, each moving the insertion delays (Timing models). The figures
-in these notes come from one ``make signoff`` on a clean checkout of commit
-``5d40035`` (the release 2.3 run), which lays
-out both products, runs their five sign-off configurations and then the own
-checks on each layout, unless a row names release 2.1 or 2.0. What
+again with a new clock schedule and tree, release 2.3 from a repaired RTL,
+and release 2.4 with changes to placement and the clock tree stage, each
+moving the insertion delays (Timing models). The figures in these notes
+come from one ``make signoff`` on a clean checkout of commit ``991a42c``
+(the release 2.4 run), which lays out both products, runs their five
+sign-off configurations and then the own checks on each layout, unless a
+row or column names an earlier release. What
 the block does at its ports and registers is given in the interface
 specification. These notes give what
 the chip needs to place, power, connect and time it.
@@ -92,8 +93,8 @@ Outline and pins
 The block is a rectangle of 2,785.92 x 1,867.32 um with its origin at the
 lower left corner. Every signal pin is a 0.2 x 0.72 um stub at the edge. The
 figures in this section come from ``make integration-figures`` on the final
-DEF and models of the release 2.3 run, which puts every pin and strap where
-releases 2.1 and 2.2 did.
+DEF and models of the release 2.4 run, which puts every pin and strap where
+releases 2.1 to 2.3 did.
 
 =====  ======  =======================================================  ====  ==============================
 Side   Layer   Ports                                                    Pins  Span
@@ -154,23 +155,23 @@ final stage draws fill into the block's top cell in the GDS
 the macros and a 5 um band round them, pins and wires. Metal1 fill lies
 only over filler cells, between their rails. TopMetal1 fill also lies over
 the macros, between the straps, because the SRAMs hold none of that layer.
-The block's GDS then holds, by the fill report of the release 2.3 run's
+The block's GDS then holds, by the fill report of the release 2.4 run's
 final stage:
 
 ==========  ============  ===========  ==================
 Layer       Without fill  With fill    Kit's global range
 ==========  ============  ===========  ==================
 Activ       29.9%         39.1%        35 to 55%
-Metal1      23.5%         39.6%        35 to 60%
+Metal1      23.6%         39.6%        35 to 60%
 Metal2      17.6%         44.3%        35 to 60%
-Metal3      20.3%         46.3%        35 to 60%
+Metal3      20.4%         46.2%        35 to 60%
 Metal4      19.9%         47.4%        35 to 60%
-Metal5      14.4%         45.4%        35 to 60%
+Metal5      14.5%         45.4%        35 to 60%
 TopMetal1   5.9%          42.7%        25 to 70%
 TopMetal2   0%            0%           25 to 70%
 ==========  ============  ===========  ==================
 
-In the release 2.3 run, ``psm-fill`` found every window rule of the kit met
+In the release 2.4 run, ``psm-fill`` found every window rule of the kit met
 on this GDS. The chip
 must add nothing on Metal1 to TopMetal1 over the block, its fill included.
 TopMetal2 is the chip's: its straps and its own fill over the block must
@@ -179,7 +180,7 @@ bring TopMetal2 to the kit's 25% (rule TM2.c). The assumed grid below gives
 
 The block is signed off at block bars by ``signoff/psm.toml``. The kit's
 density rules run in a second configuration, ``signoff/psm-fill.toml``, on
-the same filled GDS. In the release 2.3 run every rule passed there but
+the same filled GDS. In the release 2.4 run every rule passed there but
 TM2.c (TopMetal2 at 0%), as on release 2.0's GDS, so ``psm-fill`` ended
 ``SIGNOFF OPEN`` with only that rule, which stays open in ``signoff/pending``
 as the chip's to meet. ``make check-top-metal2`` holds the
@@ -187,7 +188,7 @@ block to no TopMetal2 shape.
 
 TopMetal1 has only global rules (25 to 70%), and the block reaches 42.71%,
 17.71 points or about 921,000 um2 above the minimum. ``make
-top-metal1-budget`` on the release 2.3 run shows where it comes from:
+top-metal1-budget`` on the release 2.4 run shows where it comes from:
 
 ===================================  ========  ==============
 Area of the die                      Share     TopMetal1
@@ -236,6 +237,8 @@ grid for comparison.
 ==================================  ============  ======================  ======================
 Feed                                Points        102.4 MHz               122.88 MHz
 ==================================  ============  ======================  ======================
+block pins, release 2.4             38 / 37       0.078%, 0.94 mV         0.094%, 1.13 mV
+chip TopMetal2 crossings, 2.4       722 / 666     0.079%, 0.95 mV         0.095%, 1.13 mV
 block pins, release 2.3             38 / 37       0.090%, 1.08 mV         0.108%, 1.29 mV
 chip TopMetal2 crossings, 2.3       722 / 666     0.093%, 1.11 mV         0.111%, 1.33 mV
 block pins, release 2.2             38 / 37       0.087%, 1.04 mV         0.104%, 1.25 mV
@@ -246,21 +249,21 @@ block pins, release 2.0             38 / 37       0.115%, 1.39 mV         0.138%
 chip TopMetal2 crossings, 2.0       722 / 666     0.117%, 1.40 mV         0.140%, 1.67 mV
 ==================================  ============  ======================  ======================
 
-Each figure is the worse rail (``VDD`` on release 2.3, ``VSS`` on releases
-2.1 and 2.2) at the sign-off power of the grade, 54.59 mW and 65.37 mW in
-the release 2.3 run against 54.50 and 65.27 mW in release 2.2, 54.36 and
-65.10 mW in release 2.1 and 54.47 and 65.23 mW on release 2.0's layout. The
-release 2.3 figures at the
+Each figure is the worse rail (``VDD`` on releases 2.3 and 2.4, ``VSS`` on
+releases 2.1 and 2.2) at the sign-off power of the grade, 54.56 mW and
+65.35 mW in the release 2.4 run against 54.59 and 65.37 mW in release 2.3,
+54.50 and 65.27 mW in release 2.2, 54.36 and 65.10 mW in release 2.1 and
+54.47 and 65.23 mW on release 2.0's layout. The release 2.4 figures at the
 block pins come from the ``ir`` check of ``psm-release`` and
 ``psm-122mhz-release`` (``psm-fill`` gives the same 102.4 MHz figure), and
-those at the chip's crossings from ``make ir-feed`` and ``make
-ir-feed-122mhz`` of the same run. The chip's feed adds at most 0.04 mV to
-the drop at the pins. The sign-off power prices the banks' and the overlap
-buffer's accesses too low, because their selects follow their enables
-(runs/power.rst). ``make check-power`` corrects it to 66.31 mW at
-102.4 MHz (from ``psm-fill``) and 79.50 mW at 122.88 MHz (from
-``psm-122mhz-release``), 66 mA at 1.2 V and 1.22 times the sign-off
-figure, against 66.22 and 79.39 mW in release 2.2.
+those at the chip's crossings from ``make
+ir-feed`` and ``make ir-feed-122mhz`` of the same run. The chip's feed adds
+at most 0.01 mV to the drop at the pins. The sign-off power prices the
+banks' and the overlap buffer's accesses too low, because their selects
+follow their enables (runs/power.rst). ``make check-power`` corrects it
+to 66.28 mW at 102.4 MHz (from ``psm-fill``) and 79.48 mW at 122.88 MHz
+(from ``psm-122mhz-release``), 66 mA at 1.2 V and 1.22 times the sign-off
+figure, against 66.31 and 79.50 mW in release 2.3.
 
 Release 1.3 dropped 0.075% over the pins at about the same power. The rise
 is traced in runs/ir-trace.rst (IR drop rise from 0.075% to 0.115%) to FFT
@@ -294,7 +297,7 @@ nanoseconds, and use ``psm_func_122mhz.sdc`` and ``psm_shift_122mhz.sdc``.
 At 122.88 MHz the block keeps 1.54 ns of the readout budget inside
 (``rd_ready`` in, ``rd_*`` out), 3.99 ns for the samples and 3.49 ns for
 ``trig_pulse``, so the chip's wires to these pins must not grow beyond the
-budgets: there is no slack inside the block to absorb them (setup +0.355 ns
+budgets: there is no slack inside the block to absorb them (setup +0.511 ns
 at sign-off, on ``rd_ready``).
 
 ``ring_clk`` is asynchronous to ``clk``. The block's only paths between them
@@ -335,8 +338,8 @@ differ only in the ``minimum_period`` of ``clk`` (48 ps less at slow, the
 difference of the two setup uncertainties) and in one rounding of 10 fs.
 That was compared on the release 2.0 layout with a model of each corner
 written from each file, and was not repeated on the layouts of releases 2.1
-to 2.3. The shipped figure is the larger, so it is the safe one at both
-grades (7.813 ns at slow in release 2.3, 7.730 ns in release 2.2).
+to 2.4. The shipped figure is the larger, so it is the safe one at both
+grades (7.660 ns at slow in release 2.4, 7.813 ns in release 2.3).
 
 Each model is written in a session with only its own corner loaded, because
 with several corners loaded the fast model takes the slow clock-to-output
@@ -360,41 +363,41 @@ Note the following when the chip is timed with the models:
   uses them beside the cells at -40 C.
 
 The chip's clock tree must balance against the block's insertion delay. The
-release 2.3 models give it as below, as the clock tree paths at the smallest
-input slew, rise and fall (``make integration-figures`` on the release 2.3
-run). Release 2.2's figures are given for a chip balanced to them.
+release 2.4 models give it as below, as the clock tree paths at the smallest
+input slew, rise and fall (``make integration-figures`` on the release 2.4
+run). Release 2.3's figures are given for a chip balanced to them.
 
 ==================  ==============  ==============  ==============  ==============
-Corner              ``clk`` (ns)    ``clk``, 2.2    ``ring_clk``    ``ring_clk``,
-                                                    (ns)            2.2
+Corner              ``clk`` (ns)    ``clk``, 2.3    ``ring_clk``    ``ring_clk``,
+                                                    (ns)            2.3
 ==================  ==============  ==============  ==============  ==============
-slow_1p08V_125C     1.37 to 2.54    1.34 to 2.47    1.08 to 1.18    1.07 to 1.15
-typ_1p20V_25C       0.90 to 1.65    0.89 to 1.59    0.69 to 0.77    0.68 to 0.75
-fast_1p32V_m40C     0.63 to 1.14    0.64 to 1.10    0.46 to 0.53    0.46 to 0.52
+slow_1p08V_125C     1.39 to 2.57    1.37 to 2.54    0.97 to 1.15    1.08 to 1.18
+typ_1p20V_25C       0.89 to 1.65    0.90 to 1.65    0.63 to 0.75    0.69 to 0.77
+fast_1p32V_m40C     0.61 to 1.15    0.63 to 1.14    0.44 to 0.52    0.46 to 0.53
 ==================  ==============  ==============  ==============  ==============
 
 From release 2.0 the ``clk`` tree is not balanced everywhere on purpose
 (doc/plan.rst, Clock tree targets, Scheduled skew). The bank read registers
 are clocked about 1 ns after their SRAM's read clock, the seven read clocks
-0.29 to 0.35 ns before the mean arrival, and the readout port flops 0.27 to
-0.29 ns after it at slow (``make check-clock-targets`` on the routed tree of
-the release 2.3 run), which is why the ``clk`` range above is wider than
+0.26 to 0.42 ns before the mean arrival, and the readout port flops 0.26 to
+0.27 ns after it at slow (``make check-clock-targets`` on the routed tree of
+the release 2.4 run), which is why the ``clk`` range above is wider than
 release 1.3's (1.54 to 1.80 ns at slow). The read clocks are one sink group
 0.30 ns ahead of the mean (doc/plan.rst, Read clock group), the trunk is
 held to 0.18 ns of slew and the leaves are balanced after global routing;
-the other ``clk`` registers lie within 227 ps routed at slow. The earliest
-``clk`` path at slow is 0.03 ns longer than release 2.2's and the latest
-0.07 ns, and ``ring_clk`` is 0.01 to 0.03 ns later. The port budgets count
+the other ``clk`` registers lie within 206 ps routed at slow. The earliest
+``clk`` path at slow is 0.02 ns longer than release 2.3's and the latest
+0.03 ns, and ``ring_clk`` is 0.03 to 0.11 ns earlier. The port budgets count
 from the mean arrival of the registers, as before. A chip balanced to the
-release 2.2 models must be balanced again.
+release 2.3 models must be balanced again.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
 ``make check-views`` holds the views to the layout, and ``make
 check-views-bad`` shows each part failing on a bad copy (a moved pin, an arc
-scaled by 2%, a constraint that names a missing port). In the release 2.3
-run all three parts passed on the release 2.3 views with the figures below,
+scaled by 2%, a constraint that names a missing port). In the release 2.4
+run all three parts passed on the release 2.4 views with the figures below,
 and every bad copy failed as it must.
 
 * The abstract has the final DEF's size, all 105 pins with the DEF's name,
@@ -404,7 +407,7 @@ and every bad copy failed as it must.
   timed at each corner once with the model and once flat with ``psm.v`` and
   the paired SPEF read at the instance. Every port's setup and hold slack
   and clock-to-output agree within 10 ps. The largest differences are
-  -5.3 ps at slow, -4.5 ps at typical and -3.8 ps at fast. ``scan_en`` and
+  -3.6 ps at slow, -2.9 ps at typical and -2.5 ps at fast. ``scan_en`` and
   ``scan_mode`` are held at 0 in both, as the functional models assume.
 * All four SDC views read against ``psm.v`` with every object found and
   every endpoint constrained.
@@ -497,7 +500,7 @@ Scan around the macros
 
 Every flop is a scan flop. Layout stitches them into eight chains on
 ``clk`` (``scan_in[7:0]``) and one of about 540 flops on ``ring_clk``
-(``scan_in[8]``), and in the release 2.3 run ``make check-scan`` shifted all
+(``scan_in[8]``), and in the release 2.4 run ``make check-scan`` shifted all
 nine through their full length on both products. Both clocks shift at
 40 ns, and there is no at-speed capture. The RTL ties ``scan_out`` low, so
 patterns must be generated on the routed netlist ``psm.v``, with the macros
@@ -845,8 +848,8 @@ the east edge are unchanged.
 Spare cells
 -----------
 
-The base layers hold 65 groups of spare cells (``make check-spares`` on the
-release 2.3 run), one for each 200 um square of the core that holds
+The base layers hold 66 groups of spare cells (``make check-spares`` on the
+release 2.4 run), one for each 200 um square of the core that holds
 registers, at the register nearest the point of least Manhattan distance
 to that square's registers. Each group has two inverters, two NAND2, two NOR2,
 an AOI21, an OAI21, a MUX2, an XOR2, a buffer and a flop with reset, with
@@ -856,10 +859,10 @@ groups are. At 122.88 MHz a one-gate fix also needs the slack of the path it
 goes into: ``make check-spares`` lists the registers with less than 1.0 ns
 of setup slack at that grade and those farther from a complete group than
 (slack - 0.3 ns) / 2.8 ps per um allows (doc/plan.rst, Spare cells at
-122.88 MHz). In the release 2.3 run it found every group complete, every
-register within 185.8 um of one, 255 registers under 1.0 ns, 17 of them out
-of reach, and none under 0.3 ns (release 2.2: 64 groups, 223.4 um, 241 and
-26). A fix near those registers keeps 102.4 MHz, where they have
+122.88 MHz). In the release 2.4 run it found every group complete, every
+register within 192.4 um of one, 247 registers under 1.0 ns, 29 of them out
+of reach, and none under 0.3 ns (release 2.3: 65 groups, 185.8 um, 255 and
+17). A fix near those registers keeps 102.4 MHz, where they have
 1.58 ns more.
 
 A later metal-only fix finds them by name: each cell is
@@ -871,13 +874,13 @@ tied low and lie in no scan chain. ``flow/eco_trigger.tcl`` at commit
 ``797ed47`` (release 1.3) is the pattern for such a fix: it takes the
 nearest group whose cells are still tied, moves their pins to the new nets,
 and routes only the touched nets again. Release 1.3 used four cells of its
-``spare_g50``; the groups of release 2.3 are placed anew and all are tied.
+``spare_g50``; the groups of release 2.4 are placed anew and all are tied.
 
 Sign-off figures
 ----------------
 
 The views in ``views/`` come from the final routed database of the release
-2.3 layout. In the release 2.3 run every sign-off run's ``rebuilt`` check
+2.4 layout. In the release 2.4 run every sign-off run's ``rebuilt`` check
 found them equal to its fresh build (8 of 8). The runs are
 ``signoff/psm.toml --release`` (``psm-release``), ``signoff/psm-122mhz.toml
 --release`` (``psm-122mhz-release``) and the density rules on the shared
@@ -888,50 +891,51 @@ The first release runs on the release 2.1 layout failed the
 ``spare_g11_low0`` of spare group 11, which the sign-off extraction found
 open. Commit ``823daf6`` makes the post-route stage extract the routed DEF
 as sign-off does and route any open net again at double spacing. In the
-release 2.3 run every sign-off run of the block found parasitics on all
-36,571 loaded nets at each of its corners. ``psm-release`` and
+release 2.4 run every sign-off run of the block found parasitics on all
+36,810 loaded nets at each of its corners. ``psm-release`` and
 ``psm-122mhz-release`` ended ``SIGNOFF PASS``, so the block is signed off
 at release bars at both grades. ``psm-fill`` ended ``SIGNOFF OPEN`` on TM2.c
-alone (Fill and density). The figures below come from the release 2.3 run,
-with release 2.2's beside them at 122.88 MHz.
+alone (Fill and density). The figures below come from the release 2.4 run,
+with release 2.3's beside them at 122.88 MHz.
 
 ==========================================  ================  ================  ================
-Check                                       102.4 MHz         122.88 MHz        122.88 MHz, 2.2
+Check                                       102.4 MHz         122.88 MHz        122.88 MHz, 2.3
 ==========================================  ================  ================  ================
-setup slack, functional, slow corner        +1.935 ns         +0.355 ns         +0.453 ns
-setup slack, shift, slow corner             +8.96 ns          +7.33 ns          +6.70 ns
-hold slack, functional, fast                +0.079 ns         +0.079 ns         +0.079 ns
-hold slack, shift, fast                     +0.080 ns         +0.080 ns         +0.084 ns
-power at the workload, typical corner       54.59 mW          65.37 mW          65.27 mW
-power with the SRAM selects priced as       66.31 mW          79.50 mW          79.39 mW
+setup slack, functional, slow corner        +2.091 ns         +0.511 ns         +0.355 ns
+setup slack, shift, slow corner             +8.47 ns          +6.84 ns          +7.33 ns
+hold slack, functional, fast                +0.072 ns         +0.072 ns         +0.079 ns
+hold slack, shift, fast                     +0.079 ns         +0.079 ns         +0.080 ns
+power at the workload, typical corner       54.56 mW          65.35 mW          65.37 mW
+power with the SRAM selects priced as       66.28 mW          79.48 mW          79.50 mW
 wired (goal 70 and 84 mW)
-static IR drop, pins                        0.090%            0.108%            0.104%
-static IR drop, chip feed                   0.093%            0.111%            0.105%
+static IR drop, pins                        0.078%            0.094%            0.108%
+static IR drop, chip feed                   0.079%            0.095%            0.111%
 parasitics                                  pass              pass              pass
 DRC and LVS, release runs                   clean             clean             clean
 DRC with the density rules                  TM2.c only                          TM2.c only
-views against the layout                    within 5.3 ps     within 5.3 ps     within 5.8 ps
+views against the layout                    within 3.6 ps     within 3.6 ps     within 5.3 ps
 ==========================================  ================  ================  ================
 
 The timing figures, the power and the drop come from the release runs
-(``psm-release`` and ``psm-122mhz-release``). The slowest path at both
-grades is ``rd_ready`` into the readout port gate (+0.355 ns at
-122.88 MHz), then the bank 2 read into ``u_hist.g_read[2]`` (+0.488 ns), and
-the least functional hold is into bank 2's write data from
-``u_hist.u_pipe.s3_data[19]``. Against release 2.2 the 122.88 MHz grade has
-98 ps less setup, hold is the same, and the drop is 0.004 points higher.
+(``psm-release`` and ``psm-122mhz-release``). At 122.88 MHz the slowest
+path is ``rd_ready`` into the readout port gate (+0.511 ns), then
+``rd_ready`` into ``u_readout.loaded`` (+0.562 ns) and the bank 0 read into
+``u_hist.g_read[0]`` (+0.585 ns). The least functional hold is into bank 4's
+write data from ``u_hist.u_pipe.u3_data[14]``. Against release 2.3 the
+122.88 MHz grade has 156 ps more setup and 7 ps less functional hold, and
+the drop is 0.014 points lower.
 
 The chip's tree must balance to the insertion delays above. Against release
-2.2 the ``clk`` paths at slow are 0.03 to 0.07 ns longer and ``ring_clk``
-0.01 to 0.03 ns, so a chip balanced to the release 2.2 models must be
-balanced again.
+2.3 the ``clk`` paths at slow are 0.02 to 0.03 ns longer and ``ring_clk``
+0.03 to 0.11 ns shorter, so a chip balanced to the release 2.3 models must
+be balanced again.
 
 Not checked: the abstract in a chip-level place and route, the models in
 shift mode, the models written from the 122.88 MHz constraints on the
-layouts of releases 2.1 to 2.3, and the chip's own grid, which is assumed
-above. The release 2.3 run ended with exit status 2, on one own check of
-the derivative (below). Nothing else in it failed but TM2.c, which is the
-chip's, and the bad cases, each of which failed as it must.
+layouts of releases 2.1 to 2.4, and the chip's own grid, which is assumed
+above. The release 2.4 run ended with exit status 0. Nothing in it failed
+but TM2.c, which is the chip's, and the bad cases, each of which failed as
+it must.
 
 Derivative for the 61.44 Msps chip
 ----------------------------------
@@ -941,14 +945,14 @@ laid out from the same netlist as the release 2.0 block by the same flow with
 ``PRODUCT=compact`` (``flow/compact.mk``) and sold at 122.88 MHz only. The
 ports, the register ring address, the resets, the trigger and the port
 budgets in nanoseconds are those of the 122.88 MHz grade above. The
-figures below come from the release 2.3 run, from ``make
+figures below come from the release 2.4 run, from ``make
 integration-figures PRODUCT=compact`` on its final DEF and models unless a
 row names another check or configuration.
 
 The block is a rectangle of 2,299.68 x 1,837.08 um (4,224,696 um2) with
 its origin at the lower left corner and its core of 2,279.52 x 1,814.40 um
-at (10.08, 11.34). It holds 37,362 placed cells, 864 of them spares and
-their ties in 54 groups. Every signal pin is a 0.2 x 0.72 um stub at the
+at (10.08, 11.34). It holds 37,118 placed cells, 880 of them spares and
+their ties in 55 groups. Every signal pin is a 0.2 x 0.72 um stub at the
 edge, 0.84 um apart on Metal3 and 0.96 um apart on Metal2:
 
 =====  ======  ===================================  ====  ==============================
@@ -996,12 +1000,12 @@ What the chip must provide:
 only the 122.88 MHz pair of SDC files. ``make views-commit PRODUCT=compact``
 copies ``psm.lef``, the three timing models and the two SDC files into
 ``views/psm-compact/``. The models are written from
-``psm_func_122mhz.sdc`` (``clk`` ``minimum_period`` 7.941 ns at slow). The
+``psm_func_122mhz.sdc`` (``clk`` ``minimum_period`` 7.694 ns at slow). The
 GDS, the netlists and the SPEF files are built and not committed. In the
-release 2.3 run ``make check-views PRODUCT=compact`` passed on these views:
+release 2.4 run ``make check-views PRODUCT=compact`` passed on these views:
 the abstract matches the final DEF with its 105 pins and 62 straps, every
-port of the models is within 10 ps of flat timing (largest +3.4 ps at slow,
-+2.5 ps at typical, +1.8 ps at fast), and both SDC files read with every
+port of the models is within 10 ps of flat timing (largest +3.8 ps at slow,
++2.5 ps at typical, +2.0 ps at fast), and both SDC files read with every
 endpoint constrained. ``psm-compact-fill`` and ``psm-compact-release``
 found the committed views equal to their fresh builds (``rebuilt``, 6 of 6
 each).
@@ -1009,69 +1013,68 @@ each).
 ==================  ========================  ========================
 Corner              ``clk`` (ns)              ``ring_clk`` (ns)
 ==================  ========================  ========================
-slow_1p08V_125C     1.13 to 2.25              1.24 to 1.31
-typ_1p20V_25C       0.74 to 1.45              0.78 to 0.84
-fast_1p32V_m40C     0.52 to 1.01              0.52 to 0.57
+slow_1p08V_125C     1.30 to 2.40              1.01 to 1.06
+typ_1p20V_25C       0.86 to 1.56              0.65 to 0.70
+fast_1p32V_m40C     0.61 to 1.08              0.44 to 0.49
 ==================  ========================  ========================
 
 The insertion delays are the models' clock tree paths at the smallest input
-slew, as for the release 2.0 block. Release 2.2's models gave ``clk`` 1.18
-to 2.27 ns and ``ring_clk`` 0.97 to 1.04 ns at slow, so a chip balanced to
+slew, as for the release 2.0 block. Release 2.3's models gave ``clk`` 1.13
+to 2.25 ns and ``ring_clk`` 1.24 to 1.31 ns at slow, so a chip balanced to
 them must be balanced again. The scheduled groups are the same, and ``make
-check-clock-targets PRODUCT=compact`` puts the read clocks 0.28 to 0.39 ns
-before the mean arrival and the readout port flops 0.26 to 0.27 ns after it
+check-clock-targets PRODUCT=compact`` puts the read clocks 0.33 to 0.38 ns
+before the mean arrival and the readout port flops 0.30 to 0.32 ns after it
 at slow on the routed tree, where the other ``clk`` registers lie within
-221 ps.
+239 ps.
 
 =============================================  ====================  ==========================
 Figure                                         Value                 Run
 =============================================  ====================  ==========================
-setup slack, functional, slow corner           +0.242 ns             ``psm-compact-release``
+setup slack, functional, slow corner           +0.524 ns             ``psm-compact-release``
 setup slack, shift, slow corner                +7.27 ns              ``psm-compact-release``
-hold slack, functional, fast                   +0.078 ns             ``psm-compact-release``
-hold slack, shift, fast                        +0.078 ns             ``psm-compact-release``
-power at the workload, typical corner          66.14 mW              ``psm-compact-release``
-static IR drop, pins, worse rail (``VSS``)     0.104%, 1.25 mV       ``psm-compact-release``
-static IR drop, ``VDD``                        0.084%, 1.01 mV       ``psm-compact-release``
-static IR drop, chip feed (``VSS``)            0.105%, 1.26 mV       ``make ir-feed-compact``
-power with the SRAM selects priced as wired    80.27 mW              ``make check-power``
+hold slack, functional, fast                   +0.076 ns             ``psm-compact-release``
+hold slack, shift, fast                        +0.081 ns             ``psm-compact-release``
+power at the workload, typical corner          65.92 mW              ``psm-compact-release``
+static IR drop, pins, worse rail (``VSS``)     0.114%, 1.37 mV       ``psm-compact-release``
+static IR drop, ``VDD``                        0.102%, 1.23 mV       ``psm-compact-release``
+static IR drop, chip feed (``VSS``)            0.117%, 1.41 mV       ``make ir-feed-compact``
+power with the SRAM selects priced as wired    80.05 mW              ``make check-power``
 DRC without the density rules, LVS             pass                  ``psm-compact-release``
 DRC with the density rules                     TM2.c only            ``psm-compact-fill``
 =============================================  ====================  ==========================
 
 The pin figures are from the sign-off run with the block pins as the feed,
 and the chip feed row from ``make ir-feed-compact`` with the 589 and 558
-points above (``VDD`` 0.085%, 1.02 mV). The drop is below the plan's
+points above (``VDD`` 0.106%, 1.27 mV). The drop is below the plan's
 estimate of 0.25 to 0.3% at 84 mW (doc/plan.rst, Derivative for the 61.44
-Msps chip, Power grid), and below release 2.2's 0.137%; that change was not
-traced. ``make check-power`` corrects the sign-off power from
-``psm-compact-release`` to 80.27 mW, within the 84 mW goal.
+Msps chip, Power grid). It is 0.010 points above release 2.3's 0.104%, and
+that change was not traced. ``make check-power`` corrects the sign-off
+power from ``psm-compact-release`` to 80.05 mW, within the 84 mW goal.
 
-The slowest paths (+0.242 and +0.247 ns) run through the twiddle generator
-of FFT stage 8, whose logic lies in the channel between the FFT delay lines
-in long chains of weak cells. The derivative's own flow results check fails
-on the same unit: global routing's estimate of ``u_fft.u_twiddle8.tw_re[3]``
-reads 0.367 ns under its extracted slack of 1.006 ns, over the check's
-0.244 ns, so ``make signoff`` ends with status 2 (runs/release-2.3.rst).
-Sign-off times the extracted layout and is not affected.
+The slowest paths at 122.88 MHz run from ``rd_ready`` into the readout
+port gate (+0.524 ns) and into ``u_readout.rdo_done`` (+0.528 ns). The
+derivative's own flow results check passes, with global routing's estimate
+at most 0.156 ns from the extracted slack against the check's 0.244 ns
+(runs/release-2.4.rst).
 
-The fill report of the derivative's final stage gives:
+The fill report of the derivative's final stage in the release 2.4 run
+gives:
 
 ==========  ============  ===========  ==================
 Layer       Without fill  With fill    Kit's global range
 ==========  ============  ===========  ==================
 Activ       32.0%         39.7%        35 to 55%
 Metal1      26.5%         39.3%        35 to 60%
-Metal2      21.7%         43.1%        35 to 60%
-Metal3      25.2%         45.0%        35 to 60%
-Metal4      24.6%         46.8%        35 to 60%
-Metal5      17.3%         40.7%        35 to 60%
+Metal2      21.6%         43.3%        35 to 60%
+Metal3      25.1%         45.3%        35 to 60%
+Metal4      24.4%         46.9%        35 to 60%
+Metal5      16.9%         41.1%        35 to 60%
 TopMetal1   5.9%          42.9%        25 to 70%
 TopMetal2   0%            0%           25 to 70%
 ==========  ============  ===========  ==================
 
 The same macros cover 47% of the smaller die against 38% of the release 2.0
-block's. TopMetal1 still reaches 42.9%, 17.94 points or about 758,000 um2
+block's. TopMetal1 still reaches 42.94%, 17.94 points or about 758,000 um2
 over the kit's 25%, because its fill also lies over them, and
 ``psm-compact-fill`` found TM1.c met. ``make top-metal1-budget
 PRODUCT=compact`` finds fill on 18.2% of the die over the macros and their
@@ -1080,25 +1083,24 @@ band and on 18.9% beside them, 47.8% of the open area.
 The derivative differs from the release 2.0 block as follows:
 
 * The die is 486.24 um narrower and 30.24 um lower, 81% of the area, and
-  the core is 63.2% used against 51.2%.
+  the core is 63.3% used against 51.2%.
 * Only the 122.88 MHz grade is delivered. There are no 102.4 MHz SDC files,
   and the models are written from the 122.88 MHz constraints.
 * Every pin is elsewhere (the south pins 310 um further east), and the
   block has 62 supply straps against 75, with a ``VSS`` strap at the east
   edge.
-* The insertion delays differ (``clk`` at slow 1.13 to 2.25 against 1.37
-  to 2.54 ns), so the chip balances to this block's models.
-* The block has 54 spare groups against 65.
+* The insertion delays differ (``clk`` at slow 1.30 to 2.40 against 1.39
+  to 2.57 ns), so the chip balances to this block's models.
+* The block has 55 spare groups against 66.
 * TopMetal1 reaches 42.9% against 42.7%.
 
-``make check-spares PRODUCT=compact`` found all 54 groups complete and
-every register within 194.7 um of one. At 122.88 MHz 291 registers have
-less than 1.0 ns of setup slack, 46 of them out of reach of a one-gate
-fix, and four, in the twiddle generator of stage 8, have less than 0.3 ns,
-too little for a one-gate fix in their paths.
+In the release 2.4 run ``make check-spares PRODUCT=compact`` found all 55
+groups complete and every register within 203.6 um of one. At 122.88 MHz
+253 registers have less than 1.0 ns of setup slack, 51 of them out of reach
+of a one-gate fix, and none has less than 0.3 ns.
 
 Not checked for the derivative: the abstract in a chip-level place and
 route, the models in shift mode and the chip's own grid, as for the release
-2.0 block. In the release 2.3 run ``psm-compact-release`` ended ``SIGNOFF PASS`` and
+2.0 block. In the release 2.4 run ``psm-compact-release`` ended ``SIGNOFF PASS`` and
 ``psm-compact-fill`` ``SIGNOFF OPEN`` on TM2.c alone, which is the chip's
 to meet.

@@ -184,3 +184,13 @@ rd-4 compact global route,2026-12-26,05e30d3,groute,0.54,0.00,,0,,
 rd-4 compact post-route,2026-12-26,05e30d3,eco,0.44,0.00,,,0,
 rd-4 psm-122mhz --only slack,2026-12-26,05e30d3,sign-off,0.511,0.000,0.072,,,
 rd-4 psm-compact --only slack,2026-12-26,05e30d3,sign-off,0.524,0.000,0.076,,,
+record-2.4 psm --record --only,2026-12-26,991a42c,sign-off,2.091,0.000,0.072,0,,635691
+record-2.4 psm-122mhz --record --only,2026-12-26,991a42c,sign-off,0.511,0.000,0.072,0,,635691
+record-2.4 psm-compact --record --only,2026-12-26,991a42c,sign-off,0.524,0.000,0.076,0,,638805
+record-2.4 psm-fill --record --only,2026-12-26,991a42c,sign-off,2.091,0.000,0.072,0,,635691
+record-2.4 psm-compact-fill --record --only,2026-12-26,991a42c,sign-off,0.524,0.000,0.076,0,,638805
+release-2.4 psm --release,2026-12-26,991a42c,sign-off,2.091,0.000,0.072,0,0,635691
+release-2.4 psm-122mhz --release,2026-12-26,991a42c,sign-off,0.511,0.000,0.072,0,0,635691
+release-2.4 psm-fill,2026-12-26,991a42c,sign-off,2.091,0.000,0.072,0,1,635691
+release-2.4 psm-compact --release,2026-12-26,991a42c,sign-off,0.524,0.000,0.076,0,0,638805
+release-2.4 psm-compact-fill,2026-12-26,991a42c,sign-off,0.524,0.000,0.076,0,1,638805

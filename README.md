@@ -27,8 +27,9 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 2.3 is commit `5d40035`.** It holds the two products of release 2.2,
-built from one repaired RTL and one synthesized netlist by one flow:
+**Release 2.4 is commit `991a42c`.** It lays out the two products of release
+2.3, from the same RTL and netlist, with four changes to the flow's placement
+and tree stages:
 
 - the release 2.0 block (die 2,785.92 x 1,867.32 um), signed off at 102.4 MHz
   (`signoff/psm.toml`) and 122.88 MHz (`signoff/psm-122mhz.toml`), with
@@ -41,9 +42,8 @@ From a clean checkout of that commit with an empty build folder, one
 `make signoff` rebuilt synthesis, both layouts with their fill and views, ran
 the sign-off command five times (three side by side), then every own check,
 bench, proof and bad input on each layout
-([runs/release-2.3.rst](runs/release-2.3.rst)). It took 69 min 34 s and ended
-with status 2, because one own check of the derivative failed (open points,
-below); every other check passed:
+([runs/release-2.4.rst](runs/release-2.4.rst)). It took 66 min 31 s and ended
+with status 0, every own check passing and every bad input failing as it must:
 
 | Configuration | Verdict |
 |---|---|
@@ -54,42 +54,37 @@ below); every other check passed:
 | derivative, density rules, `signoff/psm-compact-fill.toml` | `SIGNOFF OPEN`, 30 passed, TM2.c only |
 
 The `runs/signoff.csv` rows of all five configurations were recorded on the
-same layouts before that call. Release 2.3 changes release 2.2 as follows:
+same layouts before that call. Release 2.4 changes release 2.3 as follows:
 
-- The overlap buffer no longer drops samples of a strobe that stays within
-  15 samples of a fixed grid, late then early or wandering: every point of a
-  frame waits only for its own sample, and the update stream leaves 31
-  cycles earlier against the samples (doc/plan.rst, Overlap buffer and frame
-  order; review row 60; `ingest` unit bench).
-- A command written while `rst_n` is low, or just before it, is dropped and
-  no longer carried out after the reset, and a status read just after a ring
-  reset returns the reset value or a fresh value, not one from before the
-  reset: each transfer's receiver drops the first word after its own reset
-  (doc/interface.rst, Resets, which states the windows; review row 61;
-  `crossing` unit bench, handshake model).
-- doc/interface.rst states the readout's start and rate, `STATUS[1]`, a
-  clear's length and the commands that wait for it, the sweep rate and start
-  word, `CMD_DONE` after `rst_n`, `ring_out` at the edges of a ring reset and
-  the sources that an ack keeps.
-- Both products are laid out again. The flow places the overlap buffer's read
-  registers at the macro's pins, places the read clock group again after the
-  trims, takes back a balance round that widens the leaves and runs it
-  again with early leaves alone, puts each spare group at the point of least
-  distance to its registers, and repairs setup to 0.163 ns after routing.
-  Setup at 122.88 MHz is +0.355 ns on the block and +0.242 ns on the
-  derivative (release 2.2: +0.453 and +0.399 ns), and the models' `clk`
-  insertion delay at slow is 1.37 to 2.54 ns and 1.13 to 2.25 ns (release
-  2.2: 1.34 to 2.47 and 1.18 to 2.27 ns), so a chip balanced to release 2.2
-  must balance again (doc/integration.rst, Timing models).
+- Both products meet every stage margin of the flow results check with no
+  listed miss, and the derivative's global-route estimate of its 200 worst
+  endpoints is within 0.156 ns of extraction (release 2.3: 0.367 ns, over
+  the limit of 0.244 ns).
+- Placement puts the gates that `rd_ready` reaches, the readout port gate,
+  `loaded` and `rdo_done` at the `rd_ready` port buffer, and holds FFT stage
+  8's twiddle table with its counter and registers in a square of free core
+  next to the loads of its registers (doc/plan.rst, Placement, Readout
+  ready).
+- The tree stage trims a bank's read registers for up to four rounds, and
+  balances the readout port gate's clock against the readout outputs.
+- Setup at 122.88 MHz is +0.511 ns on the block and +0.524 ns on the
+  derivative (release 2.3: +0.355 and +0.242 ns), hold +0.072 and +0.076 ns
+  (+0.079 and +0.078 ns). The models' `clk` insertion delay at slow is 1.39
+  to 2.57 ns and 1.30 to 2.40 ns (release 2.3: 1.37 to 2.54 and 1.13 to
+  2.25 ns), so a chip balanced to release 2.3 must balance again
+  (doc/integration.rst, Timing models).
+- doc/interface.rst gives `STATUS[1]` for a readout command that arrives
+  during a clear.
 
-Release 2.3 is a new layout and needed no ECO or metal change beyond the
+Release 2.4 is a new layout and needed no ECO or metal change beyond the
 flow's own post-route stage. The scripts of the one earlier metal-only ECO,
 the held trigger of release 1.3 (`eco/`, `flow/eco_trigger.tcl`,
 `flow/eco_trigger.mk`, `signoff/psm-eco.toml`), are not in this tree, since
 release 2.0 put that change into the RTL; they run at commit `797ed47`
 ([runs/eco-trigger.rst](runs/eco-trigger.rst)).
 
-Release 2.2 is commit `ec82924` ([runs/release-2.2.rst](runs/release-2.2.rst)),
+Release 2.3 is commit `5d40035` ([runs/release-2.3.rst](runs/release-2.3.rst)),
+release 2.2 is `ec82924` ([runs/release-2.2.rst](runs/release-2.2.rst)),
 release 2.1 is `183e11c` ([runs/release-2.1.rst](runs/release-2.1.rst)),
 release 2.0 is `368320a` ([runs/release-2.0.rst](runs/release-2.0.rst)),
 release 1.3 is `797ed47` ([runs/release-1.3.rst](runs/release-1.3.rst)), with
@@ -113,20 +108,7 @@ Open points, each written up in its record:
   to 255). A memory BIST needs a new revision of the block; a controller
   inside `psm` run over the register ring would need no new ports. No ATPG,
   fault simulation or memory test program has been run.
-- The derivative's flow results check fails on one endpoint, and `make
-  signoff` ends with status 2 on it: global routing's estimate of a path of
-  weak cells in the twiddle generator of FFT stage 8 reads 0.367 ns under
-  its extracted slack, against the check's 0.244 ns. The estimate is the
-  pessimistic side, and the extracted slack there is 1.006 ns; the check is
-  not listed (runs/release-2.3.rst).
-- The derivative's worst setup paths (+0.242 ns at 122.88 MHz) run through
-  that twiddle generator, whose logic lies in the channel between the FFT
-  delay lines; four of its registers have under 0.3 ns with no metal fix in
-  the path.
-- The block's tree stage misses its setup margin on `rd_ready` into the
-  readout port gate (0.350 of 0.407 ns), a listed miss; sign-off gives that
-  path +0.355 ns.
-- The read clocks lead the write clocks by up to 0.347 ns; the tree stage
+- The read clocks lead the write clocks by up to 0.386 ns at the tree stage; the tree stage
   bounds the offset by the macro's read access, which the datasheet does not
   give for a write followed by a read on the other port, and the same-word
   runs ignore the offset.
@@ -149,23 +131,24 @@ Open points, each written up in its record:
 
 ## Targets and results
 
-Figures come from the release 2.3 run (`make signoff` on commit `5d40035`),
+Figures come from the release 2.4 run (`make signoff` on commit `991a42c`),
 from the sign-off folders `psm-release`, `psm-122mhz-release` and
 `psm-compact-release` and from the own checks of the same call.
 
 | Target (specification) | Release 2.0 block | Derivative | Source |
 |---|---|---|---|
 | die | 2,785.92 x 1,867.32 um (fixed at RTL freeze) | 2,299.68 x 1,837.08 um, 4,224,696 um2, inside the slot of 2,300 x 1,840 um | placement, goals; own check-targets, check-slot-bad |
-| `clk` 102.4 MHz, slow corner, 5% OCV | setup +1.935 ns (func), +8.96 ns (shift) | not sold | slack |
-| `clk` 122.88 MHz, slow corner, 5% OCV | setup +0.355 ns (func), +7.33 ns (shift) | setup +0.242 ns (func), +7.27 ns (shift) | slack |
-| hold at every corner, 0.05 ns kept at sign-off | +0.079 ns (func), +0.080 ns (shift) | +0.078 ns (func), +0.078 ns (shift) | slack |
-| each stage's own setup margin at 122.88 MHz in one run (placement 0.651 ns, tree 0.407 ns, global route 0.244 ns, post-route 0.163 ns) | +0.700, +0.350 (listed miss), +0.400, +0.350 ns | +0.700, +0.440, +0.480, +0.200 ns | own check-flow-results; the derivative's fails on one endpoint's estimate gap (open points) |
-| `clk` skew outside the scheduled groups at slow, routed, at most 255 ps | 227 ps | 221 ps | own check-clock-targets |
+| `clk` 102.4 MHz, slow corner, 5% OCV | setup +2.091 ns (func), +8.47 ns (shift) | not sold | slack |
+| `clk` 122.88 MHz, slow corner, 5% OCV | setup +0.511 ns (func), +6.84 ns (shift) | setup +0.524 ns (func), +7.27 ns (shift) | slack |
+| hold at every corner, 0.05 ns kept at sign-off | +0.072 ns (func), +0.079 ns (shift) | +0.076 ns (func), +0.081 ns (shift) | slack |
+| each stage's own setup margin at 122.88 MHz in one run (placement 0.651 ns, tree 0.407 ns, global route 0.244 ns, post-route 0.163 ns) | +0.700, +0.480, +0.530, +0.520 ns | +0.700, +0.530, +0.540, +0.440 ns | own check-flow-results, no listed miss |
+| global-route slack of the 200 worst setup endpoints within 3% of the period (0.244 ns) of extraction | 0.114 ns, none outside | 0.156 ns, none outside | own check-flow-results |
+| `clk` skew outside the scheduled groups at slow, routed, at most 255 ps | 206 ps | 239 ps | own check-clock-targets |
 | clock trunk slew at slow at most 0.18 ns, sinks 0.12 ns (tree stage) | 0.178 ns | 0.177 ns | tree stage stops; own check-trunk-bad |
 | port budgets in ns, both modes, ring and shift clocks at 25 MHz | held | held | sdc, clocks |
-| placed cells at most 38,000, spares included | 36,994 | 37,362 | placement, goals |
-| power at 122.88 MHz at most 84 mW (102.4 MHz: 70 mW) | 65.37 mW (54.59 mW at 102.4 MHz) | 66.14 mW | power, goals; own check-power |
-| static IR drop at most 3% per rail, pins feed | 0.108% at 122.88 MHz (0.090% at 102.4 MHz) | 0.104% | ir |
+| placed cells at most 38,000, spares included | 37,245 | 37,118 | placement, goals |
+| power at 122.88 MHz at most 84 mW (102.4 MHz: 70 mW) | 65.35 mW (54.56 mW at 102.4 MHz) | 65.92 mW | power, goals; own check-power |
+| static IR drop at most 3% per rail, pins feed | 0.094% at 122.88 MHz (0.078% at 102.4 MHz) | 0.114% | ir |
 | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held | held | routing; own check-top-metal2 |
 | DRC and LVS, no waiver | clean; density rules: TM2.c only | clean; density rules: TM2.c only | drc, lvs |
 | committed views equal a fresh build | held (`views/`) | held (`views/psm-compact/`) | rebuilt; own check-views |

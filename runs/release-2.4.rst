@@ -65,7 +65,9 @@ Worst hold paths at the fast corner::
     derivative  0.076  u_fft.u_stage7.tail[0] -> u_fft.u_dly64.g_256.u_sram
 
 A CI run (``.ci/run``) on a clean clone of the same commit with an empty
-``HOME`` passed 50 of 50 steps in 15 min 34 s beside this call.
+``HOME`` passed 50 of 50 steps in 15 min 34 s beside this call. After the
+record and its documents were committed, CI on a clean clone of ``0f00ed7``
+(documents only since ``991a42c``) passed 50 of 50 in 15 min 1 s.
 
 Cause and fix
 -------------
